@@ -1,0 +1,494 @@
+Krazen-DPD interface
+====================
+
+Krazen-DPD is the predistortion actuator of a two-antenna, dual-band
+transmitter. It has four band paths, each a copy of the partition
+``dpd_path`` under the top level ``dpd_top``, and it runs on one clock,
+``clk``, at 133 MHz (7.519 ns). This document gives what you see at the ports
+and registers of both levels, fully enough to verify the design from it. The
+reference model in ``model/`` follows it bit for bit and cycle for cycle.
+
+Every port is sampled on the rising edge of ``clk``. Cycle numbers count
+rising edges: a value that is driven in cycle *k* is sampled at the edge that
+ends cycle *k*.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Sample clock, 133 MHz in mode ``func``, 25 MHz in mode ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - Actuator reset, active low, asserted asynchronously
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - Passing-bus reset, active low, asserted asynchronously
+   * - ``cfr_valid``
+     - in
+     - 1
+     - Input beat valid
+   * - ``cfr_config``
+     - in
+     - 1
+     - Input beat is a configuration beat (read only with ``cfr_valid``)
+   * - ``cfr_data``
+     - in
+     - 128
+     - Four sample lanes, or a configuration header and payload
+   * - ``dac_valid``
+     - out
+     - 1
+     - Output beat valid
+   * - ``dac_config``
+     - out
+     - 1
+     - Output beat is a readback beat
+   * - ``dac_data``
+     - out
+     - 128
+     - Four sample lanes, or a readback header and data
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - mixed
+     - 71
+     - Passing bus, upstream side (AXI4 write channels, slave side)
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - mixed
+     - 71
+     - Passing bus, downstream side (AXI4 write channels, master side)
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: resets come straight from the pins
+   * - ``scan_in``
+     - in
+     - 20
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - Scan chain outputs
+
+The passing-bus signals on each side are ``awid[3:0]``, ``awaddr[31:0]``,
+``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awlock``,
+``awcache[3:0]``, ``awprot[2:0]``, ``awvalid``, ``awready``,
+``wdata[63:0]``, ``wstrb[7:0]``, ``wlast``, ``wvalid``, ``wready``,
+``bid[3:0]``, ``bresp[1:0]``, ``bvalid`` and ``bready``, 142 wires in all.
+On the ``s_axi`` side the design is the slave, on the ``m_axi`` side the
+master.
+
+Scan chains 4p to 4p+3 (``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]``) run
+through band path p, with p = 0 for a1, 1 for a2, 2 for b1 and 3 for b2.
+Chains 16 to 19 run through the top level's own registers. In the RTL every
+``scan_out`` bit is 0. The chains exist only in the netlist after scan
+insertion, and you see them only with ``scan_en`` and ``test_mode`` high.
+In mode ``func`` hold both at 0.
+
+Sample streams
+--------------
+
+Both streams are valid-only: there is no back-pressure. A beat with
+``cfr_valid`` high and ``cfr_config`` low is a sample beat, and carries one
+sample for each band path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Lane
+     - Contents
+   * - ``[31:0]``
+     - 0, path ``u_path_a1``
+     - I in ``[15:0]``, Q in ``[31:16]``
+   * - ``[63:32]``
+     - 1, path ``u_path_a2``
+     - I in ``[47:32]``, Q in ``[63:48]``
+   * - ``[95:64]``
+     - 2, path ``u_path_b1``
+     - I in ``[79:64]``, Q in ``[95:80]``
+   * - ``[127:96]``
+     - 3, path ``u_path_b2``
+     - I in ``[111:96]``, Q in ``[127:112]``
+
+I and Q are 16-bit two's complement numbers. The output stream uses the same
+lanes. A beat that is sampled on ``cfr_*`` at edge *k* leaves on ``dac_*``
+in the cycle after edge *k* + 25, so a downstream register samples it at edge
+*k* + 26. The latency is 26 cycles for every beat, sample or configuration,
+and output beats keep the order of input beats. An input cycle with
+``cfr_valid`` low gives an output cycle with ``dac_valid`` low, 26 cycles
+later.
+
+While ``dac_valid`` is low, ``dac_config`` and ``dac_data`` are 0.
+
+Configuration beats
+-------------------
+
+A beat with both ``cfr_valid`` and ``cfr_config`` high is a configuration
+beat. It takes the slot of one sample in every path: no path gives an output
+for that slot, and the slot's own output cycle carries either the readback
+beat of a read, or nothing (``dac_valid`` low).
+
+The header is ``cfr_data[127:96]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - ``[127:124]``
+     - Operation
+     - 1 threshold write, 2 threshold read, 3 coefficient write,
+       4 coefficient read
+   * - ``[123:122]``
+     - Path
+     - 0 a1, 1 a2, 2 b1, 3 b2
+   * - ``[121]``
+     - Tap pair
+     - 0 for taps 0 and 1; 1 for tap 2, which exists only when ``TAPS`` is 3
+   * - ``[120:104]``
+     - Reserved
+     - Ignored
+   * - ``[103:96]``
+     - Address
+     - Coefficient address; for threshold operations ``[99:96]`` is the
+       threshold index, 0 to 14, and ``[103:100]`` is ignored
+
+The payload is ``cfr_data[95:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Payload
+   * - Threshold write
+     - ``[11:0]`` new threshold, unsigned; ``[95:12]`` ignored
+   * - Coefficient write
+     - ``[47:0]`` word of tap 2 x pair; ``[95:48]`` word of tap 2 x pair + 1
+       (ignored for pair 1)
+   * - Reads
+     - Ignored
+
+A read returns a readback beat in the read's own output slot, 26 cycles after
+it was sampled, with ``dac_valid`` and ``dac_config`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Threshold read
+     - Coefficient read
+   * - ``[127:96]``
+     - The header as received
+     - The header as received
+   * - ``[95:0]``
+     - Threshold in ``[11:0]``, zero above
+     - Word of tap 2 x pair in ``[47:0]``, word of tap 2 x pair + 1 in
+       ``[95:48]`` (zero for pair 1)
+
+A write gives no output beat.
+
+A beat is malformed if its operation is not 1 to 4, if a threshold operation
+names index 15, or if a coefficient operation names pair 1 while ``TAPS`` is
+2. A malformed beat is dropped: it changes nothing and its output slot is
+empty.
+
+Coefficient word
+----------------
+
+Each memory tap has one 256 x 48 SRAM. A word holds a complex gain g and a
+complex offset o, four 12-bit two's complement fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Scale
+   * - ``[11:0]``
+     - Gain, I part
+     - 1.0 is 1024
+   * - ``[23:12]``
+     - Gain, Q part
+     - 1.0 is 1024
+   * - ``[35:24]``
+     - Offset, I part
+     - One magnitude unit (16 input LSBs) per LSB
+   * - ``[47:36]``
+     - Offset, Q part
+     - One magnitude unit per LSB
+
+The address of a word is ``{own segment, sibling segment}``: bits ``[7:4]``
+hold the path's own segment and ``[3:0]`` the segment of its sibling, both for
+the same sample. The siblings are a1 and a2, and b1 and b2.
+
+Arithmetic
+----------
+
+All shifts ``>>>`` are arithmetic (they round toward minus infinity), and
+every intermediate value is wide enough that nothing wraps. ``sat16(v)``
+clamps v to [-32768, 32767].
+
+Magnitude and phase vector
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant fold sets f = 1 when I < 0, and then
+
+* X\ :sub:`0` = 4 x (f ? -I : I), Y\ :sub:`0` = 4 x (f ? -Q : Q).
+
+Twelve vectoring iterations follow, for i = 0 to 11, with
+d\ :sub:`i` = (Y\ :sub:`i` >= 0):
+
+* d\ :sub:`i` = 1: X\ :sub:`i+1` = X\ :sub:`i` + (Y\ :sub:`i` >>> i),
+  Y\ :sub:`i+1` = Y\ :sub:`i` - (X\ :sub:`i` >>> i)
+* d\ :sub:`i` = 0: X\ :sub:`i+1` = X\ :sub:`i` - (Y\ :sub:`i` >>> i),
+  Y\ :sub:`i+1` = Y\ :sub:`i` + (X\ :sub:`i` >>> i)
+
+The magnitude is 12 bits, unsigned, in units of 16 input LSBs, with the CORDIC
+gain taken out:
+
+* mag = min(4095, (X\ :sub:`12` x 2487 + 2\ :sup:`17`) >> 18)
+
+The phase vector is rebuilt from the direction bits by twelve rotation
+iterations from U\ :sub:`0` = 2487, V\ :sub:`0` = 0:
+
+* d\ :sub:`i` = 1: U\ :sub:`i+1` = U\ :sub:`i` - (V\ :sub:`i` >>> i),
+  V\ :sub:`i+1` = V\ :sub:`i` + (U\ :sub:`i` >>> i)
+* d\ :sub:`i` = 0: U\ :sub:`i+1` = U\ :sub:`i` + (V\ :sub:`i` >>> i),
+  V\ :sub:`i+1` = V\ :sub:`i` - (U\ :sub:`i` >>> i)
+
+Then c = (U\ :sub:`12` + 2) >>> 2 and s = (V\ :sub:`12` + 2) >>> 2, and the
+unfold gives cos = f ? -c : c and sin = f ? -s : s, 12-bit two's complement
+with 1.0 at 1024. The value 2487 is 2\ :sup:`12` / K, where K = 1.64676 is the
+gain of twelve iterations, so no gain correction is needed on the phase
+vector. For I = Q = 0 the magnitude is 0 and the phase vector is whatever the
+iterations give, so only the offset reaches the output.
+
+Segment
+~~~~~~~
+
+The quantizer counts the thresholds that the magnitude reaches:
+
+* seg = number of k in 0 to 14 with mag >= T\ :sub:`k`
+
+The thresholds need no order. Thresholds in ascending order give the usual
+segments, 0 for the smallest magnitudes and 15 above the last threshold.
+
+Tap term and output
+~~~~~~~~~~~~~~~~~~~
+
+For output slot n, memory tap m (0 to ``TAPS`` - 1) uses the history entry of
+slot n - m: its magnitude, phase vector, own and sibling segments, and valid
+bit. The word w = SRAM\ :sub:`m`\ [{own, sibling}] gives
+
+* P\ :sub:`I` = (g\ :sub:`I` x mag + o\ :sub:`I` x 1024 + 128) >>> 8
+* P\ :sub:`Q` = (g\ :sub:`Q` x mag + o\ :sub:`Q` x 1024 + 128) >>> 8
+* T\ :sub:`I` = P\ :sub:`I` x cos - P\ :sub:`Q` x sin
+* T\ :sub:`Q` = P\ :sub:`I` x sin + P\ :sub:`Q` x cos
+
+A tap whose history entry is empty (an idle slot, a configuration slot, or a
+slot from before the last reset) adds 0. The outputs are
+
+* out_I = sat16((sum of T\ :sub:`I` over the taps + 128) >>> 8)
+* out_Q = sat16((sum of T\ :sub:`Q` over the taps + 128) >>> 8)
+
+A gain of 1.0, a zero offset and one tap give the input back, to within the
+CORDIC's rounding. P is 17 bits, each T is 29 bits, and the sum of three taps
+is 31 bits.
+
+Output valid
+~~~~~~~~~~~~
+
+A path's output for slot n is valid only when slot n is a sample slot. The
+memory terms of the last samples before an idle slot or a configuration beat
+are therefore dropped, not carried into the empty slot. An SRAM is read only
+for a valid history entry of a valid slot.
+
+Configuration timing and ordering
+---------------------------------
+
+Every write takes effect between the beat before it and the beat after it:
+
+* The segment of sample n is computed with the thresholds as they stand
+  after every beat before n.
+* Every tap of output slot n reads the coefficients as they stand after every
+  beat before n, including the tap terms of older samples.
+* A read at beat n returns the value after every beat before n.
+
+So a write and a read of one address in adjacent beats return the new value
+when the write comes first, and the old one when the read comes first. Two
+writes to one address in adjacent beats leave the second. A threshold write
+applies to the very next sample. The first sample after a configuration beat
+has an empty tap-1 entry, so its memory term for that tap is 0. Samples may
+follow the last configuration beat, and configuration beats may follow the
+last sample, in any cycle; no gap is needed. Beats may go to different paths
+in any order.
+
+The full set of 2,048 words loads in 1,024 coefficient-write beats, one per
+cycle. The first sample that enters after the last of them uses the whole new
+set.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are independent. Each is asserted asynchronously
+and released through a two-stage synchronizer. In ``test_mode`` both
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - While low
+     - ``rst_n``
+     - ``axi_rst_n``
+   * - Input beats
+     - Dropped
+     - Not affected
+   * - ``dac_valid``
+     - Low
+     - Not affected
+   * - Beats in flight
+     - Dropped; a write in flight is completed whole or dropped whole
+     - Not affected
+   * - Passing bus
+     - Not affected
+     - Every VALID and READY driven by the design is low; transfers held in
+       the slices are dropped
+   * - Thresholds, coefficients
+     - Kept
+     - Kept
+
+Either reset must stay low for at least 2 clock cycles. After release:
+
+* If ``rst_n`` rises in the cycle before edge *k*, the first input beat that
+  is taken is the one sampled at edge *k* + 2. Beats sampled at edges *k* and
+  *k* + 1 are dropped.
+* If ``axi_rst_n`` rises in the cycle before edge *k*, ``s_axi_awready``,
+  ``s_axi_wready`` and ``m_axi_bready`` are first high in the cycle after
+  edge *k* + 2, so the first handshake on either side is taken at edge
+  *k* + 3.
+
+A coefficient pair is written whole or not at all, whatever cycle
+``rst_n`` falls in, because both words are written at one edge from registers
+that are cleared only synchronously. A threshold write is likewise whole or
+dropped. To make this hold, the top derives two resets from each reset pin.
+The first is asserted at once and released through the synchronizer, and
+clears the input and output port registers and the passing-bus slices. The
+second is also asserted through a two-stage synchronizer, so it changes only
+after a clock edge. It resets the configuration decoder and the partitions,
+whose ``rst_n`` port it drives, so no request on its way to a threshold
+register or an SRAM changes inside a setup window. The partitions therefore
+go into reset two cycles after ``rst_n`` falls, while the top already drops
+their outputs. A read in flight is dropped and gives no readback beat. The tap
+history is empty after a reset, so the first sample after it has no memory
+terms from before.
+
+The thresholds and coefficients are undefined after power-up. Load them
+before you send samples. They then keep their values through both resets, so
+you need not reload them after ``rst_n``.
+
+Passing bus
+-----------
+
+The bus passes through two register slices, one near the west edge and one
+near the east edge. Each slice registers the AW, W and B channels in full
+(valid, payload and ready), and adds one cycle. The bus does not look at
+addresses, lengths or burst types: every field is passed unchanged, and the
+rules of the AXI4 protocol for bursts of every type (see *AXI-Full Burst
+Transfers: A Complete Guide*, sections 2 and 3) hold on ``m_axi`` if they
+hold on ``s_axi``.
+
+* Each channel keeps its order. AW and W are independent, so W beats may come
+  before their address on either side.
+* A VALID driven by the design never waits for the matching READY, and once
+  high it stays high with its payload unchanged until the handshake.
+* An AW or W handshake on ``s_axi`` at edge *k* makes the transfer visible on
+  ``m_axi`` in the cycle after edge *k* + 1, so it can be taken there at edge
+  *k* + 2. B runs the other way with the same latency.
+* With READY held high by the far side, every channel carries one transfer
+  per cycle.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition next to its pin. All
+timing below is in the partition's own cycles, with cycle 0 the cycle in which
+a slot's sample is on ``smp_*``. The top drives ``smp_*`` in cycle 0 for a
+beat that it sampled on ``cfr_*`` two cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Cycle
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - Clock; reset from the top, asserted and released on clock edges
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     -
+     - Scan controls and chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     -
+     - Chain outputs, 0 in the RTL
+   * - ``smp_valid``, ``smp_i[15:0]``, ``smp_q[15:0]``
+     - in
+     - 0
+     - Sample; ``smp_valid`` low marks an empty slot
+   * - ``thr_valid``, ``thr_write``, ``thr_index[3:0]``, ``thr_data[11:0]``
+     - in
+     - 8
+     - Threshold request of the slot
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_pair``, ``cfg_addr[7:0]``,
+       ``cfg_data[95:0]``
+     - in
+     - 10
+     - Coefficient request of the slot
+   * - ``seg_out[3:0]``
+     - out
+     - 10
+     - Segment of the slot's magnitude
+   * - ``seg_in[3:0]``
+     - in
+     - 11
+     - Sibling's segment for the same slot
+   * - ``rb_valid``, ``rb_data[95:0]``
+     - out
+     - 15
+     - Readback of a read request; ``rb_data`` is 0 while ``rb_valid`` is low
+   * - ``out_valid``, ``out_i[15:0]``, ``out_q[15:0]``
+     - out
+     - 22
+     - Output sample; ``out_i`` and ``out_q`` are 0 while ``out_valid`` is low
+
+Inside the partition a threshold write takes effect at the edge that ends
+cycle 9, the edge at which the slot's segment is registered. A coefficient
+write or read reaches both SRAMs at the edge that ends cycle 12, the slot's
+tap-0 access, when no tap reads for that slot because its output is empty.
+``seg_out`` is not defined for an empty slot, and nothing uses it then. With
+``thr_index`` at 15, a write changes nothing and a read returns 0. A request
+with both ``thr_valid`` and ``cfg_valid`` never reaches one slot, because the
+top sends each configuration beat to one port.
+
+The top delays the requests of a configuration beat so that they reach the
+partition in exactly these cycles, delays ``seg_out`` of each path by one
+register into ``seg_in`` of its sibling, and delays ``rb_data`` by seven
+cycles to merge it with the header into the readback beat.
