@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who read only the requirements and the plan. Each row below is a fault
+that was shown with a failing case, with its fix and the test or run that
+covers it. A second reading of the plan added the case S1. The case S2 was
+found while the interface specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A coefficient write to a1 in slot n and a threshold write to a1 in
+       slot n+2 both fall on a1's one request port in the same cycle, because
+       the SRAM stage lies two stages after the quantizer. Writing a pair's
+       second word one cycle after the first collides the same way with the
+       next beat.
+     - high
+     - Separate threshold port (``thr_*``, cycle 8) and coefficient port
+       (``cfg_*``, cycle 10). Both words of a pair are written at one edge,
+       the slot's tap-0 access.
+     - Testbench case ``config_mix`` (writes at spacings 0 to 4), case
+       ``workload`` (full load in address order, readback of every word)
+   * - R2
+     - A pair read at beat j leaves over two cycles and collides with the
+       read at beat j+1 on a 48-bit readback port. A threshold read a few
+       beats after a coefficient read collides the same way.
+     - high
+     - ``rb_data`` is 96 bits, a pair is read in one cycle, and threshold
+       reads are carried to the same stage (partition cycle 15).
+     - Testbench case ``config_mix`` (back-to-back reads in every order, read
+       after write to one address)
+   * - R3
+     - ``rst_n`` falls just before an edge at which the SRAM enables are high.
+       A cleared enable register changes inside the SRAM's setup window, and
+       half of a pair can be lost. Timing analysis and the behavioural SRAM
+       model don't show it.
+     - high
+     - SRAM address, data and enable registers have no asynchronous clear,
+       the enables are cleared synchronously, and a pair is written at one
+       edge.
+     - Testbench run with ``rst_n`` asserted in each cycle of a coefficient
+       load, checked by readback of whole pairs. Flow check that no SRAM
+       input is driven by a flop with an asynchronous clear.
+   * - R4
+     - Slot 99 is a full-scale sample and slot 100 a read. The path's result
+       for slot 100 is the tap-1 tail of sample 99, while the readback beat
+       must take slot 100.
+     - medium
+     - ``out_valid`` is the slot's own valid bit, so memory tails before an
+       empty slot are dropped. The model does the same.
+     - Testbench case ``config_mix`` (full-scale sample, then a read beat,
+       then an idle slot)
+   * - R5
+     - ``rst_n`` rises before edge k. The input valid flop is still in reset
+       at edges k and k+1, so a beat at edge k is lost although the plan only
+       promised loss while ``rst_n`` is low.
+     - medium
+     - The interface specification gives the first edge at which a beat or a
+       handshake is taken after each reset (k+2 and k+3) and the minimum
+       reset length (2 cycles).
+     - Testbench case ``reset_traffic`` and the reset runs (beats and
+       handshakes at each of the first edges after release, each reset at
+       2 cycles alone and together)
+   * - R6
+     - The 40 um channels need 132 nets over 790 um. Metal2 and Metal4 give
+       166 raw tracks, and 99 to 133 with the usual routing-resource
+       reduction, so global routing overflows. 132 north pins also exceed one
+       layer's 83 slots.
+     - medium to high
+     - Each channel holds only the 130 bus nets on Metal2 and Metal4, with no
+       cells, no power below TopMetal1 and no resource reduction. Pins are
+       spread along the die margin on two layers. Clock and resets enter at
+       the west edge.
+     - Global route of the empty top floorplan with the partition abstracts
+       (run record in ``runs/``), then the top's routed layout
+   * - R7
+     - Three SRAMs side by side need 1,789 um against 1,250 um, and 3,072
+       words need 1,536 beats against 1,200 cycles.
+     - medium
+     - ``TAPS`` = 2 is built. The specification states what ``TAPS`` = 3
+       would need. The planned size is corrected, not the taps.
+     - First synthesis cell count (``runs/``), testbench figure
+       ``coef_load_cycles``
+   * - S1
+     - The plan says that coefficients survive ``rst_n`` but not whether the
+       thresholds do. If they are cleared, every magnitude falls into one end
+       segment after a reset, and the output is wrongly predistorted with no
+       error shown. A test that reloads everything after each reset passes
+       either way.
+     - high
+     - Thresholds keep their values through both resets, like the
+       coefficients, and are undefined only after power-up.
+     - Testbench case ``reset_traffic`` (samples after ``rst_n`` with no
+       reload, against the configuration loaded before it)
+   * - S2
+     - A request on its way to the SRAMs is cleared asynchronously by
+       ``rst_n`` in the cycle before it reaches the enable registers. The
+       enable registers' inputs then change at an arbitrary time, and the two
+       SRAMs of a pair can see different values, which is the fault of R3 one
+       stage earlier.
+     - high
+     - The top derives a second reset that is asserted and released on clock
+       edges. It resets the configuration decoder and the partitions, so no
+       request changes inside a setup window.
+     - Testbench run with ``rst_n`` asserted in each cycle of a coefficient
+       load (as R3)

@@ -1,0 +1,277 @@
+Krazen-DPD specification
+========================
+
+Krazen-DPD is the predistortion actuator of a two-antenna, dual-band
+public-safety transmitter, built in IHP SG13G2 for one 133 MHz sample clock
+(7.519 ns). It has four band paths, one for each antenna and band. Each path
+splits its I/Q sample into a magnitude and a unit phase vector, quantizes the
+magnitude into a segment, looks up a complex gain and offset for every memory
+tap at the address formed by its own segment and its sibling band's segment,
+and sums the rotated tap terms into a saturated 16-bit output. The four paths
+are one hardened partition, ``dpd_path``, placed four times under the top
+level ``dpd_top``.
+
+What you see at the ports, the formats and the bit-exact arithmetic are in
+the interface specification (``doc/interface.rst``). This document gives the
+structure, the pipeline, the clocking, the floorplan and the margins, and
+derives their sizes.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - ``dpd_path``
+     - ``path_input``
+     - Boundary registers of the sample lane and the request ports
+   * -
+     - ``cordic_vector``
+     - Quadrant fold and 12 vectoring iterations, two a cycle
+   * -
+     - ``phase_vector``
+     - Unit vector from the direction bits, then the unfold
+   * -
+     - ``segment_quantizer``
+     - 15 threshold registers behind clock gates, 15 compares, 4-bit segment
+   * -
+     - ``tap_delay``
+     - History of segments, magnitude, phase vector and valid bit for taps 1
+       to ``TAPS`` - 1
+   * -
+     - ``coef_memory``
+     - SRAM address and write multiplexer, SRAM wrapper, read-data register
+   * -
+     - ``tap_term``
+     - Gain times magnitude, offset, rotation
+   * -
+     - ``tap_sum``
+     - Sum of the taps, rounding, saturation, output register
+   * - ``dpd_top``
+     - ``input_stage``
+     - Port register and lane split
+   * -
+     - ``config_decoder``
+     - Header decode and the delay lines that put requests into their slots
+   * -
+     - ``segment_exchange``
+     - One register for each of the four segment buses
+   * -
+     - ``output_align``
+     - Path outputs and readback merged into one beat, port register
+   * -
+     - ``axi_write_slice``
+     - Full register slice of AW, W and B, used twice
+   * -
+     - ``reset_sync``
+     - Reset synchronizer with a test-mode bypass
+
+The SRAM (``sram_256x48``, a wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist with
+its BIST pins tied off and A_DLY tied to 1), the clock gate (``clock_gate``,
+a wrapper of sg13g2_slgcp_1 with its test enable on ``scan_en``) and the
+reset synchronizer stand behind wrappers.
+
+Memory taps
+-----------
+
+``TAPS`` = 2 is built. It gives the eight SRAMs and the 2,048-word
+coefficient set of the requirements, which loads in 1,024 beats, inside the
+1,200-cycle limit. ``TAPS`` = 3 would need 12 SRAMs, three of them side by
+side in each partition (3 x 596.48 um plus halos, about 1,800 um against the
+1,250 um planned width), and at least 1,536 beats to load 3,072 words, so it
+misses both the outline and the load limit. The RTL keeps ``TAPS`` as a
+parameter, and a coefficient pair of 1 addresses the third tap.
+
+Pipeline and latency
+--------------------
+
+Every register stage is one cycle. The sample path has 26 stages from
+``cfr_data`` to ``dac_data``, against a limit of 29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles
+     - Partition cycle at its output
+   * - Port register, lane split
+     - top
+     - 2
+     - 0 (``smp_*``)
+   * - Path input register
+     - partition
+     - 1
+     - 1
+   * - CORDIC fold, 12 iterations, gain and unfold
+     - partition
+     - 8
+     - 9
+   * - Quantizer, ``seg_out`` register
+     - partition
+     - 1
+     - 10
+   * - Segment exchange register
+     - top
+     - 1
+     - 11 (``seg_in``)
+   * - SRAM address register, SRAM read, read-data register
+     - partition
+     - 3
+     - 14
+   * - Gain times magnitude, offset add
+     - partition
+     - 3
+     - 17
+   * - Rotation
+     - partition
+     - 3
+     - 20
+   * - Tap sum, saturation, output register
+     - partition
+     - 2
+     - 22 (``out_*``)
+   * - Output alignment, port register
+     - top
+     - 2
+     - 24 (``dac_*``)
+
+The own segment is delayed by one register after ``seg_out`` so that it meets
+the sibling's segment at the address register. A threshold request reaches
+the partition in cycle 8 and a coefficient request in cycle 10, so that each
+takes effect between the samples before and after its slot. Readback leaves
+the partition in cycle 15 and the top delays it by 7 cycles to its slot.
+
+The passing bus takes 2 cycles from pin to pin (one for each slice), inside
+the limit of 3, at one transfer per cycle on every channel.
+
+Clocking and resets
+-------------------
+
+One clock, ``clk``, enters at the west edge and runs along the spine to a
+root near the die centre. The top's tree feeds the four partition clock pins,
+which lie near the centre, and its balance allows for each partition's
+insertion delay from the partition's timing view. The partition's own tree
+starts at its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+   * - ``func``
+     - 7.519 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% on-chip variation, 0.22 ns of setup uncertainty and 50 ps of
+hold uncertainty.
+
+Each reset pin gives two internal resets. The first is asserted at once and
+released after two clock edges, and clears the top's port registers and the
+passing-bus slices. The second is asserted and released only after clock
+edges, through two flops without a clear, and resets the configuration
+decoder and drives the partitions' ``rst_n``. The second reset keeps every
+request on its way to a threshold register or an SRAM from changing inside a
+setup window (case S2 of the design review). In ``test_mode`` both come
+straight from the pin.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a mux-D scan flop. Each partition has 4 chains and the top
+has 4 of its own, so the top has 20 chains, each on its own ``scan_in`` and
+``scan_out`` port. Shift runs at 25 MHz with ``scan_en`` and ``test_mode``
+high. Register groups sit behind clock gates enabled by their stage's valid
+bit or write enable, with the gate's test enable on ``scan_en``.
+
+Size
+----
+
+The requirements estimate 18,000 placed cells for the partition and 10,000
+for the top, 82,000 in all. The count from the first synthesis is recorded in
+``runs/`` with the figures that it implies.
+
+Floorplan
+---------
+
+The die is a rectangle near 1.3:1 with the four partitions in a 2x2 array
+around a horizontal spine that holds the top logic. Instance ``u_path_a1``
+is placed north-west at R0, ``u_path_a2`` south-west at MX, ``u_path_b1``
+north-east at MY and ``u_path_b2`` south-east at R180, so siblings face each
+other across the spine.
+
+In its own frame, the partition has both SRAMs side by side along its top
+edge, unrotated, with their pin edge facing down toward the logic. The logic
+fills the band between the SRAM pins and the bottom edge, and every pin is on
+the bottom edge, toward the east end. In every orientation this puts the pins
+on the spine edge near the die centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - SRAM
+     - 596.48 x 118.78 um
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, 70,850 um\ :sup:`2`
+   * - Partition width
+     - 1,250 um
+     - Two SRAMs (1,192.96 um) with halos
+   * - Partition height
+     - 760 um (first estimate)
+     - (cell area + 2 x 70,850 um\ :sup:`2`) / 0.53 / width, with about
+       360,000 um\ :sup:`2` of cells
+   * - Die
+     - 2,600 x 2,000 um
+     - 2 x 1,250 + 40 + 2 x 30 wide, 1.3:1
+   * - Spine height
+     - about 420 um
+     - Die height less two partitions and the margins
+   * - Channel width
+     - 40 um
+     - The requirements' limit
+
+The upper channel carries only the 130 input-bus nets from the north pins to
+the spine, and the lower channel only the 130 output-bus nets to the south
+pins. At the vertical pitch of 0.48 um, Metal2 and Metal4 give 83 tracks each
+across 40 um, 166 in all. The channels therefore hold no cells and no power
+below TopMetal1, and get no routing-resource reduction (case R6 of the design
+review). The north and south pins are spread along the die margin on Metal2
+and Metal4. Clock, resets, passing bus and scan ports are at spine height on
+the west and east edges.
+
+Power
+-----
+
+Both levels route signals on Metal1 to Metal5. The partition's grid is
+Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
+straps, which are its supply pins. The top's grid is TopMetal2 over the whole
+die, joined to the partitions' TopMetal1 pins, and TopMetal1 in the spine
+only. The static IR-drop limit of 3% per rail is shared as 2% inside the
+partition and 1% in the top, because the drops of the two levels add.
+
+Timing budgets
+--------------
+
+One constraint set serves all four partition instances. Every partition port
+is registered next to its pin, so each boundary path has a register on both
+sides. The first budget set gives each side 50% of the period: 3.76 ns of
+input or output delay at every partition port. After the first flat timing
+run across both levels, each port's split moves by its worst-context slack,
+and both levels close to that second set.
+
+The top's own ports carry the requirements' delays: 3.4 ns on the sample
+input, 3.0 ns on the sample output, and 3.8 ns in and out on the passing bus.
+
+The SRAM read path binds inside the partition. The SRAM's clock-to-output is
+5.3 ns at the slow corner, so the read-data register takes ``A_DOUT``
+directly, with no logic before it.
