@@ -159,7 +159,8 @@ The header is ``cfr_data[127:96]``:
      - 0 a1, 1 a2, 2 b1, 3 b2
    * - ``[121]``
      - Tap pair
-     - 0 for taps 0 and 1; 1 for tap 2, which exists only when ``TAPS`` is 3
+     - 0 for taps 0 and 1; 1 for tap 2, which exists only when ``TAPS`` is 3;
+       ignored by threshold operations
    * - ``[120:104]``
      - Reserved
      - Ignored
@@ -307,7 +308,7 @@ slot from before the last reset) adds 0. The outputs are
 * out_Q = sat16((sum of T\ :sub:`Q` over the taps + 128) >>> 8)
 
 A gain of 1.0, a zero offset and one tap give the input back, to within the
-CORDIC's rounding. P is 17 bits, each T is 29 bits, and the sum of three taps
+rounding of the magnitude (16 input LSBs) and of the phase vector. P is 17 bits, each T is 29 bits, and the sum of three taps
 is 31 bits.
 
 Output valid

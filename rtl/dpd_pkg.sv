@@ -34,4 +34,7 @@ package dpd_pkg;
   localparam int RB_CYCLE = 15;
   localparam int OUT_CYCLE = 22;
 
+  // Band paths under the top
+  localparam int PATHS = 4;
+
 endpackage
