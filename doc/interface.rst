@@ -388,7 +388,8 @@ A coefficient pair is written whole or not at all, whatever cycle
 that are cleared only synchronously. A threshold write is likewise whole or
 dropped. To make this hold, the top derives two resets from each reset pin.
 The first is asserted at once and released through the synchronizer, and
-clears the input and output port registers and the passing-bus slices. The
+clears the valid bit of the input port register, the output alignment and
+output port registers, and the passing-bus slices. The
 second is also asserted through a two-stage synchronizer, so it changes only
 after a clock edge. It resets the configuration decoder and the partitions,
 whose ``rst_n`` port it drives, so no request on its way to a threshold
@@ -399,7 +400,7 @@ history is empty after a reset, so the first sample after it has no memory
 terms from before.
 
 The thresholds and coefficients are undefined after power-up. Load them
-before you send samples. They then keep their values through both resets, so
+after the first reset and before you send samples. They then keep their values through both resets, so
 you need not reload them after ``rst_n``.
 
 Passing bus
