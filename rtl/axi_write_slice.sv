@@ -3,6 +3,7 @@
 module axi_write_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Slave side
   input  logic [3:0]  s_awid,
@@ -57,6 +58,10 @@ module axi_write_slice (
   logic                aw_skid_valid;
   logic                aw_accept;
   logic                aw_advance;
+  logic                aw_out_load;
+  logic                aw_skid_load;
+  logic                aw_out_clk;
+  logic                aw_skid_clk;
 
   logic [W_WIDTH-1:0]  w_in;
   logic [W_WIDTH-1:0]  w_out;
@@ -64,6 +69,10 @@ module axi_write_slice (
   logic                w_skid_valid;
   logic                w_accept;
   logic                w_advance;
+  logic                w_out_load;
+  logic                w_skid_load;
+  logic                w_out_clk;
+  logic                w_skid_clk;
 
   logic [B_WIDTH-1:0]  b_in;
   logic [B_WIDTH-1:0]  b_out;
@@ -71,6 +80,10 @@ module axi_write_slice (
   logic                b_skid_valid;
   logic                b_accept;
   logic                b_advance;
+  logic                b_out_load;
+  logic                b_skid_load;
+  logic                b_out_clk;
+  logic                b_skid_clk;
 
   // Pack channel payloads
   assign aw_in = {s_awid, s_awaddr, s_awlen, s_awsize, s_awburst, s_awlock, s_awcache, s_awprot};
@@ -101,13 +114,30 @@ module axi_write_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_advance && (aw_skid_valid || aw_accept)) begin
-      aw_out <= aw_skid_valid ? aw_skid : aw_in;
-    end
-    if (!aw_advance && aw_accept) begin
-      aw_skid <= aw_in;
-    end
+  // Load the output and skid registers
+  assign aw_out_load = aw_advance && (aw_skid_valid || aw_accept);
+  assign aw_skid_load = !aw_advance && aw_accept;
+
+  clock_gate u_aw_out_gate (
+    .clk      (clk),
+    .enable   (aw_out_load),
+    .scan_en  (scan_en),
+    .gated_clk(aw_out_clk)
+  );
+
+  always_ff @(posedge aw_out_clk) begin
+    aw_out <= aw_skid_valid ? aw_skid : aw_in;
+  end
+
+  clock_gate u_aw_skid_gate (
+    .clk      (clk),
+    .enable   (aw_skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(aw_skid_clk)
+  );
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid <= aw_in;
   end
 
   // Pass the write data channel
@@ -129,13 +159,30 @@ module axi_write_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_advance && (w_skid_valid || w_accept)) begin
-      w_out <= w_skid_valid ? w_skid : w_in;
-    end
-    if (!w_advance && w_accept) begin
-      w_skid <= w_in;
-    end
+  // Load the output and skid registers
+  assign w_out_load = w_advance && (w_skid_valid || w_accept);
+  assign w_skid_load = !w_advance && w_accept;
+
+  clock_gate u_w_out_gate (
+    .clk      (clk),
+    .enable   (w_out_load),
+    .scan_en  (scan_en),
+    .gated_clk(w_out_clk)
+  );
+
+  always_ff @(posedge w_out_clk) begin
+    w_out <= w_skid_valid ? w_skid : w_in;
+  end
+
+  clock_gate u_w_skid_gate (
+    .clk      (clk),
+    .enable   (w_skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid <= w_in;
   end
 
   // Return the write response channel
@@ -157,13 +204,30 @@ module axi_write_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_advance && (b_skid_valid || b_accept)) begin
-      b_out <= b_skid_valid ? b_skid : b_in;
-    end
-    if (!b_advance && b_accept) begin
-      b_skid <= b_in;
-    end
+  // Load the output and skid registers
+  assign b_out_load = b_advance && (b_skid_valid || b_accept);
+  assign b_skid_load = !b_advance && b_accept;
+
+  clock_gate u_b_out_gate (
+    .clk      (clk),
+    .enable   (b_out_load),
+    .scan_en  (scan_en),
+    .gated_clk(b_out_clk)
+  );
+
+  always_ff @(posedge b_out_clk) begin
+    b_out <= b_skid_valid ? b_skid : b_in;
+  end
+
+  clock_gate u_b_skid_gate (
+    .clk      (clk),
+    .enable   (b_skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(b_skid_clk)
+  );
+
+  always_ff @(posedge b_skid_clk) begin
+    b_skid <= b_in;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module config_decoder
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              beat_valid,
   input  logic                              beat_config,
@@ -43,23 +44,25 @@ module config_decoder
   logic                 index_ok;
   logic                 pair_ok;
   logic                 read_leaving;
+  logic                 threshold_clk;
+  logic                 coefficient_clk;
 
-  // Request line up to the coefficient port
+  // Request line up to the coefficient port, with the decoded fields at DECODE-1
   logic                   line_thr     [DECODE:CFG_PORT-1];
   logic                   line_cfg     [DECODE:CFG_PORT-1];
-  logic                   line_write   [DECODE:CFG_PORT-1];
-  logic [1:0]             line_path    [DECODE:CFG_PORT-1];
-  logic                   line_pair    [DECODE:CFG_PORT-1];
-  logic [ADDR_WIDTH-1:0]  line_addr    [DECODE:CFG_PORT-1];
-  logic [RB_WIDTH-1:0]    line_data    [DECODE:CFG_PORT-1];
+  logic                   line_write   [DECODE-1:CFG_PORT-1];
+  logic [1:0]             line_path    [DECODE-1:CFG_PORT-1];
+  logic                   line_pair    [DECODE-1:CFG_PORT-1];
+  logic [ADDR_WIDTH-1:0]  line_addr    [DECODE-1:CFG_PORT-1];
+  logic [RB_WIDTH-1:0]    line_data    [DECODE-1:CFG_PORT-1];
 
   // Read header line from the coefficient port to the merge
   logic                   header_valid [CFG_PORT:MERGE];
-  logic [31:0]            header_line  [CFG_PORT:MERGE];
+  logic [31:0]            header_line  [CFG_PORT-1:MERGE];
 
   // Readback data line from the partition to the merge
   logic [RB_WIDTH-1:0]    rb_merged;
-  logic [RB_WIDTH-1:0]    rb_line      [RB_PORT+1:MERGE];
+  logic [RB_WIDTH-1:0]    rb_line      [RB_PORT:MERGE];
 
   // Split the header fields
   assign header = beat_data[127:96];
@@ -92,25 +95,50 @@ module config_decoder
     end
   end
 
-  // Decode and shift request fields
+  // Decode request fields
   // A read has no payload, so its header rides in the low payload bits to the merge.
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_config) begin
-      line_write[DECODE] <= write_op;
-      line_path[DECODE] <= header[27:26];
-      line_pair[DECODE] <= header[25];
-      line_addr[DECODE] <= header[7:0];
-      line_data[DECODE] <= write_op ? payload : {payload[RB_WIDTH-1:32], header};
+  assign line_write[DECODE-1] = write_op;
+  assign line_path[DECODE-1] = header[27:26];
+  assign line_pair[DECODE-1] = header[25];
+  assign line_addr[DECODE-1] = header[7:0];
+  assign line_data[DECODE-1] = write_op ? payload : {payload[RB_WIDTH-1:32], header};
+
+  // Shift request fields behind a request
+  for (genvar s = DECODE; s < CFG_PORT; s++) begin : g_request_line
+    logic                   stage_load;
+    logic                   stage_clk;
+    logic                   stage_write;
+    logic [1:0]             stage_path;
+    logic                   stage_pair;
+    logic [ADDR_WIDTH-1:0]  stage_addr;
+    logic [RB_WIDTH-1:0]    stage_data;
+
+    if (s == DECODE) begin : g_decode
+      assign stage_load = beat_valid && beat_config;
+    end else begin : g_shift
+      assign stage_load = line_thr[s-1] || line_cfg[s-1];
     end
-    for (int s = DECODE + 1; s < CFG_PORT; s++) begin
-      if (line_thr[s-1] || line_cfg[s-1]) begin
-        line_write[s] <= line_write[s-1];
-        line_path[s] <= line_path[s-1];
-        line_pair[s] <= line_pair[s-1];
-        line_addr[s] <= line_addr[s-1];
-        line_data[s] <= line_data[s-1];
-      end
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (stage_load),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_write <= line_write[s-1];
+      stage_path <= line_path[s-1];
+      stage_pair <= line_pair[s-1];
+      stage_addr <= line_addr[s-1];
+      stage_data <= line_data[s-1];
     end
+
+    assign line_write[s] = stage_write;
+    assign line_path[s] = stage_path;
+    assign line_pair[s] = stage_pair;
+    assign line_addr[s] = stage_addr;
+    assign line_data[s] = stage_data;
   end
 
   // Fan threshold requests out to the paths
@@ -125,12 +153,17 @@ module config_decoder
   end
 
   // Hold threshold request fields
-  always_ff @(posedge clk) begin
-    if (line_thr[THR_PORT-1]) begin
-      thr_write <= line_write[THR_PORT-1];
-      thr_index <= line_addr[THR_PORT-1][3:0];
-      thr_data <= line_data[THR_PORT-1][MAG_WIDTH-1:0];
-    end
+  clock_gate u_threshold_gate (
+    .clk      (clk),
+    .enable   (line_thr[THR_PORT-1]),
+    .scan_en  (scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    thr_write <= line_write[THR_PORT-1];
+    thr_index <= line_addr[THR_PORT-1][3:0];
+    thr_data <= line_data[THR_PORT-1][MAG_WIDTH-1:0];
   end
 
   // Fan coefficient requests out to the paths
@@ -145,13 +178,18 @@ module config_decoder
   end
 
   // Hold coefficient request fields
-  always_ff @(posedge clk) begin
-    if (line_cfg[CFG_PORT-1]) begin
-      cfg_write <= line_write[CFG_PORT-1];
-      cfg_pair <= line_pair[CFG_PORT-1];
-      cfg_addr <= line_addr[CFG_PORT-1];
-      cfg_data <= line_data[CFG_PORT-1];
-    end
+  clock_gate u_coefficient_gate (
+    .clk      (clk),
+    .enable   (line_cfg[CFG_PORT-1]),
+    .scan_en  (scan_en),
+    .gated_clk(coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    cfg_write <= line_write[CFG_PORT-1];
+    cfg_pair <= line_pair[CFG_PORT-1];
+    cfg_addr <= line_addr[CFG_PORT-1];
+    cfg_data <= line_data[CFG_PORT-1];
   end
 
   // Take reads off the request line
@@ -171,18 +209,6 @@ module config_decoder
     end
   end
 
-  // Delay read headers
-  always_ff @(posedge clk) begin
-    if (read_leaving) begin
-      header_line[CFG_PORT] <= line_data[CFG_PORT-1][31:0];
-    end
-    for (int s = CFG_PORT + 1; s <= MERGE; s++) begin
-      if (header_valid[s-1]) begin
-        header_line[s] <= header_line[s-1];
-      end
-    end
-  end
-
   // Merge readback of the four paths
   // Only the addressed path answers a read, and the others hold rb_data at 0.
   always_comb begin
@@ -192,15 +218,44 @@ module config_decoder
     end
   end
 
-  // Delay readback data to the merge
-  always_ff @(posedge clk) begin
-    if (header_valid[RB_PORT]) begin
-      rb_line[RB_PORT+1] <= rb_merged;
+  assign rb_line[RB_PORT] = rb_merged;
+
+  // Delay read headers and readback data to the merge
+  assign header_line[CFG_PORT-1] = line_data[CFG_PORT-1][31:0];
+
+  for (genvar s = CFG_PORT; s <= MERGE; s++) begin : g_read_line
+    logic         stage_load;
+    logic         stage_clk;
+    logic [31:0]  stage_header;
+
+    if (s == CFG_PORT) begin : g_take
+      assign stage_load = read_leaving;
+    end else begin : g_shift
+      assign stage_load = header_valid[s-1];
     end
-    for (int s = RB_PORT + 2; s <= MERGE; s++) begin
-      if (header_valid[s-1]) begin
-        rb_line[s] <= rb_line[s-1];
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (stage_load),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_header <= header_line[s-1];
+    end
+
+    assign header_line[s] = stage_header;
+
+    // Carry readback data under its header's gate
+    if (s > RB_PORT) begin : g_readback
+      logic [RB_WIDTH-1:0] stage_readback;
+
+      always_ff @(posedge stage_clk) begin
+        stage_readback <= rb_line[s-1];
       end
+
+      assign rb_line[s] = stage_readback;
     end
   end
 

@@ -150,6 +150,7 @@ module dpd_top
   input_stage u_input_stage (
     .clk         (clk),
     .rst_n       (port_rst_n),
+    .scan_en     (scan_en),
     .cfr_valid   (cfr_valid),
     .cfr_config  (cfr_config),
     .cfr_data    (cfr_data),
@@ -165,6 +166,7 @@ module dpd_top
   config_decoder u_config_decoder (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_config    (beat_config),
     .beat_data      (beat_data),
@@ -327,6 +329,7 @@ module dpd_top
   axi_write_slice u_axi_slice_west (
     .clk        (clk),
     .rst_n      (bus_rst_n),
+    .scan_en    (scan_en),
     .s_awid     (s_axi_awid),
     .s_awaddr   (s_axi_awaddr),
     .s_awlen    (s_axi_awlen),
@@ -371,6 +374,7 @@ module dpd_top
   axi_write_slice u_axi_slice_east (
     .clk        (clk),
     .rst_n      (bus_rst_n),
+    .scan_en    (scan_en),
     .s_awid     (bus_awid),
     .s_awaddr   (bus_awaddr),
     .s_awlen    (bus_awlen),

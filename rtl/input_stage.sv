@@ -5,6 +5,7 @@ module input_stage
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   input  logic                                 cfr_valid,
   input  logic                                 cfr_config,
@@ -20,6 +21,7 @@ module input_stage
 );
 
   logic [PATHS-1:0][2*SAMPLE_WIDTH-1:0] lanes;
+  logic                                 sample_clk;
 
   // Register the port valid
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,10 +45,15 @@ module input_stage
   end
 
   // Split the lanes of sample beats
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_config) begin
-      lanes <= beat_data;
-    end
+  clock_gate u_sample_gate (
+    .clk      (clk),
+    .enable   (beat_valid && !beat_config),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    lanes <= beat_data;
   end
 
   // Unpack I and Q of each lane
