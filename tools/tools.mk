@@ -1,0 +1,28 @@
+# Tool commands
+
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 900
+
+# Lines of a layout log that tell the stage's progress
+LAYOUT_PROGRESS := ^([a-z ]+: |\[ERROR|\[WARNING (PDN|PSM|DPL|RSZ-9601)|Error|worst slack|tns |Design area)
+
+# Synthesis with tools/synth.tcl: $(call synthesize,key=value words,log)
+synthesize = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }; grep -E '^(Error|Warning|Note: \[FLOW-04[02]\])' $(2) || true
+
+# Layout stage: $(call layout,script,log)
+layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
+	|| { tail -30 $(2); exit 1; }; grep -E '$(LAYOUT_PROGRESS)' $(2) || true
+
+# Layout session that stops at anything dropped or guessed, such as an SDC name that matches nothing
+layout_strict = LAYOUT_SCRIPT=$(1) laypnr --no-guess -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) \
+	-exit tools/strict_check.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(2); exit 1; }; grep -E '$(LAYOUT_PROGRESS)' $(2) || true
+
+# Equivalence of a netlist with its RTL: $(call equivalence,options)
+equivalence = python3 tools/equiv.py --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(1)
+
+# Four-state simulation
+SIMULATE = poppy sim
