@@ -1,0 +1,72 @@
+{
+  "top": "dpd_path",
+  "files": [
+    "rtl/dpd_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/path_input.sv",
+    "rtl/cordic_vector.sv",
+    "rtl/phase_vector.sv",
+    "rtl/segment_quantizer.sv",
+    "rtl/tap_delay.sv",
+    "rtl/coef_memory.sv",
+    "rtl/tap_term.sv",
+    "rtl/tap_sum.sv",
+    "rtl/dpd_path.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dpd_top_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/input_stage.sv",
+      "rtl/config_decoder.sv",
+      "rtl/segment_exchange.sv",
+      "rtl/output_align.sv",
+      "rtl/axi_write_slice.sv",
+      "rtl/dpd_top.sv",
+      "tb/dpd_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_path_a1",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dpd_path.mk",
+    "sdc": [
+      "constraints/dpd_path.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "path_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

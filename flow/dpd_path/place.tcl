@@ -1,0 +1,111 @@
+# dpd_path placement
+
+source flow/dpd_path/setup.tcl
+source flow/common/stage.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/common/rows.tcl
+open_stage 2_pdn
+set_routing_layers -signal $signal_layers
+
+# Find the rows
+set block [ord::get_db_block]
+set row_ys [lsort -integer -unique [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+
+# Fix each SRAM's read-data registers right below its DOUT pins
+# The DOUT pins may drive at most 64 fF, so the registers go into the top rows
+# right below them.
+set read_data {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                lappend read_data [list [$load getInst] [shape_centre [$iterm getBBox]]]
+            }
+        }
+    }
+}
+set used [fix_in_rows $read_data [lreverse $row_ys]]
+puts "floorplan: [llength $read_data] read-data registers fixed below the SRAM pins in $used rows"
+
+# Fix the port registers in the bottom rows, under their pins
+# One budget serves every instance only if each port path stays inside the
+# pin's own corner of the partition.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set centre [shape_centre [$bterm getBBox]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        if {([$bterm getIoType] eq "INPUT" && $pin eq "D") || ([$bterm getIoType] eq "OUTPUT" && $pin eq "Q")} {
+            lappend port_registers [list $inst $centre]
+        }
+    }
+}
+set used [fix_in_rows $port_registers $row_ys]
+puts "floorplan: [llength $port_registers] port registers fixed under their pins in $used rows"
+
+# Place roughly to learn where the flops lie
+global_placement -density $place_density
+stitch_scan_chains $scan_chains scan_in scan_out
+
+# Place again, timing-driven, with the chains
+global_placement -density $place_density -timing_driven
+check_timing_setup
+save_stage 3_1_global
+write_verilog $results/3_1_global.v
+
+# Buffer the ports, then repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_enable_tree $scan_enable
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros R0
+
+# Connect the new cells' supplies
+global_connect
+check_supplies VDD VSS
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/3_place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/3_place_hold.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -format end > $results/3_place_setup_end.rpt
+report_checks -corner fast -path_delay min -group_path_count 200 -sort_by_slack -format end > $results/3_place_hold_end.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Report the functional mode alone, as sign-off times it
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -format end > $results/3_place_func_setup_end.rpt
+puts "timing: functional mode"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+save_stage 3_place
+write_verilog $results/3_place.v

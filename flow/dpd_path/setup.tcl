@@ -1,0 +1,75 @@
+# dpd_path layout settings
+
+# Design and files
+set design dpd_path
+set results [expr {[info exists ::env(PATH_RESULTS)] ? $::env(PATH_RESULTS) : "build/dpd_path"}]
+set netlist [expr {[info exists ::env(PATH_NETLIST)] ? $::env(PATH_NETLIST) : "build/synth_path/dpd_path.v"}]
+set sdc_file constraints/dpd_path.sdc
+set threads 8
+
+# Kit views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_256x48_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef]
+# The SRAM views are the flow's copies with a readable capacitance limit.
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $results/views/${sram}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $results/views/${sram}_fast_1p32V_m55C.lib]]
+set rc_script $platform/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Floorplan
+# Two SRAMs of 596.48 um side by side, each with 10 um of halo at the sides,
+# give 1,212.96 um. The remaining width forms the gap between them and keeps
+# the rows on the 0.48 um site grid.
+set die_width 1250.0
+set core_space 2.4
+set sram_side_halo 10.0
+set sram_top_halo 2.52
+set sram_pin_halo 20.16
+set utilization 0.53
+# The height comes from the synthesized cell area, with every flop counted as
+# its scan twin, plus both SRAMs, at 53% of the core. An empty value derives it.
+set die_height ""
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Pins on the bottom edge, in data-flow order from west to east
+set pin_layers {Metal2 Metal4}
+set pin_pitch 1.44
+set pin_east_space 20.16
+set pin_groups {
+    smp_valid smp_i* smp_q*
+    thr_valid thr_write thr_index* thr_data*
+    cfg_valid cfg_write cfg_pair cfg_addr* cfg_data*
+    seg_out* seg_in*
+    clk rst_n
+    out_valid out_i* out_q*
+    rb_valid rb_data*
+    scan_en test_mode scan_in* scan_out*
+}
+
+# Scan
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 4
+set scan_enable scan_en
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 2.0
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.62

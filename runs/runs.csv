@@ -1,0 +1,5 @@
+run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,2026-12-23,dpd_path,synthesis,feac104,,,,,,432332,18937 cells with 2624 flops and 2 SRAMs; outline 1250 x 721.98 um at 53%
+002,2026-12-23,dpd_path,placement,feac104,0.924,0.000,-0.697,,,487466,SRAM outputs held to 64 fF with read-data registers at the pins; ideal clocks; not routed
+003,2026-12-23,dpd_path,placement,feac104,0.750,0.000,-0.695,,,488481,port registers and scan chain ends at the pins; mode func WNS 0.797; hold misses all at SRAM inputs before CTS
+004,2026-12-23,dpd_path,global placement (CI leg),feac104,0.750,0.000,-0.695,,,488481,make ci-path in 37 s; every check seen to fail on a spoiled input
