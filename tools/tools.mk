@@ -24,5 +24,6 @@ layout_strict = LAYOUT_SCRIPT=$(1) laypnr --no-guess -no_init -no_splash -thread
 # Equivalence of a netlist with its RTL: $(call equivalence,options)
 equivalence = python3 tools/equiv.py --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(1)
 
-# Four-state simulation
+# Four-state simulation: $(call simulate,file list,top,seed,plusargs)
 SIMULATE = poppy sim
+simulate = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
