@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all test bench model cases lint
+.PHONY: all test bench bench-4state model cases
 
 all: test
 
@@ -22,3 +22,9 @@ cases:
 
 bench:
 	bash tests/run_bench.sh
+
+# Run one testbench run in four-state simulation
+TEST ?= +test=workload
+bench-4state:
+	bash tests/run_bench.sh --models-only
+	$(call simulate,tb/files.f,dpd_top_tb,1,$(TEST) +period_ns=7.519)

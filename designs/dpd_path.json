@@ -37,6 +37,8 @@
       "rtl/output_align.sv",
       "rtl/axi_write_slice.sv",
       "rtl/dpd_top.sv",
+      "tb/dpd_ref_pkg.sv",
+      "tb/axi_channel_check.sv",
       "tb/dpd_top_tb.sv"
     ],
     "inc": [],
@@ -46,7 +48,14 @@
     "seconds": 40,
     "instance": "dut.u_path_a1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config_mix",
+      "+test=reset_traffic",
+      "+test=load_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=bus +seed=1",
+      "+test=bus +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

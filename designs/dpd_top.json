@@ -44,6 +44,8 @@
   "bench": {
     "top": "dpd_top_tb",
     "files": [
+      "tb/dpd_ref_pkg.sv",
+      "tb/axi_channel_check.sv",
       "tb/dpd_top_tb.sv"
     ],
     "inc": [],
@@ -52,12 +54,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config_mix",
+      "+test=reset_traffic",
+      "+test=load_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=bus +seed=1",
+      "+test=bus +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
   "macros": [
+    "dpd_path",
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
