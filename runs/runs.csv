@@ -3,3 +3,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,2026-12-23,dpd_path,placement,feac104,0.924,0.000,-0.697,,,487466,SRAM outputs held to 64 fF with read-data registers at the pins; ideal clocks; not routed
 003,2026-12-23,dpd_path,placement,feac104,0.750,0.000,-0.695,,,488481,port registers and scan chain ends at the pins; mode func WNS 0.797; hold misses all at SRAM inputs before CTS
 004,2026-12-23,dpd_path,global placement (CI leg),feac104,0.750,0.000,-0.695,,,488481,make ci-path in 37 s; every check seen to fail on a spoiled input
+005,2026-12-23,dpd_top,global route (empty floorplan),85e5bb1,,,,0,,,R6: 130 nets in each 39.76 um channel on 82 + 82 tracks; no overflow; tightest gcell 113% of detailed-routing fill
+006,2026-12-23,dpd_top,placement,85e5bb1,0.625,0.000,0.045,0,,247185,top in the spine with partitions as abstracts; partition pins timed by the 50% budget; ideal clocks; mode func WNS 0.962

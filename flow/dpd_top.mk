@@ -1,0 +1,140 @@
+# dpd_top synthesis and layout
+
+TOP_RESULTS := $(BUILD)/dpd_top
+TOP_SYNTH := $(TOP_RESULTS)/synth
+TOP_CHANNELS := $(TOP_RESULTS)/channels
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_CELL_LIB := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dpd_top.json'))['files']))")
+TOP_FLOW := flow/dpd_top/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl
+TOP_PARTITION_DB ?= $(BUILD)/dpd_path/2_pdn.odb
+TOP_CHECK_LEFS := $(TOP_RESULTS)/views/dpd_path.lef
+
+export TOP_PARTITION_LEF := $(TOP_RESULTS)/views/dpd_path.lef
+
+# Partition timing views by corner, once the partition has them
+export TOP_PARTITION_LIB_SLOW ?=
+export TOP_PARTITION_LIB_FAST ?=
+
+# Run the top's steps on four threads
+$(TOP_RESULTS)/%: LAYOUT_THREADS = 4
+$(TOP_RESULTS)/%: SYNTH_THREADS = 4
+
+.PHONY: top-synth top-abstract top-floorplan top-pdn top-place top-channels top-channels-placed top-early top-picture \
+	check-top-floorplan check-top-floorplan-selftest ci-top clean-top
+
+# Synthesize with the partitions as black boxes
+$(TOP_SYNTH)/dpd_top.v: $(TOP_RTL) constraints/dpd_top.sdc tools/synth.tcl designs/dpd_top.json
+	mkdir -p $(TOP_SYNTH)
+	printf '%s\n' $(TOP_RTL) > $(TOP_SYNTH)/files.f
+	$(call synthesize,top=dpd_top files=$(TOP_SYNTH)/files.f 'reset=rst_n axi_rst_n' blackbox=dpd_path \
+		liberty=$(TOP_CELL_LIB) lef=$(TOP_PLATFORM)/lef/sg13g2_tech.lef:$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+		sdc=constraints/dpd_top.sdc sdc_dir=/opt/signoff out=$(TOP_SYNTH) keep_cells=sg13g2_slgcp_1 \
+		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(TOP_SYNTH)/synth.log)
+	grep -h '^area\|registers' $(TOP_SYNTH)/area.rpt $(TOP_SYNTH)/results.rpt | head -5
+
+top-synth: $(TOP_SYNTH)/dpd_top.v
+
+# Write the partition abstract from the partition's floorplan database
+$(TOP_PARTITION_LEF): $(TOP_PARTITION_DB) flow/dpd_top/abstract.tcl
+	mkdir -p $(@D)
+	TOP_PARTITION_DB=$(TOP_PARTITION_DB) $(call layout,flow/dpd_top/abstract.tcl,$(TOP_RESULTS)/views/abstract.log)
+	grep -E '^ *(SIZE|CLASS)' $@
+
+top-abstract: $(TOP_PARTITION_LEF)
+
+# Lay out stage by stage
+$(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_LEF) flow/dpd_top/floorplan.tcl $(TOP_FLOW)
+	$(call layout,flow/dpd_top/floorplan.tcl,$(TOP_RESULTS)/1_floorplan.log)
+
+$(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb flow/dpd_top/pdn.tcl
+	$(call layout,flow/dpd_top/pdn.tcl,$(TOP_RESULTS)/2_pdn.log)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb flow/dpd_top/place.tcl constraints/dpd_top_budget.sdc
+	$(call layout,flow/dpd_top/place.tcl,$(TOP_RESULTS)/3_place.log)
+
+top-floorplan: $(TOP_RESULTS)/1_floorplan.odb
+top-pdn: $(TOP_RESULTS)/2_pdn.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# Route the sample buses through the empty floorplan
+# The channel netlist joins each bus bit straight to its partition pin, so the
+# channels carry the whole bus before any top logic is placed.
+$(TOP_CHANNELS)/channels.v: flow/dpd_top/channel_netlist.tcl
+	mkdir -p $(@D)
+	tclsh flow/dpd_top/channel_netlist.tcl $@
+
+$(TOP_CHANNELS)/channels.odb: $(TOP_CHANNELS)/channels.v $(TOP_PARTITION_LEF) constraints/dpd_top.sdc \
+		flow/dpd_top/floorplan.tcl flow/dpd_top/pdn.tcl flow/dpd_top/channels.tcl $(TOP_FLOW)
+	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/floorplan.tcl,$(TOP_CHANNELS)/1_floorplan.log)
+	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/pdn.tcl,$(TOP_CHANNELS)/2_pdn.log)
+	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/channels.tcl,$(TOP_CHANNELS)/channels.log)
+
+top-channels: $(TOP_CHANNELS)/channels.odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_CHANNELS)/channels.def --lef $(TOP_CHECK_LEFS) \
+		--guides $(TOP_CHANNELS)/channels.guides --congestion $(TOP_CHANNELS)/congestion.rpt \
+		--route-log $(TOP_CHANNELS)/channels.log
+
+# Route the placed top globally and count the channels again
+$(TOP_RESULTS)/channels.odb: $(TOP_RESULTS)/3_place.odb flow/dpd_top/channels.tcl
+	TOP_CHANNEL_STAGE=3_place $(call layout,flow/dpd_top/channels.tcl,$(TOP_RESULTS)/channels.log)
+
+top-channels-placed: $(TOP_RESULTS)/channels.odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/channels.def --lef $(TOP_CHECK_LEFS) \
+		--guides $(TOP_RESULTS)/channels.guides --congestion $(TOP_RESULTS)/congestion.rpt \
+		--route-log $(TOP_RESULTS)/channels.log
+
+# Hold the placed top to its floorplan
+check-top-floorplan: $(TOP_RESULTS)/3_place.odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) --chains 16:4
+
+# See the check fail on a turned partition, a wide channel, an overflowing channel and a cut chain
+check-top-floorplan-selftest: $(TOP_CHANNELS)/channels.odb $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(TOP_RESULTS)/selftest
+	sed 's/^\( *- u_path_a1 dpd_path .*\) N ;/\1 FN ;/' $(TOP_CHANNELS)/channels.def > $(TOP_RESULTS)/selftest/turned.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/selftest/turned.def --lef $(TOP_CHECK_LEFS) \
+		| tee $(TOP_RESULTS)/selftest/turned.log | grep -E '^check_top_floorplan: PASS'
+	grep -q 'u_path_a1 has orientation FN' $(TOP_RESULTS)/selftest/turned.log
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r'(u_path_b[12] dpd_path .*?\( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 2000), text), end='')" \
+		$(TOP_CHANNELS)/channels.def > $(TOP_RESULTS)/selftest/wide.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/selftest/wide.def --lef $(TOP_CHECK_LEFS) \
+		| tee $(TOP_RESULTS)/selftest/wide.log | grep -E '^check_top_floorplan: PASS'
+	grep -q 'channel is 41.76 um wide' $(TOP_RESULTS)/selftest/wide.log
+	printf 'Total 1000 900 90.0%% 0 / 12 / 12\n' > $(TOP_RESULTS)/selftest/overflow.log
+	printf 'violation type: Vertical congestion\n\tcomment: capacity:8 usage:20 congestion:12\n\tbbox = (1303.2, 1500.0) - (1310.4, 1507.2) on Layer -\n' \
+		> $(TOP_RESULTS)/selftest/overflow.rpt
+	! python3 scripts/check_top_floorplan.py --def $(TOP_CHANNELS)/channels.def --lef $(TOP_CHECK_LEFS) \
+		--guides $(TOP_CHANNELS)/channels.guides --congestion $(TOP_RESULTS)/selftest/overflow.rpt \
+		--route-log $(TOP_RESULTS)/selftest/overflow.log | tee $(TOP_RESULTS)/selftest/overflow.out \
+		| grep -E '^check_top_floorplan: PASS'
+	grep -q 'upper channel overflows by 12 tracks' $(TOP_RESULTS)/selftest/overflow.out
+	sed '0,/ SCD ) /s/( [^ ]* SCD ) //' $(TOP_RESULTS)/3_place.def > $(TOP_RESULTS)/selftest/cut.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/selftest/cut.def --lef $(TOP_CHECK_LEFS) --chains 16:4 \
+		| tee $(TOP_RESULTS)/selftest/cut.log | grep -E '^check_top_floorplan: PASS'
+	grep -q 'scan flops are on no chain' $(TOP_RESULTS)/selftest/cut.log
+	@echo "check_top_floorplan selftest: every bad input failed as expected"
+
+# Judge the top's constraints early on its synthesized netlist
+top-early: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_LEF)
+	signoff run signoff/dpd_top.toml --early $(TOP_SYNTH)/dpd_top.v --out $(BUILD)/signoff/dpd_top.early
+
+# Draw a stage, the placed top by default
+TOP_PICTURE_STAGE ?= 3_place
+top-picture:
+	PICTURE_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
+	PICTURE_LEFS="$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_PARTITION_LEF)" \
+	PICTURE_DEF=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).def PICTURE_PNG=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).png \
+	PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
+		> $(TOP_RESULTS)/picture.log 2>&1
+	ls -l $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).png
+
+# Run the top's leg of CI
+ci-top:
+	$(MAKE) top-early
+	$(MAKE) top-channels
+	$(MAKE) check-top-floorplan
+	$(MAKE) check-top-floorplan-selftest
+
+clean-top:
+	rm -rf $(TOP_RESULTS)

@@ -1,0 +1,71 @@
+# dpd_top layout settings
+
+# Design and files
+set design dpd_top
+set results [expr {[info exists ::env(TOP_RESULTS)] ? $::env(TOP_RESULTS) : "build/dpd_top"}]
+set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/dpd_top/synth/dpd_top.v"}]
+set sdc_file constraints/dpd_top.sdc
+set budget_sdc constraints/dpd_top_budget.sdc
+set threads 4
+
+# Kit views and the partition's abstract
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $::env(TOP_PARTITION_LEF)]
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach corner {slow fast} {
+    set variable TOP_PARTITION_LIB_[string toupper $corner]
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        dict lappend corner_libs $corner $::env($variable)
+    }
+}
+set rc_script $platform/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set partition dpd_path
+
+# Floorplan
+# The die is two partitions and a channel wide, plus margins, at 1.3:1. The
+# spine takes the height that the partitions and margins leave.
+set margin 30.0
+set channel 40.0
+set aspect 1.3
+set site CoreSite
+set partition_halo 1
+set site_width 0.48
+
+# Pins
+# Each sample bus spreads around its channel on both vertical layers, two
+# tracks apart, so each layer carries a pin every fourth track.
+set bus_pin_step 0.96
+set bus_pin_layers {Metal2 Metal4}
+set side_pin_step 0.84
+set side_pin_layers {Metal3 Metal5}
+
+# Power grid
+set rail_width 0.44
+set strap_pitch 75.6
+set tm1_width 2.2
+set tm1_spacing 4.0
+set tm2_width 4.0
+set tm2_spacing 4.0
+set tm2_offset 20.0
+
+# Scan
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable scan_en
+set scan_first_chain 16
+set scan_chains 4
+set scan_band 20.0
+set scan_avoid_end {u_*_reset.stages\[0\]*}
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.55
+set slice_reach 200.0
