@@ -28,3 +28,12 @@ TEST ?= +test=workload
 bench-4state:
 	bash tests/run_bench.sh --models-only
 	$(call simulate,tb/files.f,dpd_top_tb,1,$(TEST) +period_ns=7.519)
+
+# Check that no asynchronously cleared flop feeds an SRAM input
+check-sram-inputs:
+	python3 scripts/check_sram_inputs.py $(PATH_RESULTS)/3_place.v
+
+# Show the SRAM input check failing on a spoiled netlist
+check-sram-inputs-selftest:
+	! python3 scripts/check_sram_inputs.py tests/cases/sram_inputs_async.v
+	@echo "check_sram_inputs selftest: the spoiled netlist failed as expected"
