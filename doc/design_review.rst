@@ -26,8 +26,9 @@ found while the interface specification was written.
      - Separate threshold port (``thr_*``, cycle 8) and coefficient port
        (``cfg_*``, cycle 10). Both words of a pair are written at one edge,
        the slot's tap-0 access.
-     - Testbench case ``config_mix`` (writes at spacings 0 to 4), case
-       ``workload`` (full load in address order, readback of every word)
+     - Testbench runs ``+test=config_mix`` (writes at spacings 0 to 4) and
+       ``+test=workload`` (full load in address order, readback of every
+       word), passing in runs/007
    * - R2
      - A pair read at beat j leaves over two cycles and collides with the
        read at beat j+1 on a 48-bit readback port. A threshold read a few
@@ -35,8 +36,8 @@ found while the interface specification was written.
      - high
      - ``rb_data`` is 96 bits, a pair is read in one cycle, and threshold
        reads are carried to the same stage (partition cycle 15).
-     - Testbench case ``config_mix`` (back-to-back reads in every order, read
-       after write to one address)
+     - Testbench run ``+test=config_mix`` (back-to-back reads in every
+       order, read after write to one address), passing in runs/007
    * - R3
      - ``rst_n`` falls just before an edge at which the SRAM enables are high.
        A cleared enable register changes inside the SRAM's setup window, and
@@ -46,9 +47,9 @@ found while the interface specification was written.
      - SRAM address, data and enable registers have no asynchronous clear,
        the enables are cleared synchronously, and a pair is written at one
        edge.
-     - Testbench run with ``rst_n`` asserted in each cycle of a coefficient
-       load, checked by readback of whole pairs. Flow check that no SRAM
-       input is driven by a flop with an asynchronous clear.
+     - Testbench run ``+test=load_reset`` (``rst_n`` in each cycle of a
+       coefficient and a threshold load, whole pairs on readback), passing in
+       runs/007. ``make check-sram-inputs`` on the placed partition, in CI
    * - R4
      - Slot 99 is a full-scale sample and slot 100 a read. The path's result
        for slot 100 is the tap-1 tail of sample 99, while the readback beat
@@ -56,8 +57,8 @@ found while the interface specification was written.
      - medium
      - ``out_valid`` is the slot's own valid bit, so memory tails before an
        empty slot are dropped. The model does the same.
-     - Testbench case ``config_mix`` (full-scale sample, then a read beat,
-       then an idle slot)
+     - Testbench run ``+test=config_mix`` (full-scale sample, then a read
+       beat, then an idle slot), passing in runs/007
    * - R5
      - ``rst_n`` rises before edge k. The input valid flop is still in reset
        at edges k and k+1, so a beat at edge k is lost although the plan only
@@ -66,9 +67,9 @@ found while the interface specification was written.
      - The interface specification gives the first edge at which a beat or a
        handshake is taken after each reset (k+2 and k+3) and the minimum
        reset length (2 cycles).
-     - Testbench case ``reset_traffic`` and the reset runs (beats and
-       handshakes at each of the first edges after release, each reset at
-       2 cycles alone and together)
+     - Testbench runs ``+test=reset_traffic`` and ``+test=resets`` (beats
+       and handshakes at each of the first edges after release, each reset
+       at 2 cycles alone and together), passing in runs/007
    * - R6
      - The 40 um channels need 132 nets over 790 um. Metal2 and Metal4 give
        166 raw tracks, and 99 to 133 with the usual routing-resource
@@ -79,16 +80,17 @@ found while the interface specification was written.
        cells, no power below TopMetal1 and no resource reduction. Pins are
        spread along the die margin on two layers. Clock and resets enter at
        the west edge.
-     - Global route of the empty top floorplan with the partition abstracts
-       (run record in ``runs/``), then the top's routed layout
+     - ``make top-channels``: global route of the empty top floorplan with
+       the partition abstract, no overflow in either channel (runs/005, in
+       CI). The top's routed layout is still to come
    * - R7
      - Three SRAMs side by side need 1,789 um against 1,250 um, and 3,072
        words need 1,536 beats against 1,200 cycles.
      - medium
      - ``TAPS`` = 2 is built. The specification states what ``TAPS`` = 3
        would need. The planned size is corrected, not the taps.
-     - First synthesis cell count (``runs/``), testbench figure
-       ``coef_load_cycles``
+     - First synthesis cell count (runs/001), testbench figure
+       ``coef_load_cycles`` of 1,024 (runs/007)
    * - S1
      - The plan says that coefficients survive ``rst_n`` but not whether the
        thresholds do. If they are cleared, every magnitude falls into one end
@@ -98,8 +100,9 @@ found while the interface specification was written.
      - high
      - Thresholds keep their values through both resets, like the
        coefficients, and are undefined only after power-up.
-     - Testbench case ``reset_traffic`` (samples after ``rst_n`` with no
-       reload, against the configuration loaded before it)
+     - Testbench runs ``+test=reset_traffic`` and ``+test=resets``
+       (samples after ``rst_n`` with no reload, against the configuration
+       loaded before it), passing in runs/007
    * - S2
      - A request on its way to the SRAMs is cleared asynchronously by
        ``rst_n`` in the cycle before it reaches the enable registers. The
@@ -110,5 +113,4 @@ found while the interface specification was written.
      - The top derives a second reset that is asserted and released on clock
        edges. It resets the configuration decoder and the partitions, so no
        request changes inside a setup window.
-     - Testbench run with ``rst_n`` asserted in each cycle of a coefficient
-       load (as R3)
+     - Testbench run ``+test=load_reset`` (as R3), passing in runs/007
