@@ -6,3 +6,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,2026-12-23,dpd_top,global route (empty floorplan),85e5bb1,,,,0,,,R6: 130 nets in each 39.76 um channel on 82 + 82 tracks; no overflow; tightest gcell 113% of detailed-routing fill
 006,2026-12-23,dpd_top,placement,85e5bb1,0.625,0.000,0.045,0,,247185,top in the spine with partitions as abstracts; partition pins timed by the 50% budget; ideal clocks; mode func WNS 0.962
 007,2026-12-23,both,testbench,6fa1211,,,,,,,8 runs pass; throughput 100%, latency 26, load 1024, bus latency 2, bus throughput 100%; mutants and coverage pass with 7 survivors
+008,2026-12-23,both,mutants,9fb43ad,,,,,,,partition testbench catches 3 survivors; 4 unreachable survivors listed with reasons
