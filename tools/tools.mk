@@ -27,3 +27,8 @@ equivalence = python3 tools/equiv.py --threads $(EQUIV_THREADS) --wall $(EQUIV_W
 # Four-state simulation: $(call simulate,file list,top,seed,plusargs)
 SIMULATE = poppy sim
 simulate = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
+
+# Four-state simulation of a netlist with the kit's cell models and no timing: $(call simulate_netlist,argument file,top)
+NETLIST_SIM_THREADS ?= 2
+simulate_netlist = $(SIMULATE) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
+	-f $(1) --top $(2) --seed 1
