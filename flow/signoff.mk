@@ -1,0 +1,135 @@
+# Sign-off of both levels and the project's own checks
+
+OWN_CHECKS = $(BUILD)/own_checks
+FLAT_RESULTS ?= $(BUILD)/flat
+OWN_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# Check the newest stitched netlist of each level, routed once it exists
+# make signoff sets OWN_STAGE=6_final, so that a missing routed netlist fails.
+OWN_STAGE ?=
+own_stage = $(if $(OWN_STAGE),$(1)/$(OWN_STAGE)$(2),$(or $(lastword $(wildcard $(1)/3_place$(2) $(1)/6_final$(2))),$(1)/6_final$(2)))
+own_netlist = $(call own_stage,$(1),.v)
+OWN_PATH_NETLIST = $(call own_netlist,$(PATH_RESULTS))
+OWN_TOP_NETLIST = $(call own_netlist,$(TOP_RESULTS))
+OWN_SIMULATE = '$(call simulate_netlist,{args},{top})'
+
+OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-targets
+
+.PHONY: signoff own-checks own-checks-selftest $(OWN_CHECK_STEPS)
+
+# Shift a pattern through every chain of each level
+own-scan-path:
+	python3 scripts/check_scan.py --top dpd_path --chains 4 --netlist $(OWN_PATH_NETLIST) \
+		--work $(OWN_CHECKS)/scan_path --simulate $(OWN_SIMULATE)
+
+own-scan-top:
+	python3 scripts/check_scan.py --top dpd_top --chains 20 --netlist $(OWN_TOP_NETLIST) \
+		--block $(OWN_PATH_NETLIST):4 --work $(OWN_CHECKS)/scan_top --simulate $(OWN_SIMULATE)
+
+# Reset each level from the all-unknown state
+own-reset-path:
+	python3 scripts/check_reset.py --top dpd_path --netlist $(OWN_PATH_NETLIST) \
+		--work $(OWN_CHECKS)/reset_path --simulate $(OWN_SIMULATE)
+
+own-reset-top:
+	python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_TOP_NETLIST) --block $(OWN_PATH_NETLIST) \
+		--work $(OWN_CHECKS)/reset_top --simulate $(OWN_SIMULATE)
+
+# Hold the final layouts and the flat timing to the targets that sign-off does not measure
+own-targets:
+	python3 scripts/check_targets.py --path-def $(PATH_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def \
+		--path-lef $(OWN_LEF)/sg13g2_stdcell.lef $(OWN_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --flat $(FLAT_RESULTS) --sdc $(wildcard constraints/*.sdc)
+
+# Run every own check on what is built, and fail if any fails
+own-checks:
+	@mkdir -p $(OWN_CHECKS)
+	@rm -f $(OWN_CHECKS)/failed
+	@for step in $(OWN_CHECK_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || echo $$step >> $(OWN_CHECKS)/failed; \
+	done
+	@if [ -s $(OWN_CHECKS)/failed ]; then echo "own checks failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi
+	@echo "own checks: all passed"
+
+# See each own check fail on a bad input
+OWN_BAD = $(OWN_CHECKS)/selftest
+own-checks-selftest:
+	rm -rf $(OWN_BAD)
+	mkdir -p $(OWN_BAD)
+
+	# Cut a chain at its first scan flop
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(OWN_PATH_NETLIST) > $(OWN_BAD)/path_cut.v
+	! python3 scripts/check_scan.py --top dpd_path --chains 4 --netlist $(OWN_BAD)/path_cut.v \
+		--work $(OWN_BAD)/scan_cut --simulate $(OWN_SIMULATE) > $(OWN_BAD)/scan_cut.log
+	grep -E '^FAIL (chain .* feeds nothing|.* scan flops are on no chain)' $(OWN_BAD)/scan_cut.log
+
+	# Take the scan enable off one flop, which the trace cannot see
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(OWN_PATH_NETLIST) > $(OWN_BAD)/path_no_enable.v
+	! python3 scripts/check_scan.py --top dpd_path --chains 4 --netlist $(OWN_BAD)/path_no_enable.v \
+		--work $(OWN_BAD)/scan_no_enable --simulate $(OWN_SIMULATE) > $(OWN_BAD)/scan_no_enable.log
+	grep -E '^  chain [0-9]+: [0-9]+ flops, [0-9]+ bits compared, [1-9][0-9]* mismatches' $(OWN_BAD)/scan_no_enable.log
+
+	# Take the reset off every flop of the partition
+	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(OWN_PATH_NETLIST) > $(OWN_BAD)/path_no_reset.v
+	! python3 scripts/check_reset.py --top dpd_path --netlist $(OWN_BAD)/path_no_reset.v \
+		--work $(OWN_BAD)/reset_path --simulate $(OWN_SIMULATE) > $(OWN_BAD)/reset_path.log
+	grep -E '^  out_valid: unknown in [1-9]' $(OWN_BAD)/reset_path.log
+
+	# Take the reset off every flop of the top's own logic
+	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(OWN_TOP_NETLIST) > $(OWN_BAD)/top_no_reset.v
+	! python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_BAD)/top_no_reset.v --block $(OWN_PATH_NETLIST) \
+		--work $(OWN_BAD)/reset_top --simulate $(OWN_SIMULATE) > $(OWN_BAD)/reset_top.log
+	grep -E '^  (dac_valid|s_axi_awready): unknown in [1-9]' $(OWN_BAD)/reset_top.log
+
+	# Drop the SRAMs, widen both channels by 2 um, stretch the die and skew one partition's clock
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r'(u_path_b[12] dpd_path .*?\( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 2000), text); \
+		print(re.sub(r'DIEAREA \( 0 0 \) \( (\d+) (\d+) \)', lambda m: 'DIEAREA ( 0 0 ) ( %s %d )' % (m.group(1), int(m.group(2)) * 12 // 10), text), end='')" \
+		$(call own_stage,$(TOP_RESULTS),.def) > $(OWN_BAD)/top_wide.def
+	mkdir -p $(OWN_BAD)/flat/func_slow $(OWN_BAD)/flat/func_fast
+	printf 'key\tvalue\nperiod\t7.5190\nunextracted\t-\nclock_mean_top\t1.0000\nclock_mean_u_path_a1\t1.3000\nclock_mean_u_path_a2\t1.0000\nclock_mean_u_path_b1\t1.0000\nclock_mean_u_path_b2\t1.0000\n' \
+		> $(OWN_BAD)/flat/func_slow/summary.tsv
+	sed 's/^unextracted\t-$$/unextracted\ttop/; s/^clock_mean_u_path_a1\t.*/clock_mean_u_path_a1\t1.0000/' \
+		$(OWN_BAD)/flat/func_slow/summary.tsv > $(OWN_BAD)/flat/func_fast/summary.tsv
+	printf 'create_clock -name clk -period 7.519 [get_ports clk]\nset_max_transition 0.3 -clock_path [all_clocks]\n' > $(OWN_BAD)/clock_slew.sdc
+	grep -v ' RM_IHPSG13_1P_256x48_c2_bm_bist + ' $(call own_stage,$(PATH_RESULTS),.def) > $(OWN_BAD)/path_no_sram.def
+	! python3 scripts/check_targets.py --path-def $(OWN_BAD)/path_no_sram.def \
+		--path-lef $(OWN_LEF)/sg13g2_stdcell.lef $(OWN_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --top-def $(OWN_BAD)/top_wide.def --flat $(OWN_BAD)/flat \
+		--sdc $(OWN_BAD)/clock_slew.sdc > $(OWN_BAD)/targets.log
+	grep -E '^FAIL partition utilization: 4[0-9].[0-9]%' $(OWN_BAD)/targets.log
+	grep -E '^FAIL upper channel width \(a1 to b1\): 41.76 um' $(OWN_BAD)/targets.log
+	grep -E '^FAIL die aspect ratio' $(OWN_BAD)/targets.log
+	grep -E '^FAIL clock arrival u_path_a1 against top, func_slow: \+300 ps' $(OWN_BAD)/targets.log
+	grep -E '^FAIL clock arrival across levels, func_fast: .*without parasitics' $(OWN_BAD)/targets.log
+	grep -E '^FAIL clock-tree slew: .*no clock-tree slew report' $(OWN_BAD)/targets.log
+	@echo "own checks selftest: every bad input failed as expected"
+
+# Rebuild both levels from a clean build to GDS, then run sign-off and every own check
+# A check that fails lets the later ones run, and the target fails at the end.
+# Only SIGNOFF PASS counts, so an open verdict fails here too.
+SIGNOFF_FAILED = $(BUILD)/signoff_failed
+signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).log; \
+	tail -1 $(BUILD)/signoff_$(1).log | grep -qx 'SIGNOFF PASS' || echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)" >> $(SIGNOFF_FAILED)
+
+signoff:
+	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
+		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(SIGNOFF_FAILED)
+
+	# Partition to GDS, its views, then its sign-off
+	$(MAKE) path-route
+	$(MAKE) path-views
+	$(call signoff_level,dpd_path)
+
+	# Top to GDS, then its sign-off
+	$(MAKE) top-route
+	$(MAKE) top-gds
+	$(call signoff_level,dpd_top)
+
+	# Flat timing on both levels' parasitics, then the own checks of the routed netlists
+	$(MAKE) flat-timing || echo "flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks OWN_STAGE=6_final || echo "own checks failed" >> $(SIGNOFF_FAILED)
+
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: PASS"
