@@ -174,6 +174,12 @@ Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 corners, with 5% on-chip variation, 0.22 ns of setup uncertainty and 50 ps of
 hold uncertainty.
 
+Across the hierarchy, the mean clock arrival at each partition's registers
+must lie within 150 ps (2% of the period) of the mean arrival at the top's
+registers, at both corners. That is the window that sign-off allows between
+the registers of one port's paths, and it keeps one budget set valid for all
+four instances. Insertion delay has no limit of its own and is reported.
+
 Each reset pin gives two internal resets. The first is asserted at once and
 released after two clock edges, and clears the top's port registers and the
 passing-bus slices. The second is asserted and released only after clock
