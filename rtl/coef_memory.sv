@@ -218,7 +218,9 @@ module coef_memory #(
   end
 
   // Load a read, then load zero once after it
-  assign readback_load = coef_line_valid[14] | threshold_line_valid[14] | rb_valid;
+  // Keep the gate open in reset as well. The reset can be low from power-up with no falling
+  // edge, and the clear must then act at a clock edge, or the merge gets power-up content.
+  assign readback_load = coef_line_valid[14] | threshold_line_valid[14] | rb_valid | !rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

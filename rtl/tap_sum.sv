@@ -95,7 +95,9 @@ module tap_sum #(
   logic output_load;
   logic output_clk;
 
-  assign output_load = sum_valid | out_valid;
+  // Keep the gate open in reset as well. The reset can be low from power-up with no falling
+  // edge, and the clear must then act at a clock edge, or the lanes get power-up content.
+  assign output_load = sum_valid | out_valid | !rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
