@@ -10,7 +10,7 @@ all: test
 include tools/tools.mk
 include flow/dpd_path.mk
 include flow/dpd_top.mk
--include flow/flat.mk
+include flow/flat.mk
 include flow/signoff.mk
 
 # Run the testbench and the model checks
