@@ -15,8 +15,8 @@ PATH_FLOW := flow/dpd_path/setup.tcl flow/common/stage.tcl flow/common/checks.tc
 export PATH_RESULTS
 export PATH_NETLIST := $(PATH_SYNTH)/dpd_path.v
 
-.PHONY: path-synth path-floorplan path-pdn path-place path-constraints path-checks-selftest path-equiv path-early \
-	path-picture check-floorplan check-floorplan-selftest ci-path clean-path
+.PHONY: path-synth path-floorplan path-pdn path-place path-cts path-grt path-route path-views path-picture-routed \
+	path-cts-selftest path-stream-selftest path-constraints path-checks-selftest path-equiv path-early path-picture check-floorplan check-floorplan-selftest ci-path clean-path
 
 # Copy the SRAM's Liberty with its output capacitance limit in picofarads
 # The kit's views give A_DOUT a max_capacitance of 6.4e-14 in a file whose unit
@@ -49,9 +49,45 @@ $(PATH_RESULTS)/2_pdn.odb: $(PATH_RESULTS)/1_floorplan.odb flow/dpd_path/pdn.tcl
 $(PATH_RESULTS)/3_place.odb: $(PATH_RESULTS)/2_pdn.odb flow/dpd_path/place.tcl
 	$(call layout,flow/dpd_path/place.tcl,$(PATH_RESULTS)/3_place.log)
 
+$(PATH_RESULTS)/4_cts.odb: $(PATH_RESULTS)/3_place.odb flow/dpd_path/cts.tcl
+	$(call layout,flow/dpd_path/cts.tcl,$(PATH_RESULTS)/4_cts.log)
+
+$(PATH_RESULTS)/5_1_grt.odb: $(PATH_RESULTS)/4_cts.odb flow/dpd_path/global_route.tcl
+	$(call layout,flow/dpd_path/global_route.tcl,$(PATH_RESULTS)/5_1_grt.log)
+
+$(PATH_RESULTS)/6_final.odb: $(PATH_RESULTS)/5_1_grt.odb flow/dpd_path/route.tcl
+	$(call layout,flow/dpd_path/route.tcl,$(PATH_RESULTS)/6_final.log)
+
+# Stream the routed DEF with the kit's cell and SRAM layouts
+$(PATH_RESULTS)/6_final.gds: $(PATH_RESULTS)/6_final.odb flow/common/stream_gds.py
+	python3 flow/common/stream_gds.py --def $(PATH_RESULTS)/6_final.def \
+		--lef $(PATH_PLATFORM)/lef/sg13g2_tech.lef --lef $(PATH_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef \
+		--gds $(PATH_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PATH_PLATFORM)/gds/$(PATH_SRAM).gds \
+		--tech $(PATH_PLATFORM)/sg13g2.lyt --map $(PATH_PLATFORM)/sg13g2.map --out $@
+
+# Take the drivers out of the constraints for the views
+$(PATH_RESULTS)/views/dpd_path_views.sdc: constraints/dpd_path.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+# Write each corner's timing view in a session of its own
+$(PATH_RESULTS)/views/dpd_path_%.lib: $(PATH_RESULTS)/6_final.odb flow/dpd_path/views.tcl \
+		$(PATH_RESULTS)/views/dpd_path_views.sdc $(PATH_RESULTS)/views/$(PATH_SRAM)_typ_1p20V_25C.lib
+	VIEW_CORNER=$* $(call layout,flow/dpd_path/views.tcl,$(PATH_RESULTS)/views/dpd_path_$*.log)
+
+$(PATH_RESULTS)/views/dpd_path.lef: $(PATH_RESULTS)/views/dpd_path_slow.lib
+
+PATH_VIEWS := $(foreach corner,slow typ fast,$(PATH_RESULTS)/views/dpd_path_$(corner).lib) $(PATH_RESULTS)/views/dpd_path.lef
+
 path-floorplan: $(PATH_RESULTS)/1_floorplan.odb
 path-pdn: $(PATH_RESULTS)/2_pdn.odb
 path-place: $(PATH_RESULTS)/3_place.odb
+path-cts: $(PATH_RESULTS)/4_cts.odb
+path-grt: $(PATH_RESULTS)/5_1_grt.odb
+path-route: $(PATH_RESULTS)/6_final.gds
+path-views: $(PATH_VIEWS)
 
 # Check the constraints on the placed design, stopping at any name that matches nothing
 path-constraints: $(PATH_RESULTS)/3_place.odb
@@ -89,6 +125,30 @@ path-picture: $(PATH_RESULTS)/3_place.odb
 	PICTURE_DEF=$(PATH_RESULTS)/3_place.def PICTURE_PNG=$(PATH_RESULTS)/3_place.png PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PATH_RESULTS)/picture.log 2>&1
 	ls -l $(PATH_RESULTS)/3_place.png
+
+# Delay an SRAM clock in memory; the SRAM clock check must stop on it
+path-cts-selftest: $(PATH_RESULTS)/4_cts.odb
+	$(call layout,flow/dpd_path/cts_selftest.tcl,$(PATH_RESULTS)/cts_selftest.log)
+
+# Stream without the SRAM layout, which must fail
+path-stream-selftest: $(PATH_RESULTS)/6_final.odb
+	! python3 flow/common/stream_gds.py --def $(PATH_RESULTS)/6_final.def \
+		--lef $(PATH_PLATFORM)/lef/sg13g2_tech.lef --lef $(PATH_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef --gds $(PATH_PLATFORM)/gds/sg13g2_stdcell.gds \
+		--tech $(PATH_PLATFORM)/sg13g2.lyt --map $(PATH_PLATFORM)/sg13g2.map --out $(PATH_RESULTS)/selftest_stream.gds
+	test ! -e $(PATH_RESULTS)/selftest_stream.gds
+
+# Draw the routed partition for the documents
+doc/images/dpd_path_routed.png: $(PATH_RESULTS)/6_final.odb flow/common/picture.tcl flow/common/palette_png.py
+	mkdir -p $(@D)
+	PICTURE_TECH_LEF=$(PATH_PLATFORM)/lef/sg13g2_tech.lef \
+	PICTURE_LEFS="$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef" \
+	PICTURE_DEF=$(PATH_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PATH_RESULTS)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd image=$@ -r flow/common/palette_png.py
+	test $$(stat -c %s $@) -lt 300000
+
+path-picture-routed: doc/images/dpd_path_routed.png
 
 # Run the partition's leg of CI
 ci-path:

@@ -70,3 +70,46 @@ proc check_timing_setup {} {
     }
     puts "constraints: check_setup is clean"
 }
+
+# Report each SRAM clock pin against the registers that its outputs feed
+# The SRAM must not be clocked later than its read-data registers, whose
+# setup holds only what is left of the period after the read.
+proc report_sram_clocks {master file} {
+    set out [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set clock_pin [get_pins [$inst getName]/A_CLK]
+        set registers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+            [get_pins [$inst getName]/A_DOUT*]] -filter "direction == input"]]
+        foreach corner {slow fast} {
+            set sram_arrival [sram_clock_arrival $clock_pin $corner]
+            set earliest ""
+            set latest ""
+            foreach register $registers {
+                set arrival [sram_clock_arrival [get_pins [get_full_name $register]/CLK] $corner]
+                set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+                set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+            }
+            set line [format "%s %s: SRAM clock %.3f ns, %d read-data registers %.3f to %.3f ns" \
+                [$inst getName] $corner $sram_arrival [llength $registers] $earliest $latest]
+            puts $out $line
+            puts "clock tree: $line"
+            if {$sram_arrival > $earliest} {
+                close $out
+                error "the clock of [$inst getName] arrives after its read-data registers at $corner"
+            }
+        }
+    }
+    close $out
+}
+
+# Give the late rising clock arrival at a pin, in ns
+proc sram_clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}

@@ -73,3 +73,28 @@ set sram_strap_offset 2.0
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
+# be larger. The skew bound keeps the port registers near the mean arrival.
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.15
+set hold_margin 0.1
+# The SRAM inputs lose about 80 ps of hold between the global-route estimate
+# and the extracted fast corner, so hold repair counts 0.1 ns more uncertainty
+# at the SRAM clock pins than the SDC's 0.05 ns.
+set sram_hold_uncertainty 0.15
+
+# Routing
+# Metal2 and Metal3 carry most of the pin access, so their capacity is cut
+# most. A cut of 0.65 on Metal2 left gcell edges over the reduced capacity.
+set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Decap cells break the kit's rule M1.b, so the rows take plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views for the top level, one corner a session
+set view_libs [dict merge $corner_libs [dict create \
+    typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $results/views/${sram}_typ_1p20V_25C.lib]]]
