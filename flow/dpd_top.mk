@@ -8,19 +8,31 @@ TOP_CELL_LIB := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dpd_top.json'))['files']))")
 TOP_FLOW := flow/dpd_top/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl
 TOP_PARTITION_DB ?= $(BUILD)/dpd_path/2_pdn.odb
-TOP_CHECK_LEFS := $(TOP_RESULTS)/views/dpd_path.lef
+TOP_PARTITION_VIEWS := $(BUILD)/dpd_path/views
+TOP_PARTITION_GDS := $(BUILD)/dpd_path/6_final.gds
 
+# Take the partition's routed views once it has them, else its floorplan abstract
+# The top's stages depend on a checksum of the views, never on the files
+# themselves, so that no top target can start the partition's own rules.
+TOP_VIEW_FILES := $(wildcard $(addprefix $(TOP_PARTITION_VIEWS)/,dpd_path.lef dpd_path_slow.lib dpd_path_fast.lib))
+ifeq ($(words $(TOP_VIEW_FILES)),3)
+export TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/dpd_path.lef
+export TOP_PARTITION_LIB_SLOW := $(TOP_PARTITION_VIEWS)/dpd_path_slow.lib
+export TOP_PARTITION_LIB_FAST := $(TOP_PARTITION_VIEWS)/dpd_path_fast.lib
+TOP_PARTITION_VIEW := $(TOP_RESULTS)/views/partition.sum
+else
 export TOP_PARTITION_LEF := $(TOP_RESULTS)/views/dpd_path.lef
-
-# Partition timing views by corner, once the partition has them
-export TOP_PARTITION_LIB_SLOW ?=
-export TOP_PARTITION_LIB_FAST ?=
+export TOP_PARTITION_LIB_SLOW :=
+export TOP_PARTITION_LIB_FAST :=
+TOP_PARTITION_VIEW := $(TOP_PARTITION_LEF)
+endif
+TOP_CHECK_LEFS := $(TOP_PARTITION_LEF)
 
 # Run the top's steps on four threads
 $(TOP_RESULTS)/%: LAYOUT_THREADS = 4
 $(TOP_RESULTS)/%: SYNTH_THREADS = 4
 
-.PHONY: top-synth top-abstract top-floorplan top-pdn top-place top-channels top-channels-placed top-early top-picture \
+.PHONY: top-synth top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-channels top-channels-placed top-early top-picture top-picture-routed \
 	check-top-floorplan check-top-floorplan-selftest ci-top clean-top
 
 # Synthesize with the partitions as black boxes
@@ -36,15 +48,23 @@ $(TOP_SYNTH)/dpd_top.v: $(TOP_RTL) constraints/dpd_top.sdc tools/synth.tcl desig
 top-synth: $(TOP_SYNTH)/dpd_top.v
 
 # Write the partition abstract from the partition's floorplan database
-$(TOP_PARTITION_LEF): $(TOP_PARTITION_DB) flow/dpd_top/abstract.tcl
+$(TOP_RESULTS)/views/dpd_path.lef: $(TOP_PARTITION_DB) flow/dpd_top/abstract.tcl
 	mkdir -p $(@D)
-	TOP_PARTITION_DB=$(TOP_PARTITION_DB) $(call layout,flow/dpd_top/abstract.tcl,$(TOP_RESULTS)/views/abstract.log)
+	TOP_PARTITION_DB=$(TOP_PARTITION_DB) TOP_PARTITION_LEF=$@ $(call layout,flow/dpd_top/abstract.tcl,$(TOP_RESULTS)/views/abstract.log)
 	grep -E '^ *(SIZE|CLASS)' $@
 
-top-abstract: $(TOP_PARTITION_LEF)
+top-abstract: $(TOP_RESULTS)/views/dpd_path.lef
+
+# Record the partition's views and GDS, and touch the record only when they change
+$(TOP_RESULTS)/views/partition.sum $(TOP_RESULTS)/views/partition_gds.sum: FORCE
+	mkdir -p $(@D)
+	sha256sum $(if $(findstring gds,$(@F)),$(TOP_PARTITION_GDS),$(TOP_VIEW_FILES)) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
 
 # Lay out stage by stage
-$(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_LEF) flow/dpd_top/floorplan.tcl $(TOP_FLOW)
+$(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW) flow/dpd_top/floorplan.tcl $(TOP_FLOW)
 	$(call layout,flow/dpd_top/floorplan.tcl,$(TOP_RESULTS)/1_floorplan.log)
 
 $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb flow/dpd_top/pdn.tcl
@@ -53,9 +73,29 @@ $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb flow/dpd_top/pdn.tcl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb flow/dpd_top/place.tcl constraints/dpd_top_budget.sdc
 	$(call layout,flow/dpd_top/place.tcl,$(TOP_RESULTS)/3_place.log)
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dpd_top/cts.tcl flow/dpd_top/clock_report.tcl
+	$(call layout,flow/dpd_top/cts.tcl,$(TOP_RESULTS)/4_cts.log)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dpd_top/global_route.tcl
+	$(call layout,flow/dpd_top/global_route.tcl,$(TOP_RESULTS)/5_1_grt.log)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb flow/dpd_top/route.tcl
+	$(call layout,flow/dpd_top/route.tcl,$(TOP_RESULTS)/6_final.log)
+
+# Stream the routed DEF with the kit's cells and the partition's own GDS as its child cell
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/views/partition_gds.sum flow/dpd_top/stream_gds.py
+	python3 flow/dpd_top/stream_gds.py --def $(TOP_RESULTS)/6_final.def \
+		--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_LEF) \
+		--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(TOP_PARTITION_GDS) \
+		--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $@
+
 top-floorplan: $(TOP_RESULTS)/1_floorplan.odb
 top-pdn: $(TOP_RESULTS)/2_pdn.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # Route the sample buses through the empty floorplan
 # The channel netlist joins each bus bit straight to its partition pin, so the
@@ -64,7 +104,7 @@ $(TOP_CHANNELS)/channels.v: flow/dpd_top/channel_netlist.tcl
 	mkdir -p $(@D)
 	tclsh flow/dpd_top/channel_netlist.tcl $@
 
-$(TOP_CHANNELS)/channels.odb: $(TOP_CHANNELS)/channels.v $(TOP_PARTITION_LEF) constraints/dpd_top.sdc \
+$(TOP_CHANNELS)/channels.odb: $(TOP_CHANNELS)/channels.v $(TOP_PARTITION_VIEW) constraints/dpd_top.sdc \
 		flow/dpd_top/floorplan.tcl flow/dpd_top/pdn.tcl flow/dpd_top/channels.tcl $(TOP_FLOW)
 	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/floorplan.tcl,$(TOP_CHANNELS)/1_floorplan.log)
 	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/pdn.tcl,$(TOP_CHANNELS)/2_pdn.log)
@@ -116,7 +156,7 @@ check-top-floorplan-selftest: $(TOP_CHANNELS)/channels.odb $(TOP_RESULTS)/3_plac
 	@echo "check_top_floorplan selftest: every bad input failed as expected"
 
 # Judge the top's constraints early on its synthesized netlist
-top-early: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_LEF)
+top-early: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW)
 	signoff run signoff/dpd_top.toml --early $(TOP_SYNTH)/dpd_top.v --out $(BUILD)/signoff/dpd_top.early
 
 # Draw a stage, the placed top by default
@@ -128,6 +168,17 @@ top-picture:
 	PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
 		> $(TOP_RESULTS)/picture.log 2>&1
 	ls -l $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).png
+
+# Draw the routed top for the documents
+doc/images/dpd_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/common/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
+	PICTURE_LEFS="$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_PARTITION_LEF)" \
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_RESULTS)/picture_routed.log 2>&1
+	test $$(stat -c %s $@) -lt 300000
+
+top-picture-routed: doc/images/dpd_top_routed.png
 
 # Run the top's leg of CI
 ci-top:

@@ -7,3 +7,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,2026-12-23,dpd_top,placement,85e5bb1,0.625,0.000,0.045,0,,247185,top in the spine with partitions as abstracts; partition pins timed by the 50% budget; ideal clocks; mode func WNS 0.962
 007,2026-12-23,both,testbench,6fa1211,,,,,,,8 runs pass; throughput 100%, latency 26, load 1024, bus latency 2, bus throughput 100%; mutants and coverage pass with 7 survivors
 008,2026-12-23,both,mutants,9fb43ad,,,,,,,partition testbench catches 3 survivors; 4 unreachable survivors listed with reasons
+009,2026-12-23,dpd_path,route (flow),3d66081,0.866,0.000,0.094,0,0,502620,tree through 72 clock gates with 590 buffers; SRAM clocks ahead of their read-data registers; 4 gcell edges 1 track over the cut capacity with free tracks; 0 antenna violations; flow extraction at nominal RC
+010,2026-12-23,dpd_path,sign-off,3d66081,0.787,0.000,0.110,,0,502620,SIGNOFF PASS in both modes at three corners; 22023 placed cells; rows 71.2% full with SRAMs; SRAM input hold over 0.113 at fast; first run failed on an unlisted unread test_mode

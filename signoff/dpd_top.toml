@@ -11,8 +11,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "dpd_path"
-lef = "build/dpd_top/views/dpd_path.lef"
+lef = "build/dpd_path/views/dpd_path.lef"
 gds = "build/dpd_path/6_final.gds"
+lib = { slow = "build/dpd_path/views/dpd_path_slow.lib", typical = "build/dpd_path/views/dpd_path_typ.lib", fast = "build/dpd_path/views/dpd_path_fast.lib" }
 
 [[mode]]
 name = "func"

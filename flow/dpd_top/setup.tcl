@@ -69,3 +69,21 @@ set scan_avoid_end {u_*_reset.stages\[0\]*}
 set signal_layers Metal2-Metal5
 set place_density 0.55
 set slice_reach 200.0
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
+# be larger. The skew bound keeps the port registers near the mean arrival
+# that the port budgets count from.
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.15
+set hold_margin 0.05
+
+# Routing
+# The vertical layers keep their whole capacity, because the channels need
+# every Metal2 and Metal4 track for the sample buses.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Decap cells break the kit's rule M1.b, so the rows take plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
