@@ -21,17 +21,21 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # Floorplan
 # Two SRAMs of 596.48 um side by side, each with 10 um of halo at the sides,
-# give 1,212.96 um. The remaining width forms the gap between them and keeps
-# the rows on the 0.48 um site grid.
-set die_width 1250.0
+# give 1,212.96 um. The remaining width forms the gap between them. The width
+# is a whole number of 0.48 um sites, so that the pins of the mirrored
+# instances stay on the top's routing tracks.
+set die_width 1249.92
 set core_space 2.4
 set sram_side_halo 10.0
 set sram_top_halo 2.52
 set sram_pin_halo 20.16
 set utilization 0.53
-# The height comes from the synthesized cell area, with every flop counted as
-# its scan twin, plus both SRAMs, at 53% of the core. An empty value derives it.
-set die_height ""
+# The outline is fixed at RTL freeze from the routed layout of the frozen RTL:
+# 360,920 um2 of cells and 141,700 um2 of SRAMs at 53% need 948,340 um2 of
+# core, 761.7 um over the 1,245.12 um core width, so 202 rows of 3.78 um and
+# one row of margin at the top and the bottom. An empty value derives the
+# height from the synthesized area instead.
+set die_height 771.12
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
