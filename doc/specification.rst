@@ -202,8 +202,12 @@ Size
 ----
 
 The requirements estimate 18,000 placed cells for the partition and 10,000
-for the top, 82,000 in all. The count from the first synthesis is recorded in
-``runs/`` with the figures that it implies.
+for the top, 82,000 in all. The first synthesis gave 18,937 cells for the
+partition and 4,540 for the top's own logic, 80,288 in all (runs 001 and
+006), so the plan stands without a change of ``TAPS``. The top is smaller
+than estimated, because its delay lines sit behind clock gates rather than
+enable multiplexers. The clock trees, scan and repair buffers then bring the
+routed partition to about 22,000 placed cells.
 
 Floorplan
 ---------
@@ -230,21 +234,29 @@ on the spine edge near the die centre.
      - 596.48 x 118.78 um
      - RM_IHPSG13_1P_256x48_c2_bm_bist, 70,850 um\ :sup:`2`
    * - Partition width
-     - 1,250 um
-     - Two SRAMs (1,192.96 um) with halos
+     - 1,249.92 um
+     - Two SRAMs (1,192.96 um) with 10 um side halos and a gap, a whole
+       number of 0.48 um sites
    * - Partition height
-     - 760 um (first estimate)
-     - (cell area + 2 x 70,850 um\ :sup:`2`) / 0.53 / width, with about
-       360,000 um\ :sup:`2` of cells
+     - 771.12 um
+     - (360,920 + 141,700 um\ :sup:`2`) / 0.53 / 1,245.12 um of core width,
+       rounded up to 202 rows of 3.78 um, plus one row of margin at each
+       edge
    * - Die
-     - 2,600 x 2,000 um
-     - 2 x 1,250 + 40 + 2 x 30 wide, 1.3:1
+     - 2,600.64 x 1,999.62 um
+     - 2 x 1,249.92 + 39.84 + 2 x 30.24 wide, 1.30:1
    * - Spine height
-     - about 420 um
+     - 396.90 um
      - Die height less two partitions and the margins
    * - Channel width
-     - 40 um
-     - The requirements' limit
+     - 39.84 um
+     - The requirements' limit of 40 um, on the site grid
+
+The partition outline was fixed at RTL freeze from the routed layout of the
+frozen RTL, whose cells and SRAMs need 53% of the core. The first outline,
+sized from the synthesized area, was 1,250 x 721.98 um, and the routed
+partition filled 56.5% of it, because the clock tree and the repair buffers
+add about 10% to the synthesized cell area.
 
 The upper channel carries only the 130 input-bus nets from the north pins to
 the spine, and the lower channel only the 130 output-bus nets to the south
@@ -281,3 +293,10 @@ input, 3.0 ns on the sample output, and 3.8 ns in and out on the passing bus.
 The SRAM read path binds inside the partition. The SRAM's clock-to-output is
 5.3 ns at the slow corner, so the read-data register takes ``A_DOUT``
 directly, with no logic before it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d66081. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit
+message.
