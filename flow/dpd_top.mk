@@ -16,10 +16,10 @@ TOP_PARTITION_GDS := $(BUILD)/dpd_path/6_final.gds
 # themselves, so that no top target can start the partition's own rules.
 TOP_VIEW_FILES := $(wildcard $(addprefix $(TOP_PARTITION_VIEWS)/,dpd_path.lef dpd_path_slow.lib dpd_path_fast.lib))
 ifeq ($(words $(TOP_VIEW_FILES)),3)
-export TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/dpd_path.lef
+export TOP_PARTITION_LEF := $(TOP_RESULTS)/views/dpd_path_antenna.lef
 export TOP_PARTITION_LIB_SLOW := $(TOP_PARTITION_VIEWS)/dpd_path_slow.lib
 export TOP_PARTITION_LIB_FAST := $(TOP_PARTITION_VIEWS)/dpd_path_fast.lib
-TOP_PARTITION_VIEW := $(TOP_RESULTS)/views/partition.sum
+TOP_PARTITION_VIEW := $(TOP_PARTITION_LEF)
 else
 export TOP_PARTITION_LEF := $(TOP_RESULTS)/views/dpd_path.lef
 export TOP_PARTITION_LIB_SLOW :=
@@ -62,6 +62,15 @@ $(TOP_RESULTS)/views/partition.sum $(TOP_RESULTS)/views/partition_gds.sum: FORCE
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
+
+# Count each partition input's gate on every layer in the top's antenna checks
+# The abstract gives the gate area behind a Metal5 layer qualifier, so the
+# flow's check saw no gate behind a long Metal4 wire to a Metal4 pin, while
+# sign-off's check counts it and failed one such net. The copy drops the
+# qualifier, so that the flow repairs what sign-off judges.
+$(TOP_RESULTS)/views/dpd_path_antenna.lef: $(TOP_RESULTS)/views/partition.sum
+	sed -E 's/(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $(TOP_PARTITION_VIEWS)/dpd_path.lef > $@
+	grep -c 'ANTENNAGATEAREA [0-9.]* ;' $@
 
 # Lay out stage by stage
 $(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW) flow/dpd_top/floorplan.tcl $(TOP_FLOW)
