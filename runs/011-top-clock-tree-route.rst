@@ -17,7 +17,8 @@ and its slow and fast timing views. The budget SDC of run 006 is no longer
 read, because the views time the partition pins. Timing in the flow is the
 layout mode (``scan_en`` and ``test_mode`` free), at the slow corner for setup
 and at both corners for hold, with 5% derates. The figures after routing come
-from the flow's own extraction.
+from the flow's own extraction. The partition outline was 1,250 x 721.98 um,
+as before the RTL freeze. The build on the frozen outline is in run 012.
 
 Clock tree
 ----------

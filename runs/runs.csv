@@ -9,3 +9,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,2026-12-23,both,mutants,9fb43ad,,,,,,,partition testbench catches 3 survivors; 4 unreachable survivors listed with reasons
 009,2026-12-23,dpd_path,route (flow),3d66081,0.866,0.000,0.094,0,0,502620,tree through 72 clock gates with 590 buffers; SRAM clocks ahead of their read-data registers; 4 gcell edges 1 track over the cut capacity with free tracks; 0 antenna violations; flow extraction at nominal RC
 010,2026-12-23,dpd_path,sign-off,3d66081,0.787,0.000,0.110,,0,502620,SIGNOFF PASS in both modes at three corners; 22023 placed cells; rows 71.2% full with SRAMs; SRAM input hold over 0.113 at fast; first run failed on an unlisted unread test_mode
+011,2026-12-24,dpd_top,route (flow),3d66081,2.042,0.000,0.059,0,0,266263,tree of 920 cells from the west pin to a root near the die centre; partition registers 0.08 ns ahead of the top's mean at slow; 0 overflow with no layer cut; 1228 pin diodes; 0 antenna violations; flow extraction at nominal RC
+012,2026-12-24,dpd_top,sign-off,3d66081,2.029,0.000,0.037,,0,268865,SIGNOFF PASS in both modes at three corners on the frozen partition outline; power 112.5 mW; IR drop 0.18%; earlier runs failed on gate-level readback (fixed in the RTL) and on a partition GDS with no run of its own
