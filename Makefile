@@ -12,6 +12,7 @@ include flow/dpd_path.mk
 include flow/dpd_top.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # Run the testbench and the model checks
 test: model bench

@@ -62,3 +62,70 @@ Power
 The design's supply pins are its TopMetal2 straps. The static IR-drop budget
 is 1% inside the top level and 2% inside each partition, 3% in all, so the
 chip's own grid must deliver the supply at the TopMetal2 pins.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of ``dpd_top`` that you integrate in
+``build/handoff``. It takes both levels as they are routed and never starts
+their layout, so you must route the top and write the partition's views first
+(``make top-gds path-views``, or ``make signoff``). A routed file that is
+missing or empty stops it with the file's name. The target then writes the
+top's abstract, timing views and resolved constraints, copies the rest, and
+prints a manifest with each file's size and SHA-256 checksum, which it also
+writes to ``build/handoff/MANIFEST``. It fails if any file is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dpd_top.gds``
+     - Routed top, with the four partition instances placed as one child cell,
+       ``dpd_path``
+   * - ``dpd_top.lef``
+     - Abstract with the signal pins, the TopMetal2 straps as ``VDD`` and
+       ``VSS`` pins, and every layer from Metal1 to TopMetal2 blocked over
+       the outline
+   * - ``dpd_top_slow.lib``, ``dpd_top_typ.lib``, ``dpd_top_fast.lib``
+     - Timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C)
+   * - ``dpd_top.v``, ``dpd_path.v``
+     - Final netlists of the top and the partition
+   * - ``dpd_top.spef``, ``dpd_path.spef``
+     - Parasitics of each level
+   * - ``dpd_top.sdc``
+     - Constraints of both modes, as sign-off reads them
+   * - ``dpd_top_func.sdc``, ``dpd_top_shift.sdc``
+     - Constraints of one mode each, as the timer resolved them
+
+Each timing view is written in a session of its own, with only that corner's
+libraries loaded, from the routed top with its wires extracted. Each partition
+instance is timed through the partition's own view of the same corner, so the
+paths that run from the top's ports into a partition, such as the scan chains,
+carry the partition's timing. The views are written without port drivers and
+with ``scan_en`` and ``test_mode`` free, as the layout flow times the design,
+so they hold the arcs of functional and shift operation. The kit gives the SRAM
+a fast view at -55 C only, and the partition's fast view uses it.
+
+``dpd_path.v`` defines the module that ``dpd_top.v`` instantiates four times.
+Both SPEF files come from the flow's own extraction of each level with the
+kit's extraction rules. These rules hold one RC model, which is not tied to a
+delay corner, so the same parasitics serve the slow, typical and fast views.
+``dpd_top.spef`` holds the top's nets up to the partition pins. To time the
+chip flat, read ``dpd_path.spef`` once for each of ``u_path_a1``,
+``u_path_a2``, ``u_path_b1`` and ``u_path_b2`` (``read_spef -path``). Note
+that the kit's SRAM Liberty gives the ``A_DOUT`` capacitance limit as 6.4e-14
+in a file whose unit is the picofarad. The flow and sign-off hold those pins to
+0.064 pF instead.
+
+``dpd_top.sdc`` takes its mode from ``SIGNOFF_MODE``, as a Tcl or environment
+variable. ``func`` holds ``scan_en`` and ``test_mode`` low, ``shift`` holds
+them high at the 25 MHz shift clock, and with neither set both stay free, as
+the layout flow needs. Its port delays count from the register nearest the
+mean clock arrival of the top's tree, which it finds through the sign-off
+command's SDC helper, so the file reads only where that helper is installed.
+``dpd_top_func.sdc`` and ``dpd_top_shift.sdc`` hold each mode's constraints
+as the timer resolved them on the routed top at the slow corner, with that
+register's clock pin written out as the reference pin. Use these two in the
+chip's own timing.
