@@ -115,7 +115,7 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 
 signoff:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
-		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(SIGNOFF_FAILED)
+		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff $(SIGNOFF_FAILED)
 
 	# Partition to GDS, its views, then its sign-off
 	$(MAKE) path-route
@@ -130,6 +130,9 @@ signoff:
 	# Flat timing on both levels' parasitics, then the own checks of the routed netlists
 	$(MAKE) flat-timing || echo "flat timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks OWN_STAGE=6_final || echo "own checks failed" >> $(SIGNOFF_FAILED)
+
+	# Hand-off views of the signed-off layouts
+	$(MAKE) handoff || echo "hand-off views failed" >> $(SIGNOFF_FAILED)
 
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: PASS"
