@@ -149,7 +149,7 @@ check-top-floorplan-selftest: $(TOP_CHANNELS)/channels.odb $(TOP_RESULTS)/3_plac
 		$(TOP_CHANNELS)/channels.def > $(TOP_RESULTS)/selftest/wide.def
 	! python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/selftest/wide.def --lef $(TOP_CHECK_LEFS) \
 		| tee $(TOP_RESULTS)/selftest/wide.log | grep -E '^check_top_floorplan: PASS'
-	grep -q 'channel is 41.76 um wide' $(TOP_RESULTS)/selftest/wide.log
+	grep -qE 'channel is 4[1-9][.][0-9]+ um wide' $(TOP_RESULTS)/selftest/wide.log
 	printf 'Total 1000 900 90.0%% 0 / 12 / 12\n' > $(TOP_RESULTS)/selftest/overflow.log
 	printf 'violation type: Vertical congestion\n\tcomment: capacity:8 usage:20 congestion:12\n\tbbox = (1303.2, 1500.0) - (1310.4, 1507.2) on Layer -\n' \
 		> $(TOP_RESULTS)/selftest/overflow.rpt

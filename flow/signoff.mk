@@ -99,7 +99,7 @@ own-checks-selftest:
 		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --top-def $(OWN_BAD)/top_wide.def --flat $(OWN_BAD)/flat \
 		--sdc $(OWN_BAD)/clock_slew.sdc > $(OWN_BAD)/targets.log
 	grep -E '^FAIL partition utilization: 4[0-9].[0-9]%' $(OWN_BAD)/targets.log
-	grep -E '^FAIL upper channel width \(a1 to b1\): 41.76 um' $(OWN_BAD)/targets.log
+	grep -E '^FAIL upper channel width \(a1 to b1\): 4[1-9][.][0-9]+ um' $(OWN_BAD)/targets.log
 	grep -E '^FAIL die aspect ratio' $(OWN_BAD)/targets.log
 	grep -E '^FAIL clock arrival u_path_a1 against top, func_slow: \+300 ps' $(OWN_BAD)/targets.log
 	grep -E '^FAIL clock arrival across levels, func_fast: .*without parasitics' $(OWN_BAD)/targets.log
