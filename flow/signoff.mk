@@ -98,12 +98,12 @@ own-checks-selftest:
 		--path-lef $(OWN_LEF)/sg13g2_stdcell.lef $(OWN_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
 		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --top-def $(OWN_BAD)/top_wide.def --flat $(OWN_BAD)/flat \
 		--sdc $(OWN_BAD)/clock_slew.sdc > $(OWN_BAD)/targets.log
-	grep -E '^FAIL partition utilization: 4[0-9].[0-9]%' $(OWN_BAD)/targets.log
-	grep -E '^FAIL upper channel width \(a1 to b1\): 4[1-9][.][0-9]+ um' $(OWN_BAD)/targets.log
-	grep -E '^FAIL die aspect ratio' $(OWN_BAD)/targets.log
-	grep -E '^FAIL clock arrival u_path_a1 against top, func_slow: \+300 ps' $(OWN_BAD)/targets.log
-	grep -E '^FAIL clock arrival across levels, func_fast: .*without parasitics' $(OWN_BAD)/targets.log
-	grep -E '^FAIL clock-tree slew: .*no clock-tree slew report' $(OWN_BAD)/targets.log
+	grep -E '^  partition utilization .* FAIL$$' $(OWN_BAD)/targets.log
+	grep -E '^  upper channel width \(a1 to b1\) .* 4[1-9][.][0-9]+ um +FAIL$$' $(OWN_BAD)/targets.log
+	grep -E '^  die aspect ratio .* FAIL$$' $(OWN_BAD)/targets.log
+	grep -E '^  clock arrival u_path_a1 against top, func_slow .* [+]300 ps +FAIL$$' $(OWN_BAD)/targets.log
+	grep -E '^  clock arrival across levels, func_fast .* FAIL .*without parasitics' $(OWN_BAD)/targets.log
+	grep -E '^  clock-tree slew .* FAIL .*no clock-tree slew report' $(OWN_BAD)/targets.log
 	@echo "own checks selftest: every bad input failed as expected"
 
 # Rebuild both levels from a clean build to GDS, then run sign-off and every own check
