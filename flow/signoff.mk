@@ -111,7 +111,7 @@ own-checks-selftest:
 # Only SIGNOFF PASS counts, so an open verdict fails here too.
 SIGNOFF_FAILED = $(BUILD)/signoff_failed
 signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).log; \
-	tail -1 $(BUILD)/signoff_$(1).log | grep -qx 'SIGNOFF PASS' || echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)" >> $(SIGNOFF_FAILED)
+	tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS ' || echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)" >> $(SIGNOFF_FAILED)
 
 signoff:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
