@@ -49,7 +49,8 @@ found while the interface specification was written.
        edge.
      - Testbench run ``+test=load_reset`` (``rst_n`` in each cycle of a
        coefficient and a threshold load, whole pairs on readback), passing in
-       runs/007. ``make check-sram-inputs`` on the placed partition, in CI
+       runs/007, and in every gate-level run of sign-off (runs/013).
+       ``make check-sram-inputs`` on the placed partition, in CI
    * - R4
      - Slot 99 is a full-scale sample and slot 100 a read. The path's result
        for slot 100 is the tap-1 tail of sample 99, while the readback beat
@@ -82,7 +83,8 @@ found while the interface specification was written.
        the west edge.
      - ``make top-channels``: global route of the empty top floorplan with
        the partition abstract, no overflow in either channel (runs/005, in
-       CI). The top's routed layout is still to come
+       CI). The routed top passes sign-off's routing, DRC and LVS checks
+       with both buses in the channels (runs/013)
    * - R7
      - Three SRAMs side by side need 1,789 um against 1,250 um, and 3,072
        words need 1,536 beats against 1,200 cycles.
