@@ -12,3 +12,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,2026-12-24,dpd_top,route (flow),3d66081,2.042,0.000,0.059,0,0,266263,tree of 920 cells from the west pin to a root near the die centre; partition registers 0.08 ns ahead of the top's mean at slow; 0 overflow with no layer cut; 1228 pin diodes; 0 antenna violations; flow extraction at nominal RC
 012,2026-12-24,dpd_top,sign-off,3d66081,2.029,0.000,0.037,,0,268865,SIGNOFF PASS in both modes at three corners on the frozen partition outline; power 112.5 mW; IR drop 0.18%; earlier runs failed on gate-level readback (fixed in the RTL) and on a partition GDS with no run of its own
 013,2026-12-24,both,sign-off (frozen outline),eedee3f,0.476,0.000,0.037,0,0,,SIGNOFF PASS at both levels; flat func slow setup +0.586 and fast hold +0.038 in all four contexts; own checks pass; utilization 52.8%
+014,2026-12-24,both,make signoff (clean build),f0931e3,0.476,0.000,0.037,0,0,,make signoff PASS in 19.5 min: both levels SIGNOFF PASS with record; flat timing, own checks and hand-off views pass

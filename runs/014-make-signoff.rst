@@ -1,0 +1,34 @@
+014: First runs of make signoff
+===============================
+
+``make signoff`` rebuilds both levels from an empty build folder to GDS, signs
+off the partition and then the top, runs the flat timing and the project's
+own checks, and (from the second run on) builds the hand-off views. It was run
+twice, each time in a fresh clone of the repository.
+
+The first run, at commit 59986b9, built and judged everything, and every
+check passed, but the target itself failed:
+
+.. code-block:: text
+
+   make signoff: FAIL
+   dpd_path: SIGNOFF PASS dpd_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   dpd_top: SIGNOFF PASS dpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The recipe matched the whole verdict line against ``SIGNOFF PASS``, and the
+line goes on with the design's name and counts. It now matches the leading
+words (commit f0931e3).
+
+The second run, at commit f0931e3, passed in 19 minutes 29 seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: worst setup slack 0.5858 ns, worst hold slack 0.1058 ns
+   own checks: all passed
+   handoff: 12 files in build/handoff
+   make signoff: PASS
+
+Its figures equal those of run 013, within the record check's tolerance
+(``record`` passed at both levels against ``runs/signoff.csv``).
