@@ -16,7 +16,9 @@ partition, `dpd_path`, placed four times around the spine of the top level
 
 Both levels are routed to GDS on the frozen outline and give SIGNOFF PASS
 from the sign-off command in both modes (func, shift) at the slow, typical
-and fast corners (run 013, commit eedee3f). Flat timing across both levels
+and fast corners (run 013, commit eedee3f). `make signoff` repeats that from
+an empty build folder, with the flat timing, the project's own checks and the
+hand-off views, and passes in 19.5 minutes (run 014, commit f0931e3). Flat timing across both levels
 closes at both corners in all four contexts under the first budget set. The
 design is not yet closed to the second budget set, which is derived and
 committed (`constraints/dpd_path_budget2.sdc`, `doc/budgets.rst`) and is the
