@@ -26,7 +26,7 @@ flat_run = mkdir -p $(3) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
 
 BUDGET_TABLE := python3 scripts/budget_table.py --runs $(FLAT_RESULTS) --sdc constraints/dpd_path.sdc
 
-.PHONY: flat-timing budget-table budget-derive flat-selftest
+.PHONY: flat-timing budget-table budget-table-second budget-derive flat-selftest
 
 flat-timing flat-selftest: LAYOUT_THREADS = 2
 
@@ -40,6 +40,11 @@ flat-timing:
 # Write the budget table from the flat runs
 budget-table:
 	$(BUDGET_TABLE) --rst doc/budgets.rst $(if $(wildcard $(FLAT_SECOND_SDC)),--second $(FLAT_SECOND_SDC))
+
+# Write the table of the second budget set against the flat runs of the
+# layouts that were closed to it
+budget-table-second:
+	$(BUDGET_TABLE) --budget $(FLAT_SECOND_SDC) --rst doc/budgets_second.rst
 
 # Derive the second budget set and write the table with it
 budget-derive:
