@@ -67,7 +67,7 @@
   "flow": {
     "config": "flow/dpd_path.mk",
     "sdc": [
-      "constraints/dpd_path.sdc"
+      "constraints/dpd_path_budget2.sdc"
     ]
   },
   "goal": {

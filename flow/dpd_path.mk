@@ -5,6 +5,9 @@ export FLOW_HOME
 
 PATH_RESULTS := $(BUILD)/dpd_path
 PATH_SYNTH := $(BUILD)/synth_path
+# The partition closes to the second budget set, derived once from the flat
+# run under the first (constraints/dpd_path.sdc)
+PATH_SDC := constraints/dpd_path_budget2.sdc
 PATH_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PATH_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 PATH_CELL_LIB := $(PATH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -27,13 +30,13 @@ $(PATH_RESULTS)/views/$(PATH_SRAM)_%.lib: $(PATH_PLATFORM)/lib/$(PATH_SRAM)_%.li
 	grep -q 'max_capacitance  : 0.064' $@
 
 # Synthesize
-$(PATH_SYNTH)/dpd_path.v: $(PATH_RTL) constraints/dpd_path.sdc tools/synth.tcl designs/dpd_path.json $(PATH_SRAM_LIB)
+$(PATH_SYNTH)/dpd_path.v: $(PATH_RTL) $(PATH_SDC) tools/synth.tcl designs/dpd_path.json $(PATH_SRAM_LIB)
 	mkdir -p $(PATH_SYNTH)
 	printf '%s\n' $(PATH_RTL) > $(PATH_SYNTH)/files.f
 	$(call synthesize,top=dpd_path files=$(PATH_SYNTH)/files.f reset=rst_n \
 		liberty=$(PATH_CELL_LIB) macro_liberty=$(PATH_SRAM_LIB) \
 		lef=$(PATH_PLATFORM)/lef/sg13g2_tech.lef:$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef:$(PATH_PLATFORM)/lef/$(PATH_SRAM).lef \
-		sdc=constraints/dpd_path.sdc sdc_dir=/opt/signoff out=$(PATH_SYNTH) keep_cells=sg13g2_slgcp_1 \
+		sdc=$(PATH_SDC) sdc_dir=/opt/signoff out=$(PATH_SYNTH) keep_cells=sg13g2_slgcp_1 \
 		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(PATH_SYNTH)/synth.log)
 
 path-synth: $(PATH_SYNTH)/dpd_path.v
@@ -67,7 +70,7 @@ $(PATH_RESULTS)/6_final.gds: $(PATH_RESULTS)/6_final.odb flow/common/stream_gds.
 		--tech $(PATH_PLATFORM)/sg13g2.lyt --map $(PATH_PLATFORM)/sg13g2.map --out $@
 
 # Take the drivers out of the constraints for the views
-$(PATH_RESULTS)/views/dpd_path_views.sdc: constraints/dpd_path.sdc
+$(PATH_RESULTS)/views/dpd_path_views.sdc: $(PATH_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@

@@ -11,11 +11,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dpd_path.sdc"]
+sdc = ["constraints/dpd_path_budget2.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dpd_path.sdc"]
+sdc = ["constraints/dpd_path_budget2.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -35,16 +35,16 @@ reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a file 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.76]
-output_ns = [0.0, 3.76]
+input_ns = [0.0, 3.305]
+output_ns = [0.0, 3.345]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 18.581]
+output_ns = [0.0, 19.585]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
