@@ -14,38 +14,39 @@ partition, `dpd_path`, placed four times around the spine of the top level
 
 ## Status
 
-Both levels are routed to GDS on the frozen outline and give SIGNOFF PASS
-from the sign-off command in both modes (func, shift) at the slow, typical
-and fast corners (run 013, commit eedee3f). `make signoff` repeats that from
-an empty build folder, with the flat timing, the project's own checks and the
-hand-off views, and passes in 19.5 minutes (run 014, commit f0931e3). Flat timing across both levels
-closes at both corners in all four contexts under the first budget set. The
-design is not yet closed to the second budget set, which is derived and
-committed (`constraints/dpd_path_budget2.sdc`, `doc/budgets.rst`) and is the
-next step.
+Both levels are routed to GDS on the frozen outline, closed to the second
+budget set, and give SIGNOFF PASS from the sign-off command in both modes
+(func, shift) at the slow, typical and fast corners. Flat timing across both
+levels closes at both corners in all four contexts under that set (run 015).
+The layouts closed to the first set had passed too (run 013), and
+`make signoff` rebuilds and signs off everything from an empty build folder
+(run 014, 19.5 minutes, on the first set).
 
 The RTL is frozen at commit 3d66081. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
-utilization (`doc/specification.rst`, Floorplan and RTL freeze).
+utilization (`doc/specification.rst`, Floorplan and RTL freeze). The budget
+tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
+(second set), each against the flat slack per port and context.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at slow with OCV, partition | 7.519 ns | +0.476 ns | 013, eedee3f |
-| Setup at slow with OCV, top | 7.519 ns | +2.029 ns | 013, eedee3f |
-| Hold at fast, partition / top | 0 | +0.093 / +0.037 ns | 013, eedee3f |
-| Flat setup at slow / hold at fast, four contexts | 0 | +0.586 / +0.038 ns | 013, eedee3f |
-| Sample latency | at most 29 cycles | 26 | 013, eedee3f |
-| Path throughput | 100% | 100% | 013, eedee3f |
-| Coefficient load | under 1,200 cycles | 1,024 | 013, eedee3f |
-| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% | 013, eedee3f |
-| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 | 013, eedee3f |
-| Channels | at most 40 um | 39.84 um | 013, eedee3f |
-| Partition utilization | 53% | 52.8% routed | 013, eedee3f |
-| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 | 013, eedee3f |
-| Static IR drop, partition / top | 2% / 1% | 0.055% / 0.18% | 013, eedee3f |
-| Clock arrival, partitions against top | within 150 ps | -93 to +5 ps | 013, eedee3f |
-| DRC, LVS, antennas, router markers | none | none at either level | 013, eedee3f |
-| Cells | 82,000 planned | 4 x 21,931 + 9,491 placed | 013, eedee3f |
+| Setup at slow with OCV, partition | 7.519 ns | +0.725 ns | 015, 2b998fb |
+| Setup at slow with OCV, top | 7.519 ns | +1.640 ns | 015, 2b998fb |
+| Hold at fast, partition / top | 0 | +0.096 / +0.037 ns | 015, 2b998fb |
+| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.725 / +0.032 ns | 015, 2b998fb |
+| Flat setup at slow / hold at fast, four contexts, first set | 0 | +0.586 / +0.038 ns | 013, eedee3f |
+| Sample latency | at most 29 cycles | 26 | 015, 2b998fb |
+| Path throughput | 100% | 100% | 015, 2b998fb |
+| Coefficient load | under 1,200 cycles | 1,024 | 015, 2b998fb |
+| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% | 015, 2b998fb |
+| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 | 015, 2b998fb |
+| Channels | at most 40 um | 39.84 um | 015, 2b998fb |
+| Partition utilization | 53% | 52.9% routed | 015, 2b998fb |
+| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 | 015, 2b998fb |
+| Static IR drop, partition / top | 2% / 1% | 0.063% / 0.28% | 015, 2b998fb |
+| Clock arrival, partitions against top | within 150 ps | -26 to +18 ps | 015, 2b998fb |
+| DRC, LVS, antennas, router markers | none | none at either level | 015, 2b998fb |
+| Cells | 82,000 planned | 4 x 22,086 + 9,427 placed | 015, 2b998fb |
 
 The figures of the whole sign-off runs are recorded in `runs/signoff.csv`;
 `runs/` has the run table (`runs/runs.csv`) and a record of each run that
@@ -53,9 +54,6 @@ decided something.
 
 Open:
 
-- Closing both levels to the second budget set, with the partition's port
-  limits in `signoff/dpd_path.toml` following it, and the flat run repeated
-  against it.
 - Four mutants survive the testbench because no input can show them; the
   reasons are in `tb/README.rst`.
 - IR drop is judged with each supply fed over all of its top-layer pins, not
