@@ -285,7 +285,24 @@ is registered next to its pin, so each boundary path has a register on both
 sides. The first budget set gives each side 50% of the period: 3.76 ns of
 input or output delay at every partition port. After the first flat timing
 run across both levels, each port's split moves by its worst-context slack,
-and both levels close to that second set.
+and both levels close to that second set (``constraints/dpd_path_budget2.sdc``).
+
+The second set was derived once, from the flat run on the layouts closed to
+the first set, with both netlists and both levels' extracted parasitics at
+the slow corner. For each port, S is its worst setup slack over the four
+contexts, A the arrival at the pin in that context counted from the
+instance's mean clock arrival, T the period and U the setup uncertainty. The
+new delays are
+
+* input delay = A + (S + U) / 2
+* output delay = T - A - (S + U) / 2
+
+so that each level's own run, which applies the uncertainty once more, keeps
+(S - U) / 2 of slack at the port. A port with no path keeps half the period,
+and every minimum delay stays at zero. The functional-mode delays of the
+second set run from 3.305 to 4.921 ns on inputs and from 3.345 to 4.806 ns on
+outputs. ``doc/budgets.rst`` gives the first set and ``doc/budgets_second.rst``
+the second, each against the flat slack per port and context.
 
 The top's own ports carry the requirements' delays: 3.4 ns on the sample
 input, 3.0 ns on the sample output, and 3.8 ns in and out on the passing bus.
