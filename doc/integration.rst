@@ -124,7 +124,7 @@ variable. ``func`` holds ``scan_en`` and ``test_mode`` low, ``shift`` holds
 them high at the 25 MHz shift clock, and with neither set both stay free, as
 the layout flow needs. Its port delays count from the register nearest the
 mean clock arrival of the top's tree, which it finds through the sign-off
-command's SDC helper, so the file reads only where that helper is installed.
+command's SDC procedures, so the file reads only where they are installed.
 ``dpd_top_func.sdc`` and ``dpd_top_shift.sdc`` hold each mode's constraints
 as the timer resolved them on the routed top at the slow corner, with that
 register's clock pin written out as the reference pin. Use these two in the
