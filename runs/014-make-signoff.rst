@@ -32,3 +32,17 @@ The second run, at commit f0931e3, passed in 19 minutes 29 seconds:
 
 Its figures equal those of run 013, within the record check's tolerance
 (``record`` passed at both levels against ``runs/signoff.csv``).
+
+A third run, at commit b6cd0b2, with both levels closed to the second budget
+set, passed in 18 minutes 2 seconds, with the record check passing at both
+levels against the figures of run 015:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+   flat timing: worst setup slack 0.7249 ns, worst hold slack 0.2521 ns
+   flat timing: worst setup slack 2.8530 ns, worst hold slack 0.0321 ns
+   own checks: all passed
+   handoff: 12 files in build/handoff
+   make signoff: PASS

@@ -19,8 +19,10 @@ budget set, and give SIGNOFF PASS from the sign-off command in both modes
 (func, shift) at the slow, typical and fast corners. Flat timing across both
 levels closes at both corners in all four contexts under that set (run 015).
 The layouts closed to the first set had passed too (run 013), and
-`make signoff` rebuilds and signs off everything from an empty build folder
-(run 014, 19.5 minutes, on the first set).
+`make signoff` rebuilds and signs off everything from an empty build folder,
+with the flat timing, the project's own checks and the hand-off views, and
+passes in 18 minutes on the final commit's flow (run 016 in `runs/runs.csv`,
+recorded in `runs/014-make-signoff.rst`, commit b6cd0b2).
 
 The RTL is frozen at commit 3d66081. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
