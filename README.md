@@ -48,7 +48,7 @@ tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
 | Static IR drop, partition / top | 2% / 1% | 0.063% / 0.28% | 015, 2b998fb |
 | Clock arrival, partitions against top | within 150 ps | -26 to +18 ps | 015, 2b998fb |
 | DRC, LVS, antennas, router markers | none | none at either level | 015, 2b998fb |
-| Cells | 82,000 planned | 4 x 22,086 + 9,427 placed | 015, 2b998fb |
+| Cells | about 82,000 placed planned | 80,288 synthesized; 4 x 22,086 + 9,427 = 97,771 placed, with clock trees, repair buffers and 1,228 antenna diodes | 001, 006, 015 |
 
 The figures of the whole sign-off runs are recorded in `runs/signoff.csv`;
 `runs/` has the run table (`runs/runs.csv`) and a record of each run that
