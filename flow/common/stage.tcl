@@ -48,3 +48,33 @@ proc repair_hold {margin macro clock_pin uncertainty} {
     repair_timing -hold -hold_margin $margin
     unset_clock_uncertainty -hold $pins
 }
+
+# Route in detail, fill the rows and write the final views
+# Both levels end alike: the router's and the antenna check's counts are
+# printed, the rows are filled, and the netlist and parasitics are written
+# from the routed database before any report.
+proc route_and_fill {} {
+    global results signal_layers fill_cells platform
+    set bottom [lindex [split $signal_layers -] 0]
+    set top [lindex [split $signal_layers -] 1]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/5_2_route_drc.rpt -verbose 1
+
+    # Count what the router and the antenna check leave
+    set report [open $results/5_2_route_drc.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    puts "route: $markers router violations"
+    puts "route: [check_antennas -report_file $results/5_2_route_antenna.rpt] antenna violations"
+
+    # Fill the gaps in the rows
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies VDD VSS
+
+    # Write the final views before extraction
+    save_stage 6_final
+    write_verilog $results/6_final.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    write_spef $results/6_final.spef
+}

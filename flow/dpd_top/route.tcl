@@ -8,31 +8,10 @@ set ::clock_tree_built 1
 open_stage 5_1_grt
 set_routing_layers -signal $signal_layers
 
-# Route on the tracks
-set bottom [lindex [split $signal_layers -] 0]
-set top [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/5_2_route_drc.rpt -verbose 1
-
-# Count what the router and the antenna check leave
-set report [open $results/5_2_route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-puts "route: $markers router violations"
-puts "route: [check_antennas -report_file $results/5_2_route_antenna.rpt] antenna violations"
-
-# Fill the gaps in the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies VDD VSS
-
-# Write the final views before extraction
-save_stage 6_final
-write_verilog $results/6_final.v
+# Route, fill and write the final views
+route_and_fill
 
 # Report timing and the tree on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $results/6_final.spef
 set views [dict create slow $::env(TOP_PARTITION_LIB_SLOW) fast $::env(TOP_PARTITION_LIB_FAST)]
 report_clock_groups $results/6_final_clock.rpt $partition $views
 report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/6_final_setup.rpt
