@@ -75,5 +75,9 @@ for name in partition_tops:
         sys.exit(f"stream: the partition cell {name} is not placed")
 print(f"stream: {top.name} places {len(placed)} cells, {len(used)} with those inside them")
 
-layout.write(args.out)
+# Write without timestamps, so that the same DEF always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"stream: wrote {args.out}")
