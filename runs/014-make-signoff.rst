@@ -46,3 +46,16 @@ levels against the figures of run 015:
    own checks: all passed
    handoff: 12 files in build/handoff
    make signoff: PASS
+
+A fourth run, at commit c2070ec, after the detailed-route sequence was shared
+between the levels and the top's GDS lost its timestamps, passed in
+19 minutes 53 seconds with the same figures (the final DEF, netlists and
+parasitics of both levels are byte-identical to the third run's):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dpd_top: 31 passed; not applicable: frozen, rebuilt, faults
+   own checks: all passed
+   handoff: 12 files in build/handoff
+   make signoff: PASS

@@ -21,8 +21,9 @@ levels closes at both corners in all four contexts under that set (run 015).
 The layouts closed to the first set had passed too (run 013), and
 `make signoff` rebuilds and signs off everything from an empty build folder,
 with the flat timing, the project's own checks and the hand-off views, and
-passes in 18 minutes on the final commit's flow (run 016 in `runs/runs.csv`,
-recorded in `runs/014-make-signoff.rst`, commit b6cd0b2).
+passes in about 20 minutes on the final flow (runs 016 and 017 in
+`runs/runs.csv`, recorded in `runs/014-make-signoff.rst`, last at commit
+c2070ec).
 
 The RTL is frozen at commit 3d66081. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
