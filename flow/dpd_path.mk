@@ -13,7 +13,7 @@ PATH_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 PATH_CELL_LIB := $(PATH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PATH_SRAM_LIB := $(PATH_RESULTS)/views/$(PATH_SRAM)_slow_1p08V_125C.lib
 PATH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dpd_path.json'))['files']))")
-PATH_FLOW := flow/dpd_path/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/rows.tcl
+PATH_FLOW := flow/dpd_path/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/rows.tcl flow/common/ties.tcl
 
 export PATH_RESULTS
 export PATH_NETLIST := $(PATH_SYNTH)/dpd_path.v

@@ -13,7 +13,7 @@ OWN_PATH_NETLIST = $(call own_netlist,$(PATH_RESULTS))
 OWN_TOP_NETLIST = $(call own_netlist,$(TOP_RESULTS))
 OWN_SIMULATE = '$(call simulate_netlist,{args},{top})'
 
-OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-targets
+OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-ties-path own-ties-top own-targets
 
 .PHONY: signoff own-checks own-checks-selftest $(OWN_CHECK_STEPS)
 
@@ -34,6 +34,13 @@ own-reset-path:
 own-reset-top:
 	python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_TOP_NETLIST) --block $(OWN_PATH_NETLIST) \
 		--work $(OWN_CHECKS)/reset_top --simulate $(OWN_SIMULATE)
+
+# Hold each constant net to a few loads with no repeater
+own-ties-path:
+	python3 scripts/check_constant_nets.py --top dpd_path --netlist $(OWN_PATH_NETLIST)
+
+own-ties-top:
+	python3 scripts/check_constant_nets.py --top dpd_top --netlist $(OWN_TOP_NETLIST)
 
 # Hold the final layouts and the flat timing to the targets that sign-off does not measure
 own-targets:
@@ -81,6 +88,9 @@ own-checks-selftest:
 	! python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_BAD)/top_no_reset.v --block $(OWN_PATH_NETLIST) \
 		--work $(OWN_BAD)/reset_top --simulate $(OWN_SIMULATE) > $(OWN_BAD)/reset_top.log
 	grep -E '^  (dac_valid|s_axi_awready): unknown in [1-9]' $(OWN_BAD)/reset_top.log
+
+	# Put a buffer behind a tie cell, and merge ties past the fanout limit
+	python3 scripts/check_constant_nets.py --top dpd_path --netlist $(OWN_PATH_NETLIST) --selftest
 
 	# Drop the SRAMs, widen both channels by 2 um, stretch the die and skew one partition's clock
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \

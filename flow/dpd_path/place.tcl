@@ -4,6 +4,7 @@ source flow/dpd_path/setup.tcl
 source flow/common/stage.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/ties.tcl
 source flow/common/rows.tcl
 open_stage 2_pdn
 set_routing_layers -signal $signal_layers
@@ -58,9 +59,13 @@ foreach bterm [$block getBTerms] {
 set used [fix_in_rows $port_registers $row_ys]
 puts "floorplan: [llength $port_registers] port registers fixed under their pins in $used rows"
 
-# Place roughly to learn where the flops lie
+# Give each constant load its own tie cell
+split_constant_nets
+
+# Place roughly to learn where the flops and loads of the ties lie
 global_placement -density $place_density
 stitch_scan_chains $scan_chains scan_in scan_out
+group_tie_cells $tie_max_fanout $tie_bin
 
 # Place again, timing-driven, with the chains
 global_placement -density $place_density -timing_driven
@@ -70,6 +75,7 @@ write_verilog $results/3_1_global.v
 
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
+hold_constant_nets
 buffer_ports
 repair_design
 report_enable_tree $scan_enable

@@ -77,6 +77,9 @@ set sram_strap_offset 2.0
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+# One tie cell serves at most the kit's fanout limit of loads in a 40 um bin.
+set tie_max_fanout 8
+set tie_bin 40.0
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may

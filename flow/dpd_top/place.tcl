@@ -4,6 +4,7 @@ source flow/dpd_top/setup.tcl
 source flow/common/stage.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/ties.tcl
 open_stage 2_pdn
 if {![llength [get_lib_cells -quiet */$partition]]} {
     read_sdc $budget_sdc
@@ -110,9 +111,13 @@ foreach {side x0 x1} [list s_axi $spine_west [expr {$spine_west + $reach}] m_axi
     puts "floorplan: $members cells of $slice held within [format %.0f $slice_reach] um of the $side end"
 }
 
-# Place roughly to learn where the flops lie
+# Give each constant load its own tie cell
+split_constant_nets
+
+# Place roughly to learn where the flops and loads of the ties lie
 global_placement -density $place_density
 stitch_top_chains $scan_first_chain $scan_chains $scan_band $scan_avoid_end
+group_tie_cells $tie_max_fanout $tie_bin
 
 # Place again, timing-driven, with the chains
 global_placement -density $place_density -timing_driven
@@ -122,6 +127,7 @@ write_verilog $results/3_1_global.v
 
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
+hold_constant_nets
 buffer_ports
 repair_design
 puts "scan: $scan_enable drives [llength [[$block findNet $scan_enable] getITerms]] pins after repair"

@@ -68,6 +68,9 @@ set scan_avoid_end {u_*_reset.stages\[0\]*}
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.55
+# One tie cell serves at most the kit's fanout limit of loads in a 40 um bin.
+set tie_max_fanout 8
+set tie_bin 40.0
 set slice_reach 200.0
 
 # Clock tree
