@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Put a diode on a net at a place, for the legalizer to settle
-proc add_diode {master net x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] $master "partition_diode_[incr ::diode_count]"]
+proc add_diode {master net x y {prefix partition_diode}} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master "${prefix}_[incr ::diode_count]"]
     [$inst findITerm A] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -59,6 +59,26 @@ foreach inst [$block getInsts] {
     }
 }
 puts "antenna: $pin_diodes diodes at partition inputs, $load_diodes at gates that partitions drive"
+
+# Protect the top's input ports
+# The top's abstract states no antenna areas either, so the chip's router
+# can't protect the wires that it brings to them. Each gate that an input
+# port drives gets a diode beside it.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+            lassign [[$load getInst] getLocation] x y
+            add_diode $diode $net $x $y port_diode
+            incr port_diodes
+        }
+    }
+}
+puts "antenna: $port_diodes diodes at gates that top input ports drive"
 detailed_placement
 check_placement -verbose
 global_connect
