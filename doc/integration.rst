@@ -56,12 +56,84 @@ shift, raise both and clock at up to 25 MHz. Chains 0 to 15 run through the
 four partitions (four each, in the order a1, a2, b1, b2) and chains 16 to 19
 through the top's own registers.
 
-Power
------
+Supply connection
+-----------------
 
-The design's supply pins are its TopMetal2 straps. The static IR-drop budget
-is 1% inside the top level and 2% inside each partition, 3% in all, so the
-chip's own grid must deliver the supply at the TopMetal2 pins.
+The design takes one supply, ``VDD`` and ``VSS``. Its supply pins are 26
+``VDD`` and 26 ``VSS`` straps on TopMetal2, 4 um wide, which run east to west
+over the whole core and join the partitions' TopMetal1 pins below them. Each
+net's straps repeat at a pitch of 75.6 um, and every ``VSS`` strap lies 8 um
+below a ``VDD`` strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (y)
+     - West ends (x)
+     - East ends (x)
+   * - ``VDD``
+     - 58.24 um, then every 75.6 um up to 1,948.24 um
+     - 30.24 um
+     - 2,570.40 um
+   * - ``VSS``
+     - 50.24 um, then every 75.6 um up to 1,940.24 um
+     - 30.24 um
+     - 2,570.40 um
+
+TopMetal2 is the kit's top metal, and the abstract blocks every layer from
+Metal1 to TopMetal2 over the whole outline. Your grid therefore cannot cross
+the design or reach a strap from above. You must join every strap at both of
+its ends, from the west and from the east edge, with TopMetal2 of the same net
+at least 4 um wide that continues the strap. The design has no ring, and the
+straps do not reach the north and south edges. A ring of your own around the
+design joins the straps only at these same ends.
+
+Note that the ends lie 30.24 um inside the die edge. The margin between them
+and the edge holds no TopMetal2, but the abstract blocks it too, so each
+extension must be allowed to cross the margin to its strap end.
+
+The static drop was judged with each net fed only at these 104 strap ends, at
+the design's power on the workload (112.7 mW, typical corner, 1.2 V). Each
+partition was judged fed only at the vias where the top's TopMetal2 straps
+join its TopMetal1 pins (160 for ``VDD`` and 170 for ``VSS``). Its mirrored
+instances see the same points, and the worse set is given below. The drops of
+the two levels add, so the limit of 3% per rail is shared as 1% in the top
+and 2% in each partition. Your own grid's drop up to the strap ends comes on
+top and is not counted here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Worst drop
+     - Limit
+     - Run
+   * - Top
+     - ``VDD``
+     - 6.65 mV (0.554%)
+     - 1%
+     - run 018
+   * - Top
+     - ``VSS``
+     - 5.14 mV (0.429%)
+     - 1%
+     - run 018
+   * - Partition
+     - ``VDD``
+     - 0.77 mV (0.064%)
+     - 2%
+     - run 018
+   * - Partition
+     - ``VSS``
+     - 0.68 mV (0.057%)
+     - 2%
+     - run 018
+
+The top's worst drop is at the middle of the spine (x near 1,300 um), the
+point farthest from both strap ends. The strap ends carry at most 3.8 mA
+each on ``VDD`` and 4.2 mA on ``VSS``.
 
 Hand-off views
 --------------
