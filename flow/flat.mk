@@ -62,6 +62,8 @@ flat-selftest:
 	sed '0,/^ sg13g2_buf_1 /s// sg13g2_buf_99 /' $(FLAT_PATH_NETLIST) > $(FLAT_SELFTEST)/unlinked.v
 	! ( $(call flat_run,func,slow,$(FLAT_SELFTEST)/unlinked,FLAT_PATH_NETLIST=$(FLAT_SELFTEST)/unlinked.v FLAT_PATH_SPEF=none FLAT_TOP_SPEF=none) )
 	grep -q 'FAIL: 4 cells have no library cell' $(FLAT_SELFTEST)/unlinked/flat.log
+	! ( $(call flat_run,func,slow,$(FLAT_SELFTEST)/no_context,FLAT_CONTEXT_PATHS=0) )
+	grep -q 'FAIL: FLAT_CONTEXT_PATHS must be a whole number from 1' $(FLAT_SELFTEST)/no_context/flat.log
 	for run in func_slow func_fast shift_slow shift_fast; do \
 		mkdir -p $(FLAT_SELFTEST)/runs/$$run && cp $(FLAT_RESULTS)/$$run/*.tsv $(FLAT_SELFTEST)/runs/$$run/ || exit 1; \
 	done

@@ -358,6 +358,82 @@ foreach level [concat top $instances] {
 }
 close $stream
 
+# Find the worst paths of a set of queries, one per endpoint
+proc worst_paths {queries side count} {
+    set worst [dict create]
+    foreach query $queries {
+        foreach end [find_timing_paths {*}$query -path_delay $side -group_path_count $count -sort_by_slack] {
+            set endpoint [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
+                dict set worst $endpoint [list $slack [get_property $end startpoint] [get_property $end endpoint]]
+            }
+        }
+    }
+    return [lrange [lsort -real -index 0 [dict values $worst]] 0 [expr {$count - 1}]]
+}
+
+# Collect each instance's leaf cells and pins
+set context_cells [dict create]
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [regexp {^(u_path_[ab][12])/} [get_full_name $cell] -> instance]} {
+        dict lappend context_cells $instance $cell
+    }
+}
+set context_pins [dict create]
+foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+        if {[get_full_name $pin] ne "$instance/clk"} {
+            dict lappend context_pins $instance $pin
+        }
+    }
+}
+
+# Report the worst paths of each context in full
+# The paths that start or end in an instance are mostly its own and alike in
+# all four contexts, so each report also gives the worst paths across the
+# instance's pins, which change with its place in the top. Each path is
+# reported again from its startpoint to its endpoint, which gives the same
+# path, so that the reports read like setup.rpt.
+set context_count [setting FLAT_CONTEXT_PATHS 20]
+if {![string is integer -strict $context_count] || $context_count < 1} {
+    fail "FLAT_CONTEXT_PATHS must be a whole number from 1, not '$context_count'"
+}
+foreach instance $instances {
+    set cells [dict get $context_cells $instance]
+    set pins [dict get $context_pins $instance]
+    set sections [list "that start or end in $instance" [list [list -to $cells] [list -from $cells]] \
+        "across the pins of $instance" [list [list -through $pins]]]
+    foreach {side name} {max setup min hold} {
+        set report $out/${instance}_$name.rpt
+        set stream [open $report w]
+        puts $stream "Worst $name paths of $instance, mode $mode, corner $corner ($corner_name)"
+        close $stream
+        set total 0
+        foreach {title queries} $sections {
+            set paths [worst_paths $queries $side $context_count]
+            if {![llength $paths]} {
+                fail "found no $name paths $title"
+            }
+            set stream [open $report a]
+            puts $stream "\n[llength $paths] worst $name paths $title, one per endpoint\n"
+            close $stream
+            foreach path $paths {
+                lassign $path slack start end
+                report_checks -from $start -to $end -path_delay $side -format full_clock_expanded -digits 4 >> $report
+            }
+            incr total [llength $paths]
+            puts [format "flat timing: %d %s paths %s, worst slack %.4f ns" [llength $paths] $name $title [lindex $paths 0 0]]
+        }
+        set stream [open $report]
+        set reported [regexp -all {slack \((MET|VIOLATED)\)} [read $stream]]
+        close $stream
+        if {$reported != $total} {
+            fail "$report holds $reported paths, not $total"
+        }
+    }
+}
+
 # Check that every section was written
 foreach report {setup.rpt hold.rpt} {
     set stream [open $out/$report]
