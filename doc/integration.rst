@@ -138,14 +138,18 @@ each on ``VDD`` and 4.2 mA on ``VSS``.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of ``dpd_top`` that you integrate in
-``build/handoff``. It takes both levels as they are routed and never starts
-their layout, so you must route the top and write the partition's views first
-(``make top-gds path-views``, or ``make signoff``). A routed file that is
-missing or empty stops it with the file's name. The target then writes the
-top's abstract, timing views and resolved constraints, copies the rest, and
-prints a manifest with each file's size and SHA-256 checksum, which it also
-writes to ``build/handoff/MANIFEST``. It fails if any file is missing or empty.
+``make handoff`` collects in ``build/handoff`` the views of ``dpd_top`` that
+you integrate, the views of ``dpd_path`` and the flat timing reports. It takes
+both levels as they are routed and never starts their layout, so you must
+route the top, write the partition's views and run the flat timing first
+(``make top-gds path-views flat-timing``, or ``make signoff``). A routed file
+or flat report that is missing or empty stops it with the file's name. The
+target then writes the top's abstract, timing views and resolved constraints,
+resolves the partition's constraints, copies the rest, and reads each resolved
+constraint file in a plain timing session. Last, it prints a manifest with
+each file's size and SHA-256 checksum, which it also writes to
+``build/handoff/MANIFEST``. It fails if any file is missing or empty.
+``build/handoff/README.txt`` repeats which constraint files to use.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +166,30 @@ writes to ``build/handoff/MANIFEST``. It fails if any file is missing or empty.
    * - ``dpd_top_slow.lib``, ``dpd_top_typ.lib``, ``dpd_top_fast.lib``
      - Timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C)
+   * - ``dpd_path.gds``
+     - Routed partition, the same layout as the child cell in ``dpd_top.gds``
+   * - ``dpd_path.lef``
+     - Abstract of the partition
+   * - ``dpd_path_slow.lib``, ``dpd_path_typ.lib``, ``dpd_path_fast.lib``
+     - Timing views of the partition at the same three corners
    * - ``dpd_top.v``, ``dpd_path.v``
      - Final netlists of the top and the partition
    * - ``dpd_top.spef``, ``dpd_path.spef``
      - Parasitics of each level
-   * - ``dpd_top.sdc``
-     - Constraints of both modes, as sign-off reads them
    * - ``dpd_top_func.sdc``, ``dpd_top_shift.sdc``
-     - Constraints of one mode each, as the timer resolved them
+     - Constraints of the top, one mode each, as the timer resolved them
+   * - ``dpd_path_func.sdc``, ``dpd_path_shift.sdc``
+     - Constraints of the partition (second budget set), one mode each, as
+       the timer resolved them
+   * - ``dpd_top.sdc``
+     - Source of the top's constraints, for both modes, as sign-off reads it
+   * - ``flat/MODE_CORNER/summary.tsv``
+     - Summary of each flat timing run (``func`` and ``shift``, ``slow`` and
+       ``fast``)
+   * - ``flat/MODE_CORNER/INSTANCE_setup.rpt``, ``INSTANCE_hold.rpt``
+     - Worst setup and hold paths of each of the four contexts in that run
+   * - ``budgets_first.rst``, ``budgets_second.rst``
+     - Each budget set against the flat slack, per port and context
 
 Each timing view is written in a session of its own, with only that corner's
 libraries loaded, from the routed top with its wires extracted. Each partition
@@ -191,13 +211,52 @@ that the kit's SRAM Liberty gives the ``A_DOUT`` capacitance limit as 6.4e-14
 in a file whose unit is the picofarad. The flow and sign-off hold those pins to
 0.064 pF instead.
 
-``dpd_top.sdc`` takes its mode from ``SIGNOFF_MODE``, as a Tcl or environment
-variable. ``func`` holds ``scan_en`` and ``test_mode`` low, ``shift`` holds
-them high at the 25 MHz shift clock, and with neither set both stay free, as
-the layout flow needs. Its port delays count from the register nearest the
-mean clock arrival of the top's tree, which it finds through the sign-off
-command's SDC procedures, so the file reads only where they are installed.
-``dpd_top_func.sdc`` and ``dpd_top_shift.sdc`` hold each mode's constraints
-as the timer resolved them on the routed top at the slow corner, with that
-register's clock pin written out as the reference pin. Use these two in the
-chip's own timing.
+Constraints
+~~~~~~~~~~~
+
+Use the resolved files in the chip's own timing, one for each level and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Scan shift mode
+   * - ``dpd_top``
+     - ``dpd_top_func.sdc``
+     - ``dpd_top_shift.sdc``
+   * - ``dpd_path``
+     - ``dpd_path_func.sdc``
+     - ``dpd_path_shift.sdc``
+
+The sources, ``constraints/dpd_top.sdc`` and the partition's second budget
+set, take their mode from ``SIGNOFF_MODE``, as a Tcl or environment variable
+(the partition's from the environment only). ``func`` holds ``scan_en`` and
+``test_mode`` low, ``shift`` holds them high at the 25 MHz shift clock, and
+with neither set both stay free, as the layout flow needs. Their port budgets
+count from the register nearest the mean clock arrival of the level's tree,
+which they find through the sign-off command's SDC procedures, so they read
+only where those are installed. The resolved files hold each mode's
+constraints as the timer read them on the routed level at the slow corner,
+with the flow's extracted wires, and name that register's clock pin as the
+reference pin. They need only the netlist and the Liberty views.
+``make handoff`` reads each of them with its level's netlist and slow views in
+a plain OpenSTA session that cannot see the sign-off command's installation,
+and fails on any warning or error. ``make handoff-selftest`` shows that check
+failing on the partition's source constraints and on a resolved file that
+names a pin the netlist lacks, and the manifest failing on a folder with a
+missing and an empty file.
+
+Flat timing reports
+~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` times the whole chip with both netlists linked and the
+parasitics of both levels read, in each mode at the slow and fast corners.
+Each context report gives in full the 20 worst paths that start or end in
+that instance and then the 20 worst paths across its pins, one path per
+endpoint, for setup and for hold. The first group is mostly the partition's
+own paths, which time alike in all four contexts. The second shows what
+changes with the instance's place in the top. ``budgets_second.rst`` is
+written from the same runs at hand-off. ``budgets_first.rst`` is the
+table from which the second set was derived, on the layouts closed to the
+first set.

@@ -75,11 +75,15 @@ simulator, from reset and from ten random start states. `make signoff`
 rebuilds both levels from a clean build folder to GDS, runs the sign-off
 command on each, the flat timing and the project's own checks (scan shift,
 four-state reset, targets). The stages of each level have their own targets
-in `flow/dpd_path.mk` and `flow/dpd_top.mk`.
+in `flow/dpd_path.mk` and `flow/dpd_top.mk`. `make handoff` collects the views
+of both levels, their resolved constraints for each mode, the flat timing
+reports and both budget tables in `build/handoff`, as the integration notes
+describe under Hand-off views.
 
 The project needs the IHP SG13G2 PDK, OpenROAD with its flow scripts'
-platform files, KLayout, Verilator, Python 3.11 with pytest, and the
-sign-off command `signoff`, which is the project's sign-off. The synthesis,
+platform files, OpenSTA, KLayout, Verilator, Python 3.11 with pytest, and the
+sign-off command `signoff`, which is the project's sign-off. The hand-off's
+constraint check also needs `unshare` with user namespaces enabled. The synthesis,
 layout, simulation and equivalence tools, with their versions and the step
 that each runs, are listed in `tools/README.rst`.
 
