@@ -13,6 +13,7 @@ include flow/dpd_top.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/decks.mk
 
 # Run the testbench and the model checks
 test: model bench
