@@ -91,110 +91,110 @@ output_ns = [0.0, 8.0]
 # Feed points written by scripts/feed_points.py ends build/dpd_top/6_final.def
 [power]
 sources.VDD = [
-    ["TopMetal2", 30.24, 58.24],
-    ["TopMetal2", 30.24, 133.84],
-    ["TopMetal2", 30.24, 209.44],
-    ["TopMetal2", 30.24, 285.04],
-    ["TopMetal2", 30.24, 360.64],
-    ["TopMetal2", 30.24, 436.24],
-    ["TopMetal2", 30.24, 511.84],
-    ["TopMetal2", 30.24, 587.44],
-    ["TopMetal2", 30.24, 663.04],
-    ["TopMetal2", 30.24, 738.64],
-    ["TopMetal2", 30.24, 814.24],
-    ["TopMetal2", 30.24, 889.84],
-    ["TopMetal2", 30.24, 965.44],
-    ["TopMetal2", 30.24, 1041.04],
-    ["TopMetal2", 30.24, 1116.64],
-    ["TopMetal2", 30.24, 1192.24],
-    ["TopMetal2", 30.24, 1267.84],
-    ["TopMetal2", 30.24, 1343.44],
-    ["TopMetal2", 30.24, 1419.04],
-    ["TopMetal2", 30.24, 1494.64],
-    ["TopMetal2", 30.24, 1570.24],
-    ["TopMetal2", 30.24, 1645.84],
-    ["TopMetal2", 30.24, 1721.44],
-    ["TopMetal2", 30.24, 1797.04],
-    ["TopMetal2", 30.24, 1872.64],
-    ["TopMetal2", 30.24, 1948.24],
-    ["TopMetal2", 2570.4, 58.24],
-    ["TopMetal2", 2570.4, 133.84],
-    ["TopMetal2", 2570.4, 209.44],
-    ["TopMetal2", 2570.4, 285.04],
-    ["TopMetal2", 2570.4, 360.64],
-    ["TopMetal2", 2570.4, 436.24],
-    ["TopMetal2", 2570.4, 511.84],
-    ["TopMetal2", 2570.4, 587.44],
-    ["TopMetal2", 2570.4, 663.04],
-    ["TopMetal2", 2570.4, 738.64],
-    ["TopMetal2", 2570.4, 814.24],
-    ["TopMetal2", 2570.4, 889.84],
-    ["TopMetal2", 2570.4, 965.44],
-    ["TopMetal2", 2570.4, 1041.04],
-    ["TopMetal2", 2570.4, 1116.64],
-    ["TopMetal2", 2570.4, 1192.24],
-    ["TopMetal2", 2570.4, 1267.84],
-    ["TopMetal2", 2570.4, 1343.44],
-    ["TopMetal2", 2570.4, 1419.04],
-    ["TopMetal2", 2570.4, 1494.64],
-    ["TopMetal2", 2570.4, 1570.24],
-    ["TopMetal2", 2570.4, 1645.84],
-    ["TopMetal2", 2570.4, 1721.44],
-    ["TopMetal2", 2570.4, 1797.04],
-    ["TopMetal2", 2570.4, 1872.64],
-    ["TopMetal2", 2570.4, 1948.24],
+    ["TopMetal2", 0, 58.24],
+    ["TopMetal2", 0, 133.84],
+    ["TopMetal2", 0, 209.44],
+    ["TopMetal2", 0, 285.04],
+    ["TopMetal2", 0, 360.64],
+    ["TopMetal2", 0, 436.24],
+    ["TopMetal2", 0, 511.84],
+    ["TopMetal2", 0, 587.44],
+    ["TopMetal2", 0, 663.04],
+    ["TopMetal2", 0, 738.64],
+    ["TopMetal2", 0, 814.24],
+    ["TopMetal2", 0, 889.84],
+    ["TopMetal2", 0, 965.44],
+    ["TopMetal2", 0, 1041.04],
+    ["TopMetal2", 0, 1116.64],
+    ["TopMetal2", 0, 1192.24],
+    ["TopMetal2", 0, 1267.84],
+    ["TopMetal2", 0, 1343.44],
+    ["TopMetal2", 0, 1419.04],
+    ["TopMetal2", 0, 1494.64],
+    ["TopMetal2", 0, 1570.24],
+    ["TopMetal2", 0, 1645.84],
+    ["TopMetal2", 0, 1721.44],
+    ["TopMetal2", 0, 1797.04],
+    ["TopMetal2", 0, 1872.64],
+    ["TopMetal2", 0, 1948.24],
+    ["TopMetal2", 2600.64, 58.24],
+    ["TopMetal2", 2600.64, 133.84],
+    ["TopMetal2", 2600.64, 209.44],
+    ["TopMetal2", 2600.64, 285.04],
+    ["TopMetal2", 2600.64, 360.64],
+    ["TopMetal2", 2600.64, 436.24],
+    ["TopMetal2", 2600.64, 511.84],
+    ["TopMetal2", 2600.64, 587.44],
+    ["TopMetal2", 2600.64, 663.04],
+    ["TopMetal2", 2600.64, 738.64],
+    ["TopMetal2", 2600.64, 814.24],
+    ["TopMetal2", 2600.64, 889.84],
+    ["TopMetal2", 2600.64, 965.44],
+    ["TopMetal2", 2600.64, 1041.04],
+    ["TopMetal2", 2600.64, 1116.64],
+    ["TopMetal2", 2600.64, 1192.24],
+    ["TopMetal2", 2600.64, 1267.84],
+    ["TopMetal2", 2600.64, 1343.44],
+    ["TopMetal2", 2600.64, 1419.04],
+    ["TopMetal2", 2600.64, 1494.64],
+    ["TopMetal2", 2600.64, 1570.24],
+    ["TopMetal2", 2600.64, 1645.84],
+    ["TopMetal2", 2600.64, 1721.44],
+    ["TopMetal2", 2600.64, 1797.04],
+    ["TopMetal2", 2600.64, 1872.64],
+    ["TopMetal2", 2600.64, 1948.24],
 ]
 sources.VSS = [
-    ["TopMetal2", 30.24, 50.24],
-    ["TopMetal2", 30.24, 125.84],
-    ["TopMetal2", 30.24, 201.44],
-    ["TopMetal2", 30.24, 277.04],
-    ["TopMetal2", 30.24, 352.64],
-    ["TopMetal2", 30.24, 428.24],
-    ["TopMetal2", 30.24, 503.84],
-    ["TopMetal2", 30.24, 579.44],
-    ["TopMetal2", 30.24, 655.04],
-    ["TopMetal2", 30.24, 730.64],
-    ["TopMetal2", 30.24, 806.24],
-    ["TopMetal2", 30.24, 881.84],
-    ["TopMetal2", 30.24, 957.44],
-    ["TopMetal2", 30.24, 1033.04],
-    ["TopMetal2", 30.24, 1108.64],
-    ["TopMetal2", 30.24, 1184.24],
-    ["TopMetal2", 30.24, 1259.84],
-    ["TopMetal2", 30.24, 1335.44],
-    ["TopMetal2", 30.24, 1411.04],
-    ["TopMetal2", 30.24, 1486.64],
-    ["TopMetal2", 30.24, 1562.24],
-    ["TopMetal2", 30.24, 1637.84],
-    ["TopMetal2", 30.24, 1713.44],
-    ["TopMetal2", 30.24, 1789.04],
-    ["TopMetal2", 30.24, 1864.64],
-    ["TopMetal2", 30.24, 1940.24],
-    ["TopMetal2", 2570.4, 50.24],
-    ["TopMetal2", 2570.4, 125.84],
-    ["TopMetal2", 2570.4, 201.44],
-    ["TopMetal2", 2570.4, 277.04],
-    ["TopMetal2", 2570.4, 352.64],
-    ["TopMetal2", 2570.4, 428.24],
-    ["TopMetal2", 2570.4, 503.84],
-    ["TopMetal2", 2570.4, 579.44],
-    ["TopMetal2", 2570.4, 655.04],
-    ["TopMetal2", 2570.4, 730.64],
-    ["TopMetal2", 2570.4, 806.24],
-    ["TopMetal2", 2570.4, 881.84],
-    ["TopMetal2", 2570.4, 957.44],
-    ["TopMetal2", 2570.4, 1033.04],
-    ["TopMetal2", 2570.4, 1108.64],
-    ["TopMetal2", 2570.4, 1184.24],
-    ["TopMetal2", 2570.4, 1259.84],
-    ["TopMetal2", 2570.4, 1335.44],
-    ["TopMetal2", 2570.4, 1411.04],
-    ["TopMetal2", 2570.4, 1486.64],
-    ["TopMetal2", 2570.4, 1562.24],
-    ["TopMetal2", 2570.4, 1637.84],
-    ["TopMetal2", 2570.4, 1713.44],
-    ["TopMetal2", 2570.4, 1789.04],
-    ["TopMetal2", 2570.4, 1864.64],
-    ["TopMetal2", 2570.4, 1940.24],
+    ["TopMetal2", 0, 50.24],
+    ["TopMetal2", 0, 125.84],
+    ["TopMetal2", 0, 201.44],
+    ["TopMetal2", 0, 277.04],
+    ["TopMetal2", 0, 352.64],
+    ["TopMetal2", 0, 428.24],
+    ["TopMetal2", 0, 503.84],
+    ["TopMetal2", 0, 579.44],
+    ["TopMetal2", 0, 655.04],
+    ["TopMetal2", 0, 730.64],
+    ["TopMetal2", 0, 806.24],
+    ["TopMetal2", 0, 881.84],
+    ["TopMetal2", 0, 957.44],
+    ["TopMetal2", 0, 1033.04],
+    ["TopMetal2", 0, 1108.64],
+    ["TopMetal2", 0, 1184.24],
+    ["TopMetal2", 0, 1259.84],
+    ["TopMetal2", 0, 1335.44],
+    ["TopMetal2", 0, 1411.04],
+    ["TopMetal2", 0, 1486.64],
+    ["TopMetal2", 0, 1562.24],
+    ["TopMetal2", 0, 1637.84],
+    ["TopMetal2", 0, 1713.44],
+    ["TopMetal2", 0, 1789.04],
+    ["TopMetal2", 0, 1864.64],
+    ["TopMetal2", 0, 1940.24],
+    ["TopMetal2", 2600.64, 50.24],
+    ["TopMetal2", 2600.64, 125.84],
+    ["TopMetal2", 2600.64, 201.44],
+    ["TopMetal2", 2600.64, 277.04],
+    ["TopMetal2", 2600.64, 352.64],
+    ["TopMetal2", 2600.64, 428.24],
+    ["TopMetal2", 2600.64, 503.84],
+    ["TopMetal2", 2600.64, 579.44],
+    ["TopMetal2", 2600.64, 655.04],
+    ["TopMetal2", 2600.64, 730.64],
+    ["TopMetal2", 2600.64, 806.24],
+    ["TopMetal2", 2600.64, 881.84],
+    ["TopMetal2", 2600.64, 957.44],
+    ["TopMetal2", 2600.64, 1033.04],
+    ["TopMetal2", 2600.64, 1108.64],
+    ["TopMetal2", 2600.64, 1184.24],
+    ["TopMetal2", 2600.64, 1259.84],
+    ["TopMetal2", 2600.64, 1335.44],
+    ["TopMetal2", 2600.64, 1411.04],
+    ["TopMetal2", 2600.64, 1486.64],
+    ["TopMetal2", 2600.64, 1562.24],
+    ["TopMetal2", 2600.64, 1637.84],
+    ["TopMetal2", 2600.64, 1713.44],
+    ["TopMetal2", 2600.64, 1789.04],
+    ["TopMetal2", 2600.64, 1864.64],
+    ["TopMetal2", 2600.64, 1940.24],
 ]

@@ -28,14 +28,15 @@ set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
 # Top grid
 # TopMetal1 pairs repeat along the spine, and one pair runs up the middle of
-# each channel. TopMetal2 runs over the whole die.
+# each channel. TopMetal2 runs over the whole die and out to its west and
+# east edges, where the chip's grid joins the straps.
 set tm1_offset [expr {fmod($channel_x - $tm1_width - 0.5 * $tm1_spacing - $core_x, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
     -pitch $strap_pitch -offset $tm1_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
-    -pitch $strap_pitch -offset $tm2_offset
+    -pitch $strap_pitch -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
