@@ -216,7 +216,17 @@ puts [format "flat timing: worst setup slack %.4f ns, worst hold slack %.4f ns" 
 # Like the budgets, it is midway between early and late at the rising-edge
 # registers, with the SRAMs left out.
 set arrivals [dict create]
+set insertion_min ""
+set insertion_max ""
 foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$insertion_min eq "" || $early < $insertion_min} {
+        set insertion_min $early
+    }
+    if {$insertion_max eq "" || $late > $insertion_max} {
+        set insertion_max $late
+    }
     if {[get_property [$pin instance] ref_name] eq $sram} {
         continue
     }
@@ -234,6 +244,10 @@ foreach level [concat top $instances] {
     dict set clock_mean $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts [format "flat timing: %s mean clock arrival %.4f ns over %d registers" $level [dict get $clock_mean $level] [llength $times]]
 }
+if {$insertion_min eq ""} {
+    fail "no register clock pin has an arrival"
+}
+puts [format "flat timing: clock insertion from clk to the registers %.4f to %.4f ns" $insertion_min $insertion_max]
 
 # Find the worst path through one partition pin
 # The pin's arrival is read at the partition's own cell next to it, so the
@@ -350,7 +364,8 @@ foreach {key value} [list corner $corner corner_name $corner_name mode $mode per
         unextracted [expr {[llength $unextracted] ? [join $unextracted ,] : "-"}] \
         leaf_cells $leaf_count unannotated_drivers $unannotated_count partial_drivers $partial_count \
         setup_worst [format %.4f $setup_worst] hold_worst [format %.4f $hold_worst] \
-        setup_tns $setup_tns hold_tns $hold_tns ports $port_count] {
+        setup_tns $setup_tns hold_tns $hold_tns ports $port_count \
+        clock_insertion_min [format %.4f $insertion_min] clock_insertion_max [format %.4f $insertion_max]] {
     puts $stream "$key\t$value"
 }
 foreach level [concat top $instances] {
