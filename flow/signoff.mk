@@ -125,7 +125,8 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 
 signoff:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
-		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff $(SIGNOFF_FAILED)
+		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff $(SIGNOFF_FAILED) \
+		$(ANTENNA) $(DENSITY)
 
 	# Partition to GDS, its views, then its sign-off
 	$(MAKE) path-route
@@ -136,6 +137,9 @@ signoff:
 	$(MAKE) top-route
 	$(MAKE) top-gds
 	$(call signoff_level,dpd_top)
+
+	# Strict antennas and metal density of both GDS, side by side
+	$(MAKE) -k -j2 antenna-strict density || echo "strict antenna or density run failed" >> $(SIGNOFF_FAILED)
 
 	# Flat timing on both levels' parasitics, then the own checks of the routed netlists
 	$(MAKE) flat-timing || echo "flat timing failed" >> $(SIGNOFF_FAILED)

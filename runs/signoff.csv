@@ -6,18 +6,18 @@ dpd_path,bench_path_throughput_pct,100
 dpd_path,bench_sample_latency_cycles,26
 dpd_path,bench_window_end_ns,23613.4
 dpd_path,bench_window_start_ns,8417.52
-dpd_path,cell_area_um2,360779
+dpd_path,cell_area_um2,357702
 dpd_path,core_area_um2,767168
 dpd_path,die_area_um2,963838
 dpd_path,excepted_endpoints,0
 dpd_path,exceptions,4
-dpd_path,hold_slack_ns,0.095858
+dpd_path,hold_slack_ns,0.093691
 dpd_path,period_ns,7.519
-dpd_path,power_mw,23.5091
-dpd_path,setup_slack_ns,0.725452
+dpd_path,power_mw,23.1886
+dpd_path,setup_slack_ns,0.643574
 dpd_path,synth_cells,18929
 dpd_path,timed_endpoints,11492
-dpd_path,wire_length_um,971886
+dpd_path,wire_length_um,960335
 dpd_top,bench_bus_latency_cycles,2
 dpd_top,bench_bus_throughput_pct,100
 dpd_top,bench_coef_load_cycles,1024
@@ -28,13 +28,13 @@ dpd_top,bench_window_start_ns,8417.52
 dpd_top,cell_area_um2,266969
 dpd_top,core_area_um2,988986
 dpd_top,die_area_um2,5.20029e+06
-dpd_top,excepted_endpoints,718
+dpd_top,excepted_endpoints,722
 dpd_top,exceptions,6
-dpd_top,hold_slack_ns,0.037121
+dpd_top,hold_slack_ns,0.046006
 dpd_top,max_delays_ns,47.519
 dpd_top,period_ns,7.519
 dpd_top,power_mw,112.723
-dpd_top,setup_slack_ns,1.64005
+dpd_top,setup_slack_ns,2.0429
 dpd_top,synth_cells,4536
 dpd_top,timed_endpoints,16421
 dpd_top,wire_length_um,1.66511e+06
