@@ -52,9 +52,26 @@ def check(path, top):
             if REPEATER.match(cell):
                 print(f"FAIL tie cell {instance} drives the repeater {load} ({cell})")
                 passed = False
+    # Follow the repeaters behind the tie cells to the end loads
+    outputs = {}
+    for cell, instance, pins in module.instances:
+        if REPEATER.match(cell):
+            outputs[instance] = [bit for pin, bits in pins.items() if pin in ("X", "Y") for bit in bits]
+    repeaters = set()
+    ends = 0
+    nets = list(tie_nets)
+    while nets:
+        net = nets.pop()
+        for cell, load, pin in loads.get(net, []):
+            if REPEATER.match(cell):
+                if load not in repeaters:
+                    repeaters.add(load)
+                    nets += outputs[load]
+            else:
+                ends += 1
     ports = [net for net in tie_nets if net in module.ports]
     print(f"  {top}: {len(tie_nets)} tie cells, {total} loads, at most {widest} a tie cell, "
-          f"{len(ports)} driving ports")
+          f"{len(ports)} driving ports; {len(repeaters)} repeaters on constant nets, {ends} end loads")
     return passed
 
 
