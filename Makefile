@@ -14,6 +14,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/decks.mk
+include flow/eco.mk
 
 # Run the testbench and the model checks
 test: model bench

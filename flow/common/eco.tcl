@@ -1,0 +1,247 @@
+# ECO on the routed database
+
+# Run a step and print its wall time
+proc timed_step {name script} {
+    set start [clock milliseconds]
+    uplevel 1 $script
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    puts [format "eco: %s took %.1f s" $name $seconds]
+    lappend ::eco_times $name $seconds
+}
+
+# Give a cell's master, place and orientation
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Give the sorted pins of a net
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Record every cell's state and the pins of every signal and clock net
+proc record_layout {} {
+    set cells [dict create]
+    set nets [dict create]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [cell_state $inst]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    return [dict create cells $cells nets $nets]
+}
+
+# Count the violations over both corners
+proc count_violations {} {
+    return [dict create \
+        setup [sta::endpoint_violation_count max] \
+        hold [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+}
+
+# Give the worst slack of one corner and side, in ns
+proc corner_slack {corner side} {
+    with_output_to_variable text { report_checks -corner $corner -path_delay $side -format slack_only -digits 3 }
+    set slacks [lmap {line slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] { set slack }]
+    if {![llength $slacks]} {
+        error "no $side slack at the $corner corner"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Join counts into one line
+proc format_counts {counts} {
+    return [join [lmap {kind count} $counts { string cat $kind " " $count }] {, }]
+}
+
+# Print each corner's worst slacks and the violation counts
+proc report_violations {label} {
+    foreach corner {slow fast} {
+        puts [format "eco: %s, %s corner: setup slack %.3f ns, hold slack %.3f ns" $label $corner \
+            [corner_slack $corner max] [corner_slack $corner min]]
+    }
+    set counts [count_violations]
+    puts "eco: $label, violations: [format_counts $counts]"
+    return $counts
+}
+
+# Legalize the new and changed cells around the unchanged ones
+# The unchanged cells are locked for the legalizer alone, so that only new,
+# resized and moved cells take new sites and the routed wires stay on pins.
+proc place_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before cells $name]
+                && [dict get $before cells $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: legalized around [llength $locked] unchanged cells"
+}
+
+# Take the wires off each net whose pins changed or moved
+proc unroute_changed_nets {before} {
+    set block [ord::get_db_block]
+
+    # Sort the cells by what changed
+    set changed_cells [dict create]
+    set counts [dict create added 0 removed 0 resized 0 moved 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before cells $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $before cells $name] 0] ne [[$inst getMaster] getName]} {
+            dict incr counts resized
+        } elseif {[dict get $before cells $name] ne [cell_state $inst]} {
+            dict incr counts moved
+        } else {
+            continue
+        }
+        dict set changed_cells $name 1
+    }
+    foreach name [dict keys [dict get $before cells]] {
+        if {[$block findInst $name] eq "NULL"} {
+            dict incr counts removed
+        }
+    }
+    puts "eco: cells [format_counts $counts]"
+
+    # Unroute the nets that changed or touch a changed cell
+    set unrouted 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
+            continue
+        }
+        set changed [expr {![dict exists $before nets [$net getName]] || [dict get $before nets [$net getName]] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set changed 1
+            }
+        }
+        if {$changed} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "eco: took the wires off $unrouted more changed nets"
+}
+
+# Route the changed nets in detail and fill the rows
+# Returns the counts of router and antenna violations that are left.
+proc route_changed_nets {name} {
+    global results signal_layers fill_cells antenna_cell antenna_margin
+    timed_step "antenna repair" {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    }
+    timed_step "detailed route" {
+        set bottom [lindex [split $signal_layers -] 0]
+        set top [lindex [split $signal_layers -] 1]
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/${name}_drc.rpt -verbose 1
+    }
+
+    # Count what the router and the antenna check leave
+    set report [open $results/${name}_drc.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $results/${name}_antenna.rpt]
+    puts "eco: $markers router violations"
+    puts "eco: $antennas antenna violations"
+
+    # Fill the gaps in the rows
+    timed_step "fill" {
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+        check_supplies VDD VSS
+    }
+    return [list $markers $antennas]
+}
+
+# Write the database, DEF, netlist and extracted parasitics of a stage
+proc save_routed {name} {
+    global results platform
+    save_stage $name
+    write_verilog $results/$name.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    write_spef $results/$name.spef
+}
+
+# Repair the routed database of a level and write it as 6_1_eco
+# hold_repair is the level's hold repair command, run at global scope.
+proc eco_stage {hold_repair} {
+    global results eco_setup_margin
+    set ::eco_times {}
+    timed_step "open" {
+        open_stage 6_final
+        read_spef $results/6_final.spef
+    }
+
+    # Find the violations on the extracted wires
+    # Where nothing fails, 6_final is copied with the current time, so that
+    # make takes the copy as newer than the stage scripts.
+    set before_counts [report_violations "6_final"]
+    if {![tcl::mathfunc::max {*}[dict values $before_counts]]} {
+        foreach extension {odb def v spef} {
+            file copy -force $results/6_final.$extension $results/6_1_eco.$extension
+            file mtime $results/6_1_eco.$extension [clock seconds]
+        }
+        puts "eco: nothing to repair, so 6_1_eco is an unchanged copy of 6_final"
+        return
+    }
+
+    # Repair on the routed database
+    # The setup repair swaps no pins and removes no buffers, so that the
+    # logic stays as it was and only sizes and new buffers differ.
+    timed_step "fill removal" {
+        remove_fillers
+    }
+    set before [record_layout]
+    timed_step "repair" {
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+        uplevel #0 $hold_repair
+    }
+    timed_step "legalization" {
+        place_changed_cells $before
+    }
+    timed_step "incremental global route" {
+        unroute_changed_nets $before
+        global_route -end_incremental -congestion_report_file $results/6_1_eco_congestion.rpt
+    }
+    lassign [route_changed_nets 6_1_eco] markers antennas
+
+    # Write the views and time them on the new extraction
+    timed_step "write and extract" {
+        save_routed 6_1_eco
+    }
+    report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/6_1_eco_setup.rpt
+    report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/6_1_eco_hold.rpt
+    set after_counts [report_violations "6_1_eco"]
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+    # Stop on anything that the round left
+    puts "eco: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
+    if {[tcl::mathfunc::max {*}[dict values $after_counts]] || $markers || $antennas} {
+        error "the ECO left [format_counts $after_counts], $markers router and $antennas antenna violations"
+    }
+    puts "eco: 6_1_eco is clean at both corners"
+}
