@@ -1,8 +1,10 @@
-# ECO stage of both levels
+# ECO stage of both levels and its self-test
 
 ECO_THREADS = 4
+ECO_SELFTEST = $(BUILD)/eco_selftest
+ECO_SIGNOFF_CHECKS = slack,routing,antenna,placement,electrical
 
-.PHONY: path-eco top-eco
+.PHONY: path-eco top-eco eco-selftest
 
 # Stream a partition DEF: $(call stream_path,def,gds)
 stream_path = python3 flow/common/stream_gds.py --def $(1) \
@@ -10,6 +12,10 @@ stream_path = python3 flow/common/stream_gds.py --def $(1) \
 	--lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef \
 	--gds $(PATH_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PATH_PLATFORM)/gds/$(PATH_SRAM).gds \
 	--tech $(PATH_PLATFORM)/sg13g2.lyt --map $(PATH_PLATFORM)/sg13g2.map --out $(2)
+
+# Write a partition sign-off configuration whose files are another layout: $(call eco_config,stage folder,stage,config)
+eco_config = sed -e 's|^def = .*|def = "$(1)/$(2).def"|' -e 's|^gds = .*|gds = "$(1)/$(2).gds"|' signoff/dpd_path.toml > $(3); \
+	test $$(grep -c '^\(def\|gds\) = "$(1)/$(2)\.' $(3)) -eq 2
 
 # Repair each level's routed database into 6_1_eco
 # The stage copies 6_final unchanged where nothing fails. make signoff and the
@@ -32,3 +38,41 @@ $(TOP_RESULTS)/6_1_eco.gds: $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/views/part
 
 path-eco: $(PATH_RESULTS)/6_1_eco.gds
 top-eco: $(TOP_RESULTS)/6_1_eco.gds
+
+# See the stage repair a spoiled copy of the routed partition
+# The copy loses the hold buffers in front of one SRAM and four repair
+# buffers, and gets two delay cells in front of each of the four worst setup
+# endpoints. Sign-off must fail on the copy and pass on the repaired copy.
+ECO_COPY = $(ECO_SELFTEST)/dpd_path
+eco-selftest: LAYOUT_THREADS = $(ECO_THREADS)
+eco-selftest: $(PATH_RESULTS)/6_final.odb
+	rm -rf $(ECO_SELFTEST) $(BUILD)/signoff/eco_selftest $(BUILD)/signoff/eco_selftest_spoiled
+	mkdir -p $(ECO_COPY)
+	ln -s $(abspath $(PATH_RESULTS)/views) $(ECO_COPY)/views
+	cp $(PATH_RESULTS)/6_final.odb $(PATH_RESULTS)/6_final.spef $(ECO_COPY)
+
+	# Spoil the copy, and see sign-off's timing and electrical checks fail on it
+	PATH_RESULTS=$(ECO_COPY) $(call layout,flow/dpd_path/eco_spoil.tcl,$(ECO_COPY)/spoil.log)
+	grep -E '^eco: spoiled, violations: setup [1-9][0-9]*, hold [1-9][0-9]*, .*, fanout [1-9][0-9]*$$' $(ECO_COPY)/spoil.log
+	$(call stream_path,$(ECO_COPY)/6_final.def,$(ECO_COPY)/6_final.gds) > $(ECO_COPY)/stream_spoiled.log
+	$(call eco_config,$(ECO_COPY),6_final,$(ECO_SELFTEST)/dpd_path_spoiled.toml)
+	! signoff run $(ECO_SELFTEST)/dpd_path_spoiled.toml -j $(ECO_THREADS) --only slack,electrical \
+		--out $(BUILD)/signoff/eco_selftest_spoiled > $(ECO_SELFTEST)/signoff_spoiled.log 2>&1
+	grep -E '^(FAIL|SIGNOFF)' $(ECO_SELFTEST)/signoff_spoiled.log
+	grep -qE '^FAIL +slack ' $(ECO_SELFTEST)/signoff_spoiled.log
+	grep -qE '^FAIL +electrical ' $(ECO_SELFTEST)/signoff_spoiled.log
+
+	# Repair the copy, which must leave no violation
+	PATH_RESULTS=$(ECO_COPY) $(call layout,flow/dpd_path/eco.tcl,$(ECO_COPY)/6_1_eco.log)
+	grep -qE '^eco: 6_1_eco, violations: setup 0, hold 0, slew 0, capacitance 0, fanout 0$$' $(ECO_COPY)/6_1_eco.log
+	grep -qE '^eco: 0 router violations$$' $(ECO_COPY)/6_1_eco.log
+	grep -qE '^eco: 0 antenna violations$$' $(ECO_COPY)/6_1_eco.log
+	$(call stream_path,$(ECO_COPY)/6_1_eco.def,$(ECO_COPY)/6_1_eco.gds) > $(ECO_COPY)/stream_eco.log
+
+	# Run sign-off's timing and layout checks on the repaired copy
+	$(call eco_config,$(ECO_COPY),6_1_eco,$(ECO_SELFTEST)/dpd_path_eco.toml)
+	signoff run $(ECO_SELFTEST)/dpd_path_eco.toml -j $(ECO_THREADS) --only $(ECO_SIGNOFF_CHECKS) \
+		--out $(BUILD)/signoff/eco_selftest 2>&1 | tee $(ECO_SELFTEST)/signoff_eco.log
+	! grep -E '^(FAIL|ERROR)' $(ECO_SELFTEST)/signoff_eco.log
+	tail -1 $(ECO_SELFTEST)/signoff_eco.log | grep -q '^SIGNOFF PARTIAL '
+	@echo "eco selftest: sign-off failed on the spoiled copy and passed on the repaired one"
