@@ -75,7 +75,11 @@ simulator, from reset and from ten random start states. `make signoff`
 rebuilds both levels from a clean build folder to GDS, runs the sign-off
 command on each, the flat timing and the project's own checks (scan shift,
 four-state reset, targets). The stages of each level have their own targets
-in `flow/dpd_path.mk` and `flow/dpd_top.mk`. `make handoff` collects the views
+in `flow/dpd_path.mk` and `flow/dpd_top.mk`. `make path-eco` and
+`make top-eco` repair a routed level in place as an ECO, which `make signoff`
+does not use. `make eco-selftest` shows that stage at work on a spoiled copy
+of the partition, and `flow/README.rst` describes it and how you sign off its
+result. `make handoff` collects the views
 of both levels, their resolved constraints for each mode, the flat timing
 reports and both budget tables in `build/handoff`, as the integration notes
 describe under Hand-off views.
