@@ -13,6 +13,39 @@ drives ``cfr_*``, the DAC interface that takes ``dac_*`` and the
 observation-capture engine on the passing bus. Every port is timed to it. The
 design has no other clock and no clock output.
 
+The design's clock tree runs from the ``clk`` pin to every register and SRAM,
+through both levels. It was built and timed with ``clk`` driven by a
+``sg13g2_buf_4``, so you must deliver the clock at the pin with a transition
+no slower than that buffer gives into the pin's load. The insertion delay
+below is the flat timing's earliest and latest clock arrival at a register or
+SRAM clock pin, both levels extracted (run 018). Balance the chip's other
+registers on ``clk`` to this range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, clk to registers
+     - Load at the pin
+     - Transition at the pin
+   * - slow (1.08 V, 125 C)
+     - 1.449 to 2.020 ns
+     - 54 fF
+     - 0.107 ns
+   * - typical (1.20 V, 25 C)
+     - not timed flat
+     - 52 fF
+     - 0.067 ns
+   * - fast (1.32 V, -40 C)
+     - 0.657 to 0.873 ns
+     - 50 fF
+     - 0.043 ns
+
+The load is the extracted net from the pin to the first inverter of the
+tree, as sign-off reads it. The timing views give the pin itself 51 to
+54 fF. The clock uncertainty of the constraints is 0.22 ns for setup and
+0.05 ns for hold.
+
 ``rst_n`` and ``axi_rst_n`` may be asserted at any time, asynchronously, and
 must stay low for at least 2 clock cycles. They are released inside the
 design through two-stage synchronizers, so the release need not be timed.
@@ -48,59 +81,109 @@ Port timing
 Every data port is registered next to its pin, with no logic between the pin
 and the register beyond buffering.
 
+Pins and outline
+----------------
+
+The outline is 2,600.64 x 1,999.62 um. The core lies 30.24 um inside every
+die edge, and the margin holds only the wires from the pins and the supply
+straps. Signal pins sit on the routing tracks, at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - north, south
+     - ``cfr_*``, ``dac_*``
+     - Metal2 and Metal4, alternately
+   * - west, east
+     - ``s_axi_*``, ``m_axi_*``, ``clk``, resets, scan and test ports
+     - Metal3 and Metal5, alternately
+   * - west, east
+     - ``VDD``, ``VSS`` strap ends
+     - TopMetal2
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline, so your router reaches each pin from outside the outline on the
+pin's own layer. No keep-out is needed beyond the outline itself. Keep your
+own shapes at least the kit's spacing of each layer away from the die edge,
+except for the wires that join a pin or a strap end.
+
+The abstract states no antenna areas for the pins. Each gate that an input
+pin drives inside the design has an antenna diode beside it, so your wires
+to the inputs need no protection of their own (297 diodes, run 018). The
+outputs are driven by buffers next to their pins, whose diffusion protects
+your wires. The kit's antenna deck and a stricter copy of it that credits
+only diodes find nothing on either level (run 018).
+
 Test
 ----
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. For scan
-shift, raise both and clock at up to 25 MHz. Chains 0 to 15 run through the
-four partitions (four each, in the order a1, a2, b1, b2) and chains 16 to 19
-through the top's own registers.
+shift, raise both and clock at up to 25 MHz. ``test_mode`` also bypasses the
+reset synchronizers, so the reset pins act directly on the registers during
+shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Length
+   * - 0 to 15
+     - The partitions, four each, in the order a1, a2, b1, b2
+     - 656 flops each
+   * - 16 to 19
+     - The top's own registers
+     - 858, 859, 859 and 859 flops
+
+A full load of the longest chain takes 859 shift cycles, 34.4 us at 25 MHz.
+
+The SRAMs' own test ports (the built-in self-test inputs and the delay
+setting) are tied off inside the design, so memory test is not part of this
+design and the chip can't reach it. The scan chains cover the registers
+around the SRAMs, not the arrays.
 
 Supply connection
 -----------------
 
 The design takes one supply, ``VDD`` and ``VSS``. Its supply pins are 26
 ``VDD`` and 26 ``VSS`` straps on TopMetal2, 4 um wide, which run east to west
-over the whole core and join the partitions' TopMetal1 pins below them. Each
-net's straps repeat at a pitch of 75.6 um, and every ``VSS`` strap lies 8 um
-below a ``VDD`` strap.
+across the whole die, from the west edge to the east edge, and join the
+partitions' TopMetal1 pins below them. Each net's straps repeat at a pitch of
+75.6 um, and every ``VSS`` strap lies 8 um below a ``VDD`` strap.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Strap centres (y)
-     - West ends (x)
-     - East ends (x)
+     - Strap ends (x)
    * - ``VDD``
      - 58.24 um, then every 75.6 um up to 1,948.24 um
-     - 30.24 um
-     - 2,570.40 um
+     - 0 and 2,600.64 um
    * - ``VSS``
      - 50.24 um, then every 75.6 um up to 1,940.24 um
-     - 30.24 um
-     - 2,570.40 um
+     - 0 and 2,600.64 um
 
 TopMetal2 is the kit's top metal, and the abstract blocks every layer from
 Metal1 to TopMetal2 over the whole outline. Your grid therefore cannot cross
 the design or reach a strap from above. You must join every strap at both of
-its ends, from the west and from the east edge, with TopMetal2 of the same net
-at least 4 um wide that continues the strap. The design has no ring, and the
-straps do not reach the north and south edges. A ring of your own around the
-design joins the straps only at these same ends.
-
-Note that the ends lie 30.24 um inside the die edge. The margin between them
-and the edge holds no TopMetal2, but the abstract blocks it too, so each
-extension must be allowed to cross the margin to its strap end.
+its ends, on the west and on the east die edge, with TopMetal2 of the same
+net at least 4 um wide that continues the strap. The design has no ring, and
+no strap reaches the north or south edge. A ring of your own beside the west
+and east edges, joined to each strap end, serves as well.
 
 The static drop was judged with each net fed only at these 104 strap ends, at
-the design's power on the workload (112.7 mW, typical corner, 1.2 V). Each
+the design's power on the workload (111.6 mW, typical corner, 1.2 V). Each
 partition was judged fed only at the vias where the top's TopMetal2 straps
 join its TopMetal1 pins (160 for ``VDD`` and 170 for ``VSS``). Its mirrored
-instances see the same points, and the worse set is given below. The drops of
-the two levels add, so the limit of 3% per rail is shared as 1% in the top
-and 2% in each partition. Your own grid's drop up to the strap ends comes on
-top and is not counted here.
+instances see the same points in pairs (R0 with MY, MX with R180), and the
+partition is judged on the points of ``u_path_a2`` (MX), the worse pair. The
+drops of the two levels add, so the limit of 3% per rail is shared as 1% in
+the top and 2% in each partition. Your own grid's drop up to the strap ends
+comes on top and is not counted here.
 
 .. list-table::
    :header-rows: 1
@@ -109,31 +192,93 @@ top and is not counted here.
      - Net
      - Worst drop
      - Limit
-     - Run
    * - Top
      - ``VDD``
-     - 6.65 mV (0.554%)
+     - 5.60 mV (0.467%)
      - 1%
-     - run 018
    * - Top
      - ``VSS``
-     - 5.14 mV (0.429%)
+     - 5.40 mV (0.450%)
      - 1%
-     - run 018
    * - Partition
      - ``VDD``
-     - 0.77 mV (0.064%)
+     - 0.78 mV (0.065%)
      - 2%
-     - run 018
    * - Partition
      - ``VSS``
-     - 0.68 mV (0.057%)
+     - 0.71 mV (0.059%)
      - 2%
-     - run 018
 
-The top's worst drop is at the middle of the spine (x near 1,300 um), the
-point farthest from both strap ends. The strap ends carry at most 3.8 mA
-each on ``VDD`` and 4.2 mA on ``VSS``.
+The figures come from run 018. The top's worst drop is at the middle of the
+spine (x near 1,300 um), the point farthest from both strap ends.
+
+Metal fill and density
+----------------------
+
+Neither level holds metal fill. The kit's density deck, run on the top's
+GDS with its partitions (run 018), finds no window and no layer over a
+maximum, and every metal layer and Activ under its minimum. Your fill must
+bring the design up to the kit's minimums, and it may and must fill inside
+the outline: the abstract's blockages are for routing, and the GDS holds no
+fill-exclusion layer. Keep the kit's fill rules for spacing to the design's
+own shapes, which lie both in the top cell and in the partition cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Design now, global
+     - Lowest 800 um window
+     - Kit's minimum, global / window
+     - Fill to add, at least
+   * - Activ
+     - 30.80%
+     - 30.29%
+     - 35% / 25%
+     - 0.22 mm2
+   * - Metal1
+     - 23.06%
+     - 18.56%
+     - 35% / 25%
+     - 0.62 mm2
+   * - Metal2
+     - 9.17%
+     - 3.90%
+     - 35% / 25%
+     - 1.34 mm2
+   * - Metal3
+     - 10.85%
+     - 6.24%
+     - 35% / 25%
+     - 1.26 mm2
+   * - Metal4
+     - 11.01%
+     - 2.99%
+     - 35% / 25%
+     - 1.25 mm2
+   * - Metal5
+     - 8.74%
+     - 6.57%
+     - 35% / 25%
+     - 1.37 mm2
+   * - TopMetal1
+     - 5.48%
+     - no window rule
+     - 25%
+     - 1.02 mm2
+   * - TopMetal2
+     - 10.40%
+     - no window rule
+     - 25%
+     - 0.76 mm2
+
+The fill figures are what the outline of 5.20 mm2 needs to reach the global
+minimum. The rows of both levels are full of filler cells, so Activ can be
+added only in the channels, the spine's margins and the 30.24 um margin at
+the die edge. The lowest windows lie in the east half of the die, over the
+spine and the partitions beside it. The timing views and parasitics hold no
+fill: the slack of run 018 (setup +0.64 ns in the partitions and +2.04 ns in
+the top, hold +0.04 ns flat) is the room that the fill's coupling may take.
 
 Hand-off views
 --------------

@@ -206,10 +206,10 @@ for the top, 82,000 in all. The first synthesis gave 18,937 cells for the
 partition and 4,540 for the top's own logic, 80,288 in all (runs 001 and
 006), so the plan stands without a change of ``TAPS``. The top is smaller
 than estimated, because its delay lines sit behind clock gates rather than
-enable multiplexers. The clock trees, scan and repair buffers then bring the
-routed partition to 22,086 placed cells and the whole design, with the top's
-1,228 antenna diodes, to 97,771 (run 015), 19% over the estimate of 82,000.
-No logic was added or removed to meet a size.
+enable multiplexers. The clock trees, scan, repair buffers and tie cells
+then bring the routed partition to 21,722 placed cells and the whole design,
+with the top's 1,525 antenna diodes, to 96,723 (run 018), 18% over the
+estimate of 82,000. No logic was added or removed to meet a size.
 
 Floorplan
 ---------
