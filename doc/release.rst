@@ -4,8 +4,11 @@ Krazen-DPD release 1.0
 Release 1.0 is the first hand-off of Krazen-DPD to chip integration: the
 top level ``dpd_top`` with its four placed copies of the partition
 ``dpd_path``, signed off at both levels, with the views and notes that you
-need to place it on the chip. Its figures come from run 018 at commit
-763dc6a.
+need to place it on the chip. The release is commit 3c064c7. Its figures
+come from run 018 at commit 763dc6a, and ``make signoff`` from a clean
+checkout of the release commit rebuilt byte-identical layouts and passed
+again, with both levels passing the sign-off command's release run
+(run 019).
 
 Deliverables
 ------------

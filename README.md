@@ -14,13 +14,16 @@ partition, `dpd_path`, placed four times around the spine of the top level
 
 ## Status
 
-Release 1.0 (`doc/release.rst`). Both levels are routed to GDS on the frozen
-outline, closed to the second budget set, and give SIGNOFF PASS from the
-sign-off command in both modes (func, shift) at the slow, typical and fast
+Release 1.0 (`doc/release.rst`), commit 3c064c7. Both levels are routed to
+GDS on the frozen outline, closed to the second budget set, and give SIGNOFF
+PASS from the sign-off command in both modes (func, shift) at the slow, typical and fast
 corners, with the goals on the die area applicable and met. Flat timing
 across both levels closes at both corners in all four contexts. The figures
 below come from run 018, `make signoff` from an empty build folder in a clean
-checkout of commit 763dc6a (`runs/018-closure.rst`).
+checkout of commit 763dc6a (`runs/018-closure.rst`). A clean checkout of the
+release commit rebuilt byte-identical layouts, passed `make signoff` again in
+41.5 minutes, and both levels pass `signoff run --release` on that build
+(run 019, `runs/019-release.rst`).
 
 The RTL is frozen at commit 3d66081. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
@@ -91,10 +94,9 @@ in `flow/dpd_path.mk` and `flow/dpd_top.mk`. `make path-eco` and
 `make top-eco` repair a routed level in place as an ECO, which `make signoff`
 does not use. `make eco-selftest` shows that stage at work on a spoiled copy
 of the partition, and `flow/README.rst` describes it and how you sign off its
-result. `make handoff` collects the views
-of both levels, their resolved constraints for each mode, the flat timing
-reports and both budget tables in `build/handoff`, as the integration notes
-describe under Hand-off views.
+result. `make handoff` collects the views of both levels, their resolved
+constraints for each mode, the flat timing reports and both budget tables in
+`build/handoff`, as the integration notes describe under Hand-off views.
 
 The project needs the IHP SG13G2 PDK, OpenROAD with its flow scripts'
 platform files, OpenSTA, KLayout, Verilator, Python 3.11 with pytest, and the
@@ -110,5 +112,8 @@ that each runs, are listed in `tools/README.rst`.
   verify from
 - `doc/design_review.rst`: the faults found in the plan and their cover
 - `doc/integration.rst`: what the chip must provide
-- `doc/budgets.rst`: the partition port budgets against the flat slack
+- `doc/budgets.rst`, `doc/budgets_second.rst`: the partition port budgets
+  of both sets against the flat slack
+- `doc/release.rst`: release 1.0, its deliverables and known limitations
+- `flow/README.rst`: the layout stages and the ECO stage
 - `runs/`: the run table and a record of each run that decided something
