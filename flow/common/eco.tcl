@@ -146,41 +146,17 @@ proc unroute_changed_nets {before} {
 # Route the changed nets in detail and fill the rows
 # Returns the counts of router and antenna violations that are left.
 proc route_changed_nets {name} {
-    global results signal_layers fill_cells antenna_cell antenna_margin
+    global antenna_cell antenna_margin
     timed_step "antenna repair" {
         repair_antennas $antenna_cell -ratio_margin $antenna_margin
     }
     timed_step "detailed route" {
-        set bottom [lindex [split $signal_layers -] 0]
-        set top [lindex [split $signal_layers -] 1]
-        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/${name}_drc.rpt -verbose 1
+        set counts [route_in_detail $name eco]
     }
-
-    # Count what the router and the antenna check leave
-    set report [open $results/${name}_drc.rpt]
-    set markers [regexp -all {violation type} [read $report]]
-    close $report
-    set antennas [check_antennas -report_file $results/${name}_antenna.rpt]
-    puts "eco: $markers router violations"
-    puts "eco: $antennas antenna violations"
-
-    # Fill the gaps in the rows
     timed_step "fill" {
-        filler_placement $fill_cells
-        global_connect
-        check_placement -verbose
-        check_supplies VDD VSS
+        fill_rows
     }
-    return [list $markers $antennas]
-}
-
-# Write the database, DEF, netlist and extracted parasitics of a stage
-proc save_routed {name} {
-    global results platform
-    save_stage $name
-    write_verilog $results/$name.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    write_spef $results/$name.spef
+    return $counts
 }
 
 # Repair the routed database of a level and write it as 6_1_eco

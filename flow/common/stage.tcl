@@ -49,32 +49,47 @@ proc repair_hold {margin macro clock_pin uncertainty} {
     unset_clock_uncertainty -hold $pins
 }
 
+# Route in detail and count what the router and the antenna check leave
+# Returns the two counts, and prints them under the given prefix.
+proc route_in_detail {name prefix} {
+    global results signal_layers
+    set bottom [lindex [split $signal_layers -] 0]
+    set top [lindex [split $signal_layers -] 1]
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/${name}_drc.rpt -verbose 1
+    set report [open $results/${name}_drc.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    puts "$prefix: $markers router violations"
+    set antennas [check_antennas -report_file $results/${name}_antenna.rpt]
+    puts "$prefix: $antennas antenna violations"
+    return [list $markers $antennas]
+}
+
+# Fill the gaps in the rows
+proc fill_rows {} {
+    global fill_cells
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies VDD VSS
+}
+
+# Write a routed stage's database, DEF, netlist and extracted parasitics
+# The views are written before extraction, which drops the router's patches.
+proc save_routed {name} {
+    global results platform
+    save_stage $name
+    write_verilog $results/$name.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    write_spef $results/$name.spef
+}
+
 # Route in detail, fill the rows and write the final views
 # Both levels end alike: the router's and the antenna check's counts are
 # printed, the rows are filled, and the netlist and parasitics are written
 # from the routed database before any report.
 proc route_and_fill {} {
-    global results signal_layers fill_cells platform
-    set bottom [lindex [split $signal_layers -] 0]
-    set top [lindex [split $signal_layers -] 1]
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $results/5_2_route_drc.rpt -verbose 1
-
-    # Count what the router and the antenna check leave
-    set report [open $results/5_2_route_drc.rpt]
-    set markers [regexp -all {violation type} [read $report]]
-    close $report
-    puts "route: $markers router violations"
-    puts "route: [check_antennas -report_file $results/5_2_route_antenna.rpt] antenna violations"
-
-    # Fill the gaps in the rows
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    check_supplies VDD VSS
-
-    # Write the final views before extraction
-    save_stage 6_final
-    write_verilog $results/6_final.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    write_spef $results/6_final.spef
+    route_in_detail 5_2_route route
+    fill_rows
+    save_routed 6_final
 }
