@@ -6,7 +6,7 @@ import re
 import sys
 
 SRAM = "RM_IHPSG13_1P"
-REPEATER = re.compile(r"\((sg13g2_(buf|inv)_\d+)\)$")
+REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+")
 CELL = re.compile(r"^\s*(?:\S+\s+)*?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$")
 
 
@@ -15,7 +15,6 @@ class Path:
         self.start = ""
         self.end = ""
         self.check = ""
-        self.group = ""
         self.slack = None
         self.points = []
         self.launch = None
@@ -56,8 +55,6 @@ def read_paths(path):
                 current.start_kind = kind
         elif re.search(r"clock \S+ \((rise|fall) edge\)$", line):
             current.edges.append(float(line.split()[1]))
-        elif line.startswith("Path Group:"):
-            current.group = line.split()[2]
         elif line.startswith("Path Type:") and not current.check:
             current.check = "setup" if line.split()[2] == "max" else "hold"
         elif "data arrival time" in line and current.arrival is None:
@@ -86,7 +83,6 @@ def level_of(name):
 
 def classify(path):
     """Give the path a class from its checks, ends and cells."""
-    cells = [cell for _, _, cell, _, _ in path.points]
     data = [point for point in path.points if point[0] == "launch"]
     if path.check in ("recovery", "removal"):
         return "reset recovery" if path.check == "recovery" else "reset removal"
@@ -110,7 +106,7 @@ def describe(path):
     data = [point for point in path.points if point[0] == "launch"]
     start_time = path.launch if path.launch is not None else 0.0
     logic = [point for point in data if point[4] > start_time]
-    repeaters = sum(1 for _, _, cell, _, _ in logic if REPEATER.match(f"({cell})"))
+    repeaters = sum(1 for _, _, cell, _, _ in logic if REPEATER.fullmatch(cell))
     skew = None
     if path.launch is not None and path.capture is not None and len(path.edges) == 2:
         skew = (path.capture - path.edges[1]) - (path.launch - path.edges[0])
