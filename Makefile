@@ -15,6 +15,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/decks.mk
 include flow/eco.mk
+include flow/release_1_1.mk
 
 # Run the testbench and the model checks
 test: model bench

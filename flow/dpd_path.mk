@@ -29,15 +29,17 @@ $(PATH_RESULTS)/views/$(PATH_SRAM)_%.lib: $(PATH_PLATFORM)/lib/$(PATH_SRAM)_%.li
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
-# Synthesize
-$(PATH_SYNTH)/dpd_path.v: $(PATH_RTL) $(PATH_SDC) tools/synth.tcl designs/dpd_path.json $(PATH_SRAM_LIB)
-	mkdir -p $(PATH_SYNTH)
-	printf '%s\n' $(PATH_RTL) > $(PATH_SYNTH)/files.f
-	$(call synthesize,top=dpd_path files=$(PATH_SYNTH)/files.f reset=rst_n \
+# Synthesize the partition from a list of RTL files: $(call synthesize_path,RTL files,folder)
+synthesize_path = mkdir -p $(2) && printf '%s\n' $(1) > $(2)/files.f && \
+	$(call synthesize,top=dpd_path files=$(2)/files.f reset=rst_n \
 		liberty=$(PATH_CELL_LIB) macro_liberty=$(PATH_SRAM_LIB) \
 		lef=$(PATH_PLATFORM)/lef/sg13g2_tech.lef:$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef:$(PATH_PLATFORM)/lef/$(PATH_SRAM).lef \
-		sdc=$(PATH_SDC) sdc_dir=/opt/signoff out=$(PATH_SYNTH) keep_cells=sg13g2_slgcp_1 \
-		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(PATH_SYNTH)/synth.log)
+		sdc=$(PATH_SDC) sdc_dir=/opt/signoff out=$(2) keep_cells=sg13g2_slgcp_1 \
+		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(2)/synth.log)
+
+# Synthesize
+$(PATH_SYNTH)/dpd_path.v: $(PATH_RTL) $(PATH_SDC) tools/synth.tcl designs/dpd_path.json $(PATH_SRAM_LIB)
+	$(call synthesize_path,$(PATH_RTL),$(PATH_SYNTH))
 
 path-synth: $(PATH_SYNTH)/dpd_path.v
 
