@@ -1,4 +1,4 @@
-include = "signoff/dpd_top.limits.toml"
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml"]
 design = "designs/dpd_top.json"
 
 [files]
@@ -7,194 +7,7 @@ def = "build/dpd_top/6_final.def"
 gds = "build/dpd_top/6_final.gds"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
 name = "dpd_path"
 lef = "build/dpd_path/views/dpd_path.lef"
 gds = "build/dpd_path/6_final.gds"
 lib = { slow = "build/dpd_path/views/dpd_path_slow.lib", typical = "build/dpd_path/views/dpd_path_typ.lib", fast = "build/dpd_path/views/dpd_path_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dpd_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpd_top.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chains 16 to 19 after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously at the pins and released through two-stage synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly during shift"
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 1.504]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.504]
-
-[[timing.port]]
-name = "cfr_*"
-modes = ["shift"]
-input_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = "dac_*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
-
-[[timing.port]]
-name = "m_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 8.0]
-
-# Feed points written by scripts/feed_points.py ends build/dpd_top/6_final.def
-[power]
-sources.VDD = [
-    ["TopMetal2", 0, 58.24],
-    ["TopMetal2", 0, 133.84],
-    ["TopMetal2", 0, 209.44],
-    ["TopMetal2", 0, 285.04],
-    ["TopMetal2", 0, 360.64],
-    ["TopMetal2", 0, 436.24],
-    ["TopMetal2", 0, 511.84],
-    ["TopMetal2", 0, 587.44],
-    ["TopMetal2", 0, 663.04],
-    ["TopMetal2", 0, 738.64],
-    ["TopMetal2", 0, 814.24],
-    ["TopMetal2", 0, 889.84],
-    ["TopMetal2", 0, 965.44],
-    ["TopMetal2", 0, 1041.04],
-    ["TopMetal2", 0, 1116.64],
-    ["TopMetal2", 0, 1192.24],
-    ["TopMetal2", 0, 1267.84],
-    ["TopMetal2", 0, 1343.44],
-    ["TopMetal2", 0, 1419.04],
-    ["TopMetal2", 0, 1494.64],
-    ["TopMetal2", 0, 1570.24],
-    ["TopMetal2", 0, 1645.84],
-    ["TopMetal2", 0, 1721.44],
-    ["TopMetal2", 0, 1797.04],
-    ["TopMetal2", 0, 1872.64],
-    ["TopMetal2", 0, 1948.24],
-    ["TopMetal2", 2600.64, 58.24],
-    ["TopMetal2", 2600.64, 133.84],
-    ["TopMetal2", 2600.64, 209.44],
-    ["TopMetal2", 2600.64, 285.04],
-    ["TopMetal2", 2600.64, 360.64],
-    ["TopMetal2", 2600.64, 436.24],
-    ["TopMetal2", 2600.64, 511.84],
-    ["TopMetal2", 2600.64, 587.44],
-    ["TopMetal2", 2600.64, 663.04],
-    ["TopMetal2", 2600.64, 738.64],
-    ["TopMetal2", 2600.64, 814.24],
-    ["TopMetal2", 2600.64, 889.84],
-    ["TopMetal2", 2600.64, 965.44],
-    ["TopMetal2", 2600.64, 1041.04],
-    ["TopMetal2", 2600.64, 1116.64],
-    ["TopMetal2", 2600.64, 1192.24],
-    ["TopMetal2", 2600.64, 1267.84],
-    ["TopMetal2", 2600.64, 1343.44],
-    ["TopMetal2", 2600.64, 1419.04],
-    ["TopMetal2", 2600.64, 1494.64],
-    ["TopMetal2", 2600.64, 1570.24],
-    ["TopMetal2", 2600.64, 1645.84],
-    ["TopMetal2", 2600.64, 1721.44],
-    ["TopMetal2", 2600.64, 1797.04],
-    ["TopMetal2", 2600.64, 1872.64],
-    ["TopMetal2", 2600.64, 1948.24],
-]
-sources.VSS = [
-    ["TopMetal2", 0, 50.24],
-    ["TopMetal2", 0, 125.84],
-    ["TopMetal2", 0, 201.44],
-    ["TopMetal2", 0, 277.04],
-    ["TopMetal2", 0, 352.64],
-    ["TopMetal2", 0, 428.24],
-    ["TopMetal2", 0, 503.84],
-    ["TopMetal2", 0, 579.44],
-    ["TopMetal2", 0, 655.04],
-    ["TopMetal2", 0, 730.64],
-    ["TopMetal2", 0, 806.24],
-    ["TopMetal2", 0, 881.84],
-    ["TopMetal2", 0, 957.44],
-    ["TopMetal2", 0, 1033.04],
-    ["TopMetal2", 0, 1108.64],
-    ["TopMetal2", 0, 1184.24],
-    ["TopMetal2", 0, 1259.84],
-    ["TopMetal2", 0, 1335.44],
-    ["TopMetal2", 0, 1411.04],
-    ["TopMetal2", 0, 1486.64],
-    ["TopMetal2", 0, 1562.24],
-    ["TopMetal2", 0, 1637.84],
-    ["TopMetal2", 0, 1713.44],
-    ["TopMetal2", 0, 1789.04],
-    ["TopMetal2", 0, 1864.64],
-    ["TopMetal2", 0, 1940.24],
-    ["TopMetal2", 2600.64, 50.24],
-    ["TopMetal2", 2600.64, 125.84],
-    ["TopMetal2", 2600.64, 201.44],
-    ["TopMetal2", 2600.64, 277.04],
-    ["TopMetal2", 2600.64, 352.64],
-    ["TopMetal2", 2600.64, 428.24],
-    ["TopMetal2", 2600.64, 503.84],
-    ["TopMetal2", 2600.64, 579.44],
-    ["TopMetal2", 2600.64, 655.04],
-    ["TopMetal2", 2600.64, 730.64],
-    ["TopMetal2", 2600.64, 806.24],
-    ["TopMetal2", 2600.64, 881.84],
-    ["TopMetal2", 2600.64, 957.44],
-    ["TopMetal2", 2600.64, 1033.04],
-    ["TopMetal2", 2600.64, 1108.64],
-    ["TopMetal2", 2600.64, 1184.24],
-    ["TopMetal2", 2600.64, 1259.84],
-    ["TopMetal2", 2600.64, 1335.44],
-    ["TopMetal2", 2600.64, 1411.04],
-    ["TopMetal2", 2600.64, 1486.64],
-    ["TopMetal2", 2600.64, 1562.24],
-    ["TopMetal2", 2600.64, 1637.84],
-    ["TopMetal2", 2600.64, 1713.44],
-    ["TopMetal2", 2600.64, 1789.04],
-    ["TopMetal2", 2600.64, 1864.64],
-    ["TopMetal2", 2600.64, 1940.24],
-]
