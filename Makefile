@@ -14,8 +14,8 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/decks.mk
-include flow/eco.mk
 include flow/release_1_1.mk
+include flow/eco.mk
 
 # Run the testbench and the model checks
 test: model bench

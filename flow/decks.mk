@@ -3,11 +3,13 @@
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_TECH_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 DECKS = $(BUILD)/decks
+# Folder of the levels' layouts, and of the reports
+DECK_LAYOUTS = $(BUILD)
 DECK_LEVELS = dpd_path dpd_top
-ANTENNA = $(BUILD)/antenna
+ANTENNA = $(DECK_LAYOUTS)/antenna
 ANTENNA_LIMIT = 200
 ANTENNA_ALLOWED = 220
-DENSITY = $(BUILD)/density
+DENSITY = $(DECK_LAYOUTS)/density
 DENSITY_THREADS ?= 2
 
 .PHONY: antenna-strict antenna-strict-selftest density density-selftest
@@ -46,13 +48,13 @@ run_deck = test -s $(2) || { echo "decks: $(2) is missing or empty"; exit 1; }; 
 
 # Run the strict deck on one level, single-threaded
 $(ANTENNA)/%.lyrdb: $(DECKS)/antenna_strict.drc FORCE
-	@$(call run_deck,$<,$(BUILD)/$*/6_final.gds,$*,$@,-rd threads=1,$(ANTENNA)/$*.log)
+	@$(call run_deck,$<,$(DECK_LAYOUTS)/$*/6_final.gds,$*,$@,-rd threads=1,$(ANTENNA)/$*.log)
 
 # Summarize both levels, and fail on a ratio over the allowance or a report that cannot be read
 antenna-strict: $(foreach level,$(DECK_LEVELS),$(ANTENNA)/$(level).lyrdb)
 	@failed=""; \
 	for level in $(DECK_LEVELS); do \
-		python3 scripts/antenna_summary.py --report $(ANTENNA)/$$level.lyrdb --gds $(BUILD)/$$level/6_final.gds \
+		python3 scripts/antenna_summary.py --report $(ANTENNA)/$$level.lyrdb --gds $(DECK_LAYOUTS)/$$level/6_final.gds \
 			--top $$level --limit $(ANTENNA_LIMIT) --allowed $(ANTENNA_ALLOWED) | tee $(ANTENNA)/$$level.txt; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$level"; \
 	done; \
@@ -110,7 +112,7 @@ DENSITY_RULES = -rd drc_json=$(DECKS)/density_windows.json -rd drc_json_default=
 # Run the kit's density deck on one level
 # With every window listed, the partition takes about a minute and the top ten.
 $(DENSITY)/%.lyrdb: $(DECKS)/density_windows.json FORCE
-	@$(call run_deck,$(KIT_DRC)/density.drc,$(BUILD)/$*/6_final.gds,$*,$@,$(DENSITY_RULES) -rd threads=$(DENSITY_THREADS),$(DENSITY)/$*.log,$<)
+	@$(call run_deck,$(KIT_DRC)/density.drc,$(DECK_LAYOUTS)/$*/6_final.gds,$*,$@,$(DENSITY_RULES) -rd threads=$(DENSITY_THREADS),$(DENSITY)/$*.log,$<)
 
 # Tabulate both levels, and fail on any density over a maximum
 density_table = python3 scripts/density_table.py --report $(1).lyrdb --log $(1).log --top $(2) --table $(1).txt \

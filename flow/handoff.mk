@@ -1,6 +1,7 @@
 # Hand-off views of both levels and the flat timing
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RELEASE := 1.1
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RUNS := func_slow func_fast shift_slow shift_fast
@@ -8,12 +9,15 @@ HANDOFF_CONTEXTS := u_path_a1 u_path_a2 u_path_b1 u_path_b2
 SIGNOFF_HOME := /opt/signoff
 
 # Take the routed levels as they are
+# HANDOFF_PATH and HANDOFF_TOP name the release's layout folders.
+HANDOFF_PATH := $(PATH_RESULTS)
+HANDOFF_TOP := $(TOP_RESULTS)
 # The views depend on a record of these files, never on the files themselves,
 # so that no hand-off target can start a layout rule of either level.
-HANDOFF_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	$(PATH_RESULTS)/6_final.odb $(PATH_RESULTS)/6_final.gds $(PATH_RESULTS)/6_final.v $(PATH_RESULTS)/6_final.spef \
-	$(PATH_RESULTS)/views/dpd_path.lef $(PATH_SRAM_LIB) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(PATH_RESULTS)/views/dpd_path_$(corner).lib)
+HANDOFF_INPUTS := $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
+	$(HANDOFF_PATH)/6_final.odb $(HANDOFF_PATH)/6_final.gds $(HANDOFF_PATH)/6_final.v $(HANDOFF_PATH)/6_final.spef \
+	$(HANDOFF_PATH)/views/dpd_path.lef $(PATH_SRAM_LIB) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PATH)/views/dpd_path_$(corner).lib)
 
 # Take the flat runs as they are, too
 HANDOFF_FLAT := $(foreach run,$(HANDOFF_RUNS),$(FLAT_RESULTS)/$(run)/summary.tsv $(FLAT_RESULTS)/$(run)/ports.tsv \
@@ -90,7 +94,7 @@ endef
 
 # Say which constraint files to use
 define HANDOFF_README
-Krazen-DPD hand-off
+Krazen-DPD hand-off, release $(HANDOFF_RELEASE)
 
 This folder holds the routed top level dpd_top, whose four instances
 u_path_a1, u_path_a2, u_path_b1 and u_path_b2 are the partition dpd_path,
@@ -138,9 +142,9 @@ the second set was derived.
 endef
 export HANDOFF_README
 
-.PHONY: handoff check-handoff-sdc handoff-selftest
+.PHONY: handoff-folder check-handoff-sdc handoff-selftest
 
-handoff: LAYOUT_THREADS = 4
+handoff-folder: LAYOUT_THREADS = 4
 $(HANDOFF)/%: LAYOUT_THREADS = 4
 
 # Check the routed files, and touch the record only when they change
@@ -164,8 +168,8 @@ $(HANDOFF_WORK)/dpd_top_views.sdc: constraints/dpd_top.sdc
 
 # Write each corner's timing view in a session of its own
 $(HANDOFF)/dpd_top_%.lib: $(HANDOFF_WORK)/inputs.sum $(HANDOFF_WORK)/dpd_top_views.sdc flow/dpd_top/views.tcl
-	VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/dpd_top_views.sdc \
-	VIEW_PARTITION_LIB=$(PATH_RESULTS)/views/dpd_path_$*.lib \
+	TOP_RESULTS=$(HANDOFF_TOP) VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/dpd_top_views.sdc \
+	VIEW_PARTITION_LIB=$(HANDOFF_PATH)/views/dpd_path_$*.lib \
 		$(call layout,flow/dpd_top/views.tcl,$(HANDOFF_WORK)/dpd_top_$*.log)
 
 $(HANDOFF)/dpd_top.lef $(HANDOFF)/dpd_top_func.sdc $(HANDOFF)/dpd_top_shift.sdc: $(HANDOFF)/dpd_top_slow.lib
@@ -173,11 +177,12 @@ $(HANDOFF)/dpd_top.lef $(HANDOFF)/dpd_top_func.sdc $(HANDOFF)/dpd_top_shift.sdc:
 
 # Write the partition's constraints of each mode as the timer resolves them
 $(HANDOFF)/dpd_path_%.sdc: $(HANDOFF_WORK)/inputs.sum $(PATH_SDC) flow/dpd_path/resolve_sdc.tcl
-	RESOLVE_MODE=$* RESOLVE_OUT=$@ $(call layout,flow/dpd_path/resolve_sdc.tcl,$(HANDOFF_WORK)/dpd_path_$*_sdc.log)
+	PATH_RESULTS=$(HANDOFF_PATH) RESOLVE_MODE=$* RESOLVE_OUT=$@ $(call layout,flow/dpd_path/resolve_sdc.tcl,$(HANDOFF_WORK)/dpd_path_$*_sdc.log)
 
 # Collect the routed files and the flat timing under their hand-off names,
 # check the resolved constraints and write the manifest
-handoff: $(HANDOFF_VIEWS)
+# make handoff and make handoff-release-1.0 name the release's folders.
+handoff-folder: $(HANDOFF_VIEWS)
 	@missing=""; \
 	for file in $(HANDOFF_FLAT); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then \
@@ -185,14 +190,14 @@ handoff: $(HANDOFF_VIEWS)
 		echo "handoff: run the flat timing first (make flat-timing)"; \
 		exit 1; \
 	fi
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dpd_top.gds
-	cp $(PATH_RESULTS)/6_final.gds $(HANDOFF)/dpd_path.gds
-	cp $(PATH_RESULTS)/views/dpd_path.lef $(HANDOFF)/dpd_path.lef
-	for corner in $(HANDOFF_CORNERS); do cp $(PATH_RESULTS)/views/dpd_path_$$corner.lib $(HANDOFF)/ || exit 1; done
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dpd_top.v
-	cp $(PATH_RESULTS)/6_final.v $(HANDOFF)/dpd_path.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dpd_top.spef
-	cp $(PATH_RESULTS)/6_final.spef $(HANDOFF)/dpd_path.spef
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/dpd_top.gds
+	cp $(HANDOFF_PATH)/6_final.gds $(HANDOFF)/dpd_path.gds
+	cp $(HANDOFF_PATH)/views/dpd_path.lef $(HANDOFF)/dpd_path.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PATH)/views/dpd_path_$$corner.lib $(HANDOFF)/ || exit 1; done
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/dpd_top.v
+	cp $(HANDOFF_PATH)/6_final.v $(HANDOFF)/dpd_path.v
+	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/dpd_top.spef
+	cp $(HANDOFF_PATH)/6_final.spef $(HANDOFF)/dpd_path.spef
 	cp constraints/dpd_top.sdc $(HANDOFF)/dpd_top.sdc
 	rm -rf $(HANDOFF)/flat
 	for run in $(HANDOFF_RUNS); do \

@@ -37,7 +37,103 @@ R11_SYNTH := $(R11)/synth_path
 $(R11_SYNTH)/dpd_path.v: $(R11)/rtl.sum $(PATH_SDC) tools/synth.tcl designs/dpd_path.json $(PATH_SRAM_LIB)
 	$(call synthesize_path,$(addprefix $(R11_RTL_TREE)/,$(PATH_RTL)),$(R11_SYNTH))
 
-.PHONY: r11-trees r11-synth
+# Point the design files of both levels at the patched tree
+R11_DESIGNS := $(R11)/designs/dpd_path.json $(R11)/designs/dpd_top.json
+$(R11)/designs/%.json: $(R11_TREE)/applied scripts/rebase_design.py
+	mkdir -p $(@D)
+	python3 scripts/rebase_design.py --tree $(R11_TREE) $(R11_TREE)/designs/$*.json > $@.new
+	mv $@.new $@
+
+# Write the patched partition's views, each corner in a session of its own
+R11_PATH := $(R11)/dpd_path
+$(R11_PATH)/views/$(PATH_SRAM)_%.lib: $(PATH_RESULTS)/views/$(PATH_SRAM)_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(R11_PATH)/views/dpd_path_views.sdc: $(PATH_RESULTS)/views/dpd_path_views.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+R11_SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(R11_PATH)/views/$(PATH_SRAM)_$(corner).lib)
+$(R11_PATH)/views/dpd_path_%.lib: $(R11_PATH)/6_final.odb flow/dpd_path/views.tcl $(R11_PATH)/views/dpd_path_views.sdc $(R11_SRAM_LIBS)
+	PATH_RESULTS=$(R11_PATH) VIEW_CORNER=$* $(call layout,flow/dpd_path/views.tcl,$(R11_PATH)/views/dpd_path_$*.log)
+
+$(R11_PATH)/views/dpd_path.lef: $(R11_PATH)/views/dpd_path_slow.lib
+
+R11_PATH_VIEWS := $(foreach corner,slow typ fast,$(R11_PATH)/views/dpd_path_$(corner).lib) $(R11_PATH)/views/dpd_path.lef
+
+# Take the top's routed files of release 1.0 unchanged
+# The copies depend on a record of the files, so that no rule here can start
+# the top's layout.
+R11_TOP := $(R11)/dpd_top
+R11_TOP_FILES := $(foreach extension,odb def v spef,$(R11_TOP)/6_final.$(extension))
+$(R11_TOP)/release_1_0.sum: FORCE
+	mkdir -p $(@D)
+	cd $(TOP_RESULTS) && sha256sum $(notdir $(R11_TOP_FILES)) > $(abspath $@).new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(R11_TOP_FILES): $(R11_TOP)/release_1_0.sum
+	cp $(TOP_RESULTS)/$(@F) $@
+
+# Stream the top again with the patched partition as its child cell
+$(R11_TOP)/6_final.gds: $(R11_TOP)/6_final.def $(R11_PATH)/6_final.gds $(R11_PATH)/views/dpd_path.lef flow/dpd_top/stream_gds.py
+	python3 flow/dpd_top/stream_gds.py --def $(R11_TOP)/6_final.def \
+		--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(R11_PATH)/views/dpd_path.lef \
+		--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(R11_PATH)/6_final.gds \
+		--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $@
+
+# Hold the top's copies to release 1.0's files, byte for byte
+# Sign-off's frozen check refuses a start that is byte-identical to the final
+# layout, so this comparison stands in for it at the top.
+r11_top_unchanged = for extension in def v spef; do \
+		cmp $(1)/6_final.$$extension $(2)/6_final.$$extension || { echo "r11-top-unchanged: FAIL, $(2)/6_final.$$extension differs"; exit 1; }; \
+	done; echo "r11-top-unchanged: PASS, the top's DEF, netlist and parasitics are release 1.0's"
+
+r11-top-unchanged: $(R11_TOP_FILES)
+	@$(call r11_top_unchanged,$(TOP_RESULTS),$(R11_TOP))
+
+# See the comparison fail on a copy with one component moved
+r11-top-unchanged-selftest: $(R11_TOP_FILES)
+	rm -rf $(R11)/selftest_top && mkdir -p $(R11)/selftest_top
+	cp $(R11_TOP)/6_final.v $(R11_TOP)/6_final.spef $(R11)/selftest_top/
+	sed -E 's/^( *- u_path_a1 dpd_path \+ FIXED \( )([0-9]+)/\1\20/' $(R11_TOP)/6_final.def > $(R11)/selftest_top/6_final.def
+	! cmp -s $(R11_TOP)/6_final.def $(R11)/selftest_top/6_final.def
+	! ( $(call r11_top_unchanged,$(TOP_RESULTS),$(R11)/selftest_top) ) > $(R11)/selftest_top/check.log
+	grep -q 'r11-top-unchanged: FAIL, .*6_final.def differs' $(R11)/selftest_top/check.log
+	@echo "r11-top-unchanged selftest: the moved copy failed as expected"
+
+# Build release 1.1's layouts, views and design files
+r11-layout: r11-views r11-top $(R11_DESIGNS)
+
+# Time release 1.1 flat, from the netlists and parasitics of its sign-off runs
+R11_FLAT := $(R11)/flat
+r11-flat:
+	$(MAKE) flat-timing FLAT_RESULTS=$(R11_FLAT) \
+		FLAT_PATH_NETLIST=$(BUILD)/signoff/dpd_path_eco/layout/final.v FLAT_PATH_SPEF_DIR=$(BUILD)/signoff/dpd_path_eco/parasitics \
+		FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_eco/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_eco/parasitics
+
+# Run the strict antenna deck and the density deck on release 1.1's GDS
+r11-decks:
+	$(MAKE) -k -j2 antenna-strict density DECK_LAYOUTS=$(R11)
+
+# Run the own checks on release 1.1's netlists, layouts and flat timing
+r11-own-checks:
+	$(MAKE) own-checks OWN_STAGE=6_final OWN_PATH=$(R11_PATH) OWN_TOP=$(R11_TOP) \
+		FLAT_RESULTS=$(R11_FLAT) OWN_CHECKS=$(R11)/own_checks
+	$(MAKE) r11-top-unchanged
+
+# Collect the hand-off views of release 1.1, and of release 1.0 under its own name
+handoff:
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE=1.1 HANDOFF_PATH=$(R11_PATH) HANDOFF_TOP=$(R11_TOP) \
+		FLAT_RESULTS=$(R11_FLAT)
+
+handoff-release-1.0:
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_0 HANDOFF_RELEASE=1.0
+
+.PHONY: r11-trees r11-synth r11-views r11-top r11-top-unchanged r11-top-unchanged-selftest r11-layout r11-flat r11-decks \
+	r11-own-checks handoff handoff-release-1.0
 
 r11-trees: $(R11_TREE)/applied $(R11_RTL_TREE)/applied $(R11_TESTS_TREE)/applied
 r11-synth: $(R11_SYNTH)/dpd_path.v
+r11-views: $(R11_PATH_VIEWS)
+r11-top: $(R11_TOP)/6_final.gds $(R11_TOP_FILES)

@@ -9,8 +9,10 @@ OWN_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 OWN_STAGE ?=
 own_stage = $(if $(OWN_STAGE),$(1)/$(OWN_STAGE)$(2),$(or $(lastword $(wildcard $(1)/3_place$(2) $(1)/6_final$(2))),$(1)/6_final$(2)))
 own_netlist = $(call own_stage,$(1),.v)
-OWN_PATH_NETLIST = $(call own_netlist,$(PATH_RESULTS))
-OWN_TOP_NETLIST = $(call own_netlist,$(TOP_RESULTS))
+OWN_PATH := $(PATH_RESULTS)
+OWN_TOP := $(TOP_RESULTS)
+OWN_PATH_NETLIST = $(call own_netlist,$(OWN_PATH))
+OWN_TOP_NETLIST = $(call own_netlist,$(OWN_TOP))
 OWN_SIMULATE = '$(call simulate_netlist,{args},{top})'
 
 OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-ties-path own-ties-top own-targets
@@ -44,9 +46,9 @@ own-ties-top:
 
 # Hold the final layouts and the flat timing to the targets that sign-off does not measure
 own-targets:
-	python3 scripts/check_targets.py --path-def $(PATH_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def \
+	python3 scripts/check_targets.py --path-def $(OWN_PATH)/6_final.def --top-def $(OWN_TOP)/6_final.def \
 		--path-lef $(OWN_LEF)/sg13g2_stdcell.lef $(OWN_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --flat $(FLAT_RESULTS) --sdc $(wildcard constraints/*.sdc)
+		--top-lef $(OWN_PATH)/views/dpd_path.lef --flat $(FLAT_RESULTS) --sdc $(wildcard constraints/*.sdc)
 
 # Run every own check on what is built, and fail if any fails
 own-checks:
@@ -96,17 +98,17 @@ own-checks-selftest:
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 		text = re.sub(r'(u_path_b[12] dpd_path .*?\( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 2000), text); \
 		print(re.sub(r'DIEAREA \( 0 0 \) \( (\d+) (\d+) \)', lambda m: 'DIEAREA ( 0 0 ) ( %s %d )' % (m.group(1), int(m.group(2)) * 12 // 10), text), end='')" \
-		$(call own_stage,$(TOP_RESULTS),.def) > $(OWN_BAD)/top_wide.def
+		$(call own_stage,$(OWN_TOP),.def) > $(OWN_BAD)/top_wide.def
 	mkdir -p $(OWN_BAD)/flat/func_slow $(OWN_BAD)/flat/func_fast
 	printf 'key\tvalue\nperiod\t7.5190\nunextracted\t-\nclock_mean_top\t1.0000\nclock_mean_u_path_a1\t1.3000\nclock_mean_u_path_a2\t1.0000\nclock_mean_u_path_b1\t1.0000\nclock_mean_u_path_b2\t1.0000\n' \
 		> $(OWN_BAD)/flat/func_slow/summary.tsv
 	sed 's/^unextracted\t-$$/unextracted\ttop/; s/^clock_mean_u_path_a1\t.*/clock_mean_u_path_a1\t1.0000/' \
 		$(OWN_BAD)/flat/func_slow/summary.tsv > $(OWN_BAD)/flat/func_fast/summary.tsv
 	printf 'create_clock -name clk -period 7.519 [get_ports clk]\nset_max_transition 0.3 -clock_path [all_clocks]\n' > $(OWN_BAD)/clock_slew.sdc
-	grep -v ' RM_IHPSG13_1P_256x48_c2_bm_bist + ' $(call own_stage,$(PATH_RESULTS),.def) > $(OWN_BAD)/path_no_sram.def
+	grep -v ' RM_IHPSG13_1P_256x48_c2_bm_bist + ' $(call own_stage,$(OWN_PATH),.def) > $(OWN_BAD)/path_no_sram.def
 	! python3 scripts/check_targets.py --path-def $(OWN_BAD)/path_no_sram.def \
 		--path-lef $(OWN_LEF)/sg13g2_stdcell.lef $(OWN_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
-		--top-lef $(PATH_RESULTS)/views/dpd_path.lef --top-def $(OWN_BAD)/top_wide.def --flat $(OWN_BAD)/flat \
+		--top-lef $(OWN_PATH)/views/dpd_path.lef --top-def $(OWN_BAD)/top_wide.def --flat $(OWN_BAD)/flat \
 		--sdc $(OWN_BAD)/clock_slew.sdc > $(OWN_BAD)/targets.log
 	grep -E '^  partition utilization .* FAIL$$' $(OWN_BAD)/targets.log
 	grep -E '^  upper channel width \(a1 to b1\) .* 4[1-9][.][0-9]+ um +FAIL$$' $(OWN_BAD)/targets.log
@@ -117,6 +119,7 @@ own-checks-selftest:
 	@echo "own checks selftest: every bad input failed as expected"
 
 # Rebuild both levels from a clean build to GDS, then run sign-off and every own check
+# Release 1.0 comes first, and release 1.1 is its ECO.
 # A check that fails lets the later ones run, and the target fails at the end.
 # Only SIGNOFF PASS counts, so an open verdict fails here too.
 SIGNOFF_FAILED = $(BUILD)/signoff_failed
@@ -126,7 +129,7 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 signoff:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
 		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff $(SIGNOFF_FAILED) \
-		$(ANTENNA) $(DENSITY)
+		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0
 
 	# Partition to GDS, its views, then its sign-off
 	$(MAKE) path-route
@@ -145,8 +148,20 @@ signoff:
 	$(MAKE) flat-timing || echo "flat timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) own-checks OWN_STAGE=6_final || echo "own checks failed" >> $(SIGNOFF_FAILED)
 
-	# Hand-off views of the signed-off layouts
-	$(MAKE) handoff || echo "hand-off views failed" >> $(SIGNOFF_FAILED)
+	# Release 1.1: the ECO on the routed partition, its views, the top with it, and their sign-off
+	$(MAKE) r11-layout || echo "release 1.1 layout failed" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,dpd_path_eco)
+	$(call signoff_level,dpd_top_eco)
+
+	# Decks, flat timing, own checks and testbench cross-runs of release 1.1
+	$(MAKE) r11-decks || echo "release 1.1 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r11-flat || echo "release 1.1 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r11-own-checks || echo "release 1.1 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r11-tests || echo "release 1.1 testbench runs failed" >> $(SIGNOFF_FAILED)
+
+	# Hand-off views of both releases
+	$(MAKE) handoff || echo "release 1.1 hand-off views failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-1.0 || echo "release 1.0 hand-off views failed" >> $(SIGNOFF_FAILED)
 
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: PASS"

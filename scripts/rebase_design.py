@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+"""Design file of a patched source tree."""
+import argparse
+import json
+import os
+import sys
+
+
+def rebase(path, tree):
+    # Point a source path into the tree, which must hold it
+    moved = os.path.join(tree, path)
+    if not os.path.exists(moved):
+        sys.exit(f"rebase_design: {moved} does not exist")
+    return moved
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tree", required=True, help="patched tree, relative to the project's root")
+    parser.add_argument("design", help="design file inside the tree")
+    arguments = parser.parse_args()
+    design = json.load(open(arguments.design))
+
+    # Move the RTL, the bench, its cases and the model into the tree
+    for key in ("files", "inc"):
+        design[key] = [rebase(path, arguments.tree) for path in design.get(key, [])]
+    bench = design.get("bench")
+    if bench:
+        for key in ("files", "inc", "data"):
+            bench[key] = [rebase(path, arguments.tree) for path in bench.get(key, [])]
+    if "model" in design:
+        design["model"] = rebase(design["model"], arguments.tree)
+    moved = len(design["files"]) + sum(len(bench.get(key, [])) for key in ("files", "inc", "data")) if bench else 0
+    print(f"rebase_design: {moved} paths moved into {arguments.tree}", file=sys.stderr)
+    json.dump(design, sys.stdout, indent=2)
+    print()
+
+
+if __name__ == "__main__":
+    main()
