@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/dpd_path.mk
 include flow/dpd_top.mk
 include flow/flat.mk
+include flow/port_load.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/decks.mk
