@@ -81,6 +81,77 @@ Port timing
 Every data port is registered next to its pin, with no logic between the pin
 and the register beyond buffering.
 
+Drive and load
+~~~~~~~~~~~~~~
+
+The design was timed and signed off with every input driven by a
+``sg13g2_buf_4`` and every output loaded with 10 fF. Drive each input with a
+transition at the pin no slower than that buffer gives, because the input
+paths were timed with no weaker driver.
+
+Your receivers and wires will load the outputs more than 10 fF. The table
+gives each output group's worst slack in the functional mode with every output
+loaded with 10 fF and again with 100 fF, with the budgets above. Setup is
+timed at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+-40 C), with the top's extracted wires and the partition's timing views. The
+transition is the slowest one at an output pin or at the buffer that drives
+it, at the slow corner and 100 fF, and the library's limit there is
+2.507 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Ports
+     - Setup slack, 10 fF
+     - Setup slack, 100 fF
+     - Hold slack, 10 fF
+     - Hold slack, 100 fF
+     - Transition, 100 fF
+   * - ``dac_*``
+     - 130
+     - 2.569 ns
+     - 2.146 ns
+     - 0.215 ns
+     - 0.287 ns
+     - 1.986 ns
+   * - ``s_axi_*``
+     - 9
+     - 2.327 ns
+     - 1.905 ns
+     - 0.255 ns
+     - 0.386 ns
+     - 1.001 ns
+   * - ``m_axi_*``
+     - 133
+     - 2.302 ns
+     - 1.886 ns
+     - 0.203 ns
+     - 0.334 ns
+     - 0.992 ns
+   * - ``scan_out*``
+     - 20
+     - 3.205 ns
+     - 2.791 ns
+     - 0.289 ns
+     - 0.420 ns
+     - 0.978 ns
+
+Between the two loads the setup slack falls by 4.6 to 4.7 ps per fF in every
+group, and the hold slack grows. The ``scan_out*`` figures are those of the
+functional mode, in which the scan outputs keep a fifth of the period outside.
+The slowest transition is that of ``dac_data[46]``, whose route inside the
+design alone adds about 215 fF to its buffer's load.
+
+The figures come from the release 1.0 layout (run 019): the top's netlist and
+parasitics from its sign-off run and the partition's views from the same
+build. At 10 fF every group's worst slack and worst port are those of
+sign-off. You can time another layout in the same way with
+``make port-load``, which writes ``build/port_load/port_load.tsv`` and prints
+it. ``PORT_LOAD_NETLIST``, ``PORT_LOAD_SPEF_DIR`` and
+``PORT_LOAD_PATH_VIEWS`` name the top's netlist, its parasitics folder and the
+folder of the partition's views, and ``PORT_LOAD_LOADS_FF`` the loads.
+
 Pins and outline
 ----------------
 
