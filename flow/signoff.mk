@@ -156,6 +156,7 @@ signoff:
 	# Decks, flat timing, own checks and testbench cross-runs of release 1.1
 	$(MAKE) r11-decks || echo "release 1.1 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r11-flat || echo "release 1.1 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r11-port-load || echo "release 1.1 port load timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r11-own-checks || echo "release 1.1 own checks failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r11-tests || echo "release 1.1 testbench runs failed" >> $(SIGNOFF_FAILED)
 
