@@ -142,3 +142,48 @@ r11-trees: $(R11_TREE)/applied $(R11_RTL_TREE)/applied $(R11_TESTS_TREE)/applied
 r11-synth: $(R11_SYNTH)/dpd_path.v
 r11-views: $(R11_PATH_VIEWS)
 r11-top: $(R11_TOP)/6_final.gds $(R11_TOP_FILES)
+
+# Tests of release 1.1
+
+R11_BENCH := $(abspath $(R11))/bench
+R11_CASES_10 := $(addprefix tests/cases/,workload.expect.hex config_mix.expect.hex reset_traffic.expect.hex)
+
+# Run a tree's testbench in its own bench folder: $(call r11_bench,tree,folder name)
+# The file list names build/bench/models, so the tree's build/bench is linked to that folder.
+r11_bench = mkdir -p $(R11_BENCH)/$(2) $(1)/build && ln -sfn $(R11_BENCH)/$(2) $(1)/build/bench && \
+	BENCH_BUILD=$(R11_BENCH)/$(2) bash $(1)/tests/run_bench.sh
+
+.PHONY: r11-test r11-cross-new-bench r11-cross-old-bench
+
+# Run the model checks and the testbench on the tree with both patches
+r11-test: $(R11_TREE)/applied
+	@echo "r11-test: model checks and testbench of release 1.1, log in $(R11)/test.log"
+	set -o pipefail; { (cd $(R11_TREE) && python3 -m pytest -q -p no:cacheprovider model) && \
+		$(call r11_bench,$(R11_TREE),tree); } 2>&1 | tee $(R11)/test.log
+
+# Run the new testbench on the release 1.0 RTL
+# It must fail, and only on lanes where it expects -32767 and the RTL gives -32768. Replayed cases
+# must fail on exactly the lines where the release 1.0 model differs from their vectors.
+r11-cross-new-bench: $(R11_TESTS_TREE)/applied
+	@echo "r11-cross-new-bench: release 1.1 testbench on the release 1.0 RTL, log in $(R11)/cross_new_bench.log"
+	$(call r11_bench,$(R11_TESTS_TREE),tests_tree) > $(R11)/cross_new_bench.log 2>&1; \
+		echo "testbench exit status $$?" >> $(R11)/cross_new_bench.log
+	tail -3 $(R11)/cross_new_bench.log
+	set -o pipefail; python3 scripts/clamp_cross.py judge --summary $(R11)/cross_new_bench.log \
+		--logs $(R11_BENCH)/tests_tree/logs --cases $(R11_TESTS_TREE)/tests/cases --model model \
+		--seen 8000 --wanted 8001 --must-fail test=clamp,xcheck --must-fail path:test=partition,seed=1 \
+		--title r11-cross-new-bench | tee $(R11)/cross_new_judge.log
+
+# Run the release 1.0 testbench on the new RTL and report the outcome
+# Either outcome is reported. The target fails only when the testbench cannot run or fails on
+# anything but a lane where it expects -32768 and the RTL gives -32767.
+r11-cross-old-bench: $(R11_RTL_TREE)/applied $(R11_TREE)/applied
+	@echo "r11-cross-old-bench: release 1.0 testbench on the release 1.1 RTL, log in $(R11)/cross_old_bench.log"
+	$(call r11_bench,$(R11_RTL_TREE),rtl_tree) > $(R11)/cross_old_bench.log 2>&1; \
+		echo "testbench exit status $$?" >> $(R11)/cross_old_bench.log
+	tail -3 $(R11)/cross_old_bench.log
+	set -o pipefail; { python3 scripts/clamp_cross.py count --value=-32768 \
+		$(addprefix $(R11_RTL_TREE)/,$(R11_CASES_10)) && \
+		python3 scripts/clamp_cross.py judge --summary $(R11)/cross_old_bench.log \
+		--logs $(R11_BENCH)/rtl_tree/logs --cases $(R11_RTL_TREE)/tests/cases --model $(R11_TREE)/model \
+		--seen 8001 --wanted 8000 --title r11-cross-old-bench; } | tee $(R11)/cross_old_judge.log
