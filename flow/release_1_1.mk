@@ -41,7 +41,7 @@ $(R11_SYNTH)/dpd_path.v: $(R11)/rtl.sum $(PATH_SDC) tools/synth.tcl designs/dpd_
 R11_DESIGNS := $(R11)/designs/dpd_path.json $(R11)/designs/dpd_top.json
 $(R11)/designs/%.json: $(R11_TREE)/applied scripts/rebase_design.py
 	mkdir -p $(@D)
-	python3 scripts/rebase_design.py --tree $(R11_TREE) $(R11_TREE)/designs/$*.json > $@.new
+	python3 scripts/rebase_design.py --tree $(R11_TREE) --plusarg +cases=$(R11_TREE)/tests/cases $(R11_TREE)/designs/$*.json > $@.new
 	mv $@.new $@
 
 # Write the patched partition's views, each corner in a session of its own
@@ -102,8 +102,9 @@ r11-top-unchanged-selftest: $(R11_TOP_FILES)
 	grep -q 'r11-top-unchanged: FAIL, .*6_final.def differs' $(R11)/selftest_top/check.log
 	@echo "r11-top-unchanged selftest: the moved copy failed as expected"
 
-# Build release 1.1's layouts, views and design files
-r11-layout: r11-views r11-top $(R11_DESIGNS)
+# Build release 1.1's design files, layouts and views
+r11-designs: $(R11_DESIGNS)
+r11-layout: r11-designs r11-views r11-top
 
 # Time release 1.1 flat, from the netlists and parasitics of its sign-off runs
 R11_FLAT := $(R11)/flat
@@ -135,7 +136,7 @@ handoff:
 handoff-release-1.0:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_0 HANDOFF_RELEASE=1.0
 
-.PHONY: r11-trees r11-synth r11-views r11-top r11-top-unchanged r11-top-unchanged-selftest r11-layout r11-flat r11-decks \
+.PHONY: r11-trees r11-synth r11-designs r11-views r11-top r11-top-unchanged r11-top-unchanged-selftest r11-layout r11-flat r11-decks \
 	r11-own-checks r11-port-load handoff handoff-release-1.0
 
 r11-trees: $(R11_TREE)/applied $(R11_RTL_TREE)/applied $(R11_TESTS_TREE)/applied
@@ -153,7 +154,10 @@ R11_CASES_10 := $(addprefix tests/cases/,workload.expect.hex config_mix.expect.h
 r11_bench = mkdir -p $(R11_BENCH)/$(2) $(1)/build && ln -sfn $(R11_BENCH)/$(2) $(1)/build/bench && \
 	BENCH_BUILD=$(R11_BENCH)/$(2) bash $(1)/tests/run_bench.sh
 
-.PHONY: r11-test r11-cross-new-bench r11-cross-old-bench
+.PHONY: r11-tests r11-test r11-cross-new-bench r11-cross-old-bench
+
+# Run all three
+r11-tests: r11-test r11-cross-new-bench r11-cross-old-bench
 
 # Run the model checks and the testbench on the tree with both patches
 r11-test: $(R11_TREE)/applied

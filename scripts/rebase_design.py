@@ -17,6 +17,8 @@ def rebase(path, tree):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tree", required=True, help="patched tree, relative to the project's root")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to every run of the bench, such as +cases=TREE/tests/cases")
     parser.add_argument("design", help="design file inside the tree")
     arguments = parser.parse_args()
     design = json.load(open(arguments.design))
@@ -28,6 +30,9 @@ def main():
     if bench:
         for key in ("files", "inc", "data"):
             bench[key] = [rebase(path, arguments.tree) for path in bench.get(key, [])]
+
+        # Let the bench find its cases in the tree, since it runs from the project's root
+        bench["plusargs"] = [" ".join([run] + arguments.plusarg) for run in bench.get("plusargs", [])]
     if "model" in design:
         design["model"] = rebase(design["model"], arguments.tree)
     moved = len(design["files"]) + sum(len(bench.get(key, [])) for key in ("files", "inc", "data")) if bench else 0
