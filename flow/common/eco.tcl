@@ -75,6 +75,140 @@ proc report_violations {label} {
     return $counts
 }
 
+# List the endpoints that fail hold at either corner
+proc failing_hold_endpoints {} {
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Give the names of the cells that a record does not hold
+proc new_cells {before} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before cells [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Tell whether a cell has one signal input and one signal output
+proc single_stage {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Give the endpoints that a new cell serves
+# The search goes on through other new cells and through buffers, inverters
+# and delay cells, and stops at the first pin of any other cell.
+proc served_endpoints {name added} {
+    set endpoints {}
+    set block [ord::get_db_block]
+    set queue [list $name]
+    set seen [dict create $name 1]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [[$block findInst $current] getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set load_inst [$load getInst]
+                set load_name [$load_inst getName]
+                if {[dict exists $added $load_name] || [single_stage $load_inst]} {
+                    if {![dict exists $seen $load_name]} {
+                        dict set seen $load_name 1
+                        lappend queue $load_name
+                    }
+                } else {
+                    lappend endpoints $load_name/[[$load getMTerm] getName]
+                }
+            }
+            foreach bterm [[$iterm getNet] getBTerms] {
+                lappend endpoints [$bterm getName]
+            }
+        }
+    }
+    return [lsort -unique $endpoints]
+}
+
+# Repair hold at the failing endpoints alone
+# Every endpoint that meets hold is cut out of hold timing by a false path
+# for the length of the repair, so that no endpoint gets padding that it does
+# not need. Each added cell is listed with its master and the endpoints it
+# serves in the report file.
+proc repair_hold_where_failing {report args} {
+    set failing [failing_hold_endpoints]
+    puts "eco: [llength $failing] endpoints fail hold"
+    set channel [open $report w]
+    puts $channel "# Hold repair: [llength $failing] failing endpoints"
+    if {![llength $failing]} {
+        close $channel
+        return
+    }
+    set before [record_layout]
+    set failing_set [dict create]
+    foreach pin $failing {
+        dict set failing_set $pin 1
+    }
+    set passing {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![dict exists $failing_set [get_full_name $pin]]} {
+            lappend passing $pin
+        }
+    }
+    set_false_path -hold -to $passing
+    eco_repair_timing {*}$args
+    unset_path_exceptions -hold -to $passing
+
+    # List what the repair added
+    set added [dict create]
+    foreach name [new_cells $before] {
+        dict set added $name 1
+    }
+    foreach name [lsort [dict keys $added]] {
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        puts $channel [string map {\\ ""} "$name $master [join [served_endpoints $name $added] { }]"]
+    }
+    close $channel
+    puts "eco: hold repair added [dict size $added] cells for [llength $failing] failing endpoints, listed in $report"
+}
+
+# Run a level's hold repair script on the failing endpoints alone
+# The script keeps its own margin and any larger uncertainty that it sets at
+# macro clock pins, and an endpoint fails if it misses hold under that
+# uncertainty. For this, repair_timing is wrapped while the script runs.
+proc repair_failing_hold {hold_repair report} {
+    rename repair_timing eco_repair_timing
+    proc repair_timing {args} "repair_hold_where_failing [list $report] {*}\$args"
+    try {
+        uplevel #0 $hold_repair
+    } finally {
+        rename repair_timing {}
+        rename eco_repair_timing repair_timing
+    }
+}
+
 # Legalize the new and changed cells around the unchanged ones
 # The unchanged cells are locked for the legalizer alone, so that only new,
 # resized and moved cells take new sites and the routed wires stay on pins.
@@ -160,7 +294,8 @@ proc route_changed_nets {name} {
 }
 
 # Repair the routed database of a level and write it as 6_1_eco
-# hold_repair is the level's hold repair command, run at global scope.
+# hold_repair is the level's hold repair command, run at global scope on the
+# endpoints that fail hold.
 proc eco_stage {hold_repair} {
     global results eco_setup_margin
     set ::eco_times {}
@@ -193,7 +328,7 @@ proc eco_stage {hold_repair} {
         global_route -start_incremental
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-        uplevel #0 $hold_repair
+        repair_failing_hold $hold_repair $results/6_1_eco_hold_cells.rpt
     }
     timed_step "legalization" {
         place_changed_cells $before
