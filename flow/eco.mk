@@ -81,19 +81,13 @@ eco-selftest: $(PATH_RESULTS)/6_final.odb
 # The patch rebuilds the data cones of the registers whose next state
 # changed, copied from the new synthesis, and the stage writes release 1.1's
 # 6_final views into a folder of its own, so that views.tcl can run there.
-CLAMP_RESULTS := $(BUILD)/release_1_1/dpd_path
-CLAMP_NETLIST := $(BUILD)/release_1_1/synth_path/dpd_path.v
+CLAMP_RESULTS := $(R11_PATH)
+CLAMP_NETLIST := $(R11_SYNTH)/dpd_path.v
 CLAMP_PATCH := $(CLAMP_RESULTS)/clamp_patch.tcl
-CLAMP_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
-CLAMP_SRAM_LIBS := $(foreach corner,$(CLAMP_CORNERS),$(CLAMP_RESULTS)/views/$(PATH_SRAM)_$(corner).lib)
 ECO_CONES = python3 scripts/eco_cones.py --new $(CLAMP_NETLIST) --old $(PATH_RESULTS)/6_final.v --top dpd_path \
 	--liberty $(PATH_CELL_LIB) --liberty $(PATH_SRAM_LIB) --hold scan_en=0 --ignore-output 'scan_out*' --prefix eco11_
 
 .PHONY: path-clamp-eco eco-cones-selftest
-
-$(CLAMP_RESULTS)/views/$(PATH_SRAM)_%.lib: $(PATH_RESULTS)/views/$(PATH_SRAM)_%.lib
-	mkdir -p $(@D)
-	cp $< $@
 
 $(CLAMP_PATCH): $(CLAMP_NETLIST) $(PATH_RESULTS)/6_final.odb $(PATH_SRAM_LIB) scripts/eco_cones.py scripts/netlist.py
 	mkdir -p $(@D)
@@ -101,7 +95,7 @@ $(CLAMP_PATCH): $(CLAMP_NETLIST) $(PATH_RESULTS)/6_final.odb $(PATH_SRAM_LIB) sc
 	cat $(CLAMP_RESULTS)/clamp_patch.log
 
 $(CLAMP_RESULTS)/6_final.odb: LAYOUT_THREADS = $(ECO_THREADS)
-$(CLAMP_RESULTS)/6_final.odb: $(PATH_RESULTS)/6_final.odb $(CLAMP_PATCH) $(CLAMP_SRAM_LIBS) \
+$(CLAMP_RESULTS)/6_final.odb: $(PATH_RESULTS)/6_final.odb $(CLAMP_PATCH) $(R11_SRAM_LIBS) \
 		flow/dpd_path/clamp_eco.tcl flow/common/eco.tcl
 	PATH_RESULTS=$(CLAMP_RESULTS) ECO_START=$(PATH_RESULTS) ECO_PATCH=$(CLAMP_PATCH) \
 		$(call layout,flow/dpd_path/clamp_eco.tcl,$(CLAMP_RESULTS)/6_final.log)

@@ -154,8 +154,10 @@ proc served_endpoints {name added} {
 # Repair hold at the failing endpoints alone
 # Every endpoint that meets hold is cut out of hold timing by a false path
 # for the length of the repair, so that no endpoint gets padding that it does
-# not need. Each added cell is listed with its master and the endpoints it
-# serves in the report file.
+# not need. An endpoint fails if it misses hold under the uncertainty in force,
+# which a level's repair_hold raises at macro clock pins. Each added cell is
+# listed with its master and the endpoints it serves in the report file.
+# The arguments after the report are those of repair_timing -hold.
 proc repair_hold_where_failing {report args} {
     set failing [failing_hold_endpoints]
     puts "eco: [llength $failing] endpoints fail hold"
@@ -178,7 +180,7 @@ proc repair_hold_where_failing {report args} {
         }
     }
     set_false_path -hold -to $passing
-    eco_repair_timing {*}$args
+    repair_timing -hold {*}$args
     unset_path_exceptions -hold -to $passing
 
     # List what the repair added
@@ -192,21 +194,6 @@ proc repair_hold_where_failing {report args} {
     }
     close $channel
     puts "eco: hold repair added [dict size $added] cells for [llength $failing] failing endpoints, listed in $report"
-}
-
-# Run a level's hold repair script on the failing endpoints alone
-# The script keeps its own margin and any larger uncertainty that it sets at
-# macro clock pins, and an endpoint fails if it misses hold under that
-# uncertainty. For this, repair_timing is wrapped while the script runs.
-proc repair_failing_hold {hold_repair report} {
-    rename repair_timing eco_repair_timing
-    proc repair_timing {args} "repair_hold_where_failing [list $report] {*}\$args"
-    try {
-        uplevel #0 $hold_repair
-    } finally {
-        rename repair_timing {}
-        rename eco_repair_timing repair_timing
-    }
 }
 
 # Legalize the new and changed cells around the unchanged ones
@@ -294,8 +281,9 @@ proc route_changed_nets {name} {
 }
 
 # Repair the routed database of a level and write it as 6_1_eco
-# hold_repair is the level's hold repair command, run at global scope on the
-# endpoints that fail hold.
+# hold_repair is the level's hold repair command, run at global scope. It
+# repairs through repair_hold_where_failing, with the report file in
+# ::eco_hold_report.
 proc eco_stage {hold_repair} {
     global results eco_setup_margin
     set ::eco_times {}
@@ -328,7 +316,8 @@ proc eco_stage {hold_repair} {
         global_route -start_incremental
         repair_design
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-        repair_failing_hold $hold_repair $results/6_1_eco_hold_cells.rpt
+        set ::eco_hold_report $results/6_1_eco_hold_cells.rpt
+        uplevel #0 $hold_repair
     }
     timed_step "legalization" {
         place_changed_cells $before

@@ -38,14 +38,14 @@ proc save_stage {name} {
 
 # Repair hold with a larger uncertainty at the clock pins of one macro
 # The pin uncertainty stands only for the repair, so later reports time the
-# SDC's own.
-proc repair_hold {margin macro clock_pin uncertainty} {
+# SDC's own. The ECO stage gives its own repair command.
+proc repair_hold {margin macro clock_pin uncertainty {repair {repair_timing -hold}}} {
     set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "name == $clock_pin"]
     if {![llength $pins]} {
         error "no $macro has a pin $clock_pin"
     }
     set_clock_uncertainty -hold $uncertainty $pins
-    repair_timing -hold -hold_margin $margin
+    {*}$repair -hold_margin $margin
     unset_clock_uncertainty -hold $pins
 }
 

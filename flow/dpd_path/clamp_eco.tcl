@@ -9,7 +9,7 @@ set threads 4
 set start_results $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
 set eco_setup_margin 0.1
-set hold_repair {repair_hold $hold_margin $sram A_CLK $sram_hold_uncertainty}
+set hold_repair {repair_hold $hold_margin $sram A_CLK $sram_hold_uncertainty [list repair_hold_where_failing $::eco_hold_report]}
 set fill_prefix ECO11_FILL_
 set ::eco_times {}
 
@@ -413,7 +413,8 @@ for {set round 1} {$round <= 2 && [tcl::mathfunc::max {*}[dict values $counts]]}
                 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
             }
             if {[dict get $counts hold]} {
-                repair_failing_hold $hold_repair $results/6_final_hold_cells.rpt
+                set ::eco_hold_report $results/6_final_hold_cells.rpt
+                uplevel #0 $hold_repair
             }
         }
     }] markers antennas

@@ -15,4 +15,4 @@ set threads 4
 set eco_setup_margin 0.1
 
 # Repair and route again
-eco_stage {repair_hold $hold_margin $sram A_CLK $sram_hold_uncertainty}
+eco_stage {repair_hold $hold_margin $sram A_CLK $sram_hold_uncertainty [list repair_hold_where_failing $::eco_hold_report]}

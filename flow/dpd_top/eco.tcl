@@ -12,4 +12,4 @@ set ::clock_tree_built 1
 set eco_setup_margin 0.1
 
 # Repair and route again
-eco_stage {repair_timing -hold -hold_margin $hold_margin}
+eco_stage {repair_hold_where_failing $::eco_hold_report -hold_margin $hold_margin}
