@@ -15,3 +15,29 @@ plusargs = ["+test=partition +seed=1"]
 [frozen]
 start = "build/dpd_path/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_16522_", "_29613_"]
+reason = "the ECO sweeps the two gates that the new cones of u_sum.out_i[0] and u_sum.out_q[0] leave without a load; every other cell keeps its place"
+
+# The new cones of out_i[0] and out_q[0] hold 14 and 17 gates, one of them
+# shared, and no repair was expected: an estimate of 30 added cells, 2 swept
+# and none resized or moved. The stage unroutes the 51 nets that touch them,
+# and the router reroutes neighbours too: an estimate of 150 nets.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
