@@ -81,6 +81,11 @@ Port timing
 Every data port is registered next to its pin, with no logic between the pin
 and the register beyond buffering.
 
+In a sample beat, every 16-bit I and Q value on ``dac_data`` is clamped to
+[-32767, 32767], so it never carries -32768 and you can negate or conjugate
+the sample without a check. Release 1.0 clamped to [-32768, 32767]; nothing else at
+the ports differs between the releases.
+
 Drive and load
 ~~~~~~~~~~~~~~
 

@@ -242,7 +242,9 @@ Arithmetic
 
 All shifts ``>>>`` are arithmetic (they round toward minus infinity), and
 every intermediate value is wide enough that nothing wraps. ``sat16(v)``
-clamps v to [-32768, 32767].
+clamps v to [-32767, 32767], so an output lane never carries -32768, and a
+negated or conjugated sample stays in range downstream. Release 1.0 clamped to
+[-32768, 32767].
 
 Magnitude and phase vector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
