@@ -280,6 +280,20 @@ proc route_changed_nets {name} {
     return $counts
 }
 
+# Write a routed result's reports, and stop on any violation that is left
+proc finish_eco {name counts markers antennas} {
+    global results
+    report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/${name}_setup.rpt
+    report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/${name}_hold.rpt
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "eco: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
+    if {[tcl::mathfunc::max {*}[dict values $counts]] || $markers || $antennas} {
+        error "$name is left with [format_counts $counts], $markers router and $antennas antenna violations"
+    }
+    puts "eco: $name is clean at both corners"
+}
+
 # Repair the routed database of a level and write it as 6_1_eco
 # hold_repair is the level's hold repair command, run at global scope. It
 # repairs through repair_hold_where_failing, with the report file in
@@ -332,16 +346,6 @@ proc eco_stage {hold_repair} {
     timed_step "write and extract" {
         save_routed 6_1_eco
     }
-    report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/6_1_eco_setup.rpt
-    report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/6_1_eco_hold.rpt
     set after_counts [report_violations "6_1_eco"]
-    report_design_area
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-    # Stop on anything that the round left
-    puts "eco: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
-    if {[tcl::mathfunc::max {*}[dict values $after_counts]] || $markers || $antennas} {
-        error "the ECO left [format_counts $after_counts], $markers router and $antennas antenna violations"
-    }
-    puts "eco: 6_1_eco is clean at both corners"
+    finish_eco 6_1_eco $after_counts $markers $antennas
 }

@@ -423,13 +423,5 @@ for {set round 1} {$round <= 2 && [tcl::mathfunc::max {*}[dict values $counts]]}
 
 # Report against release 1.0
 report_pin_slacks "release 1.1" $patch_pins
-report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $results/6_final_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/6_final_hold.rpt
 puts "eco: against release 1.0, cells [format_counts [count_changes $start]]"
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts "eco: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
-if {[tcl::mathfunc::max {*}[dict values $counts]] || $markers || $antennas} {
-    error "release 1.1 is left with [format_counts $counts], $markers router and $antennas antenna violations"
-}
-puts "eco: release 1.1 is clean at both corners"
+finish_eco 6_final $counts $markers $antennas
