@@ -5,6 +5,12 @@ Krazen-DPD is delivered as one hardened top level, ``dpd_top``, that holds
 four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
+They describe release 1.1. It differs from release 1.0 only in the output
+clamp, which was patched into the routed partition. The top's own layout is
+release 1.0's, and the clock insertion, port slack and supply drop of release
+1.1 equal those of release 1.0 (run 018) to within a picosecond or 0.001
+points, so figures named by run 018 hold for both releases.
+
 Clock and resets
 ----------------
 
@@ -148,9 +154,10 @@ functional mode, in which the scan outputs keep a fifth of the period outside.
 The slowest transition is that of ``dac_data[46]``, whose route inside the
 design alone adds about 215 fF to its buffer's load.
 
-The figures come from the release 1.0 layout (run 019): the top's netlist and
-parasitics from its sign-off run and the partition's views from the same
-build. At 10 fF every group's worst slack and worst port are those of
+The figures come from the release 1.1 layout (run 020): the top's netlist
+and parasitics from its sign-off run and the partition's views from the same
+build. Release 1.0's layout (run 019) gave the same figures to the
+picosecond, because the change sits behind the partition's output registers. At 10 fF every group's worst slack and worst port are those of
 sign-off. You can time another layout in the same way with
 ``make port-load``, which writes ``build/port_load/port_load.tsv`` and prints
 it. ``PORT_LOAD_NETLIST``, ``PORT_LOAD_SPEF_DIR`` and
@@ -359,8 +366,11 @@ the top, hold +0.04 ns flat) is the room that the fill's coupling may take.
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the views of ``dpd_top`` that
-you integrate, the views of ``dpd_path`` and the flat timing reports. It takes
+``make handoff`` collects in ``build/handoff`` the views of release 1.1:
+the views of ``dpd_top`` that you integrate, the views of ``dpd_path`` and
+the flat timing reports. ``make handoff-release-1.0`` collects the same set
+of release 1.0 in ``build/handoff_release_1_0``; its README.txt names the
+release in its title line. It takes
 both levels as they are routed and never starts their layout, so you must
 route the top, write the partition's views and run the flat timing first
 (``make top-gds path-views flat-timing``, or ``make signoff``). A routed file

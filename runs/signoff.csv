@@ -18,6 +18,25 @@ dpd_path,setup_slack_ns,0.643574
 dpd_path,synth_cells,18929
 dpd_path,timed_endpoints,11492
 dpd_path,wire_length_um,960335
+dpd_path_eco,bench_bus_latency_cycles,2
+dpd_path_eco,bench_bus_throughput_pct,100
+dpd_path_eco,bench_coef_load_cycles,1024
+dpd_path_eco,bench_path_throughput_pct,100
+dpd_path_eco,bench_sample_latency_cycles,26
+dpd_path_eco,bench_window_end_ns,23613.4
+dpd_path_eco,bench_window_start_ns,8417.52
+dpd_path_eco,cell_area_um2,357974
+dpd_path_eco,core_area_um2,767168
+dpd_path_eco,die_area_um2,963838
+dpd_path_eco,excepted_endpoints,0
+dpd_path_eco,exceptions,4
+dpd_path_eco,hold_slack_ns,0.093701
+dpd_path_eco,period_ns,7.519
+dpd_path_eco,power_mw,23.1989
+dpd_path_eco,setup_slack_ns,0.643517
+dpd_path_eco,synth_cells,18864
+dpd_path_eco,timed_endpoints,11492
+dpd_path_eco,wire_length_um,961179
 dpd_top,bench_bus_latency_cycles,2
 dpd_top,bench_bus_throughput_pct,100
 dpd_top,bench_coef_load_cycles,1024
@@ -38,3 +57,23 @@ dpd_top,setup_slack_ns,2.0429
 dpd_top,synth_cells,4536
 dpd_top,timed_endpoints,16421
 dpd_top,wire_length_um,1.66511e+06
+dpd_top_eco,bench_bus_latency_cycles,2
+dpd_top_eco,bench_bus_throughput_pct,100
+dpd_top_eco,bench_coef_load_cycles,1024
+dpd_top_eco,bench_path_throughput_pct,100
+dpd_top_eco,bench_sample_latency_cycles,26
+dpd_top_eco,bench_window_end_ns,23613.4
+dpd_top_eco,bench_window_start_ns,8417.52
+dpd_top_eco,cell_area_um2,269700
+dpd_top_eco,core_area_um2,988986
+dpd_top_eco,die_area_um2,5.20029e+06
+dpd_top_eco,excepted_endpoints,722
+dpd_top_eco,exceptions,6
+dpd_top_eco,hold_slack_ns,0.046006
+dpd_top_eco,max_delays_ns,47.519
+dpd_top_eco,period_ns,7.519
+dpd_top_eco,power_mw,111.648
+dpd_top_eco,setup_slack_ns,2.0429
+dpd_top_eco,synth_cells,4536
+dpd_top_eco,timed_endpoints,16423
+dpd_top_eco,wire_length_um,1.64908e+06
