@@ -55,7 +55,11 @@ partition's views and GDS.
      - fails in 56 of 89 runs, because its cases expect -32768 in 2,035
        output values; every mismatch is -32767 where -32768 is expected
 
-The figures come from run 020 (``runs/020-clamp-eco.rst``).
+The release is commit 7c2c6f7. The figures come from run 020
+(``runs/020-clamp-eco.rst``). ``make signoff`` from a clean checkout of the
+release commit ran both releases in 77.7 minutes, rebuilt byte-identical
+layouts of both, and ended in FAIL on the top's open release 1.1
+configuration alone (run 021, ``runs/021-release-1-1.rst``).
 
 Deliverables of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,3 +19,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-24,both,make signoff (closure for hand-off),763dc6a,0.643,0.000,0.043,0,0,,make signoff PASS in 39 min from an empty build folder; both levels SIGNOFF PASS with goals; strict antenna 0 markers; density no window over a maximum; IR at feed points 0.065% / 0.467%; constant nets without repeaters; flat func slow setup +0.643 and fast hold +0.043
 019,2026-12-24,both,release 1.0 (make signoff from a clean checkout),3c064c7,0.643,0.000,0.043,0,0,,make signoff PASS in 41.5 min; layouts byte-identical to run 018; signoff --release PASS at both levels; CI passed in 391 s
 020,2026-12-24,both,release 1.1 ECO on the release 1.0 databases,27e6c75,0.643,0.000,0.043,0,0,357974,partition ECO 30 cells added 2 swept 0 moved 150 nets rerouted; dpd_path_eco SIGNOFF PASS; dpd_top_eco all checks pass but frozen and its goals (open: sign-off refuses a byte-identical start); flat func slow setup +0.643 and fast hold +0.043; strict antenna 0 markers; density no window over a maximum
+021,2026-12-24,both,release 1.1 (make signoff from a clean checkout),7c2c6f7,0.643,0.000,0.043,0,0,357974,make signoff in 77.7 min; all four configurations run: three SIGNOFF PASS and dpd_top_eco OPEN on frozen and its goals (tool); layouts of release 1.0 byte-identical to run 019 and of release 1.1 to run 020; CI passed in 435 s

@@ -14,7 +14,7 @@ partition, `dpd_path`, placed four times around the spine of the top level
 
 ## Status
 
-Release 1.1 (`doc/release.rst`). It changes one
+Release 1.1 (`doc/release.rst`), commit 7c2c6f7. It changes one
 function of release 1.0: the tap sum of every band path clamps its outputs to
 [-32767, 32767] in place of [-32768, 32767], so that no output value is
 -32768. The change was made as an ECO on release 1.0's routed partition
@@ -29,7 +29,10 @@ check and the goals on its figures stand open as a fault of the command
 configuration is therefore SIGNOFF OPEN, not signed off. Release 1.0's two
 configurations still give SIGNOFF PASS. Flat timing of release 1.1 closes in
 all four contexts at both corners. The figures of release 1.1 come from run
-020 (`runs/020-clamp-eco.rst`).
+020 (`runs/020-clamp-eco.rst`). `make signoff` from an empty build folder in
+a clean checkout of the release commit ran all of it in 77.7 minutes and
+rebuilt byte-identical layouts of both releases; it ends in FAIL on the top's
+open release 1.1 configuration alone (run 021, `runs/021-release-1-1.rst`).
 
 Release 1.0, commit 3c064c7, stays as it is: `make` rebuilds its databases,
 and `make signoff` signs it off before release 1.1. Both its levels give SIGNOFF PASS in both modes (func, shift)
