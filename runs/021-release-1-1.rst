@@ -37,6 +37,17 @@ the extraction times that the flat summaries and the second budget table
 print. Release 1.1's partition database, GDS, abstract and three timing
 views are byte-identical to run 020's.
 
+On this build the partition's release 1.1 configuration also passes the
+sign-off command's release run (``--release``, into a folder of its own):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_path_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The top's cannot, since a release run allows nothing open. ``make top-eco``
+and ``make path-eco`` still find nothing to repair on release 1.0 and copy
+it unchanged.
+
 CI (``.ci/run``) passed on a clean clone of the same commit in 435 s with an
 empty home folder, with release 1.1's testbench and its lock, bench,
 coverage and mutant checks.
