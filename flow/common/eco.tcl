@@ -39,6 +39,30 @@ proc record_layout {} {
     return [dict create cells $cells nets $nets]
 }
 
+# Sort the cells by what changed since a record
+# Returns each changed cell's name with its change: added, resized, moved or
+# removed.
+proc cell_changes {before} {
+    set block [ord::get_db_block]
+    set changes [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before cells $name]} {
+            dict set changes $name added
+        } elseif {[lindex [dict get $before cells $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changes $name resized
+        } elseif {[dict get $before cells $name] ne [cell_state $inst]} {
+            dict set changes $name moved
+        }
+    }
+    foreach name [dict keys [dict get $before cells]] {
+        if {[$block findInst $name] eq "NULL"} {
+            dict set changes $name removed
+        }
+    }
+    return $changes
+}
+
 # Count the violations over both corners
 proc count_violations {} {
     return [dict create \
@@ -84,17 +108,6 @@ proc failing_hold_endpoints {} {
         }
     }
     return [lsort -unique $pins]
-}
-
-# Give the names of the cells that a record does not hold
-proc new_cells {before} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before cells [$inst getName]]} {
-            lappend names [$inst getName]
-        }
-    }
-    return $names
 }
 
 # Tell whether a cell has one signal input and one signal output
@@ -185,8 +198,10 @@ proc repair_hold_where_failing {report args} {
 
     # List what the repair added
     set added [dict create]
-    foreach name [new_cells $before] {
-        dict set added $name 1
+    dict for {name change} [cell_changes $before] {
+        if {$change eq "added"} {
+            dict set added $name 1
+        }
     }
     foreach name [lsort [dict keys $added]] {
         set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
@@ -223,22 +238,10 @@ proc unroute_changed_nets {before} {
     # Sort the cells by what changed
     set changed_cells [dict create]
     set counts [dict create added 0 removed 0 resized 0 moved 0]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before cells $name]} {
-            dict incr counts added
-        } elseif {[lindex [dict get $before cells $name] 0] ne [[$inst getMaster] getName]} {
-            dict incr counts resized
-        } elseif {[dict get $before cells $name] ne [cell_state $inst]} {
-            dict incr counts moved
-        } else {
-            continue
-        }
-        dict set changed_cells $name 1
-    }
-    foreach name [dict keys [dict get $before cells]] {
-        if {[$block findInst $name] eq "NULL"} {
-            dict incr counts removed
+    dict for {name change} [cell_changes $before] {
+        dict incr counts $change
+        if {$change ne "removed"} {
+            dict set changed_cells $name 1
         }
     }
     puts "eco: cells [format_counts $counts]"
@@ -264,7 +267,7 @@ proc unroute_changed_nets {before} {
     puts "eco: took the wires off $unrouted more changed nets"
 }
 
-# Route the changed nets in detail and fill the rows
+# Repair antennas and route the changed nets in detail
 # Returns the counts of router and antenna violations that are left.
 proc route_changed_nets {name} {
     global antenna_cell antenna_margin
@@ -273,9 +276,6 @@ proc route_changed_nets {name} {
     }
     timed_step "detailed route" {
         set counts [route_in_detail $name eco]
-    }
-    timed_step "fill" {
-        fill_rows
     }
     return $counts
 }
@@ -341,6 +341,9 @@ proc eco_stage {hold_repair} {
         global_route -end_incremental -congestion_report_file $results/6_1_eco_congestion.rpt
     }
     lassign [route_changed_nets 6_1_eco] markers antennas
+    timed_step "fill" {
+        fill_rows
+    }
 
     # Write the views and time them on the new extraction
     timed_step "write and extract" {

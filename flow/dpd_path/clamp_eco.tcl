@@ -302,23 +302,13 @@ proc report_pin_slacks {label pins} {
 proc count_changes {before} {
     set block [ord::get_db_block]
     set counts [dict create added 0 removed 0 resized 0 moved 0 "fill added" 0 "fill removed" 0]
-    set present [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        dict set present $name 1
-        set fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
-        if {![dict exists $before cells $name]} {
-            dict incr counts [expr {$fill ? "fill added" : "added"}]
-        } elseif {[lindex [dict get $before cells $name] 0] ne [[$inst getMaster] getName]} {
-            dict incr counts resized
-        } elseif {[dict get $before cells $name] ne [cell_state $inst]} {
-            dict incr counts moved
+    dict for {name change} [cell_changes $before] {
+        if {$change eq "removed"} {
+            set fill [string match sg13g2_fill_* [lindex [dict get $before cells $name] 0]]
+        } else {
+            set fill [expr {[[[$block findInst $name] getMaster] getType] eq "CORE_SPACER"}]
         }
-    }
-    dict for {name state} [dict get $before cells] {
-        if {![dict exists $present $name]} {
-            dict incr counts [expr {[string match sg13g2_fill_* [lindex $state 0]] ? "fill removed" : "removed"}]
-        }
+        dict incr counts [expr {$fill && $change in {added removed} ? "fill $change" : $change}]
     }
     return $counts
 }
@@ -328,7 +318,7 @@ proc count_changes {before} {
 # removed. New fill cells take a prefix of their own, so that no name of the
 # start is reused.
 proc eco_round {edit} {
-    global results antenna_cell antenna_margin fill_cells fill_prefix
+    global results fill_cells fill_prefix
     set fills [record_fill]
     timed_step "fill removal" {
         remove_fillers
@@ -343,12 +333,7 @@ proc eco_round {edit} {
         unroute_changed_nets $before
         global_route -end_incremental -congestion_report_file $results/6_final_congestion.rpt
     }
-    timed_step "antenna repair" {
-        repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    }
-    timed_step "detailed route" {
-        set counts [route_in_detail 6_final eco]
-    }
+    set counts [route_changed_nets 6_final]
     timed_step "fill" {
         restore_fill $fills $before
         filler_placement -prefix $fill_prefix $fill_cells
