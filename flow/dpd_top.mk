@@ -91,12 +91,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dpd_top/global_route.t
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_1_grt.odb flow/dpd_top/route.tcl
 	$(call layout,flow/dpd_top/route.tcl,$(TOP_RESULTS)/6_final.log)
 
-# Stream the routed DEF with the kit's cells and the partition's own GDS as its child cell
+# Stream a top DEF with the kit's cells and a partition GDS as its child cell: $(call stream_top,def,partition LEF,partition GDS,out)
+stream_top = python3 flow/dpd_top/stream_gds.py --def $(1) \
+	--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(2) \
+	--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(3) \
+	--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $(4)
+
+# Stream the routed DEF with the partition's own GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/views/partition_gds.sum flow/dpd_top/stream_gds.py
-	python3 flow/dpd_top/stream_gds.py --def $(TOP_RESULTS)/6_final.def \
-		--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_LEF) \
-		--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(TOP_PARTITION_GDS) \
-		--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $@
+	$(call stream_top,$(TOP_RESULTS)/6_final.def,$(TOP_PARTITION_LEF),$(TOP_PARTITION_GDS),$@)
 
 top-floorplan: $(TOP_RESULTS)/1_floorplan.odb
 top-pdn: $(TOP_RESULTS)/2_pdn.odb

@@ -31,10 +31,7 @@ $(TOP_RESULTS)/6_1_eco.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 	$(call layout,flow/dpd_top/eco.tcl,$(TOP_RESULTS)/6_1_eco.log)
 
 $(TOP_RESULTS)/6_1_eco.gds: $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/views/partition_gds.sum flow/dpd_top/stream_gds.py
-	python3 flow/dpd_top/stream_gds.py --def $(TOP_RESULTS)/6_1_eco.def \
-		--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_LEF) \
-		--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(TOP_PARTITION_GDS) \
-		--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $@
+	$(call stream_top,$(TOP_RESULTS)/6_1_eco.def,$(TOP_PARTITION_LEF),$(TOP_PARTITION_GDS),$@)
 
 path-eco: $(PATH_RESULTS)/6_1_eco.gds
 top-eco: $(TOP_RESULTS)/6_1_eco.gds

@@ -77,10 +77,7 @@ $(R11_TOP_FILES): $(R11_TOP)/release_1_0.sum
 
 # Stream the top again with the patched partition as its child cell
 $(R11_TOP)/6_final.gds: $(R11_TOP)/6_final.def $(R11_PATH)/6_final.gds $(R11_PATH)/views/dpd_path.lef flow/dpd_top/stream_gds.py
-	python3 flow/dpd_top/stream_gds.py --def $(R11_TOP)/6_final.def \
-		--lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(R11_PATH)/views/dpd_path.lef \
-		--cells $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds --partition $(R11_PATH)/6_final.gds \
-		--tech $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map --out $@
+	$(call stream_top,$(R11_TOP)/6_final.def,$(R11_PATH)/views/dpd_path.lef,$(R11_PATH)/6_final.gds,$@)
 
 # Hold the top's copies to release 1.0's files, byte for byte
 # Sign-off's frozen check refuses a start that is byte-identical to the final
