@@ -35,7 +35,7 @@ def main():
         bench["plusargs"] = [" ".join([run] + arguments.plusarg) for run in bench.get("plusargs", [])]
     if "model" in design:
         design["model"] = rebase(design["model"], arguments.tree)
-    moved = len(design["files"]) + sum(len(bench.get(key, [])) for key in ("files", "inc", "data")) if bench else 0
+    moved = len(design["files"]) + (sum(len(bench.get(key, [])) for key in ("files", "inc", "data")) if bench else 0)
     print(f"rebase_design: {moved} paths moved into {arguments.tree}", file=sys.stderr)
     json.dump(design, sys.stdout, indent=2)
     print()
