@@ -51,3 +51,9 @@ it unchanged.
 CI (``.ci/run``) passed on a clean clone of the same commit in 435 s with an
 empty home folder, with release 1.1's testbench and its lock, bench,
 coverage and mutant checks.
+
+Three commits after the release (4287269, 1c693f3 and the fix of the design
+rebase's progress line) share code between the ECO stages and the top's GDS
+streams. They were checked on run 020's build, not from a clean checkout:
+release 1.1's partition DEF, netlist, SPEF and GDS, both releases' top GDS
+and the ECO self-test's figures came out unchanged.

@@ -50,10 +50,10 @@ tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at slow with OCV, partition | 7.519 ns | +0.644 ns (1.1: +0.644 ns) | 018, 763dc6a; 020 |
+| Setup at slow with OCV, partition | 7.519 ns | +0.644 ns (1.1: +0.644 ns) | 018, 763dc6a; 020, 27e6c75 |
 | Setup at slow with OCV, top | 7.519 ns | +2.043 ns | 018, 763dc6a |
-| Hold at fast, partition / top | 0 | +0.094 / +0.046 ns (1.1: the same) | 018, 763dc6a; 020 |
-| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.643 / +0.043 ns (1.1: the same) | 018, 763dc6a; 020 |
+| Hold at fast, partition / top | 0 | +0.094 / +0.046 ns (1.1: the same) | 018, 763dc6a; 020, 27e6c75 |
+| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.643 / +0.043 ns (1.1: the same) | 018, 763dc6a; 020, 27e6c75 |
 | Flat setup at slow / hold at fast, four contexts, first set | 0 | +0.586 / +0.038 ns | 013, eedee3f |
 | Sample latency | at most 29 cycles | 26 | 018, 763dc6a |
 | Path throughput | 100% | 100% | 018, 763dc6a |
@@ -69,9 +69,9 @@ tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
 | DRC, LVS, antennas, router markers | none | none at either level | 018, 763dc6a |
 | Antennas, strict deck across the partition edges | ratio 200, up to 220 allowed | none at 200 or over at either level | 018, 763dc6a |
 | Metal density, top, 800 um windows | at most the kit's maximum | no window over a maximum; no fill, so every metal layer under its minimum | 018, 763dc6a |
-| Output clamp | [-32767, 32767] from release 1.1 | no -32768 in 100 testbench runs with directed sums at -32769 to 32768 in every path | 020 |
-| ECO of release 1.1, partition | only cells in front of changed registers added or swept; none moved | 30 added (limit 60), 2 swept (4), 0 resized (0), 0 moved (0), 150 nets rerouted (300) | 020 |
-| ECO of release 1.1, top | layout untouched | byte-identical DEF, netlist and SPEF; the frozen check open as a fault of the sign-off command | 020 |
+| Output clamp | [-32767, 32767] from release 1.1 | no -32768 in 100 testbench runs with directed sums at -32769 to 32768 in every path | 020, 27e6c75; 021, 7c2c6f7 |
+| ECO of release 1.1, partition | only cells in front of changed registers added or swept; none moved | 30 added (limit 60), 2 swept (4), 0 resized (0), 0 moved (0), 150 nets rerouted (300) | 020, 27e6c75; 021, 7c2c6f7 |
+| ECO of release 1.1, top | layout untouched | byte-identical DEF, netlist and SPEF; the frozen check open as a fault of the sign-off command | 020, 27e6c75; 021, 7c2c6f7 |
 | Constant nets | no repeater, at most 8 loads a tie | 0 repeaters, 554 and 536 ties of at most 8 loads | 018, 763dc6a |
 | Cells | about 82,000 placed planned | 80,288 synthesized; 4 x 21,722 + 9,835 = 96,723 placed, with clock trees, repair buffers, 2,752 tie cells and 1,525 antenna diodes | 001, 006, 018 (763dc6a) |
 
