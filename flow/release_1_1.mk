@@ -80,8 +80,8 @@ $(R11_TOP)/6_final.gds: $(R11_TOP)/6_final.def $(R11_PATH)/6_final.gds $(R11_PAT
 	$(call stream_top,$(R11_TOP)/6_final.def,$(R11_PATH)/views/dpd_path.lef,$(R11_PATH)/6_final.gds,$@)
 
 # Hold the top's copies to release 1.0's files, byte for byte
-# Sign-off's frozen check refuses a start that is byte-identical to the final
-# layout, so this comparison stands in for it at the top.
+# Release 1.1 reuses the top's layout with no ECO of its own, so this record
+# of the reuse takes the place that a frozen table has at the partition.
 r11_top_unchanged = for extension in def v spef; do \
 		cmp $(1)/6_final.$$extension $(2)/6_final.$$extension || { echo "r11-top-unchanged: FAIL, $(2)/6_final.$$extension differs"; exit 1; }; \
 	done; echo "r11-top-unchanged: PASS, the top's DEF, netlist and parasitics are release 1.0's"
