@@ -51,7 +51,7 @@ $(PATH_RESULTS)/1_floorplan.odb: $(PATH_SYNTH)/dpd_path.v flow/dpd_path/floorpla
 $(PATH_RESULTS)/2_pdn.odb: $(PATH_RESULTS)/1_floorplan.odb flow/dpd_path/pdn.tcl
 	$(call layout,flow/dpd_path/pdn.tcl,$(PATH_RESULTS)/2_pdn.log)
 
-$(PATH_RESULTS)/3_place.odb: $(PATH_RESULTS)/2_pdn.odb flow/dpd_path/place.tcl
+$(PATH_RESULTS)/3_place.odb: $(PATH_RESULTS)/2_pdn.odb flow/dpd_path/place.tcl flow/common/spares.tcl
 	$(call layout,flow/dpd_path/place.tcl,$(PATH_RESULTS)/3_place.log)
 
 $(PATH_RESULTS)/4_cts.odb: $(PATH_RESULTS)/3_place.odb flow/dpd_path/cts.tcl

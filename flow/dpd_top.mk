@@ -79,7 +79,7 @@ $(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW) flo
 $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb flow/dpd_top/pdn.tcl
 	$(call layout,flow/dpd_top/pdn.tcl,$(TOP_RESULTS)/2_pdn.log)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb flow/dpd_top/place.tcl constraints/dpd_top_budget.sdc
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_pdn.odb flow/dpd_top/place.tcl flow/common/spares.tcl constraints/dpd_top_budget.sdc
 	$(call layout,flow/dpd_top/place.tcl,$(TOP_RESULTS)/3_place.log)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dpd_top/cts.tcl flow/dpd_top/clock_report.tcl

@@ -74,6 +74,9 @@ proc group_tie_cells {max_fanout bin_um} {
         if {$net eq "NULL"} {
             error "tie cell [$tie getName] drives nothing"
         }
+        if {[$tie getPlacementStatus] eq "FIRM"} {
+            continue
+        }
         set loads [lsearch -all -inline -not [$net getITerms] [tie_output $tie]]
         if {[llength [$net getBTerms]] || [llength $loads] != 1} {
             continue

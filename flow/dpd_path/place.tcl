@@ -6,6 +6,7 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/ties.tcl
 source flow/common/rows.tcl
+source flow/common/spares.tcl
 open_stage 2_pdn
 set_routing_layers -signal $signal_layers
 
@@ -64,6 +65,11 @@ split_constant_nets
 
 # Place roughly to learn where the flops and loads of the ties lie
 global_placement -density $place_density
+
+# Place the spare clusters, so that the chains take their flops
+if {$spare_cells} {
+    insert_spare_clusters [spare_points $spare_columns $spare_lines $spare_stagger] clk $scan_enable $tie_max_fanout $spare_reach
+}
 stitch_scan_chains $scan_chains scan_in scan_out
 group_tie_cells $tie_max_fanout $tie_bin
 

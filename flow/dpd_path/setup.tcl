@@ -81,6 +81,15 @@ set place_density 0.62
 set tie_max_fanout 8
 set tie_bin 40.0
 
+# Spare cells, placed from release 1.2 on
+# Six columns and four lines of clusters over the rows below the SRAMs keep
+# every register within about 130 um of a cluster.
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
+set spare_columns 6
+set spare_lines 4
+set spare_stagger 0
+set spare_reach 40.0
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
 # be larger. The skew bound keeps the port registers near the mean arrival.

@@ -73,6 +73,15 @@ set tie_max_fanout 8
 set tie_bin 40.0
 set slice_reach 200.0
 
+# Spare cells, placed from release 1.2 on
+# The spine is 389 um high and 2,540 um long. Two staggered lines of seven
+# clusters reach every point of it within about 180 um.
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
+set spare_columns 7
+set spare_lines 2
+set spare_stagger 1
+set spare_reach 40.0
+
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
 # be larger. The skew bound keeps the port registers near the mean arrival

@@ -1,0 +1,211 @@
+# Spare cells
+
+# One cluster: the gates that a late gate-level fix usually needs, a strong
+# buffer, and two of the design's scan flops with reset
+set spare_mix {
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_inv_1 2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1
+    sg13g2_mux2_1 1
+    sg13g2_buf_4 1
+    sg13g2_sdfrbpq_1 2
+}
+set spare_flop sg13g2_sdfrbpq_1
+
+# Spread cluster centres over the rows' bounding box
+# Lines run west to east; with stagger set, every other line is shifted by
+# half a column, so that the points form triangles rather than squares.
+proc spare_points {columns lines stagger} {
+    set rows [[ord::get_db_block] getRows]
+    set x0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+    set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+    set points {}
+    for {set line 0} {$line < $lines} {incr line} {
+        set shift [expr {$stagger && $line % 2 ? 0.75 : ($stagger ? 0.25 : 0.5)}]
+        set y [expr {round($y0 + ($line + 0.5) * ($y1 - $y0) / $lines)}]
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend points [list [expr {round($x0 + ($column + $shift) * ($x1 - $x0) / $columns)}] $y]
+        }
+    }
+    return $points
+}
+
+# List the boxes that a cluster must not overlap
+proc spare_obstacles {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Find two adjacent rows with a free span of the given width nearest a point
+# Rows are tried by distance from the point, and in each pair of rows the
+# span moves out from the point one site at a time, up to reach_um either way.
+proc free_span {x y width obstacles reach_um} {
+    set block [ord::get_db_block]
+    set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+        list $row [[$row getBBox] yMin]
+    }]]
+    set order {}
+    for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+        set bottom [lindex $rows $index 0]
+        set top [lindex $rows [expr {$index + 1}] 0]
+        set middle [[$bottom getBBox] yMax]
+        lappend order [list $bottom $top [expr {abs($middle - $y)}]]
+    }
+    set reach [expr {round($reach_um * [$block getDefUnits])}]
+    foreach pair [lsort -integer -index 2 $order] {
+        lassign $pair bottom top
+        set bottom_box [$bottom getBBox]
+        set top_box [$top getBBox]
+        if {[$top_box yMin] != [$bottom_box yMax]} {
+            continue
+        }
+        set site [$bottom getSpacing]
+        set origin [$bottom_box xMin]
+        set west [expr {max([$bottom_box xMin], [$top_box xMin])}]
+        set east [expr {min([$bottom_box xMax], [$top_box xMax])}]
+        set start [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                set box [list $candidate [$bottom_box yMin] [expr {$candidate + $width}] [$top_box yMax]]
+                if {[lindex $box 0] < $west || [lindex $box 2] > $east} {
+                    continue
+                }
+                set clear 1
+                foreach obstacle $obstacles {
+                    if {[lindex $obstacle 0] < [lindex $box 2] && [lindex $obstacle 2] > [lindex $box 0]
+                        && [lindex $obstacle 1] < [lindex $box 3] && [lindex $obstacle 3] > [lindex $box 1]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    return [list $bottom $top $candidate]
+                }
+            }
+        }
+    }
+    error "spares: no free span of [expr {$width / double([$block getDefUnits])}] um within $reach_um um of ($x $y)"
+}
+
+# Create the tie cells of one cluster, each with at most max_fanout loads
+proc spare_ties {prefix master level loads max_fanout} {
+    set block [ord::get_db_block]
+    set ties {}
+    set count 0
+    for {set start 0} {$start < [llength $loads]} {incr start $max_fanout} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_tie${level}_$count]
+        set net [odb::dbNet_create $block ${prefix}_${level}_$count]
+        [tie_output $tie] connect $net
+        foreach load [lrange $loads $start [expr {$start + $max_fanout - 1}]] {
+            $load connect $net
+        }
+        lappend ties $tie
+        incr count
+    }
+    return $ties
+}
+
+# Create the spare clusters, tie their inputs and fix them in place
+# Combinational spares are dont_touch, so that repair and the clock tree leave
+# them alone. The flops are not, since the tree builder stops on a dont_touch
+# sink; they stay because they are fixed and their outputs feed the scan
+# chains. Their clocks hang on the root clock net, ungated, and their scan
+# enables on the scan enable net; the chains are stitched after this.
+proc insert_spare_clusters {points clock_port enable_port tie_max_fanout reach_um} {
+    global spare_mix spare_flop
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set clock [[$block findBTerm $clock_port] getNet]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set obstacles [spare_obstacles]
+    set cells 0
+    set tie_count 0
+
+    set index 0
+    foreach point $points {
+        set prefix [format spare_c%02d $index]
+
+        # Create the cluster's cells and sort their inputs
+        set lower {}
+        set upper {}
+        set low {}
+        set high {}
+        foreach {master count} $spare_mix {
+            regsub {^sg13g2_(.*)_[0-9]+$} $master {\1} kind
+            for {set copy 0} {$copy < $count} {incr copy} {
+                set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$copy]
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    switch -- [expr {$master eq $spare_flop ? [$mterm getName] : "input"}] {
+                        CLK { $iterm connect $clock }
+                        SCE { $iterm connect $enable }
+                        SCD { }
+                        RESET_B { lappend high $iterm }
+                        default { lappend low $iterm }
+                    }
+                }
+                if {$master eq $spare_flop} {
+                    lappend lower $inst
+                } else {
+                    lappend upper $inst
+                }
+                incr cells
+            }
+        }
+        set ties [concat [spare_ties $prefix sg13g2_tielo lo $low $tie_max_fanout] \
+            [spare_ties $prefix sg13g2_tiehi hi $high $tie_max_fanout]]
+        incr tie_count [llength $ties]
+        foreach inst $upper {
+            $inst setDoNotTouch 1
+        }
+
+        # Lay the flops in the lower row and the rest in the upper one
+        set upper [concat $upper $ties]
+        set widths {}
+        foreach group [list $lower $upper] {
+            set sum 0
+            foreach inst $group {
+                incr sum [[$inst getMaster] getWidth]
+            }
+            lappend widths $sum
+        }
+        set width [tcl::mathfunc::max {*}$widths]
+        lassign $point x y
+        lassign [free_span $x $y $width $obstacles $reach_um] bottom top start
+        foreach group [list $lower $upper] row [list $bottom $top] {
+            set position $start
+            foreach inst $group {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $position [[$row getBBox] yMin]
+                $inst setPlacementStatus FIRM
+                incr position [[$inst getMaster] getWidth]
+            }
+        }
+        lappend obstacles [list $start [[$bottom getBBox] yMin] [expr {$start + $width}] [[$top getBBox] yMax]]
+        set centre_x [expr {($start + $width / 2) / double([$block getDefUnits])}]
+        set centre_y [expr {[[$top getBBox] yMin] / double([$block getDefUnits])}]
+        puts [format "spares: cluster %s at (%.1f, %.1f) um, %d cells and %d ties" $prefix $centre_x $centre_y \
+            [expr {[llength $lower] + [llength $upper] - [llength $ties]}] [llength $ties]]
+        incr index
+    }
+    puts "spares: $index clusters, $cells spare cells and $tie_count tie cells"
+}
