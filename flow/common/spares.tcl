@@ -35,6 +35,72 @@ proc spare_points {columns lines stagger} {
     return $points
 }
 
+# Put cluster columns where the registers are, lines evenly over the rows
+# Columns cover the registers' x positions greedily, so that every register
+# lies within reach_um of a cluster in a straight line, given the lines'
+# vertical spacing. Columns left over go into the widest gaps between them.
+proc spare_points_by_registers {columns lines reach_um} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    set x0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+    set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+    set reach [expr {$reach_um * [$block getDefUnits]}]
+    set rise [expr {($y1 - $y0) / (2.0 * $lines)}]
+    if {$rise >= $reach} {
+        error "spares: $lines lines leave registers farther than $reach_um um from any line"
+    }
+    set half_width [expr {sqrt($reach * $reach - $rise * $rise)}]
+
+    # Collect the registers' x positions
+    set xs {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [$master getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        error "spares: no register to place the clusters by"
+    }
+
+    # Cover them greedily from the west
+    set centres {}
+    foreach x [lsort -integer $xs] {
+        if {![llength $centres] || $x > [lindex $centres end] + $half_width} {
+            lappend centres [expr {round(min($x + $half_width, $x1))}]
+        }
+    }
+    if {[llength $centres] > $columns} {
+        error "spares: the registers need [llength $centres] columns within $reach_um um, more than $columns"
+    }
+
+    # Split the widest gaps with the columns left over
+    while {[llength $centres] < $columns} {
+        set widest 0
+        for {set index 1} {$index < [llength $centres]} {incr index} {
+            set gap [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set at $index
+            }
+        }
+        set centres [linsert $centres $at [expr {[lindex $centres [expr {$at - 1}]] + $widest / 2}]]
+    }
+
+    set points {}
+    for {set line 0} {$line < $lines} {incr line} {
+        set y [expr {round($y0 + ($line + 0.5) * ($y1 - $y0) / $lines)}]
+        foreach x $centres {
+            lappend points [list $x $y]
+        }
+    }
+    puts "spares: [llength $centres] columns at [lmap x $centres {format %.0f [expr {$x / double([$block getDefUnits])}]}] um"
+    return $points
+}
+
 # List the boxes that a cluster must not overlap
 proc spare_obstacles {} {
     set block [ord::get_db_block]

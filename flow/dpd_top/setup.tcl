@@ -74,12 +74,14 @@ set tie_bin 40.0
 set slice_reach 200.0
 
 # Spare cells, placed from release 1.2 on
-# The spine is 389 um high and 2,540 um long. Two staggered lines of seven
-# clusters reach every point of it within about 180 um.
+# The top's registers lie in the two bus slices at the spine's ends and in
+# the logic at its middle, over the spine's whole 389 um height. Two lines of
+# seven columns, the columns set by where the registers are, keep each within
+# 170 um of a cluster after the first placement.
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
 set spare_columns 7
 set spare_lines 2
-set spare_stagger 1
+set spare_register_reach 170.0
 set spare_reach 40.0
 
 # Clock tree
