@@ -16,6 +16,8 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/decks.mk
 include flow/release_1_1.mk
+include flow/spares.mk
+include flow/release_1_2.mk
 include flow/eco.mk
 
 # Run the testbench and the model checks

@@ -125,16 +125,12 @@ r11-port-load:
 	$(MAKE) port-load PORT_LOAD_OUT=$(R11)/port_load PORT_LOAD_PATH_VIEWS=$(R11_PATH)/views \
 		PORT_LOAD_NETLIST=$(BUILD)/signoff/dpd_top_eco/layout/final.v PORT_LOAD_SPEF_DIR=$(BUILD)/signoff/dpd_top_eco/parasitics
 
-# Collect the hand-off views of release 1.1, and of release 1.0 under its own name
-handoff:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE=1.1 HANDOFF_PATH=$(R11_PATH) HANDOFF_TOP=$(R11_TOP) \
-		FLAT_RESULTS=$(R11_FLAT)
-
+# Collect the hand-off views of release 1.0 under its own name
 handoff-release-1.0:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_0 HANDOFF_RELEASE=1.0
 
 .PHONY: r11-trees r11-synth r11-designs r11-views r11-top r11-top-unchanged r11-top-unchanged-selftest r11-layout r11-flat r11-decks \
-	r11-own-checks r11-port-load handoff handoff-release-1.0
+	r11-own-checks r11-port-load handoff-release-1.0
 
 r11-trees: $(R11_TREE)/applied $(R11_RTL_TREE)/applied $(R11_TESTS_TREE)/applied
 r11-synth: $(R11_SYNTH)/dpd_path.v

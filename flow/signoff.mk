@@ -118,17 +118,42 @@ own-checks-selftest:
 	grep -E '^  clock-tree slew .* FAIL .*no clock-tree slew report' $(OWN_BAD)/targets.log
 	@echo "own checks selftest: every bad input failed as expected"
 
-# Rebuild both levels from a clean build to GDS, then run sign-off and every own check
-# Release 1.0 comes first, and release 1.1 is its ECO.
+# Rebuild both levels of the newest release from a clean build to GDS, then
+# run sign-off and every own check
 # A check that fails lets the later ones run, and the target fails at the end.
 # Only SIGNOFF PASS counts, so an open verdict fails here too.
 SIGNOFF_FAILED = $(BUILD)/signoff_failed
 signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).log; \
 	tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS ' || echo "$(1): $$(tail -1 $(BUILD)/signoff_$(1).log)" >> $(SIGNOFF_FAILED)
+signoff_verdict = if [ -s $(SIGNOFF_FAILED) ]; then echo "make $(1): FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi; \
+	echo "make $(1): PASS"
+
+.PHONY: signoff-releases
 
 signoff:
+	rm -rf $(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff $(SIGNOFF_FAILED)
+
+	# Release 1.2: the partition to GDS with its views and spares, then its sign-off
+	$(MAKE) r12-path
+	$(call signoff_level,dpd_path_1_2)
+
+	# The top to GDS with its spares, then its sign-off
+	$(MAKE) r12-layout
+	$(call signoff_level,dpd_top_1_2)
+
+	# Decks, flat timing, port load, own checks with the spare check, and the hand-off views
+	$(MAKE) r12-decks || echo "release 1.2 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-flat || echo "release 1.2 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-port-load || echo "release 1.2 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-own-checks || echo "release 1.2 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "release 1.2 hand-off views failed" >> $(SIGNOFF_FAILED)
+	@$(call signoff_verdict,signoff)
+
+# Rebuild and sign off releases 1.0 and 1.1 the same way
+# Release 1.0 comes first, and release 1.1 is its ECO.
+signoff-releases:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
-		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff $(SIGNOFF_FAILED) \
+		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff_release_1_1 $(SIGNOFF_FAILED) \
 		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0
 
 	# Partition to GDS, its views, then its sign-off
@@ -161,8 +186,6 @@ signoff:
 	$(MAKE) r11-tests || echo "release 1.1 testbench runs failed" >> $(SIGNOFF_FAILED)
 
 	# Hand-off views of both releases
-	$(MAKE) handoff || echo "release 1.1 hand-off views failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-1.1 || echo "release 1.1 hand-off views failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-1.0 || echo "release 1.0 hand-off views failed" >> $(SIGNOFF_FAILED)
-
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "make signoff: PASS"
+	@$(call signoff_verdict,signoff-releases)

@@ -1,7 +1,7 @@
 # Spare cells of both levels
 
 # One cluster's cells, with the share and reach of the specification
-SPARE_MIX := sg13g2_nand2_1=2,sg13g2_nor2_1=2,sg13g2_inv_1=2,sg13g2_a21oi_1=1,sg13g2_o21ai_1=1,sg13g2_xor2_1=1,sg13g2_xnor2_1=1,sg13g2_mux2_1=1,sg13g2_buf_4=1,sg13g2_sdfrbpq_1=2
+SPARE_MIX := sg13g2_nand2_1=2,sg13g2_nor2_1=2,sg13g2_inv_1=2,sg13g2_a21oi_1=1,sg13g2_o21ai_1=1,sg13g2_xor2_1=1,sg13g2_mux2_1=1,sg13g2_buf_4=1,sg13g2_sdfrbpq_1=2
 SPARE_SHARE := 0.01 0.02
 SPARE_MAX_DISTANCE := 200
 
