@@ -18,6 +18,25 @@ dpd_path,setup_slack_ns,0.643574
 dpd_path,synth_cells,18929
 dpd_path,timed_endpoints,11492
 dpd_path,wire_length_um,960335
+dpd_path_1_2,bench_bus_latency_cycles,2
+dpd_path_1_2,bench_bus_throughput_pct,100
+dpd_path_1_2,bench_coef_load_cycles,1024
+dpd_path_1_2,bench_path_throughput_pct,100
+dpd_path_1_2,bench_sample_latency_cycles,26
+dpd_path_1_2,bench_window_end_ns,23613.4
+dpd_path_1_2,bench_window_start_ns,8417.52
+dpd_path_1_2,cell_area_um2,365431
+dpd_path_1_2,core_area_um2,767168
+dpd_path_1_2,die_area_um2,963838
+dpd_path_1_2,excepted_endpoints,0
+dpd_path_1_2,exceptions,4
+dpd_path_1_2,hold_slack_ns,0.106078
+dpd_path_1_2,period_ns,7.519
+dpd_path_1_2,power_mw,23.8871
+dpd_path_1_2,setup_slack_ns,0.598082
+dpd_path_1_2,synth_cells,18864
+dpd_path_1_2,timed_endpoints,11588
+dpd_path_1_2,wire_length_um,971502
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -57,6 +76,26 @@ dpd_top,setup_slack_ns,2.0429
 dpd_top,synth_cells,4536
 dpd_top,timed_endpoints,16421
 dpd_top,wire_length_um,1.66511e+06
+dpd_top_1_2,bench_bus_latency_cycles,2
+dpd_top_1_2,bench_bus_throughput_pct,100
+dpd_top_1_2,bench_coef_load_cycles,1024
+dpd_top_1_2,bench_path_throughput_pct,100
+dpd_top_1_2,bench_sample_latency_cycles,26
+dpd_top_1_2,bench_window_end_ns,23613.4
+dpd_top_1_2,bench_window_start_ns,8417.52
+dpd_top_1_2,cell_area_um2,271734
+dpd_top_1_2,core_area_um2,988986
+dpd_top_1_2,die_area_um2,5.20029e+06
+dpd_top_1_2,excepted_endpoints,722
+dpd_top_1_2,exceptions,6
+dpd_top_1_2,hold_slack_ns,0.038321
+dpd_top_1_2,max_delays_ns,47.519
+dpd_top_1_2,period_ns,7.519
+dpd_top_1_2,power_mw,114.422
+dpd_top_1_2,setup_slack_ns,1.82007
+dpd_top_1_2,synth_cells,4536
+dpd_top_1_2,timed_endpoints,16479
+dpd_top_1_2,wire_length_um,1.65075e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024
