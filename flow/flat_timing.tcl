@@ -176,17 +176,30 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
         -> unannotated_count unannotated_list partial_count partial_list]} {
     fail "cannot read $annotation_file"
 }
+# An output on no net, such as a spare cell's, has no wire to extract, so it
+# is counted apart.
 set bare [dict create top 0 partition 0]
+set open_outputs 0
 foreach name [split [string trim $unannotated_list] \n] {
-    if {[string trim $name] eq ""} {
+    set name [string trim $name]
+    if {$name eq ""} {
         continue
     }
-    dict incr bare [expr {[regexp {^\s*u_path_[ab][12]/} $name] ? "partition" : "top"}]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        fail "cannot find the driver $name of $annotation_file"
+    }
+    if {![llength [get_nets -quiet -of_objects $pin]]} {
+        incr open_outputs
+        continue
+    }
+    dict incr bare [expr {[regexp {^u_path_[ab][12]/} $name] ? "partition" : "top"}]
 }
 if {[llength [split [string trim $unannotated_list] \n]] != $unannotated_count && $unannotated_count > 0} {
     fail "$annotation_file lists another number of drivers than it counts"
 }
-puts "flat timing: drivers without parasitics: [dict get $bare top] in the top, [dict get $bare partition] in the partitions, $partial_count in part"
+set unannotated_count [expr {$unannotated_count - $open_outputs}]
+puts "flat timing: drivers without parasitics: [dict get $bare top] in the top, [dict get $bare partition] in the partitions, $partial_count in part, and $open_outputs outputs on no net"
 foreach {level spef} [list top $top_spef partition $path_spef] {
     if {$spef ne "none" && [dict get $bare $level] > 0} {
         fail "[dict get $bare $level] $level drivers have no parasitics from $spef (see $annotation_file)"

@@ -20,7 +20,7 @@ R12_TOP_SETTINGS = TOP_RESULTS=$(R12_TOP) TOP_NETLIST=$(R12_TOP)/synth/dpd_top.v
 r12-path-place: $(R11_TREE)/applied
 	$(MAKE) $(R12_PATH_SETTINGS) path-place
 
-r12-path: $(R11_TREE)/applied
+r12-path: $(R11_TREE)/applied $(R11_DESIGNS)
 	$(MAKE) $(R12_PATH_SETTINGS) path-route path-views
 
 r12-top-place: r12-path
@@ -35,8 +35,9 @@ r12-layout: r12-designs r12-top
 r12-designs: $(R11_DESIGNS)
 
 # Time release 1.2 flat, from the netlists and parasitics of its sign-off runs
+# The partition's settings take the SRAM views from release 1.2's own folder.
 r12-flat:
-	$(MAKE) flat-timing FLAT_RESULTS=$(R12_FLAT) \
+	$(MAKE) flat-timing FLAT_RESULTS=$(R12_FLAT) PATH_RESULTS=$(R12_PATH) \
 		FLAT_PATH_NETLIST=$(BUILD)/signoff/dpd_path_1_2/layout/final.v FLAT_PATH_SPEF_DIR=$(BUILD)/signoff/dpd_path_1_2/parasitics \
 		FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_1_2/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_1_2/parasitics
 
