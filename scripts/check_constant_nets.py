@@ -34,10 +34,18 @@ def check(path, top):
         print(f"FAIL {path}: no tie cell in {top}")
         return False
 
+    # Note each buffer's and inverter's outputs
+    # One whose output is on no net, such as a spare cell, repeats nothing.
+    outputs = {}
+    for cell, instance, pins in module.instances:
+        if REPEATER.match(cell):
+            outputs[instance] = [bit for pin, bits in pins.items() if pin in ("X", "Y") for bit in bits]
+
     # Judge the loads of each constant net
     passed = True
     total = 0
     widest = 0
+    open_gates = 0
     for net, instance in sorted(tie_nets.items()):
         net_loads = loads.get(net, [])
         total += len(net_loads)
@@ -49,21 +57,20 @@ def check(path, top):
             print(f"FAIL tie cell {instance} drives {len(net_loads)} loads, over {MAX_FANOUT}")
             passed = False
         for cell, load, pin in net_loads:
-            if REPEATER.match(cell):
+            if REPEATER.match(cell) and not outputs[load]:
+                open_gates += 1
+            elif REPEATER.match(cell):
                 print(f"FAIL tie cell {instance} drives the repeater {load} ({cell})")
                 passed = False
+
     # Follow the repeaters behind the tie cells to the end loads
-    outputs = {}
-    for cell, instance, pins in module.instances:
-        if REPEATER.match(cell):
-            outputs[instance] = [bit for pin, bits in pins.items() if pin in ("X", "Y") for bit in bits]
     repeaters = set()
     ends = 0
     nets = list(tie_nets)
     while nets:
         net = nets.pop()
         for cell, load, pin in loads.get(net, []):
-            if REPEATER.match(cell):
+            if REPEATER.match(cell) and outputs[load]:
                 if load not in repeaters:
                     repeaters.add(load)
                     nets += outputs[load]
@@ -71,7 +78,8 @@ def check(path, top):
                 ends += 1
     ports = [net for net in tie_nets if net in module.ports]
     print(f"  {top}: {len(tie_nets)} tie cells, {total} loads, at most {widest} a tie cell, "
-          f"{len(ports)} driving ports; {len(repeaters)} repeaters on constant nets, {ends} end loads")
+          f"{len(ports)} driving ports; {len(repeaters)} repeaters on constant nets, {ends} end loads, "
+          f"{open_gates} of them buffers or inverters with open outputs")
     return passed
 
 
