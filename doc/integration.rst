@@ -5,11 +5,12 @@ Krazen-DPD is delivered as one hardened top level, ``dpd_top``, that holds
 four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
-They describe release 1.1. It differs from release 1.0 only in the output
-clamp, which was patched into the routed partition. The top's own layout is
-release 1.0's, and the clock insertion, port slack and supply drop of release
-1.1 equal those of release 1.0 (run 018) to within a picosecond or 0.001
-points, so figures named by run 018 hold for both releases.
+They describe release 1.2, which is release 1.1's design laid out again
+with spare cells at both levels (Spare cells, below). Its ports, pins,
+outline and function are those of release 1.1, which differs from release
+1.0 only in the output clamp. Figures named by run 023 are release 1.2's.
+Figures named by run 018 were measured on release 1.0, whose top layout
+release 1.1 reused unchanged, and hold for releases 1.0 and 1.1.
 
 Clock and resets
 ----------------
@@ -24,7 +25,7 @@ through both levels. It was built and timed with ``clk`` driven by a
 ``sg13g2_buf_4``, so you must deliver the clock at the pin with a transition
 no slower than that buffer gives into the pin's load. The insertion delay
 below is the flat timing's earliest and latest clock arrival at a register or
-SRAM clock pin, both levels extracted (run 018). Balance the chip's other
+SRAM clock pin, both levels extracted (run 023). Balance the chip's other
 registers on ``clk`` to this range.
 
 .. list-table::
@@ -35,21 +36,21 @@ registers on ``clk`` to this range.
      - Load at the pin
      - Transition at the pin
    * - slow (1.08 V, 125 C)
-     - 1.449 to 2.020 ns
-     - 54 fF
-     - 0.107 ns
+     - 1.484 to 2.048 ns
+     - 59 fF
+     - 0.115 ns
    * - typical (1.20 V, 25 C)
      - not timed flat
-     - 52 fF
-     - 0.067 ns
+     - 56 fF
+     - 0.072 ns
    * - fast (1.32 V, -40 C)
-     - 0.657 to 0.873 ns
-     - 50 fF
-     - 0.043 ns
+     - 0.682 to 0.916 ns
+     - 54 fF
+     - 0.046 ns
 
 The load is the extracted net from the pin to the first inverter of the
-tree, as sign-off reads it. The timing views give the pin itself 51 to
-54 fF. The clock uncertainty of the constraints is 0.22 ns for setup and
+tree, as sign-off reads it. The timing views give the pin itself 56 to
+58 fF. The clock uncertainty of the constraints is 0.22 ns for setup and
 0.05 ns for hold.
 
 ``rst_n`` and ``axi_rst_n`` may be asserted at any time, asynchronously, and
@@ -121,44 +122,43 @@ it, at the slow corner and 100 fF, and the library's limit there is
      - Transition, 100 fF
    * - ``dac_*``
      - 130
-     - 2.569 ns
-     - 2.146 ns
-     - 0.215 ns
-     - 0.287 ns
-     - 1.986 ns
+     - 2.295 ns
+     - 1.864 ns
+     - 0.246 ns
+     - 0.321 ns
+     - 2.086 ns
    * - ``s_axi_*``
      - 9
-     - 2.327 ns
-     - 1.905 ns
-     - 0.255 ns
-     - 0.386 ns
-     - 1.001 ns
+     - 2.320 ns
+     - 1.903 ns
+     - 0.235 ns
+     - 0.345 ns
+     - 0.959 ns
    * - ``m_axi_*``
      - 133
-     - 2.302 ns
-     - 1.886 ns
-     - 0.203 ns
-     - 0.334 ns
-     - 0.992 ns
+     - 2.250 ns
+     - 1.835 ns
+     - 0.208 ns
+     - 0.314 ns
+     - 1.088 ns
    * - ``scan_out*``
      - 20
-     - 3.205 ns
-     - 2.791 ns
-     - 0.289 ns
-     - 0.420 ns
-     - 0.978 ns
+     - 3.054 ns
+     - 2.642 ns
+     - 0.284 ns
+     - 0.414 ns
+     - 1.047 ns
 
-Between the two loads the setup slack falls by 4.6 to 4.7 ps per fF in every
+Between the two loads the setup slack falls by 4.6 to 4.8 ps per fF in every
 group, and the hold slack grows. The ``scan_out*`` figures are those of the
 functional mode, in which the scan outputs keep a fifth of the period outside.
-The slowest transition is that of ``dac_data[46]``, whose route inside the
-design alone adds about 215 fF to its buffer's load.
+The slowest transition is that of ``dac_data[9]``.
 
-The figures come from the release 1.1 layout (run 020): the top's netlist
+The figures come from the release 1.2 layout (run 023): the top's netlist
 and parasitics from its sign-off run and the partition's views from the same
-build. Release 1.0's layout (run 019) gave the same figures to the
-picosecond, because the change sits behind the partition's output registers. At 10 fF every group's worst slack and worst port are those of
-sign-off. You can time another layout in the same way with
+build. Release 1.1 (run 020) gave 0.27 ns more setup slack at ``dac_*`` and
+up to 0.15 ns more at the other groups, from its other placement of the
+output alignment and the slices. You can time another layout in the same way with
 ``make port-load``, which writes ``build/port_load/port_load.tsv`` and prints
 it. ``PORT_LOAD_NETLIST``, ``PORT_LOAD_SPEF_DIR`` and
 ``PORT_LOAD_PATH_VIEWS`` name the top's netlist, its parasitics folder and the
@@ -195,10 +195,10 @@ except for the wires that join a pin or a strap end.
 
 The abstract states no antenna areas for the pins. Each gate that an input
 pin drives inside the design has an antenna diode beside it, so your wires
-to the inputs need no protection of their own (297 diodes, run 018). The
+to the inputs need no protection of their own (297 diodes, run 023). The
 outputs are driven by buffers next to their pins, whose diffusion protects
 your wires. The kit's antenna deck and a stricter copy of it that credits
-only diodes find nothing on either level (run 018).
+only diodes find nothing on either level (run 023).
 
 Test
 ----
@@ -216,12 +216,14 @@ shift.
      - Length
    * - 0 to 15
      - The partitions, four each, in the order a1, a2, b1, b2
-     - 656 flops each
+     - 668 flops each, 12 of them spares
    * - 16 to 19
      - The top's own registers
-     - 858, 859, 859 and 859 flops
+     - 865, 866, 866 and 866 flops, 7 of them spares
 
-A full load of the longest chain takes 859 shift cycles, 34.4 us at 25 MHz.
+A full load of the longest chain takes 866 shift cycles, 34.6 us at 25 MHz.
+In releases 1.0 and 1.1, which have no spares, the chains hold 656 flops in
+the partitions and 858 or 859 in the top.
 
 The SRAMs' own test ports (the built-in self-test inputs and the delay
 setting) are tied off inside the design, so memory test is not part of this
@@ -259,7 +261,7 @@ no strap reaches the north or south edge. A ring of your own beside the west
 and east edges, joined to each strap end, serves as well.
 
 The static drop was judged with each net fed only at these 104 strap ends, at
-the design's power on the workload (111.6 mW, typical corner, 1.2 V). Each
+the design's power on the workload (114.4 mW, typical corner, 1.2 V). Each
 partition was judged fed only at the vias where the top's TopMetal2 straps
 join its TopMetal1 pins (160 for ``VDD`` and 170 for ``VSS``). Its mirrored
 instances see the same points in pairs (R0 with MY, MX with R180), and the
@@ -277,29 +279,29 @@ comes on top and is not counted here.
      - Limit
    * - Top
      - ``VDD``
-     - 5.60 mV (0.467%)
+     - 5.23 mV (0.436%)
      - 1%
    * - Top
      - ``VSS``
-     - 5.40 mV (0.450%)
+     - 5.81 mV (0.484%)
      - 1%
    * - Partition
      - ``VDD``
-     - 0.78 mV (0.065%)
+     - 0.68 mV (0.057%)
      - 2%
    * - Partition
      - ``VSS``
-     - 0.71 mV (0.059%)
+     - 0.67 mV (0.056%)
      - 2%
 
-The figures come from run 018. The top's worst drop is at the middle of the
+The figures come from run 023. The top's worst drop is at the middle of the
 spine (x near 1,300 um), the point farthest from both strap ends.
 
 Metal fill and density
 ----------------------
 
 Neither level holds metal fill. The kit's density deck, run on the top's
-GDS with its partitions (run 018), finds no window and no layer over a
+GDS with its partitions (run 023), finds no window and no layer over a
 maximum, and every metal layer and Activ under its minimum. Your fill must
 bring the design up to the kit's minimums, and it may and must fill inside
 the outline: the abstract's blockages are for routing, and the GDS holds no
@@ -315,35 +317,35 @@ own shapes, which lie both in the top cell and in the partition cell.
      - Kit's minimum, global / window
      - Fill to add, at least
    * - Activ
-     - 30.80%
-     - 30.29%
+     - 30.90%
+     - 30.43%
      - 35% / 25%
-     - 0.22 mm2
+     - 0.21 mm2
    * - Metal1
-     - 23.06%
-     - 18.56%
+     - 23.25%
+     - 18.67%
      - 35% / 25%
-     - 0.62 mm2
+     - 0.61 mm2
    * - Metal2
-     - 9.17%
-     - 3.90%
+     - 9.11%
+     - 3.77%
      - 35% / 25%
-     - 1.34 mm2
+     - 1.35 mm2
    * - Metal3
-     - 10.85%
-     - 6.24%
-     - 35% / 25%
-     - 1.26 mm2
-   * - Metal4
-     - 11.01%
-     - 2.99%
+     - 10.88%
+     - 6.29%
      - 35% / 25%
      - 1.25 mm2
-   * - Metal5
-     - 8.74%
-     - 6.57%
+   * - Metal4
+     - 11.18%
+     - 3.17%
      - 35% / 25%
-     - 1.37 mm2
+     - 1.24 mm2
+   * - Metal5
+     - 8.79%
+     - 6.28%
+     - 35% / 25%
+     - 1.36 mm2
    * - TopMetal1
      - 5.48%
      - no window rule
@@ -358,22 +360,39 @@ own shapes, which lie both in the top cell and in the partition cell.
 The fill figures are what the outline of 5.20 mm2 needs to reach the global
 minimum. The rows of both levels are full of filler cells, so Activ can be
 added only in the channels, the spine's margins and the 30.24 um margin at
-the die edge. The lowest windows lie in the east half of the die, over the
+the die edge. Most of the lowest windows lie in the east half of the die, over the
 spine and the partitions beside it. The timing views and parasitics hold no
-fill: the slack of run 018 (setup +0.64 ns in the partitions and +2.04 ns in
-the top, hold +0.04 ns flat) is the room that the fill's coupling may take.
+fill: the slack of run 023 (setup +0.60 ns in the partitions and +1.82 ns in
+the top, hold +0.03 ns flat) is the room that the fill's coupling may take.
+
+Spare cells
+-----------
+
+From release 1.2 on, both levels hold clusters of spare cells for a fix in
+the metal layers alone: 24 clusters in each partition and 14 in the top's
+spine, 13 cells each (two NAND2, two NOR2, two inverters, an AOI21, an
+OAI21, an XOR2, a 2:1 mux, a ``sg13g2_buf_4`` and two scan flops with
+reset). Their names begin with ``spare_`` (for example
+``u_path_a1/spare_c07_nand2_1`` in the flat netlist), their inputs are tied
+through tie cells named ``spare_cNN_tielo_N`` and ``spare_cNN_tiehi_N``, and
+the combinational outputs are open. The spare flops are clocked by the free
+clock and sit in the scan chains, so the chains hold 668 flops in each
+partition and 865 or 866 in the top. Your LVS and timing see them as
+ordinary cells. The specification (Spare cells) gives the placement and the
+figures.
 
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the views of release 1.1:
+``make handoff`` collects in ``build/handoff`` the views of release 1.2:
 the views of ``dpd_top`` that you integrate, the views of ``dpd_path`` and
-the flat timing reports. ``make handoff-release-1.0`` collects the same set
-of release 1.0 in ``build/handoff_release_1_0``; its README.txt names the
-release in its title line. It takes
+the flat timing reports. ``make handoff-release-1.1`` and ``make
+handoff-release-1.0`` collect the same sets of the older releases in
+``build/handoff_release_1_1`` and ``build/handoff_release_1_0``; each
+README.txt names its release in its title line. It takes
 both levels as they are routed and never starts their layout, so you must
 route the top, write the partition's views and run the flat timing first
-(``make top-gds path-views flat-timing``, or ``make signoff``). A routed file
+(``make r12-layout``, the sign-off runs and ``make r12-flat``, or ``make signoff``). A routed file
 or flat report that is missing or empty stops it with the file's name. The
 target then writes the top's abstract, timing views and resolved constraints,
 resolves the partition's constraints, copies the rest, and reads each resolved

@@ -1,6 +1,100 @@
 Krazen-DPD releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's design laid out again at both levels with spare
+cells, so that a late fix can be made in the metal layers alone. The RTL is
+release 1.1's (release 1.0's frozen RTL with ``eco/rtl.patch``), and
+function, ports, latency, floorplan, outline, pins, orientations, power grid,
+second budget set and scan architecture are unchanged. The spare mix,
+cluster counts and placement are in the specification under Spare cells, and
+the flow step in ``flow/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Sign-off, partition and top (``signoff/dpd_path_1_2.toml``,
+       ``signoff/dpd_top_1_2.toml``)
+     - SIGNOFF PASS at both levels, in func and shift at every corner
+   * - Spare cells, partition
+     - 24 clusters of 13 cells: 312 spares (1.41% of 22,127 placed cells)
+       and 96 ties; every register within 127.7 um of a cluster
+   * - Spare cells, top
+     - 14 clusters: 182 spares (1.87% of 9,750) and 56 ties; every register
+       within 167.5 um of a cluster
+   * - Setup at slow, hold at fast, partition
+     - +0.598 ns, +0.106 ns (release 1.1: +0.644, +0.094 ns)
+   * - Setup at slow, hold at fast, top
+     - +1.820 ns, +0.038 ns (release 1.1: +2.043, +0.046 ns)
+   * - Flat setup at slow, hold at fast, four contexts
+     - +0.782 ns, +0.027 ns (release 1.1: +0.643, +0.043 ns)
+   * - Partition utilization
+     - 53.3% (release 1.1: 52.6%)
+   * - Static IR drop, partition and top
+     - 0.057% and 0.484% (release 1.1: 0.065% and 0.467%)
+
+The figures come from run 023 (``runs/023-release-1-2.rst``), which also
+explains each loss from its paths. The release is commit 676e7da. ``make
+signoff`` from an empty build folder in a clean checkout of it rebuilt
+byte-identical layouts and passed in 50.4 minutes, and both configurations
+pass the sign-off command's release run (``--release``). ``make
+signoff-releases`` passed from another clean checkout of the same commit,
+with byte-identical layouts of releases 1.0 and 1.1 (runs 024 and 025,
+``runs/024-release-1-2-clean.rst``).
+
+Deliverables of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has the deliverables of release 1.1, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - Spare-cell step and its settings
+     - ``flow/common/spares.tcl``, the levels' ``setup.tcl`` and
+       ``place.tcl``
+     - ``make r12-path``, ``make r12-top``, with ``SPARE_CELLS=1``
+   * - Spare check and its self-test
+     - ``scripts/check_spares.py``, ``flow/spares.mk``
+     - ``make r12-spares``, ``make r12-spares-selftest``,
+       ``make spares-selftest``
+   * - Sign-off configurations of release 1.2
+     - ``signoff/dpd_path_1_2.toml``, ``signoff/dpd_top_1_2.toml``
+     - ``make signoff``
+   * - Hand-off views of release 1.2
+     - ``build/handoff``
+     - ``make handoff``, also run by ``make signoff``
+   * - Pictures with the spare clusters framed
+     - ``doc/images/dpd_path_spares.png``, ``doc/images/dpd_top_spares.png``
+     - ``make r12-pictures``
+
+Releases 1.0 and 1.1 still build from the same files: ``make
+signoff-releases`` rebuilds and signs off both, as ``make signoff`` did
+before release 1.2.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.1 and 1.0 below hold for release 1.2 too, and these are
+added.
+
+- No test exercises the spare cells' function, since nothing reads them.
+  The spare flops are shifted by the scan check, and the spare check holds
+  their ties and open outputs.
+- The top's spine from 1,780 to 2,510 um holds no register and no cluster.
+  A fix there takes a cluster up to about 370 um away.
+- The chip's 220 spare flops (48 in each partition, 28 at the top) run on
+  the free clock, which costs about 0.7 mW in each partition.
+- The spare flops' resets are tied high. A flop that a fix takes into use
+  and that must reset needs its ``RESET_B`` rewired to a reset net.
+
 Release 1.1
 -----------
 
@@ -11,8 +105,8 @@ registers, configuration and readback are those of release 1.0.
 
 The change was made as an ECO on release 1.0's routed partition, whose RTL
 and scripts stay as they are, so that ``make`` still rebuilds release 1.0
-and ``make signoff`` still signs it off. The RTL change is ``eco/rtl.patch``,
-and every test change (reference model, vector cases, both testbenches) is
+and ``make signoff-releases`` still signs it off. The RTL change is
+``eco/rtl.patch``, and every test change (reference model, vector cases, both testbenches) is
 ``eco/tests.patch``. ``make`` applies them to copies of the sources in
 ``build/release_1_1``. The ECO stage (``make path-clamp-eco``, described in
 ``flow/README.rst``) synthesizes the patched RTL, finds the two output
@@ -21,7 +115,10 @@ registers whose next state changed (``u_sum.out_i[0]`` and
 routed database as 30 cells, sweeps the 2 gates left dead, legalizes only the
 new cells, reroutes the touched nets, fills, and writes the partition's views.
 The top's layout is not touched; it is signed off again with the patched
-partition's views and GDS.
+partition's views and GDS. Its configuration has no ``[frozen]`` table,
+because the top has no ECO of its own and so no start to compare with.
+``make r11-top-unchanged`` records that its DEF, netlist and parasitics are
+release 1.0's, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +129,8 @@ partition's views and GDS.
      - SIGNOFF PASS, with ``[frozen]`` on release 1.0's routed DEF: 30 cells
        added, 2 removed, none resized or moved, 150 nets rerouted
    * - Sign-off, top (``signoff/dpd_top_eco.toml``)
-     - SIGNOFF OPEN: every check passes but ``frozen`` and the goals on its
-       figures, which the sign-off command cannot measure on a top that is
-       byte-identical to its start (``signoff/pending``); the byte comparison
-       of ``make r11-top-unchanged`` stands in
+     - SIGNOFF PASS, on release 1.0's top layout, unchanged, with the
+       patched partition's views and GDS
    * - Sign-off of release 1.0 (``signoff/dpd_path.toml``,
        ``signoff/dpd_top.toml``)
      - SIGNOFF PASS, unchanged
@@ -55,11 +150,16 @@ partition's views and GDS.
      - fails in 56 of 89 runs, because its cases expect -32768 in 2,035
        output values; every mismatch is -32767 where -32768 is expected
 
-The release is commit 7c2c6f7. The figures come from run 020
-(``runs/020-clamp-eco.rst``). ``make signoff`` from a clean checkout of the
-release commit ran both releases in 77.7 minutes, rebuilt byte-identical
-layouts of both, and ended in FAIL on the top's open release 1.1
-configuration alone (run 021, ``runs/021-release-1-1.rst``).
+The release was declared at commit 7c2c6f7. The figures come from run 020
+(``runs/020-clamp-eco.rst``). ``make signoff`` from a clean checkout of that
+commit ran both releases in 77.7 minutes, rebuilt byte-identical layouts of
+both, and ended in FAIL on the top's configuration alone, whose frozen table
+had been set up in error against a layout with no ECO (run 021,
+``runs/021-release-1-1.rst``). With that table taken out (commit 312dfae),
+``make signoff`` from a clean checkout passed with all four configurations
+SIGNOFF PASS (run 022, ``runs/022-release-1-1-top.rst``). Release 1.1's
+sign-off stands at commit 312dfae. The same run is now ``make
+signoff-releases``.
 
 Deliverables of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,23 +180,19 @@ Release 1.1 has the deliverables of release 1.0, with these changes.
      - ``make path-clamp-eco``
    * - Sign-off configurations of release 1.1
      - ``signoff/dpd_path_eco.toml``, ``signoff/dpd_top_eco.toml``
-     - ``make signoff`` runs them after release 1.0's
+     - ``make signoff-releases`` runs them after release 1.0's
    * - Hand-off views of release 1.1
-     - ``build/handoff``
-     - ``make handoff``, also run by ``make signoff``
+     - ``build/handoff_release_1_1``
+     - ``make handoff-release-1.1``, also run by ``make signoff-releases``
    * - Hand-off views of release 1.0
      - ``build/handoff_release_1_0``
-     - ``make handoff-release-1.0``, also run by ``make signoff``
+     - ``make handoff-release-1.0``, also run by ``make signoff-releases``
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Those of release 1.0 below hold for release 1.1 too, and these are added.
 
-- The top's frozen check is open as a fault of the sign-off command, which
-  refuses a start that is byte-identical to the final layout. A byte
-  comparison of the top's DEF, netlist and parasitics with release 1.0's
-  stands in.
 - The patch script finds the changed registers by random simulation of both
   netlists (8,192 patterns). A register whose change it missed would fail
   sign-off's equivalence check against the new synthesis, which passes.
@@ -147,11 +243,12 @@ Deliverables
        ``make top-eco``
    * - Sign-off configurations and locked limits
      - ``signoff/``
-     - ``make signoff`` runs the sign-off command on both levels
+     - ``make signoff-releases`` runs the sign-off command on both levels
+       (``make signoff`` at the release commit)
    * - GDS, LEF, Liberty (slow, typical, fast), netlists, SPEF and resolved
        constraints of both levels, flat timing reports, budget tables
-     - ``build/handoff``, listed in its ``MANIFEST``
-     - ``make handoff``, also run by ``make signoff``
+     - ``build/handoff_release_1_0``, listed in its ``MANIFEST``
+     - ``make handoff-release-1.0``, also run by ``make signoff-releases``
    * - Budget tables of both sets against the flat slack
      - ``doc/budgets.rst``, ``doc/budgets_second.rst``
      - ``make budget-table``, ``make budget-table-second``

@@ -313,6 +313,101 @@ The SRAM read path binds inside the partition. The SRAM's clock-to-output is
 5.3 ns at the slow corner, so the read-data register takes ``A_DOUT``
 directly, with no logic before it.
 
+Spare cells
+-----------
+
+From release 1.2 on, both levels carry spare cells, so that a late fix can be
+made in the metal layers alone. Their content is not known in advance, so a
+cluster holds the cells that a gate-level fix usually needs rather than the
+cells of one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Any two-input function, with the inverters
+   * - ``sg13g2_inv_1``
+     - 2
+     - Polarity, and XNOR from XOR
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - Gating or forcing a signal in one level of logic
+   * - ``sg13g2_xor2_1``
+     - 1
+     - Inverting a bit under control, a parity or compare term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Selecting between two values, or an enable in front of a spare flop
+   * - ``sg13g2_buf_4``
+     - 1
+     - Driving a long or heavily loaded net after a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - A new register, with scan and reset like every register of the design
+
+A cluster thus holds 13 cells, 35.5 um by two rows, and four tie cells that
+drive its inputs: three tie-low cells and one tie-high cell, each with at
+most 8 loads, as every constant net of the design. Every combinational
+input and each flop's ``D`` are tied low, and each flop's ``RESET_B`` is tied
+high. The flops' clock, scan input and scan enable are connected as below.
+Combinational outputs are left open. The cells are named
+``spare_cNN_KIND_N`` and the ties ``spare_cNN_tieLEVEL_N`` (for example ``spare_c07_nand2_1`` and
+``spare_c07_tielo_0``), so that a later change and its frozen table can name
+them.
+
+The spare flops join the scan chains. A flop that a fix takes into use then
+stays scannable without new chain wiring, and the spare flops themselves are
+tested. The chains grow by 12 flops each in the partition (four chains, 48
+flops) and by 7 each at the top (chains 16 to 19, 28 flops). Their clock pins
+hang on the ungated root clock net, because a fix that uses a flop needs a
+clock whatever the function, and the enable of a gated branch belongs to the
+registers of that branch. A fix adds its own enable through a spare mux.
+
+Clusters are created after the first global placement and fixed, in two
+adjacent rows, at the free span nearest their planned point. In the
+partition they stand on a grid of six columns and four lines over the rows
+below the SRAMs. At the top the registers lie in the two bus slices at the
+spine's ends and in the logic at its middle, over the spine's whole height,
+so the top's seven columns are set by the registers' positions after the
+first placement: each register lies within 170 um of a cluster in a straight
+line, given the two lines, and any column left over goes into the widest
+gap. The release 1.2 layout needed all seven. No cluster lies over an SRAM
+or in a channel, since only the rows take them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Partition
+     - Top
+   * - Clusters
+     - 24 (6 x 4)
+     - 14 (7 x 2)
+   * - Spare cells, and share of the placed cells (1% to 2%)
+     - 312, 1.41% of 22,127
+     - 182, 1.87% of 9,750
+   * - Tie cells of the spares
+     - 96
+     - 56
+   * - Greatest distance from a register to a complete cluster (200 um)
+     - 127.7 um
+     - 167.5 um
+
+The figures are those of the release 1.2 layouts, measured by
+``scripts/check_spares.py`` (``make r12-spares``), which counts each spare
+type and complete cluster, the share of the placed cells without fill, and
+the greatest straight-line distance from a register's centre to the centre
+of the nearest complete cluster. It also fails on a spare outside the rows or
+over a block, on an input that no tie cell drives, on an output that drives a
+net, and on a tie net with more than 8 loads. The spares and their ties add
+6,270 um\ :sup:`2` of cells to the partition, whose utilization goes from
+52.6% in release 1.1 to 53.3% in release 1.2 (target 53%, 3 points either
+way).
+
 RTL freeze
 ----------
 

@@ -20,3 +20,7 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,2026-12-24,both,release 1.0 (make signoff from a clean checkout),3c064c7,0.643,0.000,0.043,0,0,,make signoff PASS in 41.5 min; layouts byte-identical to run 018; signoff --release PASS at both levels; CI passed in 391 s
 020,2026-12-24,both,release 1.1 ECO on the release 1.0 databases,27e6c75,0.643,0.000,0.043,0,0,357974,partition ECO 30 cells added 2 swept 0 moved 150 nets rerouted; dpd_path_eco SIGNOFF PASS; dpd_top_eco all checks pass but frozen and its goals (open: sign-off refuses a byte-identical start); flat func slow setup +0.643 and fast hold +0.043; strict antenna 0 markers; density no window over a maximum
 021,2026-12-24,both,release 1.1 (make signoff from a clean checkout),7c2c6f7,0.643,0.000,0.043,0,0,357974,make signoff in 77.7 min; all four configurations run: three SIGNOFF PASS and dpd_top_eco OPEN on frozen and its goals (tool); layouts of release 1.0 byte-identical to run 019 and of release 1.1 to run 020; CI passed in 435 s
+022,2026-12-24,both,release 1.1 with the top's configuration corrected (make signoff from a clean checkout),312dfae,0.643,0.000,0.043,0,0,357974,make signoff PASS in 89.8 min; all four configurations SIGNOFF PASS; dpd_top_eco without a frozen table as the top has no ECO; layouts of both releases byte-identical to run 021
+023,2026-12-24,both,release 1.2 with spare cells (first build),676e7da,0.782,0.000,0.027,0,0,365431,dpd_path_1_2 and dpd_top_1_2 SIGNOFF PASS (--record); spares 312 (1.41%) and 182 (1.87%); register to cluster at most 127.7 and 167.5 um; partition setup +0.598 hold +0.106; top setup +1.820 hold +0.038; utilization 53.3%; strict antenna and density pass
+024,2026-12-24,both,releases 1.0 and 1.1 (make signoff-releases from a clean checkout),676e7da,0.643,0.000,0.043,0,0,357974,make signoff-releases PASS in 93.3 min beside run 025; dpd_path dpd_top dpd_path_eco dpd_top_eco SIGNOFF PASS; layouts of both releases byte-identical to run 022
+025,2026-12-24,both,release 1.2 (make signoff from a clean checkout),676e7da,0.782,0.000,0.027,0,0,365431,make signoff PASS in 50.4 min; dpd_path_1_2 and dpd_top_1_2 SIGNOFF PASS; spare check PASS 1.41% / 1.87% at 127.7 / 167.5 um; layouts byte-identical to run 023; both configurations also PASS with --release; CI passed in 955 s

@@ -10,37 +10,36 @@ segments, rotated back by the sample's phase. The band path is one hardened
 partition, `dpd_path`, placed four times around the spine of the top level
 `dpd_top`, which also carries two register slices of a passing AXI4 write bus.
 
-![Routed top level](doc/images/dpd_top_routed.png)
+![Routed top level of release 1.2, spare clusters framed in yellow](doc/images/dpd_top_spares.png)
 
 ## Status
 
-Release 1.1 (`doc/release.rst`), commit 7c2c6f7. It changes one
-function of release 1.0: the tap sum of every band path clamps its outputs to
-[-32767, 32767] in place of [-32768, 32767], so that no output value is
--32768. The change was made as an ECO on release 1.0's routed partition
-(`eco/`, `make path-clamp-eco`): 30 cells added in front of two output
-registers, 2 swept, none moved, 150 nets rerouted. The partition's release
-1.1 configuration gives SIGNOFF PASS with its `[frozen]` table on release
-1.0's routed DEF. The top's own layout is release 1.0's, signed off again
-with the patched partition: every check passes, but the sign-off command
-refuses to run `frozen` on a top that is byte-identical to its start, so that
-check and the goals on its figures stand open as a fault of the command
-(`signoff/pending`), and a byte comparison stands in. The top's release 1.1
-configuration is therefore SIGNOFF OPEN, not signed off. Release 1.0's two
-configurations still give SIGNOFF PASS. Flat timing of release 1.1 closes in
-all four contexts at both corners. The figures of release 1.1 come from run
-020 (`runs/020-clamp-eco.rst`). `make signoff` from an empty build folder in
-a clean checkout of the release commit ran all of it in 77.7 minutes and
-rebuilt byte-identical layouts of both releases; it ends in FAIL on the top's
-open release 1.1 configuration alone (run 021, `runs/021-release-1-1.rst`).
+Release 1.2 (`doc/release.rst`), commit 676e7da. It lays out release
+1.1's design again at both levels with spare cells, so that a late fix can be
+made in the metal layers alone: 24 clusters of 13 cells in the partition and
+14 in the top's spine, each with two NAND2, two NOR2, two inverters, an
+AOI21, an OAI21, an XOR2, a 2:1 mux, a strong buffer and two scan flops with
+reset (`doc/specification.rst`, Spare cells; the frames in
+`doc/images/dpd_path_spares.png` and `doc/images/dpd_top_spares.png`). The
+function, ports, floorplan, outline, pins, grid, second budget set and scan
+architecture are release 1.1's. Both release 1.2 configurations give SIGNOFF
+PASS in func and shift at every corner, the flat timing closes in all four
+contexts at both corners, and the spare check passes at its targets. The
+figures come from run 023 (`runs/023-release-1-2.rst`). `make signoff` from
+an empty build folder in a clean checkout of 676e7da rebuilt byte-identical
+layouts and passed in 50.4 minutes (run 025), and both release 1.2
+configurations also pass the sign-off command's release run; `make
+signoff-releases` passed beside it from another clean checkout of the same
+commit, with byte-identical layouts of releases 1.0 and 1.1 (run 024,
+`runs/024-release-1-2-clean.rst`).
 
-Release 1.0, commit 3c064c7, stays as it is: `make` rebuilds its databases,
-and `make signoff` signs it off before release 1.1. Both its levels give SIGNOFF PASS in both modes (func, shift)
-at the slow, typical and fast corners, with the goals on the die area
-applicable and met. Its figures below come from run 018 (`make signoff` from
-an empty build folder in a clean checkout of commit 763dc6a,
-`runs/018-closure.rst`) and run 019 (`runs/019-release.rst`). Where release
-1.1 differs, the table gives both.
+Release 1.1 (the symmetric output clamp, an ECO on release 1.0's routed
+partition) and release 1.0 stay as they are: `make signoff-releases`
+rebuilds and signs off both, with all four of their configurations SIGNOFF
+PASS. Release 1.1's sign-off stands at commit 312dfae, after the top's
+configuration lost a frozen table that had been set up in error against a
+layout with no ECO (run 022, `runs/022-release-1-1-top.rst`). Release 1.0
+is commit 3c064c7 (runs 018 and 019).
 
 The RTL is frozen at commit 3d66081. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
@@ -48,36 +47,50 @@ utilization (`doc/specification.rst`, Floorplan and RTL freeze). The budget
 tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
 (second set), each against the flat slack per port and context.
 
+Figures of release 1.2 come from run 023 (commits 4bfcbd9 to 676e7da);
+where release 1.1 differs, its figure follows in parentheses (run 020).
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at slow with OCV, partition | 7.519 ns | +0.644 ns (1.1: +0.644 ns) | 018, 763dc6a; 020, 27e6c75 |
-| Setup at slow with OCV, top | 7.519 ns | +2.043 ns | 018, 763dc6a |
-| Hold at fast, partition / top | 0 | +0.094 / +0.046 ns (1.1: the same) | 018, 763dc6a; 020, 27e6c75 |
-| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.643 / +0.043 ns (1.1: the same) | 018, 763dc6a; 020, 27e6c75 |
-| Flat setup at slow / hold at fast, four contexts, first set | 0 | +0.586 / +0.038 ns | 013, eedee3f |
-| Sample latency | at most 29 cycles | 26 | 018, 763dc6a |
-| Path throughput | 100% | 100% | 018, 763dc6a |
-| Coefficient load | under 1,200 cycles | 1,024 | 018, 763dc6a |
-| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% | 018, 763dc6a |
-| Die area, partition / top | 963,800 to 963,900 / 5,200,200 to 5,200,400 um2 | 963,838 / 5,200,292 um2 | 018, 763dc6a |
-| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 | 018, 763dc6a |
-| Channels | at most 40 um | 39.84 um | 018, 763dc6a |
-| Partition utilization | 53% | 52.5% routed | 018, 763dc6a |
-| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 | 018, 763dc6a |
-| Static IR drop at the feed points, partition / top | 2% / 1% | 0.065% / 0.467% | 018, 763dc6a |
-| Clock arrival, partitions against top | within 150 ps | -95 to -28 ps slow, -7 to 0 ps fast | 018, 763dc6a |
-| DRC, LVS, antennas, router markers | none | none at either level | 018, 763dc6a |
-| Antennas, strict deck across the partition edges | ratio 200, up to 220 allowed | none at 200 or over at either level | 018, 763dc6a |
-| Metal density, top, 800 um windows | at most the kit's maximum | no window over a maximum; no fill, so every metal layer under its minimum | 018, 763dc6a |
-| Output clamp | [-32767, 32767] from release 1.1 | no -32768 in 100 testbench runs with directed sums at -32769 to 32768 in every path | 020, 27e6c75; 021, 7c2c6f7 |
-| ECO of release 1.1, partition | only cells in front of changed registers added or swept; none moved | 30 added (limit 60), 2 swept (4), 0 resized (0), 0 moved (0), 150 nets rerouted (300) | 020, 27e6c75; 021, 7c2c6f7 |
-| ECO of release 1.1, top | layout untouched | byte-identical DEF, netlist and SPEF; the frozen check open as a fault of the sign-off command | 020, 27e6c75; 021, 7c2c6f7 |
-| Constant nets | no repeater, at most 8 loads a tie | 0 repeaters, 554 and 536 ties of at most 8 loads | 018, 763dc6a |
-| Cells | about 82,000 placed planned | 80,288 synthesized; 4 x 21,722 + 9,835 = 96,723 placed, with clock trees, repair buffers, 2,752 tie cells and 1,525 antenna diodes | 001, 006, 018 (763dc6a) |
+| Setup at slow with OCV, partition | 7.519 ns | +0.598 ns (1.1: +0.644 ns) | 023, 676e7da |
+| Setup at slow with OCV, top | 7.519 ns | +1.820 ns (1.1: +2.043 ns) | 023, 676e7da |
+| Hold at fast, partition / top | 0 | +0.106 / +0.038 ns (1.1: +0.094 / +0.046 ns) | 023, 676e7da |
+| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.782 / +0.027 ns (1.1: +0.643 / +0.043 ns) | 023, 676e7da |
+| Flat setup at slow / hold at fast, four contexts, first set | 0 | +0.586 / +0.038 ns (release 1.0) | 013, eedee3f |
+| Sample latency | at most 29 cycles | 26 | 023, 676e7da |
+| Path throughput | 100% | 100% | 023, 676e7da |
+| Coefficient load | under 1,200 cycles | 1,024 | 023, 676e7da |
+| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% | 023, 676e7da |
+| Die area, partition / top | 963,800 to 963,900 / 5,200,200 to 5,200,400 um2 | 963,838 / 5,200,292 um2 | 023, 676e7da |
+| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 | 023, 676e7da |
+| Channels | at most 40 um | 39.84 um | 023, 676e7da |
+| Partition utilization | 53% | 53.3% routed, with the spares (1.1: 52.6%) | 023, 676e7da |
+| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 | 023, 676e7da |
+| Static IR drop at the feed points, partition / top | 2% / 1% | 0.057% / 0.484% (1.1: 0.065% / 0.467%) | 023, 676e7da |
+| Clock arrival, partitions against top | within 150 ps | -70 to -64 ps slow, -18 to -13 ps fast | 023, 676e7da |
+| DRC, LVS, antennas, router markers | none | none at either level | 023, 676e7da |
+| Antennas, strict deck across the partition edges | ratio 200, up to 220 allowed | none at 200 or over at either level | 023, 676e7da |
+| Metal density, top, 800 um windows | at most the kit's maximum | no window over a maximum; no fill, so every metal layer under its minimum | 023, 676e7da |
+| Spare cells, share of placed cells, partition / top | about 1% to 2% | 312 of 22,127 (1.41%) / 182 of 9,750 (1.87%) | 023, 676e7da |
+| Spare clusters, partition / top | spread over the cells' area; at the top along the spine, at both slices and the output alignment | 24 (6 x 4 grid) / 14 (7 columns by register position, 2 lines), each complete | 023, 676e7da |
+| Register to nearest complete cluster, partition / top | about 200 um | at most 127.7 / 167.5 um | 023, 676e7da |
+| Output clamp | [-32767, 32767] from release 1.1 | no -32768 in 100 testbench runs with directed sums at -32769 to 32768 in every path | 020, 27e6c75; 022, 312dfae |
+| ECO of release 1.1, partition | only cells in front of changed registers added or swept; none moved | 30 added (limit 60), 2 swept (4), 0 resized (0), 0 moved (0), 150 nets rerouted (300) | 020, 27e6c75; 022, 312dfae |
+| ECO of release 1.1, top | layout untouched | byte-identical DEF, netlist and SPEF; no frozen check, as the top has no ECO | 020, 27e6c75; 022, 312dfae |
+| Constant nets | no repeater, at most 8 loads a tie | 0 repeaters, 646 and 592 ties of at most 8 loads | 023, 676e7da |
+| Cells | about 82,000 placed planned | 79,992 synthesized (4 x 18,864 + 4,536); 4 x 22,127 + 9,750 = 98,258 placed, with clock trees, repair buffers, 3,176 tie cells, 1,549 antenna diodes and 1,430 spare cells | 023, 676e7da |
 
 The figures of the whole sign-off runs are recorded in `runs/signoff.csv`;
 `runs/` has the run table (`runs/runs.csv`) and a record of each run that
 decided something.
+
+Closed in release 1.2: spare-cell clusters in both levels, placed after the
+first global placement, tied, fixed and kept through repair and the clock
+tree, with the spare flops in the scan chains on the free clock; a spare
+check that counts each type and measures the distance from every register
+to a complete cluster, with its self-test in CI; both levels' sign-off, flat
+timing, decks, own checks and hand-off views of release 1.2; `make signoff`
+for release 1.2 and `make signoff-releases` for releases 1.0 and 1.1.
 
 Closed in release 1.1: the symmetric clamp in the RTL, the model, the vector
 cases and both testbenches, as patches that make applies to a copy of the
@@ -85,7 +98,8 @@ sources; the functional ECO stage on the routed partition, with a patch
 script that finds the changed registers and copies their cones; hold repair
 in the ECO stages at failing endpoints only (86 hold cells in the self-test
 where 454 were added before); the partition's release 1.1 sign-off with its
-frozen table and goals; the top's sign-off with the patched partition; flat
+frozen table and goals; the top's sign-off with the patched partition, with
+no frozen table since the top has no ECO; flat
 timing, decks, own checks and hand-off views of release 1.1; the cross-runs
 of both testbenches; the outputs' slack at 10 and 100 fF in the integration
 notes.
@@ -99,10 +113,11 @@ reports, and a scripted ECO stage with its self-test.
 
 Open, each with its reason:
 
-- The top's frozen check of release 1.1, and its goals on the frozen
-  figures, stand in `signoff/pending`: the sign-off command stops with
-  "frozen.start is the final layout itself" because the top is unchanged.
-  `make r11-top-unchanged` compares its files with release 1.0's instead.
+- No test exercises the spare cells' function, since nothing reads them;
+  the scan check shifts through the spare flops, and the spare check holds
+  their ties and open outputs. Their resets are tied high.
+- The top's spine from 1,780 to 2,510 um holds no register and no spare
+  cluster; a fix there takes a cluster up to about 370 um away.
 - The patch script finds the changed registers by random simulation; the
   proof that nothing else changed is sign-off's equivalence check of the
   ECO result against the new synthesis, which passes.
@@ -117,8 +132,12 @@ Open, each with its reason:
 - Neither level holds metal fill, so every metal layer and Activ is under
   its density minimum. The chip's fill must add it inside the outline, as
   the integration notes say.
-- The placed design has 96,723 cells against the 82,000 planned; the clock
-  trees, repair buffers, ties and diodes make the difference.
+- The placed design has 98,258 cells against the 82,000 planned; the clock
+  trees, repair buffers, ties, diodes and 1,430 spare cells make the
+  difference.
+- The locked limits give the cell counts as 36,000 for the partition and
+  20,000 for the top, twice the specification's estimates (18,000 and
+  10,000). Nothing fails on it.
 
 ## Using it
 
@@ -128,24 +147,24 @@ The test command, which CI also runs, is:
 
 It runs the reference model's tests and every testbench run in the
 simulator, from reset and from ten random start states. `make signoff`
-rebuilds both levels from a clean build folder to GDS, runs the sign-off
-command on each, the strict antenna and density decks, the flat timing, the
-project's own checks (scan shift, four-state reset, constant nets, targets)
-and the hand-off views, first for release 1.0 and then for release 1.1,
-whose ECO, sign-off configurations, decks, flat timing, own checks,
-testbench cross-runs and hand-off views it runs after release 1.0's. The
-stages of each level have their own targets
-in `flow/dpd_path.mk` and `flow/dpd_top.mk`. `make path-eco` and
-`make top-eco` repair a routed level in place as an ECO, which `make signoff`
-does not use. `make eco-selftest` shows that stage at work on a spoiled copy
-of the partition, and `flow/README.rst` describes it and how you sign off its
-result. `make path-clamp-eco` builds release 1.1's partition from release
-1.0's, and `make r11-tests` runs release 1.1's testbench and both
-cross-runs. `make handoff` collects the views of both levels of release 1.1,
-their resolved constraints for each mode, the flat timing reports and both
-budget tables in `build/handoff`, as the integration notes describe under
-Hand-off views; `make handoff-release-1.0` does the same for release 1.0 in
-`build/handoff_release_1_0`.
+rebuilds release 1.2 from a clean build folder to GDS at both levels, runs
+the sign-off command on each, the strict antenna and density decks, the flat
+timing, the outputs' timing at the chip's load, the project's own checks
+(scan shift, four-state reset, constant nets, targets, spare cells) and the
+hand-off views in `build/handoff`. `make signoff-releases` does the same for
+release 1.0 and then release 1.1, whose ECO, testbench cross-runs and
+hand-off views (`build/handoff_release_1_0`, `build/handoff_release_1_1`)
+it runs after release 1.0's. Run the two in separate build folders if you
+run them side by side. The stages of each level have their own targets in
+`flow/dpd_path.mk` and `flow/dpd_top.mk`, and release 1.2's in
+`flow/release_1_2.mk` (`make r12-path`, `make r12-top`, `make r12-spares`,
+`make r12-pictures`). `make path-eco` and `make top-eco` repair a routed
+level in place as an ECO, which neither sign-off target uses. `make
+eco-selftest` shows that stage at work on a spoiled copy of the partition,
+and `flow/README.rst` describes it, how you sign off its result, and the
+spare-cell step. `make path-clamp-eco` builds release 1.1's partition from
+release 1.0's, and `make r11-tests` runs release 1.1's testbench and both
+cross-runs.
 
 The project needs the IHP SG13G2 PDK, OpenROAD with its flow scripts'
 platform files, OpenSTA, KLayout, Verilator, Python 3.11 with pytest, and the
@@ -163,7 +182,7 @@ that each runs, are listed in `tools/README.rst`.
 - `doc/integration.rst`: what the chip must provide
 - `doc/budgets.rst`, `doc/budgets_second.rst`: the partition port budgets
   of both sets against the flat slack
-- `doc/release.rst`: releases 1.1 and 1.0, their deliverables and known limitations
-- `flow/README.rst`: the layout stages and the ECO stages
+- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their deliverables and known limitations
+- `flow/README.rst`: the layout stages, the ECO stages and the spare cells
 - `eco/`: the RTL and test patches of release 1.1
 - `runs/`: the run table and a record of each run that decided something
