@@ -31,7 +31,8 @@ layouts and passed in 50.4 minutes (run 025), and both release 1.2
 configurations also pass the sign-off command's release run; `make
 signoff-releases` passed beside it from another clean checkout of the same
 commit, with byte-identical layouts of releases 1.0 and 1.1 (run 024,
-`runs/024-release-1-2-clean.rst`).
+`runs/024-release-1-2-clean.rst`). The commits after 676e7da change only
+documents and records.
 
 Release 1.1 (the symmetric output clamp, an ECO on release 1.0's routed
 partition) and release 1.0 stay as they are: `make signoff-releases`
@@ -123,8 +124,11 @@ Open, each with its reason:
   ECO result against the new synthesis, which passes.
 - The flat timing runs in the router's timer, which read 0.114 ns less
   setup slack than sign-off at the top's bus outputs (it takes the output
-  budget's reference pin at its early clock arrival). Its worst paths lie
-  inside the partitions, so its figures are not affected.
+  budget's reference pin at its early clock arrival). Its worst setup path
+  lies inside the partitions. Its worst hold path in release 1.2 is a
+  passing-bus input of the west slice, at +0.027 ns where the top's sign-off
+  reads +0.038 ns for the same path, so the flat hold figure is the more
+  pessimistic of the two.
 - Four mutants survive the testbench because no input can show them; the
   reasons are in `tb/README.rst`.
 - The partition's `rb_valid` output is read by nothing at the top, which
