@@ -366,6 +366,8 @@ flops) and by 7 each at the top (chains 16 to 19, 28 flops). Their clock pins
 hang on the ungated root clock net, because a fix that uses a flop needs a
 clock whatever the function, and the enable of a gated branch belongs to the
 registers of that branch. A fix adds its own enable through a spare mux.
+The scan check of both levels shifts a pattern through every chain and fails
+on any scan flop that is on no chain, so it covers the spare flops too.
 
 Clusters are created after the first global placement and fixed, in two
 adjacent rows, at the free span nearest their planned point. In the
