@@ -29,10 +29,7 @@ r12-top-place: r12-path
 r12-top: r12-path
 	$(MAKE) $(R12_TOP_SETTINGS) top-route top-gds
 
-r12-layout: r12-designs r12-top
-
-# Release 1.2 signs off against release 1.1's design files
-r12-designs: $(R11_DESIGNS)
+r12-layout: r12-top
 
 # Time release 1.2 flat, from the netlists and parasitics of its sign-off runs
 # The partition's settings take the SRAM views from release 1.2's own folder.
@@ -69,7 +66,7 @@ r12-port-load:
 # Collect the hand-off views of release 1.2, and of release 1.1 under its own name
 handoff:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE=1.2 PATH_RESULTS=$(R12_PATH) \
-		HANDOFF_PATH=$(R12_PATH) HANDOFF_TOP=$(R12_TOP) FLAT_RESULTS=$(R12_FLAT)
+		HANDOFF_TOP=$(R12_TOP) FLAT_RESULTS=$(R12_FLAT)
 
 handoff-release-1.1:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_1 HANDOFF_RELEASE=1.1 HANDOFF_PATH=$(R11_PATH) HANDOFF_TOP=$(R11_TOP) \

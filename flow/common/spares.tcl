@@ -15,21 +15,27 @@ set spare_mix {
 }
 set spare_flop sg13g2_sdfrbpq_1
 
-# Spread cluster centres over the rows' bounding box
-# Lines run west to east; with stagger set, every other line is shifted by
-# half a column, so that the points form triangles rather than squares.
-proc spare_points {columns lines stagger} {
+# Find the rows' bounding box and the heights of evenly spread lines in it
+proc spare_rows {lines} {
     set rows [[ord::get_db_block] getRows]
     set x0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
     set x1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
     set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
     set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
-    set points {}
+    set ys {}
     for {set line 0} {$line < $lines} {incr line} {
-        set shift [expr {$stagger && $line % 2 ? 0.75 : ($stagger ? 0.25 : 0.5)}]
-        set y [expr {round($y0 + ($line + 0.5) * ($y1 - $y0) / $lines)}]
+        lappend ys [expr {round($y0 + ($line + 0.5) * ($y1 - $y0) / $lines)}]
+    }
+    return [list $x0 $y0 $x1 $y1 $ys]
+}
+
+# Spread cluster centres evenly over the rows' bounding box
+proc spare_points {columns lines} {
+    lassign [spare_rows $lines] x0 y0 x1 y1 ys
+    set points {}
+    foreach y $ys {
         for {set column 0} {$column < $columns} {incr column} {
-            lappend points [list [expr {round($x0 + ($column + $shift) * ($x1 - $x0) / $columns)}] $y]
+            lappend points [list [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}] $y]
         }
     }
     return $points
@@ -41,11 +47,7 @@ proc spare_points {columns lines stagger} {
 # vertical spacing. Columns left over go into the widest gaps between them.
 proc spare_points_by_registers {columns lines reach_um} {
     set block [ord::get_db_block]
-    set rows [$block getRows]
-    set x0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
-    set x1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
-    set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
-    set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+    lassign [spare_rows $lines] x0 y0 x1 y1 ys
     set reach [expr {$reach_um * [$block getDefUnits]}]
     set rise [expr {($y1 - $y0) / (2.0 * $lines)}]
     if {$rise >= $reach} {
@@ -91,8 +93,7 @@ proc spare_points_by_registers {columns lines reach_um} {
     }
 
     set points {}
-    for {set line 0} {$line < $lines} {incr line} {
-        set y [expr {round($y0 + ($line + 0.5) * ($y1 - $y0) / $lines)}]
+    foreach y $ys {
         foreach x $centres {
             lappend points [list $x $y]
         }

@@ -68,7 +68,7 @@ global_placement -density $place_density
 
 # Place the spare clusters, so that the chains take their flops
 if {$spare_cells} {
-    insert_spare_clusters [spare_points $spare_columns $spare_lines $spare_stagger] clk $scan_enable $tie_max_fanout $spare_reach
+    insert_spare_clusters [spare_points $spare_columns $spare_lines] clk $scan_enable $tie_max_fanout $spare_reach
 }
 stitch_scan_chains $scan_chains scan_in scan_out
 group_tie_cells $tie_max_fanout $tie_bin

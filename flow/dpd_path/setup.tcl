@@ -87,7 +87,6 @@ set tie_bin 40.0
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
 set spare_columns 6
 set spare_lines 4
-set spare_stagger 0
 set spare_reach 40.0
 
 # Clock tree
