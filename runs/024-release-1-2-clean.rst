@@ -94,3 +94,10 @@ they were. The cross-runs fail as designed, in the same runs as before.
 CI (``.ci/run``) passed on a clean clone of 676e7da in 955 s with an empty
 home folder, beside these runs, with the release 1.2 configurations' lock,
 design, bench, coverage and mutant checks and the spare check's self-test.
+
+Commit 9e4d545, after these runs, shares the rows' bounding box between the
+spare step's two point procedures and drops the unused stagger option. A
+build of both release 1.2 levels from a clean checkout of it (``make
+r12-layout``) gave final DEF, netlist, SPEF and GDS byte-identical to run
+023's, and release 1.0's partition placement stayed byte-identical too. The
+sign-off runs were not repeated on it.

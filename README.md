@@ -31,8 +31,10 @@ layouts and passed in 50.4 minutes (run 025), and both release 1.2
 configurations also pass the sign-off command's release run; `make
 signoff-releases` passed beside it from another clean checkout of the same
 commit, with byte-identical layouts of releases 1.0 and 1.1 (run 024,
-`runs/024-release-1-2-clean.rst`). The commits after 676e7da change only
-documents and records.
+`runs/024-release-1-2-clean.rst`). The commits after 676e7da change
+documents and records, and one (9e4d545) shares code inside the spare step;
+release 1.2's layouts rebuilt from it byte-identical, and release 1.0's
+placement too.
 
 Release 1.1 (the symmetric output clamp, an ECO on release 1.0's routed
 partition) and release 1.0 stay as they are: `make signoff-releases`
