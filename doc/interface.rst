@@ -194,19 +194,67 @@ it was sampled, with ``dac_valid`` and ``dac_config`` high:
      - Threshold read
      - Coefficient read
    * - ``[127:96]``
-     - The header as received
-     - The header as received
+     - The header as received, with the malformed-beat flag in ``[120]``
+     - The header as received, with the malformed-beat flag in ``[120]``
    * - ``[95:0]``
-     - Threshold in ``[11:0]``, zero above
+     - Threshold in ``[11:0]``, the path's clip flag in ``[12]``, zero above
      - Word of tap 2 x pair in ``[47:0]``, word of tap 2 x pair + 1 in
        ``[95:48]`` (zero for pair 1)
 
-A write gives no output beat.
+A write gives no output beat. Bit ``[120]`` of a readback beat and bit
+``[12]`` of a threshold readback are the status flags of release 1.3 (see
+Status flags); release 1.2 and earlier returned the received bit ``[120]``
+and 0 in bit ``[12]``.
 
 A beat is malformed if its operation is not 1 to 4, if a threshold operation
 names index 15, or if a coefficient operation names pair 1 while ``TAPS`` is
 2. A malformed beat is dropped: it changes nothing and its output slot is
 empty.
+
+Status flags
+------------
+
+Release 1.3 adds two sticky flags. Both are 0 after either reset that clears
+the partitions and the configuration decoder (``rst_n``, see Resets), and
+nothing but a read clears them.
+
+Clip flag of a path
+~~~~~~~~~~~~~~~~~~~
+
+Each path has a clip flag. It is set by every valid output sample of the path
+whose I or Q part was limited by ``sat16``, that is whose scaled sum lay
+outside [-32767, 32767] before the clamp: -32768 counts, and so do sums far
+outside. Every threshold readback of the path returns the flag in bit
+``[12]`` (``[95:13]`` stay 0), and a threshold read of the path clears it.
+Coefficient readbacks, and reads of other paths, neither return nor clear it.
+
+The flag is taken by a read in the partition's readback stage, seven cycles
+ahead of the stage where a sample's saturation is known. In input beats: let
+a threshold read of path p be sampled on ``cfr_*`` at edge *k*.
+
+* It reports the clips of the path's sample beats sampled at edge *k* - 8 or
+  earlier that no earlier threshold read of the path reported.
+* A sample beat sampled at edge *k* - 7 clips at the same edge at which the
+  read takes the flag. The clip wins: the read clears nothing of it, and the
+  next threshold read of the path reports it.
+* Sample beats sampled from edge *k* - 6 on are reported by a later read.
+
+So each clip is reported by the first threshold read of the path that is
+sampled at least eight edges after the clipped beat, and a second threshold
+read of the path right after a first one returns 0 in bit ``[12]`` unless a
+clip came between their windows. A configuration beat carries no sample and
+never sets the flag.
+
+Malformed-beat flag
+~~~~~~~~~~~~~~~~~~~
+
+The top has one malformed-beat flag. A malformed configuration beat (see
+Configuration beats) sets it when the decoder drops it. The next readback beat, of either read and any path, returns
+the flag in header bit ``[120]`` in place of the received bit, and the read
+of that beat clears it. The decoder takes beats in their input order, so a
+read reports exactly the malformed beats that came ahead of it in the input
+stream since the previous read, and none that came after it. Writes neither
+return nor clear the flag.
 
 Coefficient word
 ----------------
@@ -491,6 +539,15 @@ tap-0 access, when no tap reads for that slot because its output is empty.
 ``thr_index`` at 15, a write changes nothing and a read returns 0. A request
 with both ``thr_valid`` and ``cfg_valid`` never reaches one slot, because the
 top sends each configuration beat to one port.
+
+The clip flag lives in the partition. A valid slot whose scaled I or Q sum
+lies outside [-32767, 32767] sets it at the edge that ends cycle 21, the edge
+that loads its output sample. A threshold read takes it into ``rb_data[12]``
+at the edge that ends cycle 14 of the read's slot and clears it there; a
+clip at that same edge wins. A read with ``thr_index`` at 15 also returns the
+flag and clears it. Were a threshold read and a coefficient read to reach
+the readback stage together, the coefficient read would be returned and the
+flag kept; the top never sends that.
 
 The top delays the requests of a configuration beat so that they reach the
 partition in exactly these cycles, delays ``seg_out`` of each path by one
