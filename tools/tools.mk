@@ -32,3 +32,6 @@ simulate = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
 NETLIST_SIM_THREADS ?= 2
 simulate_netlist = $(SIMULATE) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
 	-f $(1) --top $(2) --seed 1
+
+# Mapping of a small Verilog module onto a given set of cells, for the spare ECO
+SPARE_MAP = gatesyn tools/spare_map.tcl
