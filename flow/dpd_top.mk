@@ -35,15 +35,17 @@ $(TOP_RESULTS)/%: SYNTH_THREADS = 4
 .PHONY: top-synth top-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-channels top-channels-placed top-early top-picture top-picture-routed \
 	check-top-floorplan check-top-floorplan-selftest ci-top clean-top
 
-# Synthesize with the partitions as black boxes
-$(TOP_SYNTH)/dpd_top.v: $(TOP_RTL) constraints/dpd_top.sdc tools/synth.tcl designs/dpd_top.json
-	mkdir -p $(TOP_SYNTH)
-	printf '%s\n' $(TOP_RTL) > $(TOP_SYNTH)/files.f
-	$(call synthesize,top=dpd_top files=$(TOP_SYNTH)/files.f 'reset=rst_n axi_rst_n' blackbox=dpd_path \
+# Synthesize the top with the partitions as black boxes: $(call synthesize_top,RTL files,folder)
+synthesize_top = mkdir -p $(2) && printf '%s\n' $(1) > $(2)/files.f && \
+	$(call synthesize,top=dpd_top files=$(2)/files.f 'reset=rst_n axi_rst_n' blackbox=dpd_path \
 		liberty=$(TOP_CELL_LIB) lef=$(TOP_PLATFORM)/lef/sg13g2_tech.lef:$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
-		sdc=constraints/dpd_top.sdc sdc_dir=/opt/signoff out=$(TOP_SYNTH) keep_cells=sg13g2_slgcp_1 \
-		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(TOP_SYNTH)/synth.log)
-	grep -h '^area\|registers' $(TOP_SYNTH)/area.rpt $(TOP_SYNTH)/results.rpt | head -5
+		sdc=constraints/dpd_top.sdc sdc_dir=/opt/signoff out=$(2) keep_cells=sg13g2_slgcp_1 \
+		'dont_use=sg13g2_lgcp_1:sg13g2_sighold:sg13g2_dfrbp_2:sg13g2_sdf*:sg13g2_antennanp',$(2)/synth.log) && \
+	grep -h '^area\|registers' $(2)/area.rpt $(2)/results.rpt | head -5
+
+# Synthesize
+$(TOP_SYNTH)/dpd_top.v: $(TOP_RTL) constraints/dpd_top.sdc tools/synth.tcl designs/dpd_top.json
+	$(call synthesize_top,$(TOP_RTL),$(TOP_SYNTH))
 
 top-synth: $(TOP_SYNTH)/dpd_top.v
 
