@@ -1,0 +1,831 @@
+#!/usr/bin/env python3
+"""Metal-only ECO patch onto the spare cells of a routed netlist"""
+
+import argparse
+import math
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+import check_spares
+import eco_cones
+import netlist
+
+
+class EcoError(Exception):
+    pass
+
+
+SPARE_NAME = re.compile(r"spare_c\d+_")
+
+
+def is_spare(name):
+    return SPARE_NAME.match(name) is not None
+
+
+def def_name(name):
+    return name.replace("\\", "")
+
+
+# Comparison
+
+def simulate(new, old, patterns, seed, ignored):
+    """Simulate both designs from shared cut-point values.
+
+    Returns the registers whose next state differs, the registers that only
+    the new design has, and both designs' net values.
+    """
+    random.seed(seed)
+    mask = (1 << patterns) - 1
+    values = {f"port {port}": random.getrandbits(patterns) for port in sorted(set(new.inputs) | set(old.inputs))}
+    new_level = new.evaluate(values, mask)
+    old_level = old.evaluate(values, mask)
+
+    # Register sets: only spare flops may be missing from the new design
+    added = sorted(set(new.registers) - set(old.registers))
+    extra = [name for name in sorted(set(old.registers) - set(new.registers)) if not is_spare(name)]
+    if extra:
+        raise EcoError(f"the new netlist lacks registers of the routed one ({len(extra)}), such as {extra[:3]}")
+
+    # Next states, and the pins that no spare can change
+    changed = []
+    faults = []
+    for name in new.registers:
+        if name in added:
+            continue
+        if new.next_state(name, new_level, mask) != old.next_state(name, old_level, mask):
+            changed.append(name)
+        cell = new.cells[new.instances[name]]
+        for pin, direction in cell.directions.items():
+            if direction != "input" or re.search(rf"\b{pin}\b", cell.next_state):
+                continue
+            if new_level.get(new.pins.get((name, pin))) != old_level.get(old.pins.get((name, pin))):
+                faults.append(f"register {name} pin {pin}")
+    for name, master in new.instances.items():
+        cell = new.cells[master]
+        if cell.next_state or not cell.outputs or not (cell.sequential or not cell.functions):
+            continue
+        if old.instances.get(name) != master:
+            raise EcoError(f"macro or clock gate {name} ({master}) is missing in the routed netlist")
+        for (instance, pin), net in new.pins.items():
+            if instance == name and cell.direction(pin) == "input":
+                if new_level.get(net) != old_level.get(old.pins.get((name, pin))):
+                    faults.append(f"{master} {name} pin {pin}")
+    for port in new.outputs:
+        if any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in ignored):
+            continue
+        if new_level.get(port) != old_level.get(port):
+            faults.append(f"output {port}")
+    if faults:
+        raise EcoError(f"{len(faults)} points other than register data differ: {faults[:6]}")
+    return changed, added, new_level, old_level, mask, values
+
+
+# Cones
+
+class Leaf:
+    """An input of the new logic: a routed net, its complement, or a new register's output.
+
+    value is what the routed net carries, or the register's output.
+    """
+
+    def __init__(self, index, nets, inverted, value, register=None):
+        self.name = f"leaf_{index}"
+        self.nets = nets
+        self.inverted = inverted
+        self.value = value
+        self.register = register
+
+
+def signature_index(old, old_level, mask, patterns):
+    """Map each value of the routed design's nets to the nets that carry it."""
+    rare = max(1, patterns // 256)
+    index = {}
+    for net, value in old_level.items():
+        if net in eco_cones.CONSTANTS or net not in old.driver and net not in old.inputs:
+            continue
+        if net in old.driver and is_spare(old.driver[net][0]):
+            continue
+        ones = bin(value).count("1")
+        if ones < rare or patterns - ones < rare:
+            continue
+        index.setdefault(value, []).append(net)
+    return index
+
+
+FUNCTION_WORD = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!*&|+^()])")
+
+
+def parse_function(expression):
+    """Parse a Liberty function into a tree of var, not, and, or and xor nodes."""
+    words = FUNCTION_WORD.findall(expression)
+    if "".join(words) != re.sub(r"\s+", "", expression):
+        raise EcoError(f"cannot read the Liberty function {expression}")
+    position = 0
+
+    def peek():
+        return words[position] if position < len(words) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return words[position - 1]
+
+    def factor():
+        word = take()
+        if word == "!":
+            return ("not", factor())
+        if word == "(":
+            node = expr()
+            if take() != ")":
+                raise EcoError(f"unbalanced Liberty function {expression}")
+            return node
+        if word in ("0", "1"):
+            raise EcoError(f"constant in the Liberty function {expression}")
+        return ("var", word)
+
+    def term():
+        node = factor()
+        while peek() in ("*", "&", "^"):
+            operator = "xor" if take() == "^" else "and"
+            node = (operator, [node, factor()])
+        return node
+
+    def expr():
+        node = term()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", [node, term()])
+        return node
+
+    tree = expr()
+    if position != len(words):
+        raise EcoError(f"cannot read the Liberty function {expression}")
+    return tree
+
+
+def evaluate_tree(tree, inputs, mask):
+    kind = tree[0]
+    if kind == "var":
+        return inputs[tree[1]]
+    if kind == "not":
+        return mask ^ evaluate_tree(tree[1], inputs, mask)
+    values = [evaluate_tree(item, inputs, mask) for item in tree[1]]
+    result = values[0]
+    for value in values[1:]:
+        result = result & value if kind == "and" else result | value if kind == "or" else result ^ value
+    return result
+
+
+class Cone:
+    """The new logic between the target nets and nets that the routed design already has.
+
+    Each gate of the new netlist is taken apart into the terms of its Liberty
+    function, and every term whose value a routed net (or its complement)
+    carries becomes a leaf, so that the routed design's own nets are reused as
+    deep as they go.
+    """
+
+    def __init__(self, new, new_level, index, mask, added):
+        self.new = new
+        self.level = new_level
+        self.index = index
+        self.mask = mask
+        self.added = added
+        self.leaves = {}
+        self.lines = []
+        self.wires = {}
+        self.gates = 0
+        self.index_nets = sorted(net for nets in index.values() for net in nets)
+
+    def register_leaf(self, name):
+        """Give the leaf of a new register's output."""
+        if ("register", name) not in self.leaves:
+            net = self.new.pins[(name, "Q")]
+            self.leaves[("register", name)] = Leaf(len(self.leaves), [], False, self.level[net], register=name)
+        return self.leaves[("register", name)].name
+
+    def leaf(self, key, value):
+        """Give the expression of a value that a routed net carries, or None."""
+        for inverted, look in ((False, value), (True, value ^ self.mask)):
+            if look in self.index:
+                if key not in self.leaves:
+                    self.leaves[key] = Leaf(len(self.leaves), sorted(self.index[look]), inverted, look)
+                leaf = self.leaves[key]
+                return ("~" if leaf.inverted else "") + leaf.name
+        return None
+
+    def net(self, net, top=False):
+        """Give the expression of a net of the new netlist."""
+        if net in self.wires:
+            return self.wires[net]
+        if net in eco_cones.CONSTANTS:
+            raise EcoError(f"net {net} of the new logic is a constant, which the spare mapping does not take")
+        driver = self.new.driver.get(net)
+        if driver and driver[0] in self.added:
+            return self.register_leaf(driver[0])
+        found = self.leaf(("net", net), self.level[net])
+        if found is not None:
+            return found
+        if driver is None or self.new.is_cut(net) is not None:
+            raise EcoError(f"net {net} of the new logic is a cut point with no match in the routed design")
+        name, pin = driver
+        cell = self.new.cells[self.new.instances[name]]
+        tree = parse_function(cell.functions[pin])
+        pins = {item: self.new.pins[(name, item)] for item, direction in cell.directions.items() if direction == "input"}
+        values = {item: self.level[net] for item, net in pins.items()}
+        self.gates += 1
+        expression = self.term(tree, pins, values, net, True)
+        wire = f"node_{len(self.wires)}"
+        self.wires[net] = wire
+        self.lines.append(f"  assign {wire} = {expression};")
+        return wire
+
+    def term(self, tree, pins, values, net, root):
+        """Give the expression of a term of a gate's function."""
+        if tree[0] == "var":
+            return self.net(pins[tree[1]])
+        if not root:
+            found = self.leaf(("term", net, repr(tree)), evaluate_tree(tree, values, self.mask))
+            if found is not None:
+                return found
+        if tree[0] == "not":
+            return f"~({self.term(tree[1], pins, values, net, False)})"
+        operator = {"and": " & ", "or": " | ", "xor": " ^ "}[tree[0]]
+        return "(" + operator.join(self.term(item, pins, values, net, False) for item in tree[1]) + ")"
+
+
+def supports(design, nets, bits):
+    """Give the cut points (ports, registers, macros) that each net depends on, as bit sets."""
+    memo = {}
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            if net in eco_cones.CONSTANTS:
+                memo[net] = 0
+                stack.pop()
+                continue
+            cut = design.is_cut(net)
+            if cut is not None:
+                key = " ".join(cut.split()[:2])
+                bits.setdefault(key, 1 << len(bits))
+                memo[net] = bits[key]
+                stack.pop()
+                continue
+            name, _ = design.driver[net]
+            cell = design.cells[design.instances[name]]
+            inputs = [design.pins[(name, item)] for item, direction in cell.directions.items() if direction == "input"]
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = 0
+            for item in inputs:
+                value |= memo[item]
+            memo[net] = value
+            stack.pop()
+    return memo
+
+
+def resubstitute(value, candidates, mask):
+    """Write a value as a function of at most three candidate values, or give None.
+
+    Tries a candidate or its complement, then AND and NAND of two, then of one
+    and such a pair, each input in either polarity (which covers OR and NOR).
+    Candidates are (expression, value) pairs.
+    """
+    def literal(k, inverted):
+        return ("~" if inverted else "") + candidates[k][0]
+
+    for k, (_, item) in enumerate(candidates):
+        if item == value:
+            return literal(k, False)
+        if item ^ mask == value:
+            return literal(k, True)
+    pairs = []
+    count = len(candidates)
+    for i in range(count):
+        for j in range(i + 1, count):
+            for flip_i in (0, mask):
+                for flip_j in (0, mask):
+                    term = (candidates[i][1] ^ flip_i) & (candidates[j][1] ^ flip_j)
+                    text = f"({literal(i, flip_i)} & {literal(j, flip_j)})"
+                    if term == value:
+                        return text
+                    if term == value ^ mask:
+                        return f"~{text}"
+                    pairs.append((term, text))
+    for term, text in pairs:
+        for flip_term in (0, mask):
+            pair = term ^ flip_term
+            pair_text = f"~{text}" if flip_term else text
+            for k in range(count):
+                for flip_k in (0, mask):
+                    result = (candidates[k][1] ^ flip_k) & pair
+                    if result == value:
+                        return f"({literal(k, flip_k)} & {pair_text})"
+                    if result == value ^ mask:
+                        return f"~({literal(k, flip_k)} & {pair_text})"
+    return None
+
+
+def restructure(cone, new, old, old_level, values, target, added, limit):
+    """Write a target as a choice on the new registers between small functions of routed nets.
+
+    Each cofactor of the target on the new registers' outputs is looked for as
+    a function of at most three routed nets that depend on nothing but the
+    target's own cut points. Gives None where a cofactor has no such form.
+    """
+    bits = {}
+    new_support = supports(new, [target], bits)[target]
+    flops = [name for name in added if f"pin {name}" in bits and new_support & bits[f"pin {name}"]]
+    if len(flops) > 2:
+        return None
+    allowed = new_support
+    for name in flops:
+        allowed &= ~bits[f"pin {name}"]
+    old_support = supports(old, list(cone.index_nets), bits)
+    by_value = {}
+    for net in cone.index_nets:
+        if old_support[net] and old_support[net] & ~allowed == 0:
+            by_value.setdefault(old_level[net], []).append(net)
+    ranked = sorted(by_value.items(), key=lambda item: (-bin(old_support[item[1][0]]).count("1"), sorted(item[1])[0]))[:limit]
+    candidates = []
+    for value, nets in ranked:
+        candidates.append((cone.leaf(("net", sorted(nets)[0]), value), value))
+
+    # Cofactors on every value of the new registers
+    terms = []
+    for choice in range(1 << len(flops)):
+        forced = dict(values)
+        literals = []
+        for position, name in enumerate(flops):
+            high = (choice >> position) & 1
+            forced[f"pin {name} Q"] = cone.mask if high else 0
+            register_leaf = cone.register_leaf(name)
+            literals.append(register_leaf if high else f"~{register_leaf}")
+        level = new.evaluate(forced, cone.mask)
+        found = resubstitute(level[target], candidates, cone.mask)
+        if found is None:
+            return None
+        terms.append("(" + " & ".join(literals + [found]) + ")" if literals else found)
+    return " | ".join(terms)
+
+
+def write_cone(path, cone, outputs):
+    """Write the new logic as a Verilog module over its leaves.
+
+    Leaves that were tried as candidates but are used by no expression are
+    dropped from the cone first.
+    """
+    text = " ".join(outputs + cone.lines)
+    for key in [key for key, leaf in cone.leaves.items() if not re.search(rf"\b{leaf.name}\b", text)]:
+        del cone.leaves[key]
+    lines = ["// Logic of the ECO, over the routed design's nets", "", "module eco_cone ("]
+    ports = [f"  input wire {leaf.name}" for leaf in cone.leaves.values()]
+    ports += [f"  output wire target_{k}" for k in range(len(outputs))]
+    lines.append(",\n".join(ports))
+    lines += [");", ""]
+    lines += [f"  wire {wire};" for wire in cone.wires.values()]
+    lines += cone.lines
+    lines += [f"  assign target_{k} = {output};" for k, output in enumerate(outputs)]
+    lines += ["", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+# Placement of the routed design
+
+class Places:
+    def __init__(self, def_path):
+        report = check_spares.Report()
+        design = check_spares.read_def(def_path, report)
+        if design is None or report.failures:
+            raise EcoError(f"cannot read {def_path}: {report.failures[:3]}")
+        self.units = design.units
+        self.components = {def_name(name): component for name, component in design.components.items()}
+        self.nets = {}
+        for name, members in design.nets.items():
+            self.nets[def_name(name)] = [(def_name(instance), pin) for instance, pin in members]
+
+    def point(self, instance):
+        component = self.components.get(instance)
+        if component is None or component.x is None:
+            raise EcoError(f"instance {instance} has no place in the routed layout")
+        return (component.x / self.units, component.y / self.units)
+
+
+def distance(one, other):
+    return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+
+def mean(points):
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+# Patch
+
+def net_points(old, places, net, skip=()):
+    """Give the places of a routed net's cell pins."""
+    points = []
+    members = list(old.loads.get(net, []))
+    if net in old.driver:
+        members.append(old.driver[net])
+    for instance, _ in members:
+        if instance not in skip and instance in places.components:
+            points.append(places.point(instance))
+    return points
+
+
+def reference(old, net):
+    """Name a routed net by its driver pin, or by its input port."""
+    if net in old.driver:
+        instance, pin = old.driver[net]
+        return f"pin {eco_cones.odb_name(instance)} {pin}"
+    if net in old.inputs:
+        return f"port {net}"
+    raise EcoError(f"net {net} has no driver in the routed design")
+
+
+def build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, spare_types, prefix):
+    """Give each mapped gate and new register a free spare and list the patch records.
+
+    Nodes are the mapped gates and the new registers, joined by the mapped
+    module's net names: leaf_K for a routed net or a new register's output,
+    target_K for the data of a changed or new register.
+    """
+    free = {}
+    for name, master in sorted(old.instances.items()):
+        if is_spare(name) and master in spare_types:
+            free.setdefault(master, []).append(name)
+    leaf_by_name = {leaf.name: leaf for leaf in leaves.values()}
+    target_of = {}
+    for k, name in enumerate(changed + added):
+        target_of[f"target_{k}"] = name
+
+    nodes = {}
+    for master, name, pins in mapped.instances:
+        nodes[name] = {"master": master, "pins": {pin: bits[0] for pin, bits in pins.items()}}
+    flop_master = [master for master in spare_types if old.cells[master].next_state][0]
+    for register in added:
+        pins = {"D": [net for net, name in target_of.items() if name == register][0]}
+        for leaf in leaves.values():
+            if leaf.register == register:
+                pins["Q"] = leaf.name
+        nodes[register] = {"master": flop_master, "pins": pins}
+
+    # Anchors: the routed nets that a node joins, and the changed registers
+    def anchors(name, place):
+        points = []
+        for net in nodes[name]["pins"].values():
+            leaf = leaf_by_name.get(net)
+            if leaf is not None and not leaf.register:
+                near = [point for item in leaf.nets for point in net_points(old, places, item)]
+                if near:
+                    points.append(min(near, key=lambda point: distance(point, place)) if place else mean(near))
+            elif net in target_of and target_of[net] in changed:
+                points.append(places.point(target_of[net]))
+        return points
+
+    links = {name: sorted(other for other in nodes if other != name
+                          and set(nodes[name]["pins"].values()) & set(nodes[other]["pins"].values()))
+             for name in nodes}
+
+    # Wanted places by averaging, then the nearest free spare, most anchored first
+    place = {}
+    assigned = {}
+    while len(assigned) < len(nodes):
+        for _ in range(20):
+            for name in nodes:
+                if name in assigned:
+                    continue
+                points = anchors(name, place.get(name)) + [place[other] for other in links[name] if other in place]
+                if points:
+                    place[name] = mean(points)
+        waiting = [name for name in nodes if name not in assigned and name in place]
+        if not waiting:
+            raise EcoError(f"nodes with no place: {[name for name in nodes if name not in assigned]}")
+        name = max(waiting, key=lambda item: (len(anchors(item, place[item])), len([o for o in links[item] if o in assigned]), item))
+        master = nodes[name]["master"]
+        if not free.get(master):
+            raise EcoError(f"no free spare {master} is left for {name}")
+        spare = min(free[master], key=lambda item: (distance(places.point(item), place[name]), item))
+        free[master].remove(spare)
+        assigned[name] = spare
+        place[name] = places.point(spare)
+
+    # Net names and references
+    records = []
+    table = []
+    new_nets = {}
+
+    def nearest_net(candidates, at):
+        def reach(net):
+            return min([distance(point, at) for point in net_points(old, places, net)] or [math.inf])
+        best = min(candidates, key=lambda net: (reach(net), net))
+        return best, reach(best)
+
+    def net_reference(net, at):
+        leaf = leaf_by_name.get(net)
+        if leaf is not None and leaf.register:
+            return f"pin {assigned[leaf.register]} Q", distance(at, places.point(assigned[leaf.register]))
+        if leaf is not None:
+            best, reach = nearest_net(leaf.nets, at)
+            return reference(old, best), reach
+        if net not in new_nets:
+            new_nets[net] = f"{prefix}n{len(new_nets)}"
+            records.append(["net", new_nets[net]])
+        ends = [places.point(assigned[other]) for other in nodes if net in nodes[other]["pins"].values()]
+        if net in target_of and target_of[net] in changed:
+            ends.append(places.point(target_of[net]))
+        return f"new {new_nets[net]}", max([distance(point, at) for point in ends] or [0.0])
+
+    for name in sorted(nodes, key=lambda item: assigned[item]):
+        spare = assigned[name]
+        at = places.point(spare)
+        joins = []
+        for pin, net in sorted(nodes[name]["pins"].items()):
+            if name in added and pin == "Q":
+                continue
+            ref, reach = net_reference(net, at)
+            records.append(["reconnect", spare, pin, ref])
+            joins.append((pin, ref.split()[-1] if ref.startswith("new") else ref, reach))
+        function = nodes[name]["master"]
+        if name in added:
+            best, reach = nearest_net(resets[name], at)
+            ref = reference(old, best)
+            records.append(["reconnect", spare, "RESET_B", ref])
+            joins.append(("RESET_B", ref, reach))
+            function = f"register {name}"
+        table.append((spare, function, joins))
+
+    # Data pins of the changed registers
+    for net, register in target_of.items():
+        if register in changed:
+            ref, _ = net_reference(net, places.point(register))
+            records.append(["reconnect", eco_cones.odb_name(register), eco_cones.data_pin(old.cells[old.instances[register]]), ref])
+    return records, table, assigned
+
+
+def write_patch(path, records, table, title):
+    with open(path, "w") as handle:
+        handle.write(f"# {title}\n")
+        for spare, function, _ in table:
+            handle.write(f"spare {spare} {{{function}}}\n")
+        for record in records:
+            words = [word if " " not in word else "{" + word + "}" for word in record]
+            handle.write(" ".join(words) + "\n")
+
+
+# Check of the patch on the netlist
+
+def patched_module(module, records, added_names):
+    """Apply the patch to a copy of the routed netlist module."""
+    instances = {name: (master, name, {pin: list(bits) for pin, bits in pins.items()}) for master, name, pins in module.instances}
+    new_nets = set()
+    driver_pin = {}
+    for master, name, pins in module.instances:
+        for pin, bits in pins.items():
+            if pin in netlist.OUTPUT_PINS and len(bits) == 1:
+                driver_pin[(name, pin)] = bits[0]
+    for record in records:
+        if record[0] == "net":
+            new_nets.add(record[1])
+            continue
+        if record[0] != "reconnect":
+            continue
+        _, instance, pin, ref = record
+        instance = instance.replace("\\", "")
+        kind, *rest = ref.split()
+        if kind == "new":
+            net = rest[0]
+        elif kind == "port":
+            net = rest[0]
+        else:
+            net = driver_pin[(rest[0].replace("\\", ""), rest[1])]
+        if instance not in instances:
+            raise EcoError(f"the patch names instance {instance}, which the netlist lacks")
+        instances[instance][2][pin] = [net]
+    spoiled = netlist.Module(module.name)
+    spoiled.ports, spoiled.vectors = module.ports, module.vectors
+    spoiled.instances = [(master, added_names.get(name, name), pins) for master, name, pins in instances.values()]
+    return spoiled
+
+
+def check_patch(new, module, records, added_names, args):
+    """Simulate the patched netlist against the new one; every register must agree."""
+    patched = eco_cones.Design("patched", patched_module(module, records, added_names), new.cells, new.held)
+    changed, added, _, _, _, _ = simulate(new, patched, args.patterns, args.seed + 1, args.ignore_output)
+    return changed + added
+
+
+# Mapping
+
+def write_library(source, cells, path):
+    """Copy a Liberty file with only the given cells."""
+    text = open(source).read()
+    out = []
+    position = 0
+    for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+        start = match.start()
+        depth = 0
+        end = match.end() - 1
+        while True:
+            if text[end] == "{":
+                depth += 1
+            elif text[end] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        if start < position:
+            continue
+        out.append(text[position:start])
+        if match.group(1) in cells:
+            out.append(text[start:end + 1])
+        position = end + 1
+    out.append(text[position:])
+    with open(path, "w") as handle:
+        handle.write("".join(out))
+
+
+def map_cone(args, cone_path, mapped_path, work):
+    command = shlex.split(args.map_command) + [f"file={cone_path}", f"out={mapped_path}", f"liberty={args.map_liberty}",
+                                               f"cells={':'.join(args.map_cells)}"]
+    with open(os.path.join(work, "map.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(mapped_path):
+        raise EcoError(f"the mapping onto spare cells failed, see {work}/map.log")
+    modules = netlist.read(mapped_path)
+    if "eco_cone" not in modules:
+        raise EcoError(f"{mapped_path} has no module eco_cone")
+    return modules["eco_cone"]
+
+
+def check_mapping(mapped, cells, leaves, new_level, targets, mask, spare_types):
+    """Simulate the mapped logic from the leaves' values and compare its outputs with the new design."""
+    for master, name, _ in mapped.instances:
+        if master not in spare_types:
+            raise EcoError(f"the mapping used {master} ({name}), which no spare provides")
+    design = eco_cones.Design("mapped", mapped, cells, {})
+    values = {}
+    for leaf in leaves.values():
+        values[f"port {leaf.name}"] = leaf.value
+    level = design.evaluate(values, mask)
+    for k, net in enumerate(targets):
+        if level[f"target_{k}"] != new_level[net]:
+            raise EcoError(f"the mapped logic differs from the new design at target_{k} ({net})")
+
+
+# Main
+
+def run(args):
+    cells = eco_cones.read_liberty(args.liberty)
+    held = dict((item.split("=")[0], int(item.split("=")[1])) for item in args.hold)
+    new = eco_cones.load(args.new, "new", args.top, cells, held)
+    module = netlist.read(args.old)[args.top]
+    old = eco_cones.Design("routed", module, cells, held)
+    places = Places(args.old_def)
+    spare_types = sorted(args.map_cells + [args.flop])
+
+    start = time.time()
+    changed, added, new_level, old_level, mask, values = simulate(new, old, args.patterns, args.seed, args.ignore_output)
+    print(f"spare_eco: simulated both netlists on {args.patterns} random patterns ({time.time() - start:.1f} s)")
+    print(f"spare_eco: changed registers: {' '.join(changed) or 'none'}")
+    print(f"spare_eco: new registers: {' '.join(added) or 'none'}")
+    if not changed and not added:
+        raise EcoError("nothing changed")
+    for register in added:
+        if new.instances[register] != args.flop.replace("sdfrbpq", "dfrbpq"):
+            raise EcoError(f"new register {register} is a {new.instances[register]}, which no spare flop replaces")
+
+    # Targets: data pins of changed and new registers, and equals of the new registers' resets
+    targets = [new.pins[(name, eco_cones.data_pin(new.cells[new.instances[name]]))] for name in changed + added]
+    index = signature_index(old, old_level, mask, args.patterns)
+    resets = {}
+    for name in added:
+        value = new_level[new.pins[(name, "RESET_B")]]
+        if value not in index:
+            raise EcoError(f"the reset of {name} has no equal net in the routed design")
+        resets[name] = sorted(index[value])
+        clock = new_level[new.pins[(name, "CLK")]]
+        spare_clocks = {old_level[old.pins[(spare, "CLK")]] for spare in old.registers if is_spare(spare)}
+        if spare_clocks != {clock}:
+            raise EcoError(f"the spare flops' clock differs from that of {name}")
+    cone = Cone(new, new_level, index, mask, added)
+    cone_path = os.path.join(args.work, "cone.v")
+    mapped_path = os.path.join(args.work, "cone_mapped.v")
+    outputs = []
+    for net in targets:
+        found = restructure(cone, new, old, old_level, values, net, added, args.candidates)
+        if found is not None:
+            print(f"spare_eco: {net} is written from at most three routed nets for each value of the new registers")
+            outputs.append(found)
+        else:
+            print(f"spare_eco: {net} is copied from the new netlist")
+            outputs.append(cone.net(net))
+    write_cone(cone_path, cone, outputs)
+    leaves = cone.leaves
+    print(f"spare_eco: the new logic copies {cone.gates} gates of the new netlist and reads {len(leaves)} nets of the routed design")
+    for leaf in leaves.values():
+        what = f"register {leaf.register}" if leaf.register else \
+            f"{'complement of ' if leaf.inverted else ''}{len(leaf.nets)} routed nets, such as {leaf.nets[0]}"
+        print(f"spare_eco:   {leaf.name}: {what}")
+
+    # Map the new logic onto the spare mix
+    mapped = map_cone(args, cone_path, mapped_path, args.work)
+    check_mapping(mapped, cells, leaves, new_level, targets, mask, args.map_cells)
+    counts = {}
+    for master, _, _ in mapped.instances:
+        counts[master] = counts.get(master, 0) + 1
+    print(f"spare_eco: mapped onto {len(mapped.instances)} spare gates: "
+          + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+
+    records, table, assigned = build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, spare_types, args.prefix)
+    return new, old, module, records, table, assigned, added
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--old", required=True, help="routed netlist to patch")
+    parser.add_argument("--old-def", required=True, help="routed DEF, for the places of cells")
+    parser.add_argument("--liberty", action="append", required=True, help="cell and macro Liberty files")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--patch", required=True, help="patch file to write for the layout stage")
+    parser.add_argument("--work", required=True, help="folder for the cone and its mapping")
+    parser.add_argument("--map-command", required=True, help="command that maps a Verilog module onto given cells")
+    parser.add_argument("--map-liberty", required=True, help="Liberty file written with only the spare cells")
+    parser.add_argument("--map-cells", nargs="+", required=True, help="combinational cell types of the spare mix")
+    parser.add_argument("--flop", default="sg13g2_sdfrbpq_1", help="spare flip-flop type")
+    parser.add_argument("--cell-liberty", required=True, help="the kit's Liberty file that --map-liberty is cut from")
+    parser.add_argument("--prefix", default="eco13_")
+    parser.add_argument("--hold", action="append", default=[], help="input held constant, as PORT=0 or PORT=1")
+    parser.add_argument("--ignore-output", action="append", default=[], help="output ports left out of the comparison")
+    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--candidates", type=int, default=48, help="routed nets tried for each cofactor")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--selftest", action="store_true", help="spoil the patch and see the check fail")
+    args = parser.parse_args()
+
+    try:
+        os.makedirs(args.work, exist_ok=True)
+        write_library(args.cell_liberty, set(args.map_cells), args.map_liberty)
+        new, old, module, records, table, assigned, added = run(args)
+
+        # Table of the spares taken into use
+        print("spare_eco: spare                                function                 nets joined (distance to the nearest pin, um)")
+        for spare, function, joins in table:
+            joined = ", ".join(f"{pin} {net} {reach:.1f}" for pin, net, reach in joins)
+            print(f"spare_eco: {spare:<36s} {function:<24s} {joined}")
+
+        # Simulate the patched netlist against the new one
+        added_names = {assigned[register]: register for register in added}
+        left = check_patch(new, module, records, added_names, args)
+        if left:
+            raise EcoError(f"the patched netlist still differs from the new one at {left}")
+        print(f"spare_eco: the patched netlist equals the new one at every register and output on {args.patterns} random patterns")
+
+        if args.selftest:
+            misses = 0
+            reconnects = [k for k, record in enumerate(records) if record[0] == "reconnect" and record[3].startswith("pin ")]
+            spoils = {"an input moved to another routed net": reconnects[0],
+                      "a register's data pin left on its old net": len(records) - 1}
+            for label, position in spoils.items():
+                spoiled = [list(record) for record in records]
+                if label.startswith("an input"):
+                    other = [record[3] for record in records if record[0] == "reconnect" and record[3].startswith("pin ")
+                             and record[3] != spoiled[position][3]]
+                    spoiled[position][3] = other[0] if other else "port scan_en"
+                else:
+                    del spoiled[position]
+                try:
+                    left = check_patch(new, module, spoiled, added_names, args)
+                except EcoError as error:
+                    left = [str(error)]
+                if left:
+                    print(f"spare_eco selftest: {label} is found: {left[:3]}")
+                else:
+                    print(f"spare_eco selftest: {label} was not found")
+                    misses += 1
+            print("spare_eco selftest: " + ("FAIL" if misses else "PASS, every spoiled patch fails the check"))
+            sys.exit(1 if misses else 0)
+
+        write_patch(args.patch, records, table, f"Spare ECO patch of {args.top}")
+        print(f"spare_eco: wrote {args.patch}: {sum(1 for record in records if record[0] == 'net')} new nets, "
+              f"{sum(1 for record in records if record[0] == 'reconnect')} reconnected pins, {len(table)} spares")
+    except (EcoError, eco_cones.PatchError) as error:
+        print(f"spare_eco: ERROR {error}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
