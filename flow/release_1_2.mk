@@ -63,11 +63,7 @@ r12-port-load:
 	$(MAKE) port-load PORT_LOAD_OUT=$(R12)/port_load PORT_LOAD_PATH_VIEWS=$(R12_PATH)/views \
 		PORT_LOAD_NETLIST=$(BUILD)/signoff/dpd_top_1_2/layout/final.v PORT_LOAD_SPEF_DIR=$(BUILD)/signoff/dpd_top_1_2/parasitics
 
-# Collect the hand-off views of release 1.2, and of release 1.1 under its own name
-handoff:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE=1.2 PATH_RESULTS=$(R12_PATH) \
-		HANDOFF_TOP=$(R12_TOP) FLAT_RESULTS=$(R12_FLAT)
-
+# Collect the hand-off views of release 1.1 under its own name
 handoff-release-1.1:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_1 HANDOFF_RELEASE=1.1 HANDOFF_PATH=$(R11_PATH) HANDOFF_TOP=$(R11_TOP) \
 		FLAT_RESULTS=$(R11_FLAT)

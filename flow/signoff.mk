@@ -128,34 +128,48 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 signoff_verdict = if [ -s $(SIGNOFF_FAILED) ]; then echo "make $(1): FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi; \
 	echo "make $(1): PASS"
 
-.PHONY: signoff-releases
+.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2
 
 signoff:
-	rm -rf $(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff $(SIGNOFF_FAILED)
+	rm -rf $(R13) $(BUILD)/signoff/dpd_path_1_3 $(BUILD)/signoff/dpd_top_1_3 $(BUILD)/handoff $(SIGNOFF_FAILED)
 
-	# Release 1.2: the partition to GDS with its views and spares, then its sign-off
-	$(MAKE) r12-path
-	$(call signoff_level,dpd_path_1_2)
-
-	# The top to GDS with its spares, then its sign-off
+	# Release 1.2's layouts, where the ECO starts (make signoff-releases signs them off)
 	$(MAKE) r12-layout
-	$(call signoff_level,dpd_top_1_2)
 
-	# Decks, flat timing, port load, own checks with the spare check, and the hand-off views
-	$(MAKE) r12-decks || echo "release 1.2 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r12-flat || echo "release 1.2 flat timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r12-port-load || echo "release 1.2 port load timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r12-own-checks || echo "release 1.2 own checks failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff || echo "release 1.2 hand-off views failed" >> $(SIGNOFF_FAILED)
+	# Release 1.3: the ECO on the routed partition, its views, then its sign-off
+	$(MAKE) r13-path
+	$(call signoff_level,dpd_path_1_3)
+
+	# The ECO on the routed top, then its sign-off
+	$(MAKE) r13-layout
+	$(call signoff_level,dpd_top_1_3)
+
+	# Decks, flat timing, port load, own checks with the spare check, testbench cross-runs and the hand-off views
+	$(MAKE) r13-decks || echo "release 1.3 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-flat || echo "release 1.3 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-port-load || echo "release 1.3 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-own-checks || echo "release 1.3 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-tests || echo "release 1.3 testbench runs failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "release 1.3 hand-off views failed" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff)
 
-# Rebuild and sign off releases 1.0 and 1.1 the same way
-# Release 1.0 comes first, and release 1.1 is its ECO.
+# Rebuild and sign off releases 1.0, 1.1 and 1.2 the same way
+# Release 1.1 is an ECO of release 1.0, and release 1.2 a new layout of release
+# 1.1's design, so 1.2 runs beside the other two once release 1.1's patched
+# sources are there.
 signoff-releases:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
 		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff_release_1_1 $(SIGNOFF_FAILED) \
-		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0
+		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0 \
+		$(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff_release_1_2
+	$(MAKE) r11-trees r11-designs
+	$(MAKE) -k -j2 signoff-release-1.0-1.1 signoff-release-1.2 || \
+		echo "a release's sign-off run stopped" >> $(SIGNOFF_FAILED)
+	@$(call signoff_verdict,signoff-releases)
 
+# Releases 1.0 and 1.1
+# Release 1.0 comes first, and release 1.1 is its ECO.
+signoff-release-1.0-1.1:
 	# Partition to GDS, its views, then its sign-off
 	$(MAKE) path-route
 	$(MAKE) path-views
@@ -188,4 +202,21 @@ signoff-releases:
 	# Hand-off views of both releases
 	$(MAKE) handoff-release-1.1 || echo "release 1.1 hand-off views failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-1.0 || echo "release 1.0 hand-off views failed" >> $(SIGNOFF_FAILED)
-	@$(call signoff_verdict,signoff-releases)
+
+# Release 1.2
+signoff-release-1.2:
+	# Release 1.2: the partition to GDS with its views and spares, then its sign-off
+	$(MAKE) r12-path
+	$(call signoff_level,dpd_path_1_2)
+
+	# The top to GDS with its spares, then its sign-off
+	$(MAKE) r12-layout
+	$(call signoff_level,dpd_top_1_2)
+
+	# Decks, flat timing, port load, own checks with the spare check, and the hand-off views
+	$(MAKE) r12-decks || echo "release 1.2 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-flat || echo "release 1.2 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-port-load || echo "release 1.2 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r12-own-checks || echo "release 1.2 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-1.2 || echo "release 1.2 hand-off views failed" >> $(SIGNOFF_FAILED)
+

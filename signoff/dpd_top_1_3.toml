@@ -1,0 +1,41 @@
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml"]
+design = "build/release_1_3/designs/dpd_top.json"
+
+# Release 1.3 rewires release 1.2's spare cells in metal, in both levels
+[files]
+synth = "build/release_1_3/synth_top/dpd_top.v"
+def = "build/release_1_3/dpd_top/6_final.def"
+gds = "build/release_1_3/dpd_top/6_final.gds"
+
+[[macro]]
+name = "dpd_path"
+lef = "build/release_1_3/dpd_path/views/dpd_path.lef"
+gds = "build/release_1_3/dpd_path/6_final.gds"
+lib = { slow = "build/release_1_3/dpd_path/views/dpd_path_slow.lib", typical = "build/release_1_3/dpd_path/views/dpd_path_typ.lib", fast = "build/release_1_3/dpd_path/views/dpd_path_fast.lib" }
+report = "build/signoff/dpd_path_1_3/report.json"
+
+[frozen]
+start = "build/release_1_2/dpd_top/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+reason = "the malformed-beat flag is made of spare cells joined by new wires on the lower layers; no cell is added, removed, resized or moved"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
