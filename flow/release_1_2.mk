@@ -68,13 +68,14 @@ handoff-release-1.1:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_1 HANDOFF_RELEASE=1.1 HANDOFF_PATH=$(R11_PATH) HANDOFF_TOP=$(R11_TOP) \
 		FLAT_RESULTS=$(R11_FLAT)
 
-# Draw a routed level with its spare clusters framed: $(call spare_picture,DEF,LEFs,PNG,log)
+# Draw a routed level with its spare clusters framed: $(call spare_picture,DEF,LEFs,PNG,log[,ECO patch])
+# With a patch, the spares in use are filled and the new nets drawn.
 spare_picture = mkdir -p $(dir $(3)) && \
 	PICTURE_DIE=1 PICTURE_TECH_LEF=$(PATH_PLATFORM)/lef/sg13g2_tech.lef PICTURE_LEFS="$(2)" \
 	PICTURE_DEF=$(1) PICTURE_PNG=$(3) PICTURE_WIDTH=900 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(4) 2>&1 && \
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd image=$(3) -rd layout=$(1) -rd lef=$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef \
-		-r flow/common/mark_spares.py && \
+		$(if $(5),-rd patch=$(5)) -r flow/common/mark_spares.py && \
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd image=$(3) -r flow/common/palette_png.py && \
 	test $$(stat -c %s $(3)) -lt 300000
 

@@ -153,3 +153,12 @@ handoff:
 handoff-release-1.2:
 	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_1_2 HANDOFF_RELEASE=1.2 PATH_RESULTS=$(R12_PATH) \
 		HANDOFF_TOP=$(R12_TOP) FLAT_RESULTS=$(R12_FLAT)
+
+# Draw each routed level with its spares in use and their new nets
+doc/images/dpd_path_eco.png: $(R13_PATH)/6_final.def $(R13_PATH_PATCH) $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef,$@,$(R13)/picture_path.log,$(R13_PATH_PATCH))
+
+doc/images/dpd_top_eco.png: $(R13_TOP)/6_final.def $(R13_TOP_PATCH) $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(R13_PATH)/views/dpd_path.lef,$@,$(R13)/picture_top.log,$(R13_TOP_PATCH))
+
+r13-pictures: doc/images/dpd_path_eco.png doc/images/dpd_top_eco.png
