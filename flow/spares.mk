@@ -11,6 +11,9 @@ SPARE_LIMITS = --lib $(PATH_CELL_LIB) --mix $(SPARE_MIX) --share $(SPARE_SHARE) 
 # Check one level's spares: $(call check_spares,level,DEF,extra LEFs)
 check_spares = python3 scripts/check_spares.py --level $(1) --def $(2) --lef $(SPARE_LEFS) $(3) $(SPARE_LIMITS)
 
+# Check them after a metal-only change: $(call check_spares_in_use,level,DEF,extra LEFs,frozen DEF)
+check_spares_in_use = $(call check_spares,$(1),$(2),$(3)) --in-use --frozen $(4)
+
 .PHONY: spares-selftest
 
 # See the check fail on spoiled copies of a small DEF that it writes itself

@@ -13,6 +13,7 @@ import time
 
 SPARE_PREFIX = "spare_"
 CLUSTER = re.compile(r"spare_(c\d+)_\S+$")
+KIND = re.compile(r"spare_c\d+_(\w+?)_\d+$")
 FILL = re.compile(r"sg13g2_fill_")
 MAX_TIE_LOADS = 8
 TIED_FLOP_PINS = ("D", "RESET_B")
@@ -182,6 +183,7 @@ class Design:
         self.pin_net = {}
         self.declared = {}
         self.count_lines = {}
+        self.end_lines = {}
 
 
 def split_line(line):
@@ -327,6 +329,7 @@ def read_def(path, report):
                     design.rows.append(row)
             continue
         if words[:2] == ["END", section]:
+            design.end_lines[section] = index
             if statement:
                 bad.append(f"cannot parse {section[:-1].lower()} at line {first + 1}: no ';' before END {section}")
             statement, section = [], None
@@ -361,6 +364,10 @@ def read_def(path, report):
         bad.append(f"the {section} section has no END")
     report.fail_each(bad)
     return design
+
+
+def short_name(master):
+    return re.sub(r"^sg13g2_|_\d+$", "", master)
 
 
 def box_of(component, macro, units):
@@ -473,6 +480,19 @@ def check(def_path, library, options, mix):
     missing = [master for master in mix if master not in library.macros]
     report.fail_each([f"the mix names {master}, which no LEF holds" for master in missing])
 
+    # Sort the spares into those taken into use and those still free
+    taken = {}
+    if options.in_use:
+        taken = taken_spares(design, library, spares, find_tie_nets(design, library))
+        print("Use of the spares")
+        print(f"  {'master':24s} {'in use':>6s} {'free':>6s}")
+        for master in list(mix) + sorted(set(masters) - set(mix)):
+            used = sum(components[name].master == master for name in taken)
+            print(f"  {master:24s} {used:6d} {masters.get(master, 0) - used:6d}")
+        print(f"  {'spares':24s} {len(taken):6d} {len(spares) - len(taken):6d}")
+        for name, pins in taken.items():
+            print(f"  {name:24s} {components[name].master:18s} {', '.join(pins)}")
+
     # Describe each cluster and judge it against the mix
     print("Clusters")
     print(f"  {'cluster':8s} {'spares':>6s} {'ties':>5s}  {'centre (um)':22s} {'extent (um)':16s} state")
@@ -488,6 +508,9 @@ def check(def_path, library, options, mix):
             extent = f"{(bounds[2] - bounds[0]) / units:.1f} x {(bounds[3] - bounds[1]) / units:.1f}"
         state = "complete" if key in complete else "short of " + ", ".join(
             f"{master} ({have} of {need})" for master, have, need in cluster["short"])
+        used = sum(name in taken for name in cluster["spares"])
+        if used:
+            state += f", {used} in use"
         print(f"  {key:8s} {len(cluster['spares']):6d} {len(cluster['ties']):5d}  {place:22s} {extent:16s} {state}")
         extra = sorted(set(cluster["counts"]) - set(mix))
         if extra:
@@ -510,15 +533,20 @@ def check(def_path, library, options, mix):
 
     # Distance from each register to the nearest complete cluster
     print("Registers")
-    registers = [name for name, c in components.items()
-                 if c.master in library.registers and not name.startswith(SPARE_PREFIX) and name in boxes]
-    reach = [(key, centres[key]) for key in complete if key in centres]
+    registers = [name for name, c in components.items() if c.master in library.registers
+                 and (not name.startswith(SPARE_PREFIX) or name in taken) and name in boxes]
+    free = [key for key in complete if not any(name in taken for name in clusters[key]["spares"])]
+    reach = [(key, centres[key]) for key in free if key in centres]
+    target = "complete free cluster" if options.in_use else "complete cluster"
     limit = options.max_distance
     farthest = None
+    if options.in_use:
+        flops = sum(name.startswith(SPARE_PREFIX) for name in registers)
+        print(f"  {len(free)} complete free clusters; spare flops in use, counted as registers: {flops}")
     if not registers:
         report.fail("no register found (no component whose master has an ff group in the Liberty file)")
     elif not reach:
-        report.fail(f"no complete cluster to measure the {len(registers)} registers against")
+        report.fail(f"no {target} to measure the {len(registers)} registers against")
     else:
         beyond = 0
         for name in registers:
@@ -532,7 +560,7 @@ def check(def_path, library, options, mix):
               f"{farthest[2]}, limit {limit:g} um  {state}")
         if beyond:
             report.fail(f"{beyond} register{' is' if beyond == 1 else 's are'} farther than {limit:g} um from a "
-                        f"complete cluster, farthest {farthest[1]} at {farthest[0]:.1f} um from {farthest[2]}")
+                        f"{target}, farthest {farthest[1]} at {farthest[0]:.1f} um from {farthest[2]}")
 
     # Keep spares and their ties off blocks and inside rows
     print("Keep-outs")
@@ -561,20 +589,81 @@ def check(def_path, library, options, mix):
     report.fail_each(on_blocks)
     report.fail_each(outside)
 
-    check_connections(design, library, spares, report)
-    return finish(report, level, (len(complete), len(spares), share, farthest)), design
+    check_connections(design, library, spares, taken, options.in_use, report)
+    usage = None
+    if options.in_use:
+        check_in_use(design, library, mix, taken, options.frozen, report)
+        usage = (len(free), len(taken))
+    return finish(report, level, (len(complete), len(spares), share, farthest, usage)), design
 
 
-def check_connections(design, library, spares, report):
-    print("Connections")
-    components = design.components
+def find_tie_nets(design, library):
     tie_nets = {}
-    for name, component in components.items():
+    for name, component in design.components.items():
         if component.master in library.ties and component.master in library.macros:
             for pin in library.macros[component.master].pins:
                 net = design.pin_net.get((name, pin))
                 if net is not None:
                     tie_nets.setdefault(net, []).append(name)
+    return tie_nets
+
+
+def design_loads(design, library, net, driver, flop):
+    """Loads of an output's net, without the scan path of a spare flop's Q.
+
+    Hold fixing can put buffers on the scan path, so the loads of any cell
+    with one input and one output are followed to the next scan input.
+    """
+    loads = [member for member in design.nets.get(net, []) if member != driver]
+    if not flop:
+        return loads
+    found = []
+    followed = set()
+    while loads:
+        instance, pin = loads.pop()
+        if pin == "SCD" or instance == "PIN":
+            continue
+        component = design.components.get(instance)
+        macro = library.macros.get(component.master) if component else None
+        if (macro and component.master not in library.registers and instance not in followed
+                and len(macro.signal_pins("INPUT")) == 1 and len(macro.signal_pins("OUTPUT")) == 1):
+            followed.add(instance)
+            after = design.pin_net.get((instance, macro.signal_pins("OUTPUT")[0]))
+            loads += [member for member in design.nets.get(after, []) if member[0] != instance]
+            continue
+        found.append((instance, pin))
+    return found
+
+
+def taken_spares(design, library, spares, tie_nets):
+    """Map each spare taken into use to the pins that left their tie or open state."""
+    taken = {}
+    for name in sorted(spares):
+        master = design.components[name].master
+        macro = library.macros.get(master)
+        if macro is None:
+            continue
+        flop = master in library.registers
+        moved = []
+        for pin, (direction, use) in sorted(macro.pins.items()):
+            net = design.pin_net.get((name, pin))
+            if use in SUPPLY or net is None:
+                continue
+            if direction == "INPUT" and net not in tie_nets and not (flop and pin in CHAIN_FLOP_PINS):
+                moved.append(f"{pin} on {net}")
+            elif direction == "OUTPUT":
+                loads = design_loads(design, library, net, (name, pin), flop)
+                if loads:
+                    moved.append(f"{pin} drives {len(loads)} on {net}")
+        if moved:
+            taken[name] = moved
+    return taken
+
+
+def check_connections(design, library, spares, taken, in_use, report):
+    print("Connections")
+    components = design.components
+    tie_nets = find_tie_nets(design, library)
     faults = []
     served = set()
     inputs = outputs = chained = 0
@@ -597,6 +686,16 @@ def check_connections(design, library, spares, report):
                 if net is None or net in tie_nets:
                     faults.append(f"spare flop pin {name} {pin} is on {'no net' if net is None else 'the tie net ' + net}, "
                                   f"not on the clock, scan enable or chain")
+            elif name in taken:
+                if direction == "INPUT" and net is None:
+                    faults.append(f"spare input {name} {pin} of a spare in use is on no net")
+                elif direction == "OUTPUT" and net is not None:
+                    drivers = [f"{instance} {other}" for instance, other in design.nets[net]
+                               if instance != name and instance in components
+                               and library.macros.get(components[instance].master)
+                               and library.macros[components[instance].master].pins.get(other, [""])[0] == "OUTPUT"]
+                    if drivers:
+                        faults.append(f"spare output {name} {pin} shares net {net} with the driver {drivers[0]}")
             elif direction == "OUTPUT":
                 outputs += 1
                 if net is not None:
@@ -614,7 +713,9 @@ def check_connections(design, library, spares, report):
             else:
                 faults.append(f"spare pin {name} {pin} has the direction '{direction}' in the LEF")
 
-    # Loads of each tie net that serves spares
+    # Loads of each tie net that serves spares, or that a spare tie drives after a change
+    if in_use:
+        served |= {net for net, drivers in tie_nets.items() if any(tie.startswith(SPARE_PREFIX) for tie in drivers)}
     most = 0
     for net in sorted(served):
         drivers = tie_nets[net]
@@ -629,13 +730,75 @@ def check_connections(design, library, spares, report):
     report.fail_each(faults)
 
 
+def check_in_use(design, library, mix, taken, frozen_path, report):
+    print("Spares in use")
+    components = design.components
+    tie_nets = find_tie_nets(design, library)
+    faults = []
+    for name in taken:
+        component = components[name]
+        kind = KIND.match(name)
+        named = [master for master in mix if kind and short_name(master) == kind.group(1)]
+        if component.status != "FIXED":
+            faults.append(f"spare in use {name} is {component.status}, not FIXED")
+        if named and component.master not in named:
+            faults.append(f"spare in use {name} is {component.master}, not the {named[0]} that its name calls for")
+        elif not named:
+            faults.append(f"spare in use {name} has a name that calls for no master of the mix")
+
+        # Ask for a design input and a design load
+        macro = library.macros[component.master]
+        flop = component.master in library.registers
+        inputs = [pin for pin in macro.signal_pins("INPUT") if not (flop and pin in CHAIN_FLOP_PINS)]
+        outputs = macro.signal_pins("OUTPUT")
+        driving = [pin for pin in outputs
+                   if design_loads(design, library, design.pin_net.get((name, pin)), (name, pin), flop)]
+        if not driving:
+            faults.append(f"spare in use {name} takes design inputs, but its output {'/'.join(outputs)} drives nothing")
+        elif all(design.pin_net.get((name, pin)) in tie_nets for pin in inputs):
+            faults.append(f"spare in use {name} drives {driving[0]}, but its inputs are all tied")
+    print(f"  {len(taken)} spares in use checked for placement status, master and connections")
+    report.fail_each(faults)
+
+    # Compare every spare and tie cell with the layout before the change
+    started = time.time()
+    frozen = read_def(frozen_path, report)
+    if frozen is None:
+        report.fail(f"cannot read the frozen layout {frozen_path}")
+        return
+    names = sorted(name for name in set(components) | set(frozen.components) if name.startswith(SPARE_PREFIX))
+    if not any(name in frozen.components for name in names):
+        report.fail(f"the frozen layout {frozen_path} holds no spare cell")
+    faults = []
+    for name in names:
+        now, before = components.get(name), frozen.components.get(name)
+        label = f"{name} (in use)" if name in taken else name
+        if before is None:
+            faults.append(f"{label} is not in the frozen layout")
+        elif now is None:
+            faults.append(f"{name} of the frozen layout is missing")
+        elif now.master != before.master:
+            faults.append(f"{label} is {now.master}, {before.master} in the frozen layout")
+        elif (now.status, now.x, now.y, now.orient) != (before.status, before.x, before.y, before.orient):
+            faults.append(f"{label} is {now.status} ( {now.x} {now.y} ) {now.orient}, "
+                          f"{before.status} ( {before.x} {before.y} ) {before.orient} in the frozen layout")
+    print(f"  compared {len(names)} spare and tie cells with the frozen layout {frozen_path} "
+          f"in {time.time() - started:.1f} s: {len(faults)} differ")
+    report.fail_each(faults)
+
+
 def finish(report, level, figures):
     if report.failures:
         print(f"check_spares: FAIL {level}: {len(report.failures)} faults, first: {report.failures[0]}")
     else:
-        complete, spares, share, farthest = figures
-        print(f"check_spares: PASS {level}: {complete} complete clusters, {spares} spares ({share:.2%}), "
-              f"farthest register {farthest[0]:.1f} um from a cluster")
+        complete, spares, share, farthest, usage = figures
+        if usage is None:
+            print(f"check_spares: PASS {level}: {complete} complete clusters, {spares} spares ({share:.2%}), "
+                  f"farthest register {farthest[0]:.1f} um from a cluster")
+        else:
+            print(f"check_spares: PASS {level}: {complete} complete clusters, {usage[0]} of them free, "
+                  f"{spares} spares ({share:.2%}), {usage[1]} in use, "
+                  f"farthest register {farthest[0]:.1f} um from a complete free cluster")
     return report.failures
 
 
@@ -660,6 +823,7 @@ class Spoiled:
         self.design = design
         self.changed = {}
         self.dropped = 0
+        self.added = []
         self.pins_of = {}
         for (instance, pin), net in design.pin_net.items():
             self.pins_of.setdefault(instance, []).append((pin, net))
@@ -693,6 +857,10 @@ class Spoiled:
         self.edit(first, first, r"(- " + re.escape(net) + r")(\s|$)",
                          lambda match: f"{match.group(1)} ( {instance} {pin} ){match.group(2)}")
 
+    def add_net(self, net, members):
+        self.added.append(f"    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in members)
+                          + " + USE SIGNAL ;")
+
     def move(self, name, dx, dy):
         component = self.design.components[name]
         self.edit(component.first, component.last, r"(\+ (?:PLACED|FIXED|FIRM|COVER) \( )(-?\d+) (-?\d+)",
@@ -707,6 +875,10 @@ class Spoiled:
                 continue
             if index == count_line and self.dropped:
                 line = f"COMPONENTS {self.design.declared['COMPONENTS'] - self.dropped} ;"
+            if self.added and index == self.design.count_lines.get("NETS"):
+                line = f"NETS {self.design.declared['NETS'] + len(self.added)} ;"
+            if self.added and index == self.design.end_lines.get("NETS"):
+                lines += self.added
             lines.append(line)
         return "\n".join(lines) + "\n"
 
@@ -724,6 +896,207 @@ CASES = (
     ("spare output on a net", r"spare output spare_c\d+_\S+ \S+ is on net"),
     ("overloaded tie net", r"tie net \S+ drives \d+ loads, more than"),
 )
+
+# Cases on a copy with spares in use, each with whether --in-use is given
+IN_USE_CASES = (
+    ("spares in use, checked without the option", r"spare input \S+ \S+ is on net \S+, which no tie cell drives", False),
+    ("moved spare in use", r"spare_c\d+_\S+ \(in use\) is FIXED \( -?\d+ -?\d+ \) \S+, FIXED", True),
+    ("spare in use no longer fixed", r"spare in use \S+ is PLACED, not FIXED", True),
+    ("spare in use of another type", r"spare in use \S+ is \S+, not the \S+ that its name calls for", True),
+    ("free spare with an input on a design net", r"spare in use \S+ takes design inputs, but its output \S+ drives nothing", True),
+    ("spare in use with its inputs tied again", r"spare in use \S+ drives \S+, but its inputs are all tied", True),
+    ("spare in use with an open input", r"spare input \S+ \S+ of a spare in use is on no net", True),
+    ("spare in use on a driven net", r"spare output \S+ \S+ shares net \S+ with the driver", True),
+    ("overloaded tie net", r"tie net \S+ drives \d+ loads, more than", True),
+    ("spare tie net holding design inputs", r"tie net \S+ drives \d+ loads, more than", True),
+    ("free clusters out of reach", r"registers? (is|are) farther than \S+ um from a complete free cluster", True),
+    ("spare flop in use out of reach", r"from a complete free cluster, farthest spare_c\d+_\S+ at", True),
+)
+
+
+def clock_net(design, net):
+    first, last = design.net_lines[net]
+    for line in design.lines[first:last + 1]:
+        if "+ USE" in line or "+ ROUTED" in line:
+            return "+ USE CLOCK" in line
+    return False
+
+
+def design_nets(design, library):
+    """Nets with one driver and only inputs among ordinary logic cells, to rewire spares onto."""
+    found = []
+    for net, members in sorted(design.nets.items()):
+        directions = []
+        for instance, pin in members:
+            component = design.components.get(instance)
+            macro = library.macros.get(component.master) if component else None
+            if (macro is None or instance.startswith(SPARE_PREFIX) or component.master in library.ties
+                    or component.master in library.registers or pin not in macro.pins):
+                break
+            directions.append(macro.pins[pin][0])
+        else:
+            if (len(directions) > 1 and directions.count("OUTPUT") == 1
+                    and directions.count("INPUT") == len(directions) - 1 and not clock_net(design, net)):
+                found.append(net)
+    return found
+
+
+def take_spare(copy, design, library, name, nets, tie_nets):
+    """Rewire one spare as a metal-only change would: one input onto a design net, its output to a moved load."""
+    components = design.components
+    macro = library.macros[components[name].master]
+    flop = components[name].master in library.registers
+    try:
+        source, sink_net = next(nets), next(nets)
+    except StopIteration:
+        raise CannotSpoil("too few design nets to rewire spares onto") from None
+
+    # Take the nearest register's reset for a flop
+    reset = None
+    if flop:
+        spare = components[name]
+        nearest = sorted(((math.hypot(c.x - spare.x, c.y - spare.y), design.pin_net.get((other, "RESET_B")))
+                          for other, c in components.items() if c.master in library.registers
+                          and not other.startswith(SPARE_PREFIX) and c.x is not None), key=lambda item: item[0])
+        reset = next((net for _, net in nearest if net is not None and net not in tie_nets), None)
+        if reset is None:
+            raise CannotSpoil("no register has its reset on a net")
+
+    # Move the inputs off their ties
+    for pin in ["D", "RESET_B"] if flop else macro.signal_pins("INPUT")[:1]:
+        tie = design.pin_net.get((name, pin))
+        if tie not in tie_nets:
+            raise CannotSpoil(f"{name} {pin} is not on a tie net")
+        copy.unlink(tie, name, pin)
+        copy.link(reset if pin == "RESET_B" else source, name, pin)
+
+    # Hand one load of another net to the output
+    sink = [(instance, pin) for instance, pin in design.nets[sink_net]
+            if library.macros[components[instance].master].pins[pin][0] == "INPUT"][-1]
+    copy.unlink(sink_net, *sink)
+    if flop:
+        copy.link(design.pin_net[(name, "Q")], *sink)
+    else:
+        copy.add_net(f"eco_{name}", [(name, macro.signal_pins("OUTPUT")[0])] + [sink])
+
+
+def cluster_centres(design, clusters, keys):
+    centres = {}
+    for key in keys:
+        points = [(design.components[name].x, design.components[name].y) for name in clusters[key]["spares"]
+                  if design.components[name].x is not None]
+        if points:
+            centres[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return centres
+
+
+def eco_copy(design, library, mix):
+    """Text of a copy in which two gates and a flop of one complete cluster are taken into use."""
+    clusters, complete, _ = survey(design, library, mix)
+    components = design.components
+    registers = [(c.x, c.y) for name, c in components.items()
+                 if c.master in library.registers and not name.startswith(SPARE_PREFIX) and c.x is not None]
+    centres = cluster_centres(design, clusters, complete)
+    if len(centres) < 2 or not registers:
+        raise CannotSpoil("fewer than two complete clusters, or no register")
+
+    # Take the cluster whose loss leaves the registers, its own flops included, nearest to the others
+    def farthest(key):
+        others = [centre for other, centre in centres.items() if other != key]
+        flops = [(components[name].x, components[name].y) for name in clusters[key]["spares"]
+                 if components[name].master in library.registers]
+        return max(min(math.hypot(x - cx, y - cy) for cx, cy in others) for x, y in registers + flops)
+
+    key = min(centres, key=farthest)
+    spares = sorted(clusters[key]["spares"])
+    logic = [name for name in spares if components[name].master not in library.registers][:2]
+    flops = [name for name in spares if components[name].master in library.registers][:1]
+    copy = Spoiled(design)
+    nets = iter(design_nets(design, library))
+    tie_nets = find_tie_nets(design, library)
+    for name in logic + flops:
+        take_spare(copy, design, library, name, nets, tie_nets)
+    return copy.text()
+
+
+def spoil_in_use(case, design, library, mix, limit):
+    """Spoil a copy whose spares are partly in use."""
+    components = design.components
+    copy = Spoiled(design)
+    clusters, complete, _ = survey(design, library, mix)
+    spares = [name for cluster in clusters.values() for name in cluster["spares"]]
+    tie_nets = find_tie_nets(design, library)
+    taken = taken_spares(design, library, spares, tie_nets)
+    logic = [name for name in taken if components[name].master not in library.registers]
+    flops = [name for name in taken if components[name].master in library.registers]
+    free = [key for key in complete if not any(name in taken for name in clusters[key]["spares"])]
+    nets = iter(design_nets(design, library))
+    if not logic or not flops or not free:
+        raise CannotSpoil("the copy needs a gate and a flop in use and a complete free cluster")
+    name = logic[0]
+    component = components[name]
+    macro = library.macros[component.master]
+    if case == "spares in use, checked without the option":
+        return copy.text()
+    if case == "moved spare in use":
+        copy.move(name, 10 * design.units, 0)
+        return copy.text()
+    if case == "spare in use no longer fixed":
+        copy.edit(component.first, component.last, r"\+ FIXED", "+ PLACED")
+        return copy.text()
+    if case == "spare in use of another type":
+        other = next(master for master in mix if master != component.master and master not in library.registers)
+        copy.edit(component.first, component.last, re.escape(f"{name} {component.master}"), f"{name} {other}")
+        return copy.text()
+    if case == "free spare with an input on a design net":
+        spare = next(spare for spare in sorted(clusters[free[0]]["spares"])
+                     if components[spare].master not in library.registers)
+        pin = library.macros[components[spare].master].signal_pins("INPUT")[0]
+        copy.unlink(design.pin_net[(spare, pin)], spare, pin)
+        copy.link(next(nets), spare, pin)
+        return copy.text()
+    if case == "spare in use with its inputs tied again":
+        tie = next(net for net, ties in sorted(tie_nets.items()) if ties[0].startswith(SPARE_PREFIX))
+        for pin in macro.signal_pins("INPUT"):
+            if design.pin_net.get((name, pin)) not in tie_nets:
+                copy.unlink(design.pin_net[(name, pin)], name, pin)
+                copy.link(tie, name, pin)
+        return copy.text()
+    if case == "spare in use with an open input":
+        pins = [(spare, pin) for spare in logic for pin in library.macros[components[spare].master].signal_pins("INPUT")
+                if design.pin_net.get((spare, pin))]
+        pins.sort(key=lambda member: design.pin_net[member] not in tie_nets)
+        copy.unlink(design.pin_net[pins[0]], *pins[0])
+        return copy.text()
+    if case == "spare in use on a driven net":
+        output = macro.signal_pins("OUTPUT")[0]
+        copy.unlink(design.pin_net[(name, output)], name, output)
+        copy.link(next(nets), name, output)
+        return copy.text()
+    if case == "spare tie net holding design inputs":
+        net = next(net for net, ties in sorted(tie_nets.items()) if ties[0].startswith(SPARE_PREFIX))
+        for instance, pin in design.nets[net]:
+            if instance not in tie_nets[net]:
+                copy.unlink(net, instance, pin)
+        for _ in range(MAX_TIE_LOADS + 1):
+            source = next(nets)
+            sink = [(instance, pin) for instance, pin in design.nets[source]
+                    if library.macros[components[instance].master].pins[pin][0] == "INPUT"][-1]
+            copy.unlink(source, *sink)
+            copy.link(net, *sink)
+        return copy.text()
+    if case == "free clusters out of reach":
+        for key in free[1:]:
+            spare = next(spare for spare in sorted(clusters[key]["spares"])
+                         if components[spare].master not in library.registers)
+            take_spare(copy, design, library, spare, nets, tie_nets)
+        return copy.text()
+    if case == "spare flop in use out of reach":
+        centres = cluster_centres(design, clusters, free)
+        flop = components[flops[0]]
+        copy.move(flops[0], round(max(x for x, _ in centres.values()) + 2 * limit * design.units) - flop.x, 0)
+        return copy.text()
+    return spoil(case, design, library, mix)
 
 
 def spoil(case, design, library, mix):
@@ -876,7 +1249,7 @@ def synthetic_def(library, mix, share):
         tied = {"0": [], "1": []}
         row = 27
         for master in mix:
-            short = re.sub(r"^sg13g2_|_\d+$", "", master)
+            short = short_name(master)
             for copy in range(mix[master]):
                 name = f"{SPARE_PREFIX}{key}_{short}_{copy}"
                 if cursors.get(row, 0) * site_width + row_x > (start + 40) * units:
@@ -910,6 +1283,9 @@ def synthetic_def(library, mix, share):
     extras = [("u_core.u_gate.u_cell", gate)] if gate else []
     extras += [(f"u_core.port_diode_{k}", "sg13g2_antennanp") for k in range(2) if "sg13g2_antennanp" in library.macros]
     extras.append(("u_core.const_one", high))
+    hold = "sg13g2_dlygate4sd3_1" if "sg13g2_dlygate4sd3_1" in library.macros else None
+    if hold:
+        extras.append(("u_core.hold_0", hold))
     for name, master in extras:
         place(name, master, 0)
     components.append(("u_memory", blocks[0], block_x, block_y, "N"))
@@ -937,6 +1313,12 @@ def synthetic_def(library, mix, share):
     nets["scan_in"] = [("PIN", "scan_in"), (flops_in_order[0], "SCD")]
     for index in range(len(flops_in_order) - 1):
         nets[f"u_core.chain_{index}"] = [(flops_in_order[index], "Q"), (flops_in_order[index + 1], "SCD")]
+
+    # Put a hold buffer on the scan path behind one spare flop, as hold fixing does
+    if hold:
+        held = flops_in_order.index(chain[-1]) - 1
+        nets[f"u_core.chain_{held}"] = [(chain[-2], "Q"), ("u_core.hold_0", "A")]
+        nets["u_core.hold_0_x"] = [("u_core.hold_0", output(hold)), (chain[-1], "SCD")]
     nets["scan_out"] = [(flops_in_order[-1], "Q"), ("PIN", "scan_out")]
     for index, name in enumerate(registers):
         source = others[index]
@@ -959,7 +1341,7 @@ def synthetic_def(library, mix, share):
         if index == 0:
             text += [f"    - {name} {master}", f"      + SOURCE NETLIST + PLACED ( {x} {y} ) {orient} ;"]
         else:
-            status = "FIXED" if master == blocks[0] else "PLACED"
+            status = "FIXED" if master == blocks[0] or name.startswith(SPARE_PREFIX) else "PLACED"
             source = " + SOURCE DIST" if master == fill else ""
             text.append(f"    - {name} {master}{source} + {status} ( {x} {y} ) {orient} ;")
     text.append("END COMPONENTS")
@@ -985,6 +1367,52 @@ def synthetic_def(library, mix, share):
     return "\n".join(text) + "\n"
 
 
+def base_check(path, label, library, options, mix):
+    started = time.time()
+    captured = io.StringIO()
+    with contextlib.redirect_stdout(captured):
+        failures, design = check(path, library, options, mix)
+    output = captured.getvalue()
+    print(f"check_spares selftest: {label} {os.path.basename(path)} in {time.time() - started:.1f} s: "
+          f"{output.strip().splitlines()[-1]}")
+    return failures, design, output
+
+
+def run_cases(cases, design, library, mix, options, base_output, folder):
+    """Check each spoiled copy in its mode and return the cases that did not fail as expected."""
+    misses = []
+    for case, expected, in_use in cases:
+        started = time.time()
+        try:
+            if options.in_use:
+                text = spoil_in_use(case, design, library, mix, options.max_distance)
+            else:
+                text = spoil(case, design, library, mix)
+        except (CannotSpoil, StopIteration) as reason:
+            print(f"  {case}: MISSED, the copy cannot be made: {reason or 'too few design nets'}")
+            misses.append(case)
+            continue
+        path = os.path.join(folder, re.sub(r"\W+", "_", case) + ".def")
+        with open(path, "w") as handle:
+            handle.write(text)
+        captured = io.StringIO()
+        with contextlib.redirect_stdout(captured):
+            failures, _ = check(path, library, argparse.Namespace(**{**vars(options), "in_use": in_use}), mix)
+        hit = next((failure for failure in failures if re.search(expected, failure)), None)
+        seconds = time.time() - started
+        if hit and not re.search(expected, base_output):
+            print(f"  {case}: failed as expected in {seconds:.1f} s: FAIL {hit}")
+        elif hit:
+            print(f"  {case}: MISSED, the base DEF fails this way too: FAIL {hit}")
+            misses.append(case)
+        else:
+            print(f"  {case}: MISSED, no FAIL line matches '{expected}'; {len(failures)} other faults")
+            for failure in failures[:5]:
+                print(f"    FAIL {failure}")
+            misses.append(case)
+    return misses
+
+
 def selftest(options, library, mix):
     misses = []
     with tempfile.TemporaryDirectory() as folder:
@@ -1000,13 +1428,7 @@ def selftest(options, library, mix):
                 return 1
             with open(base_path, "w") as handle:
                 handle.write(text)
-        started = time.time()
-        captured = io.StringIO()
-        with contextlib.redirect_stdout(captured):
-            failures, design = check(base_path, library, options, mix)
-        base_output = captured.getvalue()
-        summary = base_output.strip().splitlines()[-1]
-        print(f"check_spares selftest: base {os.path.basename(base_path)} in {time.time() - started:.1f} s: {summary}")
+        failures, design, base_output = base_check(base_path, "base", library, options, mix)
         if design is None:
             print("check_spares selftest: FAIL the base DEF could not be read")
             return 1
@@ -1015,32 +1437,30 @@ def selftest(options, library, mix):
             misses.append("synthetic DEF")
 
         # Run the check on each spoiled copy
-        for case, expected in CASES:
-            started = time.time()
+        if not options.in_use:
+            misses += run_cases([(case, expected, False) for case, expected in CASES],
+                                design, library, mix, options, base_output, folder)
+
+            # Take spares of the base into use in a copy, which --in-use must pass
             try:
-                text = spoil(case, design, library, mix)
-            except CannotSpoil as reason:
-                print(f"  {case}: MISSED, the copy cannot be made: {reason}")
-                misses.append(case)
-                continue
-            path = os.path.join(folder, case.replace(" ", "_") + ".def")
-            with open(path, "w") as handle:
+                text = eco_copy(design, library, mix)
+            except (CannotSpoil, StopIteration) as reason:
+                print(f"check_spares selftest: FAIL cannot take spares into use in a copy: {reason or 'too few design nets'}")
+                return 1
+            eco_path = os.path.join(folder, "spares_in_use.def")
+            with open(eco_path, "w") as handle:
                 handle.write(text)
-            captured = io.StringIO()
-            with contextlib.redirect_stdout(captured):
-                failures, _ = check(path, library, options, mix)
-            hit = next((failure for failure in failures if re.search(expected, failure)), None)
-            seconds = time.time() - started
-            if hit and not re.search(expected, base_output):
-                print(f"  {case}: failed as expected in {seconds:.1f} s: FAIL {hit}")
-            elif hit:
-                print(f"  {case}: MISSED, the base DEF fails this way too: FAIL {hit}")
-                misses.append(case)
-            else:
-                print(f"  {case}: MISSED, no FAIL line matches '{expected}'; {len(failures)} other faults")
-                for failure in failures[:5]:
-                    print(f"    FAIL {failure}")
-                misses.append(case)
+            options = argparse.Namespace(**{**vars(options), "in_use": True, "frozen": base_path})
+            eco_failures, design, base_output = base_check(eco_path, "copy", library, options, mix)
+            if design is None:
+                print("check_spares selftest: FAIL the copy with spares in use could not be read")
+                return 1
+            if eco_failures and not failures:
+                print(base_output)
+                misses.append("copy with spares in use")
+
+        # Spoil the spares in use
+        misses += run_cases(IN_USE_CASES, design, library, mix, options, base_output, folder)
     if misses:
         print(f"check_spares selftest: FAIL {len(misses)} missed: {', '.join(misses)}")
         return 1
@@ -1059,11 +1479,16 @@ def main():
                         help="limits of spare cells over placed cells, as fractions")
     parser.add_argument("--max-distance", type=float, required=True, metavar="UM",
                         help="limit from a register to the nearest complete cluster")
+    parser.add_argument("--in-use", action="store_true",
+                        help="check a layout after a metal-only change that took some spares into use")
+    parser.add_argument("--frozen", metavar="DEF", help="the layout before that change, for --in-use")
     parser.add_argument("--selftest", action="store_true",
                         help="spoil the DEF, or a synthetic one without --def, and expect each copy to fail")
     options = parser.parse_args()
     if not options.selftest and not options.def_path:
         parser.error("--def is needed unless --selftest is given")
+    if options.in_use and not (options.frozen and options.def_path):
+        parser.error("--in-use needs --def and --frozen")
     mix = parse_mix(options.mix)
     if mix is None:
         print(f"FAIL cannot parse the mix '{options.mix}'")
