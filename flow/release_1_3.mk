@@ -110,7 +110,7 @@ $(R13_TOP)/6_final.def $(R13_TOP)/6_final.v $(R13_TOP)/6_final.spef: $(R13_TOP)/
 $(R13_TOP)/6_final.gds: $(R13_TOP)/6_final.odb $(R13_PATH)/6_final.gds $(R13_PATH)/views/dpd_path.lef flow/dpd_top/stream_gds.py
 	$(call stream_top,$(R13_TOP)/6_final.def,$(R13_PATH)/views/dpd_path.lef,$(R13_PATH)/6_final.gds,$@)
 
-.PHONY: r13-designs r13-path r13-top r13-layout r13-flat r13-decks r13-spares r13-own-checks r13-port-load \
+.PHONY: r13-designs r13-path r13-top r13-layout r13-flat r13-decks r13-spares r13-spares-selftest r13-own-checks r13-port-load \
 	r13-pictures handoff-release-1.2
 
 r13-designs: $(R13_DESIGNS)
@@ -130,14 +130,19 @@ r13-decks:
 
 # Count the spares taken into use and those still free, and measure the free clusters' reach
 r13-spares:
-	$(call check_spares,dpd_path,$(R13_PATH)/6_final.def,) --in-use
-	$(call check_spares,dpd_top,$(R13_TOP)/6_final.def,$(R13_PATH)/views/dpd_path.lef) --in-use
+	$(call check_spares_in_use,dpd_path,$(R13_PATH)/6_final.def,,$(R12_PATH)/6_final.def)
+	$(call check_spares_in_use,dpd_top,$(R13_TOP)/6_final.def,$(R13_PATH)/views/dpd_path.lef,$(R12_TOP)/6_final.def)
+
+# See the spare check fail on spoiled copies of the rewired partition
+r13-spares-selftest:
+	$(call check_spares_in_use,dpd_path,$(R13_PATH)/6_final.def,,$(R12_PATH)/6_final.def) --selftest
 
 # Run the own checks on release 1.3's netlists, layouts and flat timing
 r13-own-checks:
 	$(MAKE) own-checks OWN_STAGE=6_final OWN_PATH=$(R13_PATH) OWN_TOP=$(R13_TOP) \
 		FLAT_RESULTS=$(R13_FLAT) OWN_CHECKS=$(R13)/own_checks
 	$(MAKE) r13-spares
+	$(MAKE) r13-spares-selftest
 	$(MAKE) r13-patch-selftest
 
 # Time release 1.3's outputs at the chip's load
