@@ -19,6 +19,7 @@ include flow/release_1_1.mk
 include flow/spares.mk
 include flow/release_1_2.mk
 include flow/release_1_3.mk
+include flow/release_1_3_tests.mk
 include flow/eco.mk
 
 # Run the testbench and the model checks

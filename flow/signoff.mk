@@ -149,7 +149,8 @@ signoff:
 	$(MAKE) r13-flat || echo "release 1.3 flat timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r13-port-load || echo "release 1.3 port load timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r13-own-checks || echo "release 1.3 own checks failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-tests || echo "release 1.3 testbench runs failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-tests R13T_NEW_NETLISTS=1 || echo "release 1.3 testbench runs failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-cross-judge-selftest || echo "release 1.3 cross-run judge self-test failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo "release 1.3 hand-off views failed" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff)
 
