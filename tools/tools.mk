@@ -21,6 +21,11 @@ layout_strict = LAYOUT_SCRIPT=$(1) laypnr --no-guess -no_init -no_splash -thread
 	-exit tools/strict_check.tcl > /dev/null 2>&1 \
 	|| { tail -30 $(2); exit 1; }; grep -E '$(LAYOUT_PROGRESS)' $(2) || true
 
+# Route session of the metal-only ECO, with the router's options for it: $(call layout_metal_eco,script,log)
+layout_metal_eco = LAYOUT_SCRIPT=$(1) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) \
+	-exit tools/metal_eco_options.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(2); exit 1; }; grep -E '$(LAYOUT_PROGRESS)' $(2) || true
+
 # Equivalence of a netlist with its RTL: $(call equivalence,options)
 equivalence = python3 tools/equiv.py --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(1)
 
