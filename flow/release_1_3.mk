@@ -75,40 +75,31 @@ R13_PATH := $(R13)/dpd_path
 R13_TOP := $(R13)/dpd_top
 R13_FLAT := $(R13)/flat
 
-$(R13_PATH)/6_final.odb: LAYOUT_THREADS = 4
-$(R13_PATH)/6_final.odb: $(R13_PATH_PATCH) $(R12_PATH)/6_final.odb $(METAL_ECO_FILES)
+METAL_ECO_FILES := flow/metal_eco.mk flow/common/metal_eco.tcl flow/dpd_path/metal_eco.tcl flow/dpd_top/metal_eco.tcl \
+	flow/common/stage.tcl flow/common/eco.tcl scripts/compare_routing.py tools/metal_eco_options.tcl
+
+# The stage also streams the GDS and copies the SRAM views and view constraints
+$(R13_PATH)/6_final.odb: LAYOUT_THREADS = $(METAL_ECO_THREADS)
+$(R13_PATH)/6_final.odb: $(R13_PATH_PATCH) $(R12_PATH)/6_final.odb $(R12_PATH)/6_final.def $(METAL_ECO_FILES)
 	$(call metal_eco,dpd_path,$(R12_PATH),$(R13_PATH_PATCH),$(R13_PATH))
 
-$(R13_PATH)/6_final.def $(R13_PATH)/6_final.v $(R13_PATH)/6_final.spef: $(R13_PATH)/6_final.odb
+$(R13_PATH)/6_final.def $(R13_PATH)/6_final.v $(R13_PATH)/6_final.spef $(R13_PATH)/6_final.gds: $(R13_PATH)/6_final.odb
 
-$(R13_PATH)/6_final.gds: $(R13_PATH)/6_final.odb flow/common/stream_gds.py
-	$(call stream_path,$(R13_PATH)/6_final.def,$@)
-
-$(R13_PATH)/views/$(PATH_SRAM)_%.lib: $(R12_PATH)/views/$(PATH_SRAM)_%.lib
-	mkdir -p $(@D)
-	cp $< $@
-
-$(R13_PATH)/views/dpd_path_views.sdc: $(R12_PATH)/views/dpd_path_views.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-R13_SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(R13_PATH)/views/$(PATH_SRAM)_$(corner).lib)
-$(R13_PATH)/views/dpd_path_%.lib: $(R13_PATH)/6_final.odb flow/dpd_path/views.tcl $(R13_PATH)/views/dpd_path_views.sdc $(R13_SRAM_LIBS)
+$(R13_PATH)/views/dpd_path_%.lib: $(R13_PATH)/6_final.odb flow/dpd_path/views.tcl
 	PATH_RESULTS=$(R13_PATH) VIEW_CORNER=$* $(call layout,flow/dpd_path/views.tcl,$(R13_PATH)/views/dpd_path_$*.log)
 
 $(R13_PATH)/views/dpd_path.lef: $(R13_PATH)/views/dpd_path_slow.lib
 
 R13_PATH_VIEWS := $(foreach corner,slow typ fast,$(R13_PATH)/views/dpd_path_$(corner).lib) $(R13_PATH)/views/dpd_path.lef
 
-# Rewire release 1.2's routed top in metal, and stream it with release 1.3's partition
-$(R13_TOP)/6_final.odb: LAYOUT_THREADS = 4
-$(R13_TOP)/6_final.odb: $(R13_TOP_PATCH) $(R12_TOP)/6_final.odb $(METAL_ECO_FILES)
+# Rewire release 1.2's routed top in metal, streamed with release 1.3's partition
+$(R13_TOP)/6_final.odb: LAYOUT_THREADS = $(METAL_ECO_THREADS)
+$(R13_TOP)/6_final.odb: METAL_ECO_PARTITION = $(R13_PATH)
+$(R13_TOP)/6_final.odb: $(R13_TOP_PATCH) $(R12_TOP)/6_final.odb $(R12_TOP)/6_final.def $(R13_PATH_VIEWS) $(R13_PATH)/6_final.gds \
+		$(METAL_ECO_FILES) flow/dpd_top/stream_gds.py
 	$(call metal_eco,dpd_top,$(R12_TOP),$(R13_TOP_PATCH),$(R13_TOP))
 
-$(R13_TOP)/6_final.def $(R13_TOP)/6_final.v $(R13_TOP)/6_final.spef: $(R13_TOP)/6_final.odb
-
-$(R13_TOP)/6_final.gds: $(R13_TOP)/6_final.odb $(R13_PATH)/6_final.gds $(R13_PATH)/views/dpd_path.lef flow/dpd_top/stream_gds.py
-	$(call stream_top,$(R13_TOP)/6_final.def,$(R13_PATH)/views/dpd_path.lef,$(R13_PATH)/6_final.gds,$@)
+$(R13_TOP)/6_final.def $(R13_TOP)/6_final.v $(R13_TOP)/6_final.spef $(R13_TOP)/6_final.gds: $(R13_TOP)/6_final.odb
 
 .PHONY: r13-designs r13-path r13-top r13-layout r13-flat r13-decks r13-spares r13-spares-selftest r13-own-checks r13-port-load \
 	r13-pictures handoff-release-1.2

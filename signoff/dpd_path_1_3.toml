@@ -12,11 +12,15 @@ top = "dpd_path_tb"
 files = ["build/release_1_3/tree/tb/dpd_ref_pkg.sv", "build/release_1_3/tree/tb/dpd_path_tb.sv"]
 plusargs = ["+test=partition +seed=1"]
 
+# The layers listed are held unchanged. The stage keeps the wires of the
+# tapped nets, and the router keeps a net's wire only where the top layer
+# covers it, so nets that already run on Metal4 and Metal5 take their new
+# branches up to Metal5.
 [frozen]
 start = "build/release_1_2/dpd_path/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "the clip flag is made of spare cells joined by new wires on the lower layers; no cell is added, removed, resized or moved"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the clip flag is made of spare cells and wired in Metal1 to Metal5 alone; no cell is added, removed, resized or moved, and the top metals stay as they were"
 
 [[goal]]
 figure = "cells_added"
@@ -34,6 +38,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The stage touches 27 nets: the new nets, the nets that the new logic taps,
+# and the spares' tie nets that lose loads. It routes no other net.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 27

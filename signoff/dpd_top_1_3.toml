@@ -14,11 +14,15 @@ gds = "build/release_1_3/dpd_path/6_final.gds"
 lib = { slow = "build/release_1_3/dpd_path/views/dpd_path_slow.lib", typical = "build/release_1_3/dpd_path/views/dpd_path_typ.lib", fast = "build/release_1_3/dpd_path/views/dpd_path_fast.lib" }
 report = "build/signoff/dpd_path_1_3/report.json"
 
+# The layers listed are held unchanged. The stage keeps the wires of the
+# tapped nets, and the router keeps a net's wire only where the top layer
+# covers it, so nets that already run on Metal4 and Metal5 take their new
+# branches up to Metal5.
 [frozen]
 start = "build/release_1_2/dpd_top/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "the malformed-beat flag is made of spare cells joined by new wires on the lower layers; no cell is added, removed, resized or moved"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the malformed-beat flag is made of spare cells and wired in Metal1 to Metal5 alone; no cell is added, removed, resized or moved, and the top metals stay as they were"
 
 [[goal]]
 figure = "cells_added"
@@ -36,6 +40,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The stage touches 22 nets: the new nets, the nets that the new logic taps,
+# and the spares' tie nets that lose loads. It routes no other net.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 22
