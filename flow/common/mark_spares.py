@@ -110,8 +110,8 @@ for cluster, (x0, y0, x1, y1) in sorted(clusters.items()):
 if used or new_nets:
     if len(used_places) != len(used) or not wires:
         raise RuntimeError(f"mark_spares: {len(used_places)} of {len(used)} spares in use and {len(wires)} new wires found in {layout}")
-    wire_pen = pya.QPen(pya.QColor(0, 255, 255))
-    wire_pen.setWidth(2)
+    wire_pen = pya.QPen(pya.QColor(255, 255, 255))
+    wire_pen.setWidth(3)
     painter.setPen(wire_pen)
     for points in wires:
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
