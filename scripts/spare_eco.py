@@ -33,6 +33,45 @@ def def_name(name):
 
 # Comparison
 
+BUS_BIT = re.compile(r"(.+)\[(\d+)\]")
+
+
+def corner_values(design, patterns):
+    """Give the bits of each bus, ports and registers alike, values near powers of two in half the patterns.
+
+    Random values almost never meet a compare's edge, such as a sum of exactly
+    -32768 against a limit of -32767, and a net that differs from another only
+    there would pass for equal. Here each bus takes, in every other pattern,
+    plus or minus a power of two with a small random offset.
+    """
+    buses = {}
+    for port in design.inputs:
+        found = BUS_BIT.fullmatch(port)
+        if found:
+            buses.setdefault(("port", found.group(1)), {})[int(found.group(2))] = f"port {port}"
+    for name in design.registers:
+        found = BUS_BIT.fullmatch(re.sub(r"\$.*$", "", name))
+        if found:
+            buses.setdefault(("register", found.group(1)), {})[int(found.group(2))] = f"pin {name} Q"
+    values = {}
+    for key in sorted(buses):
+        bits = buses[key]
+        width = max(bits) + 1
+        if width < 4 or len(bits) < width // 2:
+            continue
+        words = []
+        for _ in range(patterns):
+            if random.random() < 0.5:
+                words.append(random.getrandbits(width))
+            else:
+                power = random.randrange(width)
+                offset = random.randint(-(1 << (power // 3)), 1 << (power // 3))
+                words.append(((-1 if random.random() < 0.5 else 1) * (1 << power) + offset) % (1 << width))
+        for index, cut in bits.items():
+            values[cut] = sum(((word >> index) & 1) << pattern for pattern, word in enumerate(words))
+    return values
+
+
 def simulate(new, old, patterns, seed, ignored):
     """Simulate both designs from shared cut-point values.
 
@@ -42,6 +81,7 @@ def simulate(new, old, patterns, seed, ignored):
     random.seed(seed)
     mask = (1 << patterns) - 1
     values = {f"port {port}": random.getrandbits(patterns) for port in sorted(set(new.inputs) | set(old.inputs))}
+    values.update(corner_values(new, patterns))
     new_level = new.evaluate(values, mask)
     old_level = old.evaluate(values, mask)
 

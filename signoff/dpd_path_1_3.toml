@@ -38,8 +38,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The stage touches 27 nets: the new nets, the nets that the new logic taps,
+# The stage touches 26 nets: the new nets, the nets that the new logic taps,
 # and the spares' tie nets that lose loads. It routes no other net.
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 26
