@@ -12,7 +12,10 @@ SPARE_LIMITS = --lib $(PATH_CELL_LIB) --mix $(SPARE_MIX) --share $(SPARE_SHARE) 
 check_spares = python3 scripts/check_spares.py --level $(1) --def $(2) --lef $(SPARE_LEFS) $(3) $(SPARE_LIMITS)
 
 # Check them after a metal-only change: $(call check_spares_in_use,level,DEF,extra LEFs,frozen DEF)
-check_spares_in_use = $(call check_spares,$(1),$(2),$(3)) --in-use --frozen $(4)
+# Each cluster that the change draws on leaves a gap in the grid, so the reach
+# to the complete free clusters is held to the specification's wider limit.
+SPARE_ECO_MAX_DISTANCE := 300
+check_spares_in_use = $(call check_spares,$(1),$(2),$(3)) --in-use --frozen $(4) --max-distance $(SPARE_ECO_MAX_DISTANCE)
 
 .PHONY: spares-selftest
 
