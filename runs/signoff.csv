@@ -37,6 +37,25 @@ dpd_path_1_2,setup_slack_ns,0.598082
 dpd_path_1_2,synth_cells,18864
 dpd_path_1_2,timed_endpoints,11588
 dpd_path_1_2,wire_length_um,971502
+dpd_path_1_3,bench_bus_latency_cycles,2
+dpd_path_1_3,bench_bus_throughput_pct,100
+dpd_path_1_3,bench_coef_load_cycles,1024
+dpd_path_1_3,bench_path_throughput_pct,100
+dpd_path_1_3,bench_sample_latency_cycles,26
+dpd_path_1_3,bench_window_end_ns,23613.4
+dpd_path_1_3,bench_window_start_ns,8417.52
+dpd_path_1_3,cell_area_um2,365431
+dpd_path_1_3,core_area_um2,767168
+dpd_path_1_3,die_area_um2,963838
+dpd_path_1_3,excepted_endpoints,0
+dpd_path_1_3,exceptions,4
+dpd_path_1_3,hold_slack_ns,0.106112
+dpd_path_1_3,period_ns,7.519
+dpd_path_1_3,power_mw,23.8915
+dpd_path_1_3,setup_slack_ns,0.463706
+dpd_path_1_3,synth_cells,18962
+dpd_path_1_3,timed_endpoints,11592
+dpd_path_1_3,wire_length_um,973459
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -96,6 +115,26 @@ dpd_top_1_2,setup_slack_ns,1.82007
 dpd_top_1_2,synth_cells,4536
 dpd_top_1_2,timed_endpoints,16479
 dpd_top_1_2,wire_length_um,1.65075e+06
+dpd_top_1_3,bench_bus_latency_cycles,2
+dpd_top_1_3,bench_bus_throughput_pct,100
+dpd_top_1_3,bench_coef_load_cycles,1024
+dpd_top_1_3,bench_path_throughput_pct,100
+dpd_top_1_3,bench_sample_latency_cycles,26
+dpd_top_1_3,bench_window_end_ns,23613.4
+dpd_top_1_3,bench_window_start_ns,8417.52
+dpd_top_1_3,cell_area_um2,271734
+dpd_top_1_3,core_area_um2,988986
+dpd_top_1_3,die_area_um2,5.20029e+06
+dpd_top_1_3,excepted_endpoints,724
+dpd_top_1_3,exceptions,6
+dpd_top_1_3,hold_slack_ns,0.038428
+dpd_top_1_3,max_delays_ns,47.519
+dpd_top_1_3,period_ns,7.519
+dpd_top_1_3,power_mw,114.446
+dpd_top_1_3,setup_slack_ns,1.69986
+dpd_top_1_3,synth_cells,4531
+dpd_top_1_3,timed_endpoints,16483
+dpd_top_1_3,wire_length_um,1.65245e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024
