@@ -410,6 +410,74 @@ net, and on a tie net with more than 8 loads. The spares and their ties add
 52.6% in release 1.1 to 53.3% in release 1.2 (target 53%, 3 points either
 way).
 
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the clip flag of each path and the top's malformed-beat
+flag (see the interface document, Status flags) by rewiring release 1.2's
+routed layouts. No cell is added, removed, resized or moved at either level:
+spare cells are connected, and only the nets that they touch are routed.
+
+The patch of each level is found from netlists. ``scripts/spare_eco.py``
+synthesizes nothing itself. It simulates the synthesized netlist of the
+patched RTL against release 1.2's routed netlist on 8,192 patterns from the
+same register and port values, and finds the registers whose next state
+differs (``u_memory.rb_data[12]`` in the partition, the read header's bit 24
+of the decoder's first stage at the top) and the new registers (the two
+flags). Half the patterns give each bus a value near a power of two, since
+random values almost never meet a compare's edge. The new logic is then
+written over nets that the routed design already has. Each cofactor of a
+target on the new flag is looked for as a function of at most three routed
+nets, and where none is found the new netlist's gates are copied, taken
+apart into the terms of their functions, down to terms that a routed net
+carries. The result is mapped by synthesis onto the spare types alone
+(``tools/spare_map.tcl``), each gate takes the nearest free spare of its
+type, and each new register takes a spare flop, whose ``RESET_B`` moves from
+its tie to the nearest net that carries the registers' reset. Its clock,
+scan input and scan enable stay. The script applies the patch to the routed
+netlist and simulates it against the new one again, and stops on any
+difference. Sign-off's equivalence check against the resynthesized RTL is
+the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Spares taken into use
+     - 10: 1 NAND2, 1 NOR2, 3 INV, 1 AOI21, 3 OAI21, 1 flop
+     - 10: 2 NAND2, 1 NOR2, 3 INV, 2 AOI21, 1 OAI21, 1 flop
+   * - Clusters drawn on
+     - c03, c04, c09
+     - c03, c10
+   * - New nets, pins reconnected
+     - 9, 31
+     - 9, 30
+   * - Nets rerouted (new, tapped, and tie nets that lost loads)
+     - 26
+     - 22
+   * - Layers changed
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - Spares still free, complete free clusters
+     - 302, 21 of 24
+     - 172, 12 of 14
+   * - Greatest distance from a register to a complete free cluster (300 um)
+     - 272.2 um
+     - 294.4 um
+
+The layout stage (``flow/common/metal_eco.tcl``) routes the touched nets
+alone, with every other net held as special wiring, and keeps the existing
+wires of the nets that the patch taps. The router keeps a net's wire only
+where the top routing layer covers it, and three of the tapped nets of each
+level, the flag's reset net among them, already run on Metal5, so the stage
+routes up to Metal5. TopMetal1, TopMetal2 and their vias are held unchanged, as are the
+base layers, the placement, the clock tree, the ports, pins and outline. Each
+cluster drawn on leaves a gap in the spare grid, so after a change the
+reach to the complete free clusters is held to 300 um instead of the 200 um
+of the layout as built.
+
 RTL freeze
 ----------
 

@@ -177,9 +177,11 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
     fail "cannot read $annotation_file"
 }
 # An output on no net, such as a spare cell's, has no wire to extract, so it
-# is counted apart.
+# is counted apart, as is a driver whose net has no load left after a
+# metal-only change.
 set bare [dict create top 0 partition 0]
 set open_outputs 0
+set unloaded 0
 foreach name [split [string trim $unannotated_list] \n] {
     set name [string trim $name]
     if {$name eq ""} {
@@ -189,8 +191,14 @@ foreach name [split [string trim $unannotated_list] \n] {
     if {![llength $pin]} {
         fail "cannot find the driver $name of $annotation_file"
     }
-    if {![llength [get_nets -quiet -of_objects $pin]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
         incr open_outputs
+        continue
+    }
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            && ![llength [get_ports -quiet -of_objects $net]]} {
+        incr unloaded
         continue
     }
     dict incr bare [expr {[regexp {^u_path_[ab][12]/} $name] ? "partition" : "top"}]
@@ -198,8 +206,8 @@ foreach name [split [string trim $unannotated_list] \n] {
 if {[llength [split [string trim $unannotated_list] \n]] != $unannotated_count && $unannotated_count > 0} {
     fail "$annotation_file lists another number of drivers than it counts"
 }
-set unannotated_count [expr {$unannotated_count - $open_outputs}]
-puts "flat timing: drivers without parasitics: [dict get $bare top] in the top, [dict get $bare partition] in the partitions, $partial_count in part, and $open_outputs outputs on no net"
+set unannotated_count [expr {$unannotated_count - $open_outputs - $unloaded}]
+puts "flat timing: drivers without parasitics: [dict get $bare top] in the top, [dict get $bare partition] in the partitions, $partial_count in part, $open_outputs outputs on no net and $unloaded drivers of nets with no load"
 foreach {level spef} [list top $top_spef partition $path_spef] {
     if {$spef ne "none" && [dict get $bare $level] > 0} {
         fail "[dict get $bare $level] $level drivers have no parasitics from $spef (see $annotation_file)"

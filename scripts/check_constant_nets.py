@@ -46,11 +46,14 @@ def check(path, top):
     total = 0
     widest = 0
     open_gates = 0
+    emptied = 0
     for net, instance in sorted(tie_nets.items()):
         net_loads = loads.get(net, [])
         total += len(net_loads)
         widest = max(widest, len(net_loads))
-        if not net_loads:
+        if not net_loads and SPARE_TIE.match(instance):
+            emptied += 1
+        elif not net_loads:
             print(f"FAIL tie cell {instance} drives nothing")
             passed = False
         if len(net_loads) > MAX_FANOUT:
@@ -79,8 +82,13 @@ def check(path, top):
     ports = [net for net in tie_nets if net in module.ports]
     print(f"  {top}: {len(tie_nets)} tie cells, {total} loads, at most {widest} a tie cell, "
           f"{len(ports)} driving ports; {len(repeaters)} repeaters on constant nets, {ends} end loads, "
-          f"{open_gates} of them buffers or inverters with open outputs")
+          f"{open_gates} of them buffers or inverters with open outputs; "
+          f"{emptied} spare tie cells left with no load by a metal-only change")
     return passed
+
+
+# A spare cluster's tie cell stays in place when a change takes all its loads
+SPARE_TIE = re.compile(r"spare_c\d+_tie(lo|hi)_\d+$")
 
 
 def spoil(path, work):
