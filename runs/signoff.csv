@@ -82,7 +82,7 @@ dpd_top,bench_path_throughput_pct,100
 dpd_top,bench_sample_latency_cycles,26
 dpd_top,bench_window_end_ns,23613.4
 dpd_top,bench_window_start_ns,8417.52
-dpd_top,cell_area_um2,266969
+dpd_top,cell_area_um2,269700
 dpd_top,core_area_um2,988986
 dpd_top,die_area_um2,5.20029e+06
 dpd_top,excepted_endpoints,722
@@ -90,11 +90,11 @@ dpd_top,exceptions,6
 dpd_top,hold_slack_ns,0.046006
 dpd_top,max_delays_ns,47.519
 dpd_top,period_ns,7.519
-dpd_top,power_mw,112.723
+dpd_top,power_mw,111.608
 dpd_top,setup_slack_ns,2.0429
 dpd_top,synth_cells,4536
-dpd_top,timed_endpoints,16421
-dpd_top,wire_length_um,1.66511e+06
+dpd_top,timed_endpoints,16423
+dpd_top,wire_length_um,1.64908e+06
 dpd_top_1_2,bench_bus_latency_cycles,2
 dpd_top_1_2,bench_bus_throughput_pct,100
 dpd_top_1_2,bench_coef_load_cycles,1024
