@@ -24,3 +24,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,2026-12-24,both,release 1.2 with spare cells (first build),676e7da,0.782,0.000,0.027,0,0,365431,dpd_path_1_2 and dpd_top_1_2 SIGNOFF PASS (--record); spares 312 (1.41%) and 182 (1.87%); register to cluster at most 127.7 and 167.5 um; partition setup +0.598 hold +0.106; top setup +1.820 hold +0.038; utilization 53.3%; strict antenna and density pass
 024,2026-12-24,both,releases 1.0 and 1.1 (make signoff-releases from a clean checkout),676e7da,0.643,0.000,0.043,0,0,357974,make signoff-releases PASS in 93.3 min beside run 025; dpd_path dpd_top dpd_path_eco dpd_top_eco SIGNOFF PASS; layouts of both releases byte-identical to run 022
 025,2026-12-24,both,release 1.2 (make signoff from a clean checkout),676e7da,0.782,0.000,0.027,0,0,365431,make signoff PASS in 50.4 min; dpd_path_1_2 and dpd_top_1_2 SIGNOFF PASS; spare check PASS 1.41% / 1.87% at 127.7 / 167.5 um; layouts byte-identical to run 023; both configurations also PASS with --release; CI passed in 955 s
+026,2026-12-24,both,release 1.3 status flags as a metal-only ECO (make signoff from a clean checkout),56e4f54,0.782,0.000,0.027,0,0,365431,make signoff PASS in 58.4 min; dpd_path_1_3 and dpd_top_1_3 SIGNOFF PASS with frozen 0 cells added/removed/resized/moved and 26/22 nets rerouted; partition setup +0.464 hold +0.106; top setup +1.700 hold +0.038; 10 spares in use at each level; free-cluster reach 272.2/294.4 um; release 1.2 layouts byte-identical to run 027's; CI passed in 1405 s
+027,2026-12-24,both,releases 1.0 1.1 and 1.2 (make signoff-releases from a clean checkout),56e4f54,0.643,0.000,0.043,0,0,357974,make signoff-releases PASS in 100.6 min beside run 026; dpd_path dpd_top dpd_path_eco dpd_top_eco dpd_path_1_2 dpd_top_1_2 SIGNOFF PASS; sign-off figures equal their recorded rows except dpd_top's stale rows (recorded again); earlier builds gone so no byte comparison with runs 022 to 025
