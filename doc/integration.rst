@@ -5,12 +5,16 @@ Krazen-DPD is delivered as one hardened top level, ``dpd_top``, that holds
 four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
-They describe release 1.2, which is release 1.1's design laid out again
-with spare cells at both levels (Spare cells, below). Its ports, pins,
-outline and function are those of release 1.1, which differs from release
-1.0 only in the output clamp. Figures named by run 023 are release 1.2's.
-Figures named by run 018 were measured on release 1.0, whose top layout
-release 1.1 reused unchanged, and hold for releases 1.0 and 1.1.
+They describe release 1.3, which adds two status flags to the readback
+(Readback status flags, below) by rewiring spare cells of release 1.2's
+layouts in metal. Release 1.2 is release 1.1's design laid out again with
+spare cells at both levels (Spare cells, below). The ports, pins, outline,
+grid and cells of release 1.3 are release 1.2's, and its function is release
+1.1's with the flags; release 1.1 differs from release 1.0 only in the
+output clamp. Figures named by run 026 are release 1.3's, and those named by
+run 023 release 1.2's. Figures named by run 018 were measured on release
+1.0, whose top layout release 1.1 reused unchanged, and hold for releases
+1.0 and 1.1.
 
 Clock and resets
 ----------------
@@ -90,8 +94,22 @@ and the register beyond buffering.
 
 In a sample beat, every 16-bit I and Q value on ``dac_data`` is clamped to
 [-32767, 32767], so it never carries -32768 and you can negate or conjugate
-the sample without a check. Release 1.0 clamped to [-32768, 32767]; nothing else at
-the ports differs between the releases.
+the sample without a check. Release 1.0 clamped to [-32768, 32767].
+
+Readback status flags
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, two bits of a readback beat on ``dac_data`` carry
+status flags (the interface document, Status flags). Bit ``[12]`` of a
+threshold readback is the path's clip flag: some valid output sample of
+that path was limited to [-32767, 32767] since the path's previous
+threshold read. Header bit ``[120]`` of every readback beat is the
+malformed-beat flag: the configuration decoder dropped a malformed beat
+since the previous readback. Each read clears the flag that it returns.
+Release 1.2 and earlier returned 0 in bit ``[12]`` and the received bit
+``[120]`` of the read beat, so software that set bit ``[120]`` of a read
+to tag it must not rely on it from release 1.3 on. Nothing else at the
+ports differs between the releases.
 
 Drive and load
 ~~~~~~~~~~~~~~
@@ -156,7 +174,7 @@ The slowest transition is that of ``dac_data[9]``.
 
 The figures come from the release 1.2 layout (run 023): the top's netlist
 and parasitics from its sign-off run and the partition's views from the same
-build. Release 1.1 (run 020) gave 0.27 ns more setup slack at ``dac_*`` and
+build. Release 1.3 (run 026) is within 0.4 ps of every figure. Release 1.1 (run 020) gave 0.27 ns more setup slack at ``dac_*`` and
 up to 0.15 ns more at the other groups, from its other placement of the
 output alignment and the slices. You can time another layout in the same way with
 ``make port-load``, which writes ``build/port_load/port_load.tsv`` and prints
@@ -362,7 +380,7 @@ minimum. The rows of both levels are full of filler cells, so Activ can be
 added only in the channels, the spine's margins and the 30.24 um margin at
 the die edge. Most of the lowest windows lie in the east half of the die, over the
 spine and the partitions beside it. The timing views and parasitics hold no
-fill: the slack of run 023 (setup +0.60 ns in the partitions and +1.82 ns in
+fill: the slack of run 026 (setup +0.46 ns in the partitions and +1.70 ns in
 the top, hold +0.03 ns flat) is the room that the fill's coupling may take.
 
 Spare cells
@@ -381,18 +399,29 @@ partition and 865 or 866 in the top. Your LVS and timing see them as
 ordinary cells. The specification (Spare cells) gives the placement and the
 figures.
 
+Release 1.3 took 10 spares of each partition and 10 of the top into use for
+its status flags (the specification, Metal-only ECO of release 1.3): in the
+partition from clusters ``spare_c03``, ``spare_c04`` and ``spare_c09``, with
+``spare_c09_sdfrbpq_1`` as the clip flag's register, and at the top from
+``spare_c03`` and ``spare_c10``, with ``spare_c10_sdfrbpq_0`` as the
+malformed-beat flag's register. Those two flops keep their names, clock and
+scan connections; their ``RESET_B`` now takes the design's reset in place
+of a tie. The cells left free (302 in each partition, 172 at the top) are
+still tied as before.
+
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the views of release 1.2:
+``make handoff`` collects in ``build/handoff`` the views of release 1.3:
 the views of ``dpd_top`` that you integrate, the views of ``dpd_path`` and
-the flat timing reports. ``make handoff-release-1.1`` and ``make
-handoff-release-1.0`` collect the same sets of the older releases in
+the flat timing reports. ``make handoff-release-1.2``, ``make
+handoff-release-1.1`` and ``make handoff-release-1.0`` collect the same sets
+of the older releases in ``build/handoff_release_1_2``,
 ``build/handoff_release_1_1`` and ``build/handoff_release_1_0``; each
 README.txt names its release in its title line. It takes
 both levels as they are routed and never starts their layout, so you must
 route the top, write the partition's views and run the flat timing first
-(``make r12-layout``, the sign-off runs and ``make r12-flat``, or ``make signoff``). A routed file
+(``make r13-layout``, the sign-off runs and ``make r13-flat``, or ``make signoff``). A routed file
 or flat report that is missing or empty stops it with the file's name. The
 target then writes the top's abstract, timing views and resolved constraints,
 resolves the partition's constraints, copies the rest, and reads each resolved

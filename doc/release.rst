@@ -1,6 +1,157 @@
 Krazen-DPD releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 adds two status flags to release 1.2 (the interface document,
+Status flags): a sticky clip flag in each path, returned in bit ``[12]`` of
+every threshold readback of the path and cleared by that read, and a sticky
+malformed-beat flag at the top, returned in header bit ``[120]`` of the next
+readback beat in place of the received bit and cleared by it. Ports,
+latency, throughput, configuration and every other readback bit are
+release 1.2's.
+
+The change is a metal-only ECO on release 1.2's routed layouts of both
+levels: spare cells of release 1.2 are wired in, and no cell is added,
+removed, resized or moved. The RTL change is ``eco/rtl_1_3.patch`` and every
+test change (reference model, vector cases, both testbenches) is
+``eco/tests_1_3.patch``; ``make`` applies them after release 1.1's patches to
+copies of the sources in ``build/release_1_3``. The specification (Metal-only
+ECO of release 1.3) describes how the patch is found and routed, and
+``flow/README.rst`` (Metal-only ECO) the layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - Sign-off, partition and top (``signoff/dpd_path_1_3.toml``,
+       ``signoff/dpd_top_1_3.toml``)
+     - SIGNOFF PASS at both levels, in func and shift at every corner, each
+       with ``[frozen]`` on release 1.2's routed DEF of its level
+   * - Frozen figures, partition
+     - 0 cells added, removed, resized or moved; base layers, placement,
+       clock tree, ports, pins, pin order, outline, TopMetal1, TopMetal2 and
+       their vias unchanged; 26 nets rerouted (goal at most 26)
+   * - Frozen figures, top
+     - The same, with 22 nets rerouted (goal at most 22)
+   * - Spares taken into use, partition
+     - 10 of 312: 1 NAND2, 1 NOR2, 3 inverters, 1 AOI21, 3 OAI21 and 1 flop,
+       from clusters c03, c04 and c09; 302 free, 21 of 24 clusters complete
+   * - Spares taken into use, top
+     - 10 of 182: 2 NAND2, 1 NOR2, 3 inverters, 2 AOI21, 1 OAI21 and 1 flop,
+       from clusters c03 and c10; 172 free, 12 of 14 clusters complete
+   * - Register to nearest complete free cluster, partition and top
+     - 272.2 um and 294.4 um (at most 300 um after a change; release 1.2:
+       127.7 and 167.5 um to any cluster)
+   * - Layers changed, both levels
+     - Metal1 to Metal5 and Via1 to Via4
+   * - Setup at slow, hold at fast, partition
+     - +0.464 ns, +0.106 ns (release 1.2: +0.598, +0.106 ns)
+   * - Setup at slow, hold at fast, top
+     - +1.700 ns, +0.038 ns (release 1.2: +1.820, +0.038 ns)
+   * - Flat setup at slow, hold at fast, four contexts
+     - +0.782 ns, +0.027 ns (release 1.2: the same)
+   * - Power on the workload, typical corner, partition and top
+     - 23.89 mW and 114.45 mW (release 1.2: 23.89 and 114.42 mW)
+   * - Testbench of release 1.3 on release 1.3's RTL and final netlists
+     - 41 model checks and every run pass; sign-off's gate simulation runs
+       the bench on the final netlists of both levels
+   * - Testbench of release 1.3 on release 1.2's netlists
+     - fails in 7 of 11 runs: 69 mismatches in readback bit ``[12]`` and
+       29 in bit ``[120]``, and nothing else
+   * - Testbench of release 1.2 on release 1.3's netlists
+     - fails in 6 of 10 runs: 42 mismatches in bit ``[12]``, 19 in bit
+       ``[120]``, and 10 of the partition bench's ``scan_out`` check, which
+       release 1.2's bench makes on the stitched netlist too
+
+The figures come from run 026 (``runs/026-release-1-3.rst``): ``make
+signoff`` from an empty build folder in a clean checkout of commit
+56e4f54. Release 1.3's sign-off stands at that commit. ``make
+signoff-releases`` passed beside it from another clean checkout of the same
+commit (run 027).
+
+The partition lost 0.134 ns of setup slack on its worst path, from ``rst_n``
+through the reset buffer chain to ``u_memory.g_tap[0].read_enable``: the
+clip flag's ``RESET_B`` is joined to the chain's net at ``rebuffer2821``, the
+nearest net that carries the reset, 196 um away, and that net's load rose to
+96.7 fF. The top's worst path ends at a partition's ``rst_n``, whose setup
+time in the partition's slow timing view rose by 0.120 ns for the same
+reason, and the top lost those 0.120 ns.
+
+Deliverables of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has the deliverables of release 1.2, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - RTL and test patches of release 1.3
+     - ``eco/rtl_1_3.patch``, ``eco/tests_1_3.patch``
+     - ``make r13-trees`` applies them in ``build/release_1_3``
+   * - Spare patch script, its mapping onto the spare types and its
+       self-test
+     - ``scripts/spare_eco.py``, ``tools/spare_map.tcl``
+     - ``make r13-patches``, ``make r13-patch-selftest``
+   * - Metal-only ECO stage and its routing comparison
+     - ``flow/common/metal_eco.tcl``, ``flow/metal_eco.mk``,
+       ``scripts/compare_routing.py``
+     - ``make r13-path``, ``make r13-top``
+   * - Spare check of the spares in use and its self-test
+     - ``scripts/check_spares.py``, ``flow/spares.mk``
+     - ``make r13-spares``, ``make r13-spares-selftest``
+   * - Sign-off configurations of release 1.3
+     - ``signoff/dpd_path_1_3.toml``, ``signoff/dpd_top_1_3.toml``
+     - ``make signoff``
+   * - Testbench runs and cross-runs
+     - ``flow/release_1_3_tests.mk``, ``scripts/flag_cross.py``
+     - ``make r13-tests``
+   * - Hand-off views of release 1.3
+     - ``build/handoff``
+     - ``make handoff``, also run by ``make signoff``
+   * - Hand-off views of release 1.2
+     - ``build/handoff_release_1_2``
+     - ``make handoff-release-1.2``, also run by ``make signoff-releases``
+   * - Pictures with the spares in use and their new wires
+     - ``doc/images/dpd_path_eco.png``, ``doc/images/dpd_top_eco.png``
+     - ``make r13-pictures``
+
+Releases 1.0, 1.1 and 1.2 still build from the same files: ``make
+signoff-releases`` rebuilds and signs off all three.
+
+Known limitations of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.2, 1.1 and 1.0 below hold for release 1.3 too, and these
+are added.
+
+- The ECO's wires run up to Metal5 at both levels, not only in the lower
+  metals. The stage keeps the wires of the nets that the patch taps, and the
+  router keeps a net's wire only where the top routing layer covers it;
+  three tapped nets of each level, the flag's reset net among them, already
+  run on Metal5. Only TopMetal1, TopMetal2 and their vias could be held.
+- The sign-off configurations name the held layers in ``[frozen] layers``
+  (TopVia1, TopMetal1, TopVia2, TopMetal2), since the sign-off command
+  compares the layers listed there with the start. The layers that the ECO
+  changes are listed in the specification and in run 026's routing
+  comparison.
+- Spares were taken up to 360 um from the nets that they join, so a few new
+  wires are long. The reach from a register to a complete free cluster is
+  now up to 294.4 um; a second fix in the top's spine or the partition's
+  corners would draw on clusters further away.
+- The patch script finds changed and new registers by simulating both
+  netlists on 8,192 patterns, half of them with bus values near powers of
+  two. The proof that nothing else changed is sign-off's equivalence check
+  against the resynthesized patched RTL, which passes at both levels.
+- Release 1.2's partition bench, run on release 1.3's stitched netlists,
+  fails its ``scan_out`` check, which release 1.3's bench leaves out on
+  netlists; the release 1.2 bench was written for the RTL.
+
 Release 1.2
 -----------
 

@@ -467,6 +467,10 @@ the proof.
      - 272.2 um
      - 294.4 um
 
+The figures are those of run 026, from the patch script's tables, the
+stage's routing comparison and ``scripts/check_spares.py`` (``make
+r13-spares``); the run's record lists the tables.
+
 The layout stage (``flow/common/metal_eco.tcl``) routes the touched nets
 alone, with every other net held as special wiring, and keeps the existing
 wires of the nets that the patch taps. The router keeps a net's wire only
