@@ -9,6 +9,43 @@ proc timed_step {name script} {
     lappend ::eco_times $name $seconds
 }
 
+# Find the net that a patch reference names: {new NET}, {pin CELL PIN} or {port PORT}
+proc patch_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            set net [$block findNet $name]
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "the patch names port $name, which the layout lacks"
+            }
+            set net [$bterm getNet]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                error "the patch names pin $name/$pin, which the layout lacks"
+            }
+            set net [[$inst findITerm $pin] getNet]
+        }
+        default {
+            error "the patch names a net of unknown kind: $reference"
+        }
+    }
+    if {$net eq "NULL"} {
+        error "the patch names an unconnected net: $reference"
+    }
+    return $net
+}
+
+# Print the wall time of every step so far
+proc report_step_times {label} {
+    puts "$label: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
+}
+
 # Give a cell's master, place and orientation
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -287,7 +324,7 @@ proc finish_eco {name counts markers antennas} {
     report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $results/${name}_hold.rpt
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    puts "eco: step times [join [lmap {step seconds} $::eco_times { format "%s %.1f s" $step $seconds }] {, }]"
+    report_step_times "eco"
     if {[tcl::mathfunc::max {*}[dict values $counts]] || $markers || $antennas} {
         error "$name is left with [format_counts $counts], $markers router and $antennas antenna violations"
     }

@@ -19,41 +19,6 @@ if {![info exists ::metal_eco_route_options]} {
     set ::metal_eco_route_options {}
 }
 
-# Find the net that a patch reference names
-proc metal_eco_net {reference} {
-    set block [ord::get_db_block]
-    lassign $reference kind name pin
-    switch $kind {
-        new - net {
-            set net [$block findNet $name]
-        }
-        pin {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-                error "the patch names pin $name/$pin, which the layout lacks"
-            }
-            set net [[$inst findITerm $pin] getNet]
-        }
-        port {
-            set bterm [$block findBTerm $name]
-            if {$bterm eq "NULL"} {
-                error "the patch names port $name, which the layout lacks"
-            }
-            set net [$bterm getNet]
-        }
-        default {
-            error "the patch names a net of unknown kind: $reference"
-        }
-    }
-    if {$net eq "NULL"} {
-        error "the patch names a net that the layout lacks: $reference"
-    }
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        error "the patch names [$net getName], a [$net getSigType] net"
-    }
-    return $net
-}
-
 # Apply the patch and return the names of the nets it touches
 # A touched net is new, or gained or lost a pin. dont_touch on the cell and
 # on both nets is lifted for the reconnection alone and then put back, so
@@ -94,7 +59,10 @@ proc apply_metal_patch {path} {
                 if {[lindex $reference 0] eq "new" && [lindex $reference 1] ni $created} {
                     error "the patch uses new net [lindex $reference 1] before creating it"
                 }
-                set new [metal_eco_net $reference]
+                set new [patch_net $reference]
+                if {[$new getSigType] ni {SIGNAL CLOCK}} {
+                    error "the patch names [$new getName], a [$new getSigType] net"
+                }
                 set old [$iterm getNet]
                 set held [list $inst [$inst isDoNotTouch] $new [$new isDoNotTouch]]
                 if {$old ne "NULL"} {
@@ -123,6 +91,29 @@ proc apply_metal_patch {path} {
     return $names
 }
 
+# List the shapes of a wire, each as its via (tech or generated, or "" for a
+# wire segment), its layer ("" for a via) and its box
+proc wire_boxes {wire} {
+    set boxes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        set via ""
+        set layer ""
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        lappend boxes $via $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+    return $boxes
+}
+
 # Hold every untouched net as special wiring
 # Each wire shape becomes a special box of the same net, so the router keeps
 # off the net and can move none of its wires. The touched nets stay the only
@@ -141,21 +132,12 @@ proc hold_other_nets {touched} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             set special [odb::dbSWire_create $net ROUTED]
-            set iterator [odb::dbWireShapeItr]
-            $iterator begin $wire
-            set shape [odb::dbShape]
-            while {[$iterator next $shape]} {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
+            foreach {via layer x0 y0 x1 y1} [wire_boxes $wire] {
+                if {$via ne ""} {
                     set box [$via getBBox]
-                    odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-                        [expr {[$shape yMin] - [$box yMin]}] NONE
+                    odb::dbSBox_create $special $via [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}] NONE
                 } else {
-                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
+                    odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
                 }
             }
             odb::dbWire_destroy $wire
@@ -173,20 +155,13 @@ proc wire_shapes {net} {
         return {}
     }
     set shapes {}
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+    foreach {via layer x0 y0 x1 y1} [wire_boxes $wire] {
+        if {$via ne ""} {
             set layers [lmap box [$via getBoxes] { [$box getTechLayer] getName }]
         } else {
-            set layers [[$shape getTechLayer] getName]
+            set layers [$layer getName]
         }
-        lappend shapes [list [lsort -unique $layers] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend shapes [list [lsort -unique $layers] $x0 $y0 $x1 $y1]
     }
     return $shapes
 }
@@ -485,7 +460,7 @@ if {$eco_step eq "route"} {
     puts $channel [join $touched \n]
     close $channel
     puts "metal eco: wrote the wires of [llength $touched] nets, new on [join $used { }], to $wire_file"
-    puts "metal eco: step times [join [lmap {name seconds} $::eco_times { format "%s %.1f s" $name $seconds }] {, }]"
+    report_step_times "metal eco"
     return
 }
 
@@ -553,7 +528,7 @@ timed_step "write and extract" {
     save_routed 6_final
 }
 report_violations "metal eco"
-puts "metal eco: step times [join [lmap {name seconds} $::eco_times { format "%s %.1f s" $name $seconds }] {, }]"
+report_step_times "metal eco"
 if {$markers || $antennas || $opens} {
     error "the level is left with $markers router and $antennas antenna violations and $opens open nets"
 }

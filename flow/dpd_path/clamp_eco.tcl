@@ -197,38 +197,6 @@ proc sweep_dead_cells {candidates} {
     return $swept
 }
 
-# Find the net that a patch reference names
-proc patch_net {reference} {
-    set block [ord::get_db_block]
-    lassign $reference kind name pin
-    switch $kind {
-        new {
-            set net [$block findNet $name]
-        }
-        port {
-            set bterm [$block findBTerm $name]
-            if {$bterm eq "NULL"} {
-                error "the patch names port $name, which the layout lacks"
-            }
-            set net [$bterm getNet]
-        }
-        pin {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-                error "the patch names pin $name/$pin, which the layout lacks"
-            }
-            set net [[$inst findITerm $pin] getNet]
-        }
-        default {
-            error "the patch names a net of unknown kind: $reference"
-        }
-    }
-    if {$net eq "NULL"} {
-        error "the patch names an unconnected net: $reference"
-    }
-    return $net
-}
-
 # Apply the patch: new cells, nets and connections, and the register data pins
 proc apply_patch {path} {
     set block [ord::get_db_block]
