@@ -9,7 +9,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Define the clock clk
+# The speed grade sets FUNC_PERIOD_NS; without it the clock runs at 133 MHz.
 set period 7.519
+if {[info exists ::env(FUNC_PERIOD_NS)]} {
+    set period $::env(FUNC_PERIOD_NS)
+}
 if {$mode eq "shift"} {
     set period 40.0
 }

@@ -12,8 +12,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Clock
+# The speed grade sets FUNC_PERIOD_NS; without it the clock runs at 133 MHz.
 if {$mode eq "shift"} {
   set period 40.0
+} elseif {[info exists ::env(FUNC_PERIOD_NS)]} {
+  set period $::env(FUNC_PERIOD_NS)
 } else {
   set period 7.519
 }

@@ -4,7 +4,7 @@
 set design dpd_path
 set results [expr {[info exists ::env(PATH_RESULTS)] ? $::env(PATH_RESULTS) : "build/dpd_path"}]
 set netlist [expr {[info exists ::env(PATH_NETLIST)] ? $::env(PATH_NETLIST) : "build/synth_path/dpd_path.v"}]
-set sdc_file constraints/dpd_path_budget2.sdc
+set sdc_file [expr {[info exists ::env(PATH_SDC)] ? $::env(PATH_SDC) : "constraints/dpd_path_budget2.sdc"}]
 set threads 8
 
 # Kit views

@@ -79,7 +79,7 @@ set slice_reach 200.0
 # seven columns, the columns set by where the registers are, keep each within
 # 170 um of a cluster after the first placement.
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
-set spare_columns 7
+set spare_columns [expr {[info exists ::env(SPARE_COLUMNS)] ? $::env(SPARE_COLUMNS) : 7}]
 set spare_lines 2
 set spare_register_reach 170.0
 set spare_reach 40.0
@@ -92,6 +92,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_max_skew 0.15
 set hold_margin 0.05
+# A buffer ahead of each partition clock pin, for a grade whose partition
+# tree is shorter than the view-based balance allows for
+set partition_clock_buffer [expr {[info exists ::env(TOP_PARTITION_CLOCK_BUFFER)] ? $::env(TOP_PARTITION_CLOCK_BUFFER) : ""}]
 
 # Routing
 # The vertical layers keep their whole capacity, because the channels need
