@@ -3,14 +3,6 @@
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dpd_path_budget2.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpd_path_budget2.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -25,22 +17,6 @@ reason = "the partition's reset arrives synchronized from the top, whose synchro
 [[timing.macro_pin]]
 name = ["u_memory.g_tap*.u_sram.u_macro/A_DOUT*"]
 reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a file whose unit is the picofarad; the SDC states the intended 0.064 pF"
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 3.305]
-output_ns = [0.0, 3.345]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 18.581]
-output_ns = [0.0, 19.585]
-driver = "sg13g2_buf_4"
-load_ff = 10
 
 # R0 and MY give the same points in the partition's coordinates, as do MX and R180.
 # MX gave the larger drop, so its instance u_path_a2 is judged.

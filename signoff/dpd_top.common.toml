@@ -3,14 +3,6 @@
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dpd_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpd_top.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -33,16 +25,6 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the rese
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 1.504]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.504]
 
 [[timing.port]]
 name = "cfr_*"

@@ -1,4 +1,4 @@
-include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml"]
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.grade_133.toml"]
 design = "build/release_1_1/designs/dpd_top.json"
 
 [files]
