@@ -22,6 +22,7 @@ include flow/release_1_3.mk
 include flow/release_1_3_tests.mk
 include flow/eco.mk
 include flow/metal_eco.mk
+include flow/release_2_0.mk
 
 # Run the testbench and the model checks
 test: model bench

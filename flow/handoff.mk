@@ -8,6 +8,15 @@ HANDOFF_RUNS := func_slow func_fast shift_slow shift_fast
 HANDOFF_CONTEXTS := u_path_a1 u_path_a2 u_path_b1 u_path_b2
 SIGNOFF_HOME := /opt/signoff
 
+# The speed grade's period, the partition's budget set, and the table it was derived from
+HANDOFF_PERIOD := 7.519
+HANDOFF_SET := second
+HANDOFF_SET_SDC = $(FLAT_SECOND_SDC)
+HANDOFF_BASE_RST := doc/budgets.rst
+HANDOFF_BASE_NAME := budgets_first.rst
+HANDOFF_BASE_TEXT := first budget set against the flat slack of the layouts closed to it, per port and context
+HANDOFF_BASE_README := gives the first set against the flat slack of the layouts that were closed to it
+
 # Take the routed levels as they are
 # HANDOFF_PATH and HANDOFF_TOP name the release's layout folders.
 HANDOFF_PATH := $(PATH_RESULTS)
@@ -46,11 +55,11 @@ dpd_top.spef parasitics of the top, the kit's one RC model
 dpd_path.spef parasitics of the partition, the kit's one RC model
 dpd_top_func.sdc top, functional mode constraints as the timer resolves them
 dpd_top_shift.sdc top, scan shift mode constraints as the timer resolves them
-dpd_path_func.sdc partition, functional mode constraints of the second budget set as the timer resolves them
-dpd_path_shift.sdc partition, scan shift mode constraints of the second budget set as the timer resolves them
+dpd_path_func.sdc partition, functional mode constraints of the $(HANDOFF_SET) budget set as the timer resolves them
+dpd_path_shift.sdc partition, scan shift mode constraints of the $(HANDOFF_SET) budget set as the timer resolves them
 dpd_top.sdc source of the top's constraints, mode chosen by SIGNOFF_MODE, needs the sign-off command's SDC procedures
-budgets_first.rst first budget set against the flat slack of the layouts closed to it, per port and context
-budgets_second.rst second budget set against the flat slack of the runs in flat, per port and context
+$(HANDOFF_BASE_NAME) $(HANDOFF_BASE_TEXT)
+budgets_$(HANDOFF_SET).rst $(HANDOFF_SET) budget set against the flat slack of the runs in flat, per port and context
 endef
 export HANDOFF_CONTENTS
 
@@ -110,7 +119,7 @@ Use the resolved constraint files, one for each level and mode:
     dpd_top    dpd_top_func.sdc     dpd_top_shift.sdc
     dpd_path   dpd_path_func.sdc    dpd_path_shift.sdc
 
-The functional files run the clock at 7.519 ns with scan_en and test_mode
+The functional files run the clock at $(HANDOFF_PERIOD) ns with scan_en and test_mode
 held low. The shift files run it at 40 ns with both held high. The timer
 wrote each file from the routed layout of its level at the slow corner, with
 the wires extracted. The port budgets count from the clock pin of the
@@ -118,7 +127,7 @@ register nearest the mean clock arrival of that level's tree, which the file
 names as the reference pin. The files need only the netlist and the Liberty
 views, and make handoff reads each of them in a plain OpenSTA session that
 cannot see the sign-off command's installation, failing on any warning or
-error. The partition's files hold its second budget set, which both levels
+error. The partition's files hold its $(HANDOFF_SET) budget set, which both levels
 were closed to.
 
 dpd_top.sdc is the source of the two top files. It takes its mode from
@@ -135,10 +144,9 @@ instance, INSTANCE_setup.rpt and INSTANCE_hold.rpt give in full first the
 worst paths that start or end in the instance and then the worst paths
 across its pins, one path per endpoint.
 
-budgets_second.rst gives the second budget set against the flat slack of
-these runs, per port and context. budgets_first.rst gives the first set
-against the flat slack of the layouts that were closed to it, from which
-the second set was derived.
+budgets_$(HANDOFF_SET).rst gives the $(HANDOFF_SET) budget set against the flat slack of
+these runs, per port and context. $(HANDOFF_BASE_NAME) $(HANDOFF_BASE_README),
+from which the $(HANDOFF_SET) set was derived.
 endef
 export HANDOFF_README
 
@@ -205,8 +213,8 @@ handoff-folder: $(HANDOFF_VIEWS)
 		cp $(FLAT_RESULTS)/$$run/summary.tsv $(FLAT_RESULTS)/$$run/u_path_*_setup.rpt $(FLAT_RESULTS)/$$run/u_path_*_hold.rpt \
 			$(HANDOFF)/flat/$$run/ || exit 1; \
 	done
-	cp doc/budgets.rst $(HANDOFF)/budgets_first.rst
-	$(BUDGET_TABLE) --budget $(FLAT_SECOND_SDC) --rst $(HANDOFF)/budgets_second.rst
+	cp $(HANDOFF_BASE_RST) $(HANDOFF)/$(HANDOFF_BASE_NAME)
+	$(BUDGET_TABLE) $(HANDOFF_BUDGET_OPTIONS) --budget $(HANDOFF_SET_SDC) --rst $(HANDOFF)/budgets_$(HANDOFF_SET).rst
 	$(handoff_sdc_checks)
 	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.txt
 	@$(call handoff_manifest,$(HANDOFF))

@@ -102,7 +102,7 @@ $(R13_TOP)/6_final.odb: $(R13_TOP_PATCH) $(R12_TOP)/6_final.odb $(R12_TOP)/6_fin
 $(R13_TOP)/6_final.def $(R13_TOP)/6_final.v $(R13_TOP)/6_final.spef $(R13_TOP)/6_final.gds: $(R13_TOP)/6_final.odb
 
 .PHONY: r13-designs r13-path r13-top r13-layout r13-flat r13-decks r13-spares r13-spares-selftest r13-own-checks r13-port-load \
-	r13-pictures handoff-release-1.2
+	r13-pictures handoff-release-1.2 handoff-release-1.3
 
 r13-designs: $(R13_DESIGNS)
 r13-path: r13-designs $(R13_PATH)/6_final.gds $(R13_PATH_VIEWS)
@@ -141,9 +141,10 @@ r13-port-load:
 	$(MAKE) port-load PORT_LOAD_OUT=$(R13)/port_load PORT_LOAD_PATH_VIEWS=$(R13_PATH)/views \
 		PORT_LOAD_NETLIST=$(BUILD)/signoff/dpd_top_1_3/layout/final.v PORT_LOAD_SPEF_DIR=$(BUILD)/signoff/dpd_top_1_3/parasitics
 
-# Collect the hand-off views of release 1.3, and of release 1.2 under its own name
-handoff:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE=1.3 PATH_RESULTS=$(R13_PATH) \
+# Collect the hand-off views of the 133 MHz release 1.3, and of release 1.2, each under its own name
+R13_HANDOFF := $(BUILD)/handoff_release_1_3_133mhz
+handoff-release-1.3:
+	$(MAKE) handoff-folder HANDOFF=$(R13_HANDOFF) HANDOFF_RELEASE="1.3, 133 MHz" PATH_RESULTS=$(R13_PATH) \
 		HANDOFF_TOP=$(R13_TOP) FLAT_RESULTS=$(R13_FLAT)
 
 handoff-release-1.2:

@@ -14,6 +14,7 @@ OWN_TOP := $(TOP_RESULTS)
 OWN_PATH_NETLIST = $(call own_netlist,$(OWN_PATH))
 OWN_TOP_NETLIST = $(call own_netlist,$(OWN_TOP))
 OWN_SIMULATE = '$(call simulate_netlist,{args},{top})'
+OWN_PERIOD ?= 7.519
 
 OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-ties-path own-ties-top own-targets
 
@@ -30,11 +31,11 @@ own-scan-top:
 
 # Reset each level from the all-unknown state
 own-reset-path:
-	python3 scripts/check_reset.py --top dpd_path --netlist $(OWN_PATH_NETLIST) \
+	python3 scripts/check_reset.py --top dpd_path --netlist $(OWN_PATH_NETLIST) --period-ns $(OWN_PERIOD) \
 		--work $(OWN_CHECKS)/reset_path --simulate $(OWN_SIMULATE)
 
 own-reset-top:
-	python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_TOP_NETLIST) --block $(OWN_PATH_NETLIST) \
+	python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_TOP_NETLIST) --block $(OWN_PATH_NETLIST) --period-ns $(OWN_PERIOD) \
 		--work $(OWN_CHECKS)/reset_top --simulate $(OWN_SIMULATE)
 
 # Hold each constant net to a few loads with no repeater
@@ -128,43 +129,39 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 signoff_verdict = if [ -s $(SIGNOFF_FAILED) ]; then echo "make $(1): FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi; \
 	echo "make $(1): PASS"
 
-.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2
+.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2-1.3
 
 signoff:
-	rm -rf $(R13) $(BUILD)/signoff/dpd_path_1_3 $(BUILD)/signoff/dpd_top_1_3 $(BUILD)/handoff $(SIGNOFF_FAILED)
+	rm -rf $(R20) $(BUILD)/signoff/dpd_path_2_0 $(BUILD)/signoff/dpd_top_2_0 $(BUILD)/handoff $(SIGNOFF_FAILED)
 
-	# Release 1.2's layouts, where the ECO starts (make signoff-releases signs them off)
-	$(MAKE) r12-layout
+	# Release 2.0: the partition to GDS at 153.6 MHz with its views and spares, then its sign-off
+	$(MAKE) r20-path
+	$(call signoff_level,dpd_path_2_0)
 
-	# Release 1.3: the ECO on the routed partition, its views, then its sign-off
-	$(MAKE) r13-path
-	$(call signoff_level,dpd_path_1_3)
+	# The top to GDS with its spares, then its sign-off
+	$(MAKE) r20-layout
+	$(call signoff_level,dpd_top_2_0)
 
-	# The ECO on the routed top, then its sign-off
-	$(MAKE) r13-layout
-	$(call signoff_level,dpd_top_1_3)
-
-	# Decks, flat timing, port load, own checks with the spare check, testbench cross-runs and the hand-off views
-	$(MAKE) r13-decks || echo "release 1.3 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-flat || echo "release 1.3 flat timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-port-load || echo "release 1.3 port load timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-own-checks || echo "release 1.3 own checks failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-tests R13T_NEW_NETLISTS=1 || echo "release 1.3 testbench runs failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r13-cross-judge-selftest || echo "release 1.3 cross-run judge self-test failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff || echo "release 1.3 hand-off views failed" >> $(SIGNOFF_FAILED)
+	# Decks, flat timing, port load, own checks with the spare check, and the hand-off views
+	$(MAKE) r20-decks || echo "release 2.0 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r20-flat || echo "release 2.0 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r20-port-load || echo "release 2.0 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r20-own-checks || echo "release 2.0 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-2.0 || echo "release 2.0 hand-off views failed" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff)
 
-# Rebuild and sign off releases 1.0, 1.1 and 1.2 the same way
-# Release 1.1 is an ECO of release 1.0, and release 1.2 a new layout of release
-# 1.1's design, so 1.2 runs beside the other two once release 1.1's patched
-# sources are there.
+# Rebuild and sign off the 133 MHz releases 1.0 to 1.3 the same way
+# Release 1.1 is an ECO of release 1.0, release 1.2 a new layout of release
+# 1.1's design and release 1.3 an ECO of release 1.2, so 1.2 and 1.3 run beside
+# the other two once release 1.1's patched sources are there.
 signoff-releases:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
 		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff_release_1_1 $(SIGNOFF_FAILED) \
 		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0 \
-		$(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff_release_1_2
+		$(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff_release_1_2 \
+		$(R13) $(BUILD)/signoff/dpd_path_1_3 $(BUILD)/signoff/dpd_top_1_3 $(R13_HANDOFF)
 	$(MAKE) r11-trees r11-designs
-	$(MAKE) -k -j2 signoff-release-1.0-1.1 signoff-release-1.2 || \
+	$(MAKE) -k -j2 signoff-release-1.0-1.1 signoff-release-1.2-1.3 || \
 		echo "a release's sign-off run stopped" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff-releases)
 
@@ -204,8 +201,8 @@ signoff-release-1.0-1.1:
 	$(MAKE) handoff-release-1.1 || echo "release 1.1 hand-off views failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-1.0 || echo "release 1.0 hand-off views failed" >> $(SIGNOFF_FAILED)
 
-# Release 1.2
-signoff-release-1.2:
+# Releases 1.2 and 1.3
+signoff-release-1.2-1.3:
 	# Release 1.2: the partition to GDS with its views and spares, then its sign-off
 	$(MAKE) r12-path
 	$(call signoff_level,dpd_path_1_2)
@@ -220,4 +217,21 @@ signoff-release-1.2:
 	$(MAKE) r12-port-load || echo "release 1.2 port load timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r12-own-checks || echo "release 1.2 own checks failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-1.2 || echo "release 1.2 hand-off views failed" >> $(SIGNOFF_FAILED)
+
+	# Release 1.3: the ECO on the routed partition, its views, then its sign-off
+	$(MAKE) r13-path || echo "release 1.3 partition layout failed" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,dpd_path_1_3)
+
+	# The ECO on the routed top, then its sign-off
+	$(MAKE) r13-layout || echo "release 1.3 top layout failed" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,dpd_top_1_3)
+
+	# Decks, flat timing, port load, own checks with the spare check, testbench cross-runs and the hand-off views
+	$(MAKE) r13-decks || echo "release 1.3 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-flat || echo "release 1.3 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-port-load || echo "release 1.3 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-own-checks || echo "release 1.3 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-tests R13T_NEW_NETLISTS=1 || echo "release 1.3 testbench runs failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r13-cross-judge-selftest || echo "release 1.3 cross-run judge self-test failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-1.3 || echo "release 1.3 hand-off views failed" >> $(SIGNOFF_FAILED)
 
