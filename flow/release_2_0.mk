@@ -10,13 +10,13 @@ R20_PICTURE := $(R20)/picture
 R20_SDC := constraints/dpd_path_budget3.sdc
 
 # Run each level's own rules in release 2.0's folders, on release 1.3's RTL
-# The top's spare columns reach over the whole spine, also where it holds no
+# The top's spares reach over the whole spine, also where it holds no
 # register.
 R20_PATH_SETTINGS = PATH_RESULTS=$(R20_PATH) PATH_SYNTH=$(R20_SYNTH) PATH_SDC=$(R20_SDC) \
 	PATH_RTL="$(addprefix $(R13_RTL_TREE)/,$(PATH_RTL))" SPARE_CELLS=1 FUNC_PERIOD_NS=$(R20_PERIOD)
 R20_TOP_SETTINGS = TOP_RESULTS=$(R20_TOP) TOP_NETLIST=$(R20_TOP)/synth/dpd_top.v \
 	TOP_RTL="$(addprefix $(R13_RTL_TREE)/,$(TOP_RTL))" TOP_PARTITION_DB=$(R20_PATH)/2_pdn.odb \
-	TOP_PARTITION_VIEWS=$(R20_PATH)/views TOP_PARTITION_GDS=$(R20_PATH)/6_final.gds SPARE_CELLS=1 SPARE_COLUMNS=9 TOP_PARTITION_CLOCK_BUFFER=sg13g2_buf_8 \
+	TOP_PARTITION_VIEWS=$(R20_PATH)/views TOP_PARTITION_GDS=$(R20_PATH)/6_final.gds SPARE_CELLS=1 SPARE_GAP_COLUMNS=1 TOP_PARTITION_CLOCK_BUFFER=sg13g2_buf_8 \
 	FUNC_PERIOD_NS=$(R20_PERIOD)
 
 .PHONY: r20-designs r20-path r20-path-place r20-path-grt r20-top r20-top-place r20-top-grt r20-layout

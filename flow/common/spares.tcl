@@ -45,7 +45,10 @@ proc spare_points {columns lines} {
 # Columns cover the registers' x positions greedily, so that every register
 # lies within reach_um of a cluster in a straight line, given the lines'
 # vertical spacing. Columns left over go into the widest gaps between them.
-proc spare_points_by_registers {columns lines reach_um} {
+# Each of gap_columns more columns then takes the widest gap left with one
+# cluster at mid-height, which serves a later fix there without a line's
+# worth of spares where no register stands.
+proc spare_points_by_registers {columns lines reach_um {gap_columns 0}} {
     set block [ord::get_db_block]
     lassign [spare_rows $lines] x0 y0 x1 y1 ys
     set reach [expr {$reach_um * [$block getDefUnits]}]
@@ -99,6 +102,23 @@ proc spare_points_by_registers {columns lines reach_um} {
         }
     }
     puts "spares: [llength $centres] columns at [lmap x $centres {format %.0f [expr {$x / double([$block getDefUnits])}]}] um"
+
+    # Split the widest gaps left with single clusters at mid-height
+    set middle [expr {round(($y0 + $y1) / 2.0)}]
+    for {set column 0} {$column < $gap_columns} {incr column} {
+        set widest 0
+        for {set index 1} {$index < [llength $centres]} {incr index} {
+            set gap [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set at $index
+            }
+        }
+        set x [expr {[lindex $centres [expr {$at - 1}]] + $widest / 2}]
+        set centres [linsert $centres $at $x]
+        lappend points [list $x $middle]
+        puts "spares: one cluster at [format %.0f [expr {$x / double([$block getDefUnits])}]] um, mid-height, in a gap of [format %.0f [expr {$widest / double([$block getDefUnits])}]] um"
+    }
     return $points
 }
 

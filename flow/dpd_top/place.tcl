@@ -120,7 +120,8 @@ global_placement -density $place_density
 
 # Place the spare clusters, so that the chains take their flops
 if {$spare_cells} {
-    insert_spare_clusters [spare_points_by_registers $spare_columns $spare_lines $spare_register_reach] clk $scan_enable $tie_max_fanout $spare_reach
+    insert_spare_clusters [spare_points_by_registers $spare_columns $spare_lines $spare_register_reach $spare_gap_columns] \
+        clk $scan_enable $tie_max_fanout $spare_reach
 }
 stitch_top_chains $scan_first_chain $scan_chains $scan_band $scan_avoid_end
 group_tie_cells $tie_max_fanout $tie_bin

@@ -79,7 +79,10 @@ set slice_reach 200.0
 # seven columns, the columns set by where the registers are, keep each within
 # 170 um of a cluster after the first placement.
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
-set spare_columns [expr {[info exists ::env(SPARE_COLUMNS)] ? $::env(SPARE_COLUMNS) : 7}]
+set spare_columns 7
+# A grade may add single mid-height clusters in the widest gaps, such as the
+# spine from about 1,780 to 2,510 um, which holds no register.
+set spare_gap_columns [expr {[info exists ::env(SPARE_GAP_COLUMNS)] ? $::env(SPARE_GAP_COLUMNS) : 0}]
 set spare_lines 2
 set spare_register_reach 170.0
 set spare_reach 40.0
