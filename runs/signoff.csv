@@ -56,6 +56,25 @@ dpd_path_1_3,setup_slack_ns,0.463706
 dpd_path_1_3,synth_cells,18962
 dpd_path_1_3,timed_endpoints,11592
 dpd_path_1_3,wire_length_um,973459
+dpd_path_2_0,bench_bus_latency_cycles,2
+dpd_path_2_0,bench_bus_throughput_pct,100
+dpd_path_2_0,bench_coef_load_cycles,1024
+dpd_path_2_0,bench_path_throughput_pct,100
+dpd_path_2_0,bench_sample_latency_cycles,26
+dpd_path_2_0,bench_window_end_ns,20444.7
+dpd_path_2_0,bench_window_start_ns,7287.94
+dpd_path_2_0,cell_area_um2,369432
+dpd_path_2_0,core_area_um2,767168
+dpd_path_2_0,die_area_um2,963838
+dpd_path_2_0,excepted_endpoints,0
+dpd_path_2_0,exceptions,4
+dpd_path_2_0,hold_slack_ns,0.093164
+dpd_path_2_0,period_ns,6.51
+dpd_path_2_0,power_mw,27.517
+dpd_path_2_0,setup_slack_ns,0.370449
+dpd_path_2_0,synth_cells,19361
+dpd_path_2_0,timed_endpoints,11594
+dpd_path_2_0,wire_length_um,970761
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -135,6 +154,26 @@ dpd_top_1_3,setup_slack_ns,1.69986
 dpd_top_1_3,synth_cells,4531
 dpd_top_1_3,timed_endpoints,16483
 dpd_top_1_3,wire_length_um,1.65245e+06
+dpd_top_2_0,bench_bus_latency_cycles,2
+dpd_top_2_0,bench_bus_throughput_pct,100
+dpd_top_2_0,bench_coef_load_cycles,1024
+dpd_top_2_0,bench_path_throughput_pct,100
+dpd_top_2_0,bench_sample_latency_cycles,26
+dpd_top_2_0,bench_window_end_ns,20444.7
+dpd_top_2_0,bench_window_start_ns,7287.94
+dpd_top_2_0,cell_area_um2,276861
+dpd_top_2_0,core_area_um2,988986
+dpd_top_2_0,die_area_um2,5.20029e+06
+dpd_top_2_0,excepted_endpoints,728
+dpd_top_2_0,exceptions,6
+dpd_top_2_0,hold_slack_ns,0.061865
+dpd_top_2_0,max_delays_ns,46.51
+dpd_top_2_0,period_ns,6.51
+dpd_top_2_0,power_mw,132.751
+dpd_top_2_0,setup_slack_ns,0.879349
+dpd_top_2_0,synth_cells,4531
+dpd_top_2_0,timed_endpoints,16491
+dpd_top_2_0,wire_length_um,1.66169e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024
