@@ -116,3 +116,76 @@ found while the interface specification was written.
        edges. It resets the configuration decoder and the partitions, so no
        request changes inside a setup window.
      - Testbench run ``+test=load_reset`` (as R3), passing in runs/007
+
+Speed grade of 153.6 MHz
+------------------------
+
+The plan of release 2.0 (the specification, Speed grade of 153.6 MHz, with
+its sign-off limits) was reviewed the same way, by a reviewer who had no
+part in it and who read only the requirements, the plan and the grade's
+plan. The rows below are its findings and what became of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partitions' registers came out 0.155 ns early against the top's at
+       the slow corner, over 2% of the period (130 ps), and the buffer that
+       corrects it is fitted to one build and one corner.
+     - medium
+     - The top's tree did read release 2.0's own partition views; the builder
+       balanced them coarsely. The buffer stays, and every build is held to
+       the 2% window at both corners and in both modes.
+     - ``make r20-own-checks`` (clock arrival from the flat runs, -16 to
+       +36 ps in run 029), in ``make signoff``
+   * - G2
+     - The requirements ask for one rebudget and closure under the second
+       set, while release 2.0 closes to a third set, and the half-period set
+       at 6.510 ns has no table against flat slack.
+     - medium
+     - The 133 MHz releases keep both of their sets. At 6.510 ns the half
+       period is the grade's first set and the third set its one rebudget,
+       and each has its table against flat slack per port and context.
+     - ``doc/budgets_third_derivation.rst`` (first set at 6.510 ns, release
+       1.3's layouts, run 028) and ``doc/budgets_third.rst`` (third set,
+       release 2.0's layouts)
+   * - G3
+     - ``rst_n`` moved by its 0.616 ns of slack from 3.255 ns gives 2.639 ns,
+       not the 2.620 ns of the set.
+     - none
+     - No fault: the rule is input delay = A + (S + U) / 2, not a move by S.
+       For ``rst_n``, A = 2.201 ns and S = 0.616 ns give 2.620 ns. The
+       specification now names the rule.
+     - ``make r20-budget-derive`` writes the set again from run 028's runs
+   * - G4
+     - A reset that reaches one tap's enable register before a write edge
+       and the other's after it writes half a pair, more often at a shorter
+       period.
+     - none
+     - No fault: the partitions' reset comes from the top's second
+       synchronizer, asserted on clock edges (S2), so both enables clear at
+       one edge on a timed path.
+     - Sign-off timing of ``rst_n`` to the enables (+0.370 ns setup in the
+       partition, run 029); testbench run ``+test=load_reset``
+   * - G5
+     - The cluster at 2,145 um is 370 um from the nearest register and
+       serves none under the 200 um rule.
+     - low
+     - Kept on purpose: it serves a fix on the nets that cross that stretch
+       of spine (the passing bus between the slices and the lanes to the
+       output alignment), as the grade's plan asks for clusters along the
+       whole spine. The register rule is met without it (167.0 um).
+     - ``make r20-spares``
+   * - G6
+     - Several figures of the grade's plan named no run, and release 2.0 had
+       no power or drop figure of its own.
+     - low
+     - Each figure now names its run, and release 2.0's power and drop come
+       from its own sign-off runs.
+     - Runs 028 to 030

@@ -5,7 +5,10 @@ Krazen-DPD is delivered as one hardened top level, ``dpd_top``, that holds
 four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
-They describe release 1.3, which adds two status flags to the readback
+The design comes in two speed grades with the same ports, pins, outline and
+cycle behaviour: release 2.0 at 153.6 MHz (6.510 ns) and release 1.3 at
+133 MHz (7.519 ns). Speed grades, below, gives what differs between them.
+Elsewhere, these notes describe release 1.3, which adds two status flags to the readback
 (Readback status flags, below) by rewiring spare cells of release 1.2's
 layouts in metal. Release 1.2 is release 1.1's design laid out again with
 spare cells at both levels (Spare cells, below). The ports, pins, outline,
@@ -63,6 +66,60 @@ design through two-stage synchronizers, so the release need not be timed.
 Reset the bus's master and slave together with ``axi_rst_n``, because
 transfers held in the slices are dropped. Thresholds and coefficients are kept
 through both resets.
+
+Speed grades
+------------
+
+Release 2.0 is release 1.3's RTL laid out again at both levels for a clock
+of 6.510 ns. Everything that you see in cycles is the same in both grades:
+the sample latency (26 cycles), the passing bus (2 cycles), the coefficient
+load (1,024 beats), the readback slots and both flags. The top's port delays
+are the same in nanoseconds, so they take a larger share of the shorter
+period. Choose the views of the grade that you run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0, 153.6 MHz
+     - Release 1.3, 133 MHz
+   * - Clock period
+     - 6.510 ns
+     - 7.519 ns
+   * - Clock insertion, ``clk`` to registers, flat, slow corner
+     - 1.703 to 2.240 ns
+     - 1.484 to 2.048 ns
+   * - Clock insertion, fast corner
+     - 0.768 to 0.992 ns
+     - 0.682 to 0.916 ns
+   * - Port delays outside the design (sample in, sample out, passing bus)
+     - 3.4, 3.0, 3.8 ns
+     - 3.4, 3.0, 3.8 ns
+   * - Scan ports, delay outside the design
+     - 1.302 ns (a fifth of the period)
+     - 1.504 ns
+   * - Top's setup slack at slow, hold at fast (sign-off)
+     - +0.879 ns, +0.062 ns
+     - +1.700 ns, +0.038 ns
+   * - Power on the workload, typical corner, chip
+     - 132.75 mW
+     - 114.45 mW
+   * - Static drop, top and partition
+     - 0.611% and 0.080%
+     - 0.484% and 0.057%
+   * - Hand-off folder (``make handoff``)
+     - ``build/handoff``
+     - ``build/handoff_release_1_3_133mhz``
+   * - Partition budget set in the hand-off constraints
+     - third (``constraints/dpd_path_budget3.sdc``)
+     - second (``constraints/dpd_path_budget2.sdc``)
+
+The figures of release 2.0 come from run 029 and again from run 030 (``make
+signoff`` from a clean checkout); those of release 1.3 from run 026. The
+drop and power scale with the clock, about 15% from one grade to the other,
+and stay well inside the 1% and 2% of the specification. The views of one
+grade must not be mixed with the netlist of the other: the timing views,
+SPEF and resolved constraints of each folder belong to that grade's layout.
 
 Port timing
 -----------
@@ -412,16 +469,20 @@ still tied as before.
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the views of release 1.3:
+``make handoff`` collects in ``build/handoff`` the views of release 2.0,
+and in ``build/handoff_release_1_3_133mhz`` those of release 1.3 at 133 MHz:
 the views of ``dpd_top`` that you integrate, the views of ``dpd_path`` and
-the flat timing reports. ``make handoff-release-1.2``, ``make
-handoff-release-1.1`` and ``make handoff-release-1.0`` collect the same sets
-of the older releases in ``build/handoff_release_1_2``,
+the flat timing reports. ``make handoff-release-2.0`` and ``make
+handoff-release-1.3`` collect one grade each. ``make handoff-release-1.2``,
+``make handoff-release-1.1`` and ``make handoff-release-1.0`` collect the
+same sets of the older releases in ``build/handoff_release_1_2``,
 ``build/handoff_release_1_1`` and ``build/handoff_release_1_0``; each
 README.txt names its release in its title line. It takes
 both levels as they are routed and never starts their layout, so you must
 route the top, write the partition's views and run the flat timing first
-(``make r13-layout``, the sign-off runs and ``make r13-flat``, or ``make signoff``). A routed file
+(for release 2.0 ``make r20-layout``, the sign-off runs and ``make
+r20-flat``, or ``make signoff``; for release 1.3 the same with ``r13``, or
+``make signoff-releases``). A routed file
 or flat report that is missing or empty stops it with the file's name. The
 target then writes the top's abstract, timing views and resolved constraints,
 resolves the partition's constraints, copies the rest, and reads each resolved
@@ -458,8 +519,8 @@ each file's size and SHA-256 checksum, which it also writes to
    * - ``dpd_top_func.sdc``, ``dpd_top_shift.sdc``
      - Constraints of the top, one mode each, as the timer resolved them
    * - ``dpd_path_func.sdc``, ``dpd_path_shift.sdc``
-     - Constraints of the partition (second budget set), one mode each, as
-       the timer resolved them
+     - Constraints of the partition (third budget set in release 2.0, second
+       in the 133 MHz releases), one mode each, as the timer resolved them
    * - ``dpd_top.sdc``
      - Source of the top's constraints, for both modes, as sign-off reads it
    * - ``flat/MODE_CORNER/summary.tsv``
@@ -467,7 +528,8 @@ each file's size and SHA-256 checksum, which it also writes to
        ``fast``)
    * - ``flat/MODE_CORNER/INSTANCE_setup.rpt``, ``INSTANCE_hold.rpt``
      - Worst setup and hold paths of each of the four contexts in that run
-   * - ``budgets_first.rst``, ``budgets_second.rst``
+   * - ``budgets_first.rst``, ``budgets_second.rst`` (133 MHz);
+       ``budgets_derivation.rst``, ``budgets_third.rst`` (release 2.0)
      - Each budget set against the flat slack, per port and context
 
 Each timing view is written in a session of its own, with only that corner's

@@ -9,7 +9,8 @@ magnitude into a segment, looks up a complex gain and offset for every memory
 tap at the address formed by its own segment and its sibling band's segment,
 and sums the rotated tap terms into a saturated 16-bit output. The four paths
 are one hardened partition, ``dpd_path``, placed four times under the top
-level ``dpd_top``.
+level ``dpd_top``. Release 2.0 is a second speed grade of the same design at
+153.6 MHz (6.510 ns), on the same outlines (Speed grade of 153.6 MHz, below).
 
 What you see at the ports, the formats and the bit-exact arithmetic are in
 the interface specification (``doc/interface.rst``). This document gives the
@@ -481,6 +482,110 @@ base layers, the placement, the clock tree, the ports, pins and outline. Each
 cluster drawn on leaves a gap in the spare grid, so after a change the
 reach to the complete free clusters is held to 300 um instead of the 200 um
 of the layout as built.
+
+Speed grade of 153.6 MHz
+------------------------
+
+Release 2.0 runs release 1.3's design at 153.6 MHz, a clock of 6.510 ns, for
+153.6 MS/s per band. The RTL, the pipeline, the latencies, both outlines, the
+pins, the orientations, the power grid and the scan architecture are those of
+release 1.3, so every port keeps its cycle behaviour and the chip's
+integration changes only in its clock. The 133 MHz releases 1.0 to 1.3 stay
+as they are. Both levels are laid out again from synthesis at 6.510 ns.
+
+Before the first layout, release 1.3's routed layouts were timed at 6.510 ns,
+each level alone and flat in the four contexts (run 028). Only the
+partition's datapath failed, by at most 0.227 ns: the CORDIC pairs, the phase
+vector, the quantizer, the term's multiply and rotation and the tap sum, all
+chains of small cells mapped for 7.519 ns. The reset tree failed only in the
+partition alone, under the first set's half period at ``rst_n``, and kept
+0.616 ns of flat slack. Every partition pin kept at least that much flat
+slack, the segment exchange over 3.4 ns in every context, and the top met
+6.510 ns alone by 0.690 ns. Each class was taken where it arose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fixed in
+     - How
+   * - Partition datapath (CORDIC to tap sum)
+     - Layout
+     - Synthesis and repair at 6.510 ns; no RTL change was needed (run 029)
+   * - Reset tree, partition ports
+     - Budgets
+     - The third budget set, below
+   * - Clock arrival of the partitions against the top
+     - Layout
+     - A buffer at each partition clock pin, below
+   * - Top
+     - Nothing
+     - Laid out again for the new views and spares only
+
+At 6.510 ns the first set is the half period, 3.255 ns at every partition
+port, and ``doc/budgets_third_derivation.rst`` gives it against the flat
+slack of release 1.3's layouts. The third set (``constraints/dpd_path_budget3.sdc``)
+is the grade's one rebudget, derived from those flat runs by the second
+set's rule with T = 6.510 ns (``make r20-budget-derive``): input delay =
+A + (S + U) / 2 and output delay = T - A - (S + U) / 2, with S the worst
+context's flat slack and A its arrival at the pin. Its functional input
+delays run from 2.561 to 4.555 ns and its output delays from 2.734 to
+4.396 ns. ``rst_n`` gets 2.620 ns (A = 2.201 ns, S = 0.616 ns in
+``u_path_a1``), and the segment exchange 2.639 ns in and 2.744 ns out. The
+top keeps the requirements' port delays, and its test ports a fifth of the
+period (1.302 ns). ``doc/budgets_third.rst`` gives the third set against
+release 2.0's flat slack per port and context.
+
+The partition's own tree came out one level shorter at 6.510 ns, and the
+top's tree, which balances the partition pins by the insertion delay in the
+partition's views, left the partitions' registers 0.155 ns early against the
+top's at the slow corner (run 029), over the 2% of the period (130 ps) that
+the port budgets allow. A ``sg13g2_buf_8`` placed at each partition's clock
+pin after the tree corrects it. The flat runs read the partitions' mean
+arrival -16 to +21 ps from the top's at the slow corner and +4 to +36 ps at
+the fast corner.
+
+The top's spare clusters follow release 1.2's seven columns by register
+position, and one more cluster, at mid-height, stands at 2,145 um in the
+stretch of spine from 1,775 to 2,515 um, which holds no register. It serves a
+fix on the nets that cross that stretch, the passing bus between the slices
+and the lanes to the output alignment. Nine full columns there put 2.35% of
+the top's cells in spares (run 029), over the 2% of the spare rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, 7.519 ns
+     - Release 2.0, 6.510 ns
+   * - Partition utilization, cells and SRAMs over the core
+     - 53.3%
+     - 53.8%
+   * - Placed cells, partition and top, fill excluded
+     - 22,127 and 9,750
+     - 22,852 and 10,053
+   * - Partition wire length
+     - 973,459 um
+     - 970,761 um
+   * - Power on the workload, typical corner, partition and chip
+     - 23.89 and 114.45 mW
+     - 27.52 and 132.75 mW
+   * - Static drop, partition and top
+     - 0.057% and 0.484%
+     - 0.080% and 0.611%
+   * - Clock insertion, flat, slow and fast corner
+     - 1.484 to 2.048 ns, 0.682 to 0.916 ns
+     - 1.703 to 2.240 ns, 0.768 to 0.992 ns
+   * - Setup at slow, hold at fast, partition and top (sign-off)
+     - +0.464 and +1.700 ns, +0.106 and +0.038 ns
+     - +0.370 and +0.879 ns, +0.093 and +0.062 ns
+
+The figures of release 1.3 come from run 026 and those of release 2.0 from
+run 029, which ``make signoff`` repeated from a clean checkout (run 030).
+The next grade is limited by the rotation's partial products, the reset's
+synchronous clear of the SRAM enables under its budget and the quantizer,
+at +0.377, +0.370 and +0.443 ns, and below about 6.0 ns by the SRAM read
+path (run 029, What limits the next grade).
 
 RTL freeze
 ----------
