@@ -16,8 +16,19 @@ R20_PATH_SETTINGS = PATH_RESULTS=$(R20_PATH) PATH_SYNTH=$(R20_SYNTH) PATH_SDC=$(
 	PATH_RTL="$(addprefix $(R13_RTL_TREE)/,$(PATH_RTL))" SPARE_CELLS=1 FUNC_PERIOD_NS=$(R20_PERIOD)
 R20_TOP_SETTINGS = TOP_RESULTS=$(R20_TOP) TOP_NETLIST=$(R20_TOP)/synth/dpd_top.v \
 	TOP_RTL="$(addprefix $(R13_RTL_TREE)/,$(TOP_RTL))" TOP_PARTITION_DB=$(R20_PATH)/2_pdn.odb \
-	TOP_PARTITION_VIEWS=$(R20_PATH)/views TOP_PARTITION_GDS=$(R20_PATH)/6_final.gds SPARE_CELLS=1 SPARE_GAP_COLUMNS=1 TOP_PARTITION_CLOCK_BUFFER=sg13g2_buf_8 \
-	FUNC_PERIOD_NS=$(R20_PERIOD)
+	TOP_PARTITION_VIEWS=$(R20_PATH)/views TOP_PARTITION_GDS=$(R20_PATH)/6_final.gds SPARE_CELLS=1 SPARE_GAP_COLUMNS=1 \
+	TOP_PARTITION_CLOCK_BUFFER=sg13g2_buf_8 FUNC_PERIOD_NS=$(R20_PERIOD)
+
+# Design files of both levels on release 1.3's tree, at the grade's period
+R20_DESIGNS := $(R20)/designs/dpd_path.json $(R20)/designs/dpd_top.json
+$(R20)/designs/dpd_path.json: R20_DESIGN_SDC = --sdc $(R20_SDC)
+$(R20)/designs/%.json: $(R13_TREE)/applied scripts/rebase_design.py
+	mkdir -p $(@D)
+	python3 scripts/rebase_design.py --tree $(R13_TREE) --plusarg +cases=$(R13_TREE)/tests/cases --period $(R20_PERIOD) \
+		$(R20_DESIGN_SDC) $(R13_TREE)/designs/$*.json > $@.new
+	mv $@.new $@
+
+r20-designs: $(R20_DESIGNS)
 
 .PHONY: r20-designs r20-path r20-path-place r20-path-grt r20-top r20-top-place r20-top-grt r20-layout
 
@@ -28,7 +39,7 @@ r20-path-place: $(R13_RTL_TREE)/applied
 r20-path-grt: $(R13_RTL_TREE)/applied
 	$(MAKE) $(R20_PATH_SETTINGS) path-grt
 
-r20-path: $(R13_RTL_TREE)/applied
+r20-path: $(R13_RTL_TREE)/applied $(R20_DESIGNS)
 	$(MAKE) $(R20_PATH_SETTINGS) path-route path-views
 
 r20-top-place: r20-path
@@ -41,17 +52,6 @@ r20-top: r20-path
 	$(MAKE) $(R20_TOP_SETTINGS) top-route top-gds
 
 r20-layout: r20-top
-
-# Design files of both levels on release 1.3's tree, at the grade's period
-R20_DESIGNS := $(R20)/designs/dpd_path.json $(R20)/designs/dpd_top.json
-$(R20)/designs/dpd_path.json: R20_DESIGN_SDC = --sdc $(R20_SDC)
-$(R20)/designs/%.json: $(R13_TREE)/applied scripts/rebase_design.py
-	mkdir -p $(@D)
-	python3 scripts/rebase_design.py --tree $(R13_TREE) --plusarg +cases=$(R13_TREE)/tests/cases --period $(R20_PERIOD) \
-		$(R20_DESIGN_SDC) $(R13_TREE)/designs/$*.json > $@.new
-	mv $@.new $@
-
-r20-designs: $(R20_DESIGNS)
 
 # Time release 1.3's routed layouts at the grade's period, as the starting picture
 # Each level alone (the partition under the first budget set at the new period)
