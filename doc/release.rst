@@ -1,6 +1,118 @@
 Krazen-DPD releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's design at 153.6 MHz, a clock of 6.510 ns, for
+153.6 MS/s per band. Ports, pins, outlines, orientations, latency,
+throughput, configuration, readback and both status flags are release 1.3's,
+so the chip's integration changes only in its clock and views (the
+integration notes, Speed grades). The RTL is release 1.3's, from release
+1.1's and 1.3's patches, with no change of its own: release 1.3's layouts
+timed at 6.510 ns failed only in the partition's datapath, by at most
+0.227 ns (run 028), which synthesis and layout at the new period closed.
+Both levels are laid out again from synthesis at 6.510 ns, with the
+partition on a third budget set, spares as in release 1.2 plus one cluster
+where the top's spine holds no register, and a buffer at each partition
+clock pin (the specification, Speed grade of 153.6 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - Sign-off, partition and top (``signoff/dpd_path_2_0.toml``,
+       ``signoff/dpd_top_2_0.toml``, on the 153.6 MHz limits)
+     - SIGNOFF PASS at both levels, in func and shift at every corner
+   * - Setup at slow, hold at fast, partition
+     - +0.370 ns, +0.093 ns (release 1.3 at 7.519 ns: +0.464, +0.106 ns)
+   * - Setup at slow, hold at fast, top
+     - +0.879 ns, +0.062 ns (release 1.3: +1.700, +0.038 ns)
+   * - Flat setup at slow, hold at fast, four contexts, third set
+     - +0.378 ns, +0.073 ns (release 1.3: +0.782, +0.027 ns)
+   * - Partition utilization, placed cells of partition and top
+     - 53.8%, 22,852 and 10,053 (release 1.3: 53.3%, 22,127 and 9,750)
+   * - Power on the workload, typical corner, partition and chip
+     - 27.52 mW and 132.75 mW (release 1.3: 23.89 and 114.45 mW)
+   * - Static drop, partition and top
+     - 0.080% and 0.611% (limits 2% and 1%)
+   * - Spares, partition and top
+     - 312 (1.37%, 24 clusters) and 195 (1.94%, 15 clusters, one of them at
+       2,145 um on the spine); every register within 128.9 and 167.0 um of
+       a cluster
+   * - Partitions' mean clock arrival against the top's, flat
+     - -16 to +21 ps at slow, +4 to +36 ps at fast (within 130 ps)
+   * - Testbench of release 1.3 on release 2.0's RTL and final netlists
+     - Every run passes; sign-off's gate simulation runs the bench on the
+       final netlists of both levels; coverage and mutants at release 1.3's
+       bars
+   * - Scan and reset benches on release 2.0's netlists
+     - Pass at both levels (``make r20-own-checks``)
+
+The figures come from run 029 in the working build, and ``make signoff``
+from an empty build folder in a clean checkout repeated them (run 030).
+
+Deliverables of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the deliverables of release 1.3, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - Starting picture: release 1.3 at 6.510 ns by path class
+     - ``flow/level_timing.tcl``, ``flow/flat_classes.tcl``,
+       ``flow/common/path_classes.tcl``, run 028
+     - ``make r20-picture``
+   * - Third budget set and its tables
+     - ``constraints/dpd_path_budget3.sdc``,
+       ``doc/budgets_third_derivation.rst``, ``doc/budgets_third.rst``
+     - ``make r20-budget-derive``, ``make r20-budget-table``
+   * - Layout of both levels at 6.510 ns
+     - ``flow/release_2_0.mk``
+     - ``make r20-path``, ``make r20-top``
+   * - Sign-off configurations of release 2.0
+     - ``signoff/dpd_path_2_0.toml``, ``signoff/dpd_top_2_0.toml``, with
+       ``signoff/*.grade_153.toml`` and the 153.6 MHz limits
+     - ``make signoff``
+   * - Flat timing, decks, port load, own checks and spare check
+     - ``flow/release_2_0.mk``
+     - ``make r20-flat``, ``make r20-decks``, ``make r20-port-load``,
+       ``make r20-own-checks``
+   * - Hand-off views of release 2.0
+     - ``build/handoff``
+     - ``make handoff-release-2.0``, also run by ``make signoff``
+   * - Hand-off views of release 1.3 at 133 MHz
+     - ``build/handoff_release_1_3_133mhz``
+     - ``make handoff-release-1.3``, also run by ``make signoff-releases``
+   * - Placed and routed pictures of both levels
+     - ``doc/images/dpd_path_2_0_placed.png``, ``doc/images/dpd_top_2_0_placed.png``,
+       ``doc/images/dpd_path_2_0.png``, ``doc/images/dpd_top_2_0.png``
+     - ``make r20-pictures``
+
+``make handoff`` collects both grades. Releases 1.0 to 1.3 still build from
+the same files: ``make signoff-releases`` rebuilds and signs off all four.
+
+Known limitations of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.3 below hold for release 2.0 too, except the ones that
+belong to release 1.3's ECO, and these are added.
+
+- Release 2.0 holds no metal-only change: every spare cell is free (312 in
+  each partition, 195 at the top).
+- The partition's worst paths keep +0.370 to +0.443 ns at 6.510 ns (the
+  rotation's partial products, the synchronous clear of the SRAM enables,
+  the quantizer), so a faster grade needs RTL changes (run 029, What limits
+  the next grade).
+- The partitions' clock arrival against the top's rests on one buffer at
+  each partition clock pin, fitted to this layout; the own check holds every
+  build to 2% of the period.
+
 Release 1.3
 -----------
 
@@ -107,13 +219,14 @@ Release 1.3 has the deliverables of release 1.2, with these changes.
      - ``make r13-spares``, ``make r13-spares-selftest``
    * - Sign-off configurations of release 1.3
      - ``signoff/dpd_path_1_3.toml``, ``signoff/dpd_top_1_3.toml``
-     - ``make signoff``
+     - ``make signoff-releases`` (``make signoff`` until release 2.0)
    * - Testbench runs and cross-runs
      - ``flow/release_1_3_tests.mk``, ``scripts/flag_cross.py``
      - ``make r13-tests``
    * - Hand-off views of release 1.3
-     - ``build/handoff``
-     - ``make handoff``, also run by ``make signoff``
+     - ``build/handoff_release_1_3_133mhz`` (``build/handoff`` until
+       release 2.0)
+     - ``make handoff-release-1.3``, also run by ``make signoff-releases``
    * - Hand-off views of release 1.2
      - ``build/handoff_release_1_2``
      - ``make handoff-release-1.2``, also run by ``make signoff-releases``
@@ -218,10 +331,10 @@ Release 1.2 has the deliverables of release 1.1, with these changes.
        ``make spares-selftest``
    * - Sign-off configurations of release 1.2
      - ``signoff/dpd_path_1_2.toml``, ``signoff/dpd_top_1_2.toml``
-     - ``make signoff``
+     - ``make signoff-releases`` (``make signoff`` until release 1.3)
    * - Hand-off views of release 1.2
-     - ``build/handoff``
-     - ``make handoff``, also run by ``make signoff``
+     - ``build/handoff_release_1_2`` (``build/handoff`` until release 1.3)
+     - ``make handoff-release-1.2``, also run by ``make signoff-releases``
    * - Pictures with the spare clusters framed
      - ``doc/images/dpd_path_spares.png``, ``doc/images/dpd_top_spares.png``
      - ``make r12-pictures``

@@ -1,7 +1,8 @@
 # Krazen-DPD
 
 Krazen-DPD is the predistortion actuator of a two-antenna, dual-band
-public-safety transmitter, in IHP SG13G2 at 133 MHz. Four band paths, one for
+public-safety transmitter, in IHP SG13G2, in two speed grades: 153.6 MHz
+(release 2.0) and 133 MHz (releases 1.0 to 1.3). Four band paths, one for
 each antenna and band, each take one 16-bit I/Q sample per cycle, split it
 into a magnitude and a phase vector by CORDIC, quantize the magnitude into a
 segment that is also sent to the sibling band, and sum two memory taps, each a
@@ -10,94 +11,96 @@ segments, rotated back by the sample's phase. The band path is one hardened
 partition, `dpd_path`, placed four times around the spine of the top level
 `dpd_top`, which also carries two register slices of a passing AXI4 write bus.
 
-![Routed top level of release 1.3: the spares taken into use filled red, their new wires white, the free spare clusters framed in yellow](doc/images/dpd_top_eco.png)
+![Routed top level of release 2.0: the four partitions around the spine, the spare clusters framed in yellow, one of them at mid-height in the spine's east stretch](doc/images/dpd_top_2_0.png)
 
 ## Status
 
-Release 1.3 (`doc/release.rst`), commit 56e4f54. It adds two status flags
-(`doc/interface.rst`, Status flags): a sticky clip flag in each path, read
-in bit [12] of every threshold readback of the path and cleared by that
-read, and a sticky malformed-beat flag at the top, read in header bit [120]
-of the next readback beat and cleared by it. Both were made as a metal-only
-ECO on release 1.2's routed layouts of both levels: 10 of release 1.2's
-spare cells in the partition and 10 in the top are wired in, and no cell is
-added, removed, resized or moved (`doc/specification.rst`, Metal-only ECO
-of release 1.3; the spares in use in `doc/images/dpd_path_eco.png` and
-`doc/images/dpd_top_eco.png`). Both release 1.3 configurations give SIGNOFF
-PASS, with frozen tables on release 1.2's routed DEFs that hold the base
-layers, placement, clock tree, ports, pins, pin order, outline and the two
-top metals, 0 cells added, removed, resized or moved, and 26 and 22 nets
-rerouted. The flat timing closes in all four contexts at both corners. The
-figures come from run 026 (`runs/026-release-1-3.rst`), `make signoff` from
-an empty build folder in a clean checkout of 56e4f54, which passed in
-58.4 minutes; `make signoff-releases` passed beside it from another
-clean checkout of the same commit (run 027), and CI passed on a third.
-The commits after 56e4f54 change documents and records, and draw the
-partition's release 1.3 picture again from run 026's layout.
+Release 2.0 (`doc/release.rst`), commit baa706d: release 1.3's design at
+153.6 MHz, a clock of 6.510 ns, on the same outlines, pins and orientations,
+with every port's cycle behaviour unchanged. Both release 2.0
+configurations give SIGNOFF PASS on the 153.6 MHz limits, and the flat
+timing closes in all four contexts at both corners in both modes under the
+third budget set. The RTL is release 1.3's: timed at 6.510 ns, release
+1.3's layouts failed only in the partition's datapath, by at most 0.227 ns
+(run 028), which synthesis and layout at 6.510 ns closed with no RTL change.
+The reset tree and the partition ports went to the third budget set, the
+partitions' clock arrival to a buffer at each partition clock pin, and the
+top's spine got a spare cluster where it holds no register
+(`doc/specification.rst`, Speed grade of 153.6 MHz). The figures come from
+run 030 (`make signoff` from an empty build folder in a clean checkout of
+baa706d), which repeated run 029's layouts. The locked testbench is
+byte-equal, and release 1.3's bench passes on release 2.0's RTL and final
+netlists.
 
-Release 1.2 (commit 676e7da) lays out release 1.1's design again at both
-levels with spare cells, so that a late fix can be made in the metal layers
-alone: 24 clusters of 13 cells in the partition and 14 in the top's spine,
-each with two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an XOR2,
-a 2:1 mux, a strong buffer and two scan flops with reset
-(`doc/specification.rst`, Spare cells). Its figures come from run 023, and
-run 027 rebuilt and signed it off again at 56e4f54 with `make
-signoff-releases`, with the same sign-off figures.
-
-Release 1.1 (the symmetric output clamp, an ECO on release 1.0's routed
-partition) and release 1.0 stay as they are: `make signoff-releases`
-rebuilds and signs off both, with all four of their configurations SIGNOFF
-PASS. Release 1.1's sign-off stands at commit 312dfae, after the top's
-configuration lost a frozen table that had been set up in error against a
-layout with no ECO (run 022, `runs/022-release-1-1-top.rst`). Release 1.0
-is commit 3c064c7 (runs 018 and 019).
+Release 1.3 (commit 56e4f54, run 026) stays the 133 MHz grade, with its
+hand-off views in `build/handoff_release_1_3_133mhz`. It adds two status
+flags (`doc/interface.rst`, Status flags) as a metal-only ECO on release
+1.2's spare cells. Releases 1.2 (spare cells, commit 676e7da), 1.1 (the
+symmetric output clamp, sign-off at 312dfae) and 1.0 (commit 3c064c7) stay
+as they are. `make signoff-releases` rebuilds and signs off releases 1.0 to
+1.3 (run 031, from a clean checkout of 9153760).
 
 The RTL in `rtl/` is frozen at commit 3d66081; releases 1.1 and 1.3
 change it by the patches in `eco/`, which make applies to copies. The partition outline is fixed at
 1,249.92 x 771.12 um, from the routed area of the frozen RTL at 53%
 utilization (`doc/specification.rst`, Floorplan and RTL freeze). The budget
 tables are `doc/budgets.rst` (first set) and `doc/budgets_second.rst`
-(second set), each against the flat slack per port and context.
+(second set) at 133 MHz, and `doc/budgets_third_derivation.rst` (half
+period at 6.510 ns) and `doc/budgets_third.rst` (third set) at 153.6 MHz,
+each against the flat slack per port and context.
 
-Figures of release 1.3 come from run 026 (commit 56e4f54); where release
-1.2 differs, its figure follows in parentheses (run 023, and again run 027).
-
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 2.0, 153.6 MHz | Release 1.3, 133 MHz |
 |---|---|---|---|
-| Setup at slow with OCV, partition | 7.519 ns | +0.464 ns (1.2: +0.598 ns) | 026, 56e4f54 |
-| Setup at slow with OCV, top | 7.519 ns | +1.700 ns (1.2: +1.820 ns) | 026, 56e4f54 |
-| Hold at fast, partition / top | 0 | +0.106 / +0.038 ns | 026, 56e4f54 |
-| Flat setup at slow / hold at fast, four contexts, second set | 0 | +0.782 / +0.027 ns | 026, 56e4f54 |
-| Flat setup at slow / hold at fast, four contexts, first set | 0 | +0.586 / +0.038 ns (release 1.0) | 013, eedee3f |
-| Sample latency | at most 29 cycles | 26 | 026, 56e4f54 |
-| Path throughput | 100% | 100% | 026, 56e4f54 |
-| Coefficient load | under 1,200 cycles | 1,024 | 026, 56e4f54 |
-| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% | 026, 56e4f54 |
-| Die area, partition / top | 963,800 to 963,900 / 5,200,200 to 5,200,400 um2 | 963,838 / 5,200,292 um2 | 026, 56e4f54 |
-| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 | 026, 56e4f54 |
-| Channels | at most 40 um | 39.84 um | 026, 56e4f54 |
-| Partition utilization | 53% | 53.3% routed, with the spares | 026, 56e4f54 |
-| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 | 026, 56e4f54 |
-| Static IR drop at the feed points, partition / top | 2% / 1% | 0.057% / 0.484% | 026, 56e4f54 |
-| Clock arrival, partitions against top | within 150 ps | -70 to -64 ps slow, -19 to -13 ps fast | 026, 56e4f54 |
-| DRC, LVS, antennas, router markers | none | none at either level | 026, 56e4f54 |
-| Antennas, strict deck across the partition edges | ratio 200, up to 220 allowed | none at 200 or over at either level | 026, 56e4f54 |
-| Metal density, top, 800 um windows | at most the kit's maximum | no window over a maximum; no fill, so every metal layer under its minimum | 026, 56e4f54 |
-| Status flags | clip flag per path in threshold readback bit [12], malformed-beat flag in readback header bit [120], each cleared by its read | 111 testbench runs and 41 model checks pass on the RTL, and the bench on both levels' final netlists; the cross-runs fail only on the flag bits | 026, 56e4f54 |
-| ECO of release 1.3, both levels | metal only: no cell added, removed, resized or moved; base layers held | 0 / 0 / 0 / 0 at both levels; base layers, placement, clock tree, pins, outline and TopMetal1 to TopMetal2 unchanged; 26 and 22 nets rerouted (goals 26 and 22) | 026, 56e4f54 |
-| Spares taken into use, partition / top | from the spare mix only, nearest first | 10 (1 NAND2, 1 NOR2, 3 INV, 1 AOI21, 3 OAI21, 1 flop) / 10 (2 NAND2, 1 NOR2, 3 INV, 2 AOI21, 1 OAI21, 1 flop) | 026, 56e4f54 |
-| Spare cells, share of placed cells, partition / top | about 1% to 2% | 312 of 22,127 (1.41%) / 182 of 9,750 (1.87%); 302 and 172 free after release 1.3 | 026, 56e4f54 |
-| Spare clusters, partition / top | spread over the cells' area; at the top along the spine, at both slices and the output alignment | 24 (6 x 4 grid) / 14 (7 columns by register position, 2 lines); 21 and 12 complete and free after release 1.3 | 026, 56e4f54 |
-| Register to nearest complete free cluster, partition / top | about 200 um as built, 300 um after a change | 272.2 / 294.4 um (1.2, as built: 127.7 / 167.5 um) | 026, 56e4f54 |
-| Output clamp | [-32767, 32767] from release 1.1 | no -32768 in 100 testbench runs with directed sums at -32769 to 32768 in every path | 020, 27e6c75; 022, 312dfae |
-| ECO of release 1.1, partition | only cells in front of changed registers added or swept; none moved | 30 added (limit 60), 2 swept (4), 0 resized (0), 0 moved (0), 150 nets rerouted (300) | 020, 27e6c75; 022, 312dfae |
-| ECO of release 1.1, top | layout untouched | byte-identical DEF, netlist and SPEF; no frozen check, as the top has no ECO | 020, 27e6c75; 022, 312dfae |
-| Constant nets | no repeater, at most 8 loads a tie | 0 repeaters, 646 and 592 ties of at most 8 loads | 026, 56e4f54 |
-| Cells | about 82,000 placed planned | 79,992 synthesized in release 1.2 (4 x 18,864 + 4,536); 4 x 22,127 + 9,750 = 98,258 placed, with clock trees, repair buffers, 3,176 tie cells, 1,549 antenna diodes and 1,430 spare cells, unchanged in release 1.3 | 023, 676e7da; 026, 56e4f54 |
+| Clock | 6.510 ns / 7.519 ns | 6.510 ns | 7.519 ns |
+| Setup at slow with OCV, partition | 0 | +0.370 ns (030, baa706d) | +0.464 ns (026, 56e4f54) |
+| Setup at slow with OCV, top | 0 | +0.879 ns (030) | +1.700 ns (026) |
+| Hold at fast, partition / top | 0 | +0.093 / +0.062 ns (030) | +0.106 / +0.038 ns (026) |
+| Flat setup at slow / hold at fast, four contexts | 0 | +0.378 / +0.073 ns, third set (030) | +0.782 / +0.027 ns, second set (026) |
+| Flat, first set of each grade | 0 | -0.227 ns: release 1.3's layouts at 6.510 ns, before release 2.0 (028) | +0.586 / +0.038 ns (release 1.0, 013, eedee3f) |
+| Sample latency | at most 29 cycles | 26 (030) | 26 (026) |
+| Path throughput | 100% | 100% (030) | 100% (026) |
+| Coefficient load | under 1,200 cycles | 1,024 (030) | 1,024 (026) |
+| Passing-bus latency, throughput | at most 3 cycles, 100% | 2, 100% (030) | 2, 100% (026) |
+| Die area, partition / top | 963,800 to 963,900 / 5,200,200 to 5,200,400 um2 | 963,838 / 5,200,292 um2 (030) | the same (026) |
+| Die aspect ratio | near 1.3:1 | 2,600.64 x 1,999.62 um, 1.30:1 (030) | the same (026) |
+| Channels | at most 40 um | 39.84 um (030) | 39.84 um (026) |
+| Partition utilization | 53%, over 56% with a reason | 53.8% (030) | 53.3% (026) |
+| Partition orientations | R0, MX, MY, R180 | R0, MX, MY, R180 (030) | the same (026) |
+| Power on the workload, typical corner, partition / chip | none | 27.52 / 132.75 mW (030) | 23.89 / 114.45 mW (026) |
+| Static IR drop at the feed points, partition / top | 2% / 1% | 0.080% / 0.611% (030) | 0.057% / 0.484% (026) |
+| Clock arrival, partitions against top (flat) | 2% of the period | -16 to +21 ps slow, +4 to +36 ps fast, within 130 ps (030) | -70 to -64 ps slow, -19 to -13 ps fast, within 150 ps (026) |
+| Clock insertion, flat, slow / fast | none | 1.703 to 2.240 / 0.768 to 0.992 ns (030) | 1.484 to 2.048 / 0.682 to 0.916 ns (026) |
+| DRC, LVS, antennas, router markers | none | none at either level (030) | none at either level (026) |
+| Antennas, strict deck across the partition edges | ratio 200, up to 220 allowed | none at 200 or over at either level (030) | the same (026) |
+| Metal density, top, 800 um windows | at most the kit's maximum | no window over a maximum; no fill (030) | the same (026) |
+| Spare cells, share of placed cells, partition / top | about 1% to 2% | 312 of 22,852 (1.37%) / 195 of 10,053 (1.94%), all free (030) | 312 (1.41%) / 182 (1.87%), 302 and 172 free after the ECO (026) |
+| Spare clusters, partition / top | spread over the cells; at the top along the whole spine | 24 (6 x 4 grid) / 15 (7 columns by register position, 2 lines, one more at 2,145 um) (030) | 24 / 14, none from 1,780 to 2,510 um (026) |
+| Register to nearest complete cluster, partition / top | about 200 um as built, 300 um after a change | 128.9 / 167.0 um (030) | 272.2 / 294.4 um after the ECO (026) |
+| Status flags, output clamp | as release 1.3 | release 1.3's bench passes on the RTL and both levels' final netlists (030) | 111 runs and 41 model checks; cross-runs fail only on the flag bits (026) |
+| Scan and reset benches on the final netlists | pass | pass at both levels (030) | pass (026) |
+| Constant nets | no repeater, at most 8 loads a tie | 0 repeaters, 642 and 619 ties (030) | 0 repeaters, 646 and 592 ties (026) |
+| Cells | about 82,000 placed planned | 81,975 synthesized (4 x 19,361 + 4,531); 4 x 22,852 + 10,053 = 101,461 placed (030) | 98,258 placed (026) |
+
+Figures marked 030 come from run 030 at commit baa706d, equal to run 029's
+in the working build; 026 from run 026 at commit 56e4f54. Releases 1.1 and
+1.2 have their own rows in `runs/` and `doc/release.rst`: the clamp ECO of
+release 1.1 (runs 020 and 022) and the spares of release 1.2 (runs 023 and
+027).
 
 The figures of the whole sign-off runs are recorded in `runs/signoff.csv`;
 `runs/` has the run table (`runs/runs.csv`) and a record of each run that
 decided something.
+
+Closed in release 2.0: the starting picture of release 1.3 at 6.510 ns by
+path class, each level alone and flat (`make r20-picture`); the third
+budget set derived from it, with its tables; both levels synthesized and
+laid out at 6.510 ns with scan, clock gating and spares, the top's spares
+along the whole spine and a buffer at each partition clock pin; both
+levels' sign-off on the 153.6 MHz limits; flat timing in four contexts at
+both corners in both modes, decks, port load, own checks with the spare
+check, and hand-off views at 6.510 ns; the grade's design review; `make
+signoff` for release 2.0, `make signoff-releases` for releases 1.0 to 1.3,
+`make handoff` for both grades; the open items moved to `tb/pending`.
 
 Closed in release 1.3: the clip flag of each path and the top's
 malformed-beat flag in the RTL, the interface document, the model, the
@@ -140,8 +143,13 @@ the strap ends that the chip can reach, the metal density measured with no
 window over a maximum, the hand-off set of both levels with the flat timing
 reports, and a scripted ECO stage with its self-test.
 
-Open, each with its reason:
+Open, each with its reason and figure, also listed in `tb/pending`:
 
+- Release 2.0's partition keeps +0.370 to +0.443 ns on its worst paths
+  (the rotation's partial products, the synchronous clear of the SRAM
+  enables under its budget, the quantizer), so a faster grade needs RTL
+  changes; below about 6.0 ns the SRAM read path binds (run 029, What
+  limits the next grade).
 - The ECO's wires of release 1.3 run up to Metal5 at both levels. The
   stage keeps the wires of the nets that the patch taps, the router keeps a
   net's wire only where the top routing layer covers it, and three tapped
@@ -158,12 +166,9 @@ Open, each with its reason:
   partition, whose added load cost the partition 0.134 ns of setup slack.
   From a register to a complete free cluster is now up to 294.4 um, against
   a reach of 300 um held after a change (200 um as built).
-- 1,380 of the chip's 1,430 spare cells stay unused (302 in each
-  partition, 172 at the top); the scan check shifts through the spare
-  flops, and the spare check holds their ties and open outputs. The
-  unused spare flops' resets stay tied high.
-- The top's spine from 1,780 to 2,510 um holds no register and no spare
-  cluster; a fix there takes a cluster up to about 370 um away.
+- In releases 1.2 and 1.3 the top's spine from 1,780 to 2,510 um holds no
+  register and no spare cluster; a fix there takes a cluster up to about
+  370 um away. Release 2.0 places one there.
 - The patch scripts of releases 1.1 and 1.3 find the changed registers by
   simulation (8,192 patterns; in release 1.3 half of them with bus values
   near powers of two); the proof that nothing else changed is sign-off's
@@ -175,11 +180,9 @@ Open, each with its reason:
   check out on netlists.
 - The flat timing runs in the router's timer, which read 0.114 ns less
   setup slack than sign-off at the top's bus outputs (it takes the output
-  budget's reference pin at its early clock arrival). Its worst setup path
-  lies inside the partitions. Its worst hold path in releases 1.2 and 1.3 is a
-  passing-bus input of the west slice, at +0.027 ns where the top's sign-off
-  reads +0.038 ns for the same path, so the flat hold figure is the more
-  pessimistic of the two.
+  budget's reference pin at its early clock arrival). Its worst hold path
+  in releases 1.2 and 1.3 is a passing-bus input of the west slice, at
+  +0.027 ns where the top's sign-off reads +0.038 ns for the same path.
 - Four mutants survive the testbench because no input can show them; the
   reasons are in `tb/README.rst`.
 - The partition's `rb_valid` output is read by nothing at the top, which
@@ -187,9 +190,9 @@ Open, each with its reason:
 - Neither level holds metal fill, so every metal layer and Activ is under
   its density minimum. The chip's fill must add it inside the outline, as
   the integration notes say.
-- The placed design has 98,258 cells against the 82,000 planned; the clock
-  trees, repair buffers, ties, diodes and 1,430 spare cells make the
-  difference.
+- The placed design has 101,461 cells in release 2.0 and 98,258 in
+  releases 1.2 and 1.3, against the 82,000 planned; the clock trees, repair
+  buffers, ties, diodes and spare cells make the difference.
 - The locked limits give the cell counts as 36,000 for the partition and
   20,000 for the top, twice the specification's estimates (18,000 and
   10,000). Nothing fails on it.
@@ -202,29 +205,30 @@ The test command, which CI also runs, is:
 
 It runs the reference model's tests and every testbench run in the
 simulator, from reset and from ten random start states. `make signoff`
-rebuilds release 1.2's layouts from a clean build folder, makes release
-1.3 from them by the metal-only ECO at both levels, runs the sign-off
-command on each, the strict antenna and density decks, the flat
-timing, the outputs' timing at the chip's load, the project's own checks
-(scan shift, four-state reset, constant nets, targets, spare cells) and the
-hand-off views in `build/handoff`, and runs release 1.3's testbench, on
-the final netlists too, and both cross-runs. `make signoff-releases` does
-the same for release 1.0, then release 1.1, whose ECO, testbench cross-runs
-and hand-off views (`build/handoff_release_1_0`, `build/handoff_release_1_1`)
-it runs after release 1.0's, and beside them release 1.2
-(`build/handoff_release_1_2`). Run the two in separate build folders if you
-run them side by side. The stages of each level have their own targets in
-`flow/dpd_path.mk` and `flow/dpd_top.mk`, and release 1.2's in
-`flow/release_1_2.mk` (`make r12-path`, `make r12-top`, `make r12-spares`,
-`make r12-pictures`) and release 1.3's in `flow/release_1_3.mk` and
-`flow/release_1_3_tests.mk` (`make r13-path`, `make r13-top`, `make
-r13-spares`, `make r13-tests`, `make r13-pictures`). `make path-eco` and `make top-eco` repair a routed
-level in place as an ECO, which neither sign-off target uses. `make
-eco-selftest` shows that stage at work on a spoiled copy of the partition,
-and `flow/README.rst` describes it, how you sign off its result, and the
-spare-cell step. `make path-clamp-eco` builds release 1.1's partition from
-release 1.0's, and `make r11-tests` runs release 1.1's testbench and both
-cross-runs.
+builds release 2.0 from a clean build folder: both levels from synthesis at
+6.510 ns to GDS, the sign-off command on each, the strict antenna and
+density decks, the flat timing, the outputs' timing at the chip's load, the
+project's own checks (scan shift, four-state reset, constant nets, targets
+with the clock arrival and utilization, spare cells) and the hand-off views
+in `build/handoff`. `make signoff-releases` does the same for the 133 MHz
+releases: release 1.0, then release 1.1, whose ECO, testbench cross-runs and
+hand-off views (`build/handoff_release_1_0`, `build/handoff_release_1_1`) it
+runs after release 1.0's, and beside them release 1.2
+(`build/handoff_release_1_2`) and release 1.3 with its testbench cross-runs
+(`build/handoff_release_1_3_133mhz`). Run the two in separate build folders
+if you run them side by side. `make handoff` collects both grades' views.
+The stages of each level have their own targets in `flow/dpd_path.mk` and
+`flow/dpd_top.mk`; release 2.0's are in `flow/release_2_0.mk` (`make
+r20-picture`, `make r20-budget-derive`, `make r20-path`, `make r20-top`,
+`make r20-classes`, `make r20-spares`, `make r20-pictures`), release 1.2's
+in `flow/release_1_2.mk` and release 1.3's in `flow/release_1_3.mk` and
+`flow/release_1_3_tests.mk`. `make path-eco` and `make top-eco` repair a
+routed level in place as an ECO, which neither sign-off target needed for
+release 2.0. `make eco-selftest` shows that stage at work on a spoiled copy
+of the partition, and `flow/README.rst` describes it, how you sign off its
+result, and the spare-cell step. `make path-clamp-eco` builds release 1.1's
+partition from release 1.0's, and `make r11-tests` runs release 1.1's
+testbench and both cross-runs.
 
 The project needs the IHP SG13G2 PDK, OpenROAD with its flow scripts'
 platform files, OpenSTA, KLayout, Verilator, Python 3.11 with pytest, and the
@@ -241,8 +245,10 @@ that each runs, are listed in `tools/README.rst`.
 - `doc/design_review.rst`: the faults found in the plan and their cover
 - `doc/integration.rst`: what the chip must provide
 - `doc/budgets.rst`, `doc/budgets_second.rst`: the partition port budgets
-  of both sets against the flat slack
-- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their deliverables and known limitations
+  of both 133 MHz sets against the flat slack
+- `doc/budgets_third_derivation.rst`, `doc/budgets_third.rst`: the half
+  period and the third set at 6.510 ns against the flat slack
+- `doc/release.rst`: releases 2.0, 1.3, 1.2, 1.1 and 1.0, their deliverables and known limitations
 - `flow/README.rst`: the layout stages, the ECO stages and the spare cells
 - `eco/`: the RTL and test patches of releases 1.1 and 1.3
 - `runs/`: the run table and a record of each run that decided something
