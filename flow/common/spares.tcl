@@ -41,6 +41,23 @@ proc spare_points {columns lines} {
     return $points
 }
 
+# Put a column in the middle of the widest gap of a sorted list of columns,
+# and return its position and the gap's width
+proc split_widest_gap {centres_name} {
+    upvar 1 $centres_name centres
+    set widest 0
+    for {set index 1} {$index < [llength $centres]} {incr index} {
+        set gap [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set at $index
+        }
+    }
+    set x [expr {[lindex $centres [expr {$at - 1}]] + $widest / 2}]
+    set centres [linsert $centres $at $x]
+    return [list $x $widest]
+}
+
 # Put cluster columns where the registers are, lines evenly over the rows
 # Columns cover the registers' x positions greedily, so that every register
 # lies within reach_um of a cluster in a straight line, given the lines'
@@ -84,15 +101,7 @@ proc spare_points_by_registers {columns lines reach_um {gap_columns 0}} {
 
     # Split the widest gaps with the columns left over
     while {[llength $centres] < $columns} {
-        set widest 0
-        for {set index 1} {$index < [llength $centres]} {incr index} {
-            set gap [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set at $index
-            }
-        }
-        set centres [linsert $centres $at [expr {[lindex $centres [expr {$at - 1}]] + $widest / 2}]]
+        split_widest_gap centres
     }
 
     set points {}
@@ -106,16 +115,7 @@ proc spare_points_by_registers {columns lines reach_um {gap_columns 0}} {
     # Split the widest gaps left with single clusters at mid-height
     set middle [expr {round(($y0 + $y1) / 2.0)}]
     for {set column 0} {$column < $gap_columns} {incr column} {
-        set widest 0
-        for {set index 1} {$index < [llength $centres]} {incr index} {
-            set gap [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set at $index
-            }
-        }
-        set x [expr {[lindex $centres [expr {$at - 1}]] + $widest / 2}]
-        set centres [linsert $centres $at $x]
+        lassign [split_widest_gap centres] x widest
         lappend points [list $x $middle]
         puts "spares: one cluster at [format %.0f [expr {$x / double([$block getDefUnits])}]] um, mid-height, in a gap of [format %.0f [expr {$widest / double([$block getDefUnits])}]] um"
     }
