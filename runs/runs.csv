@@ -28,3 +28,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,2026-12-24,both,releases 1.0 1.1 and 1.2 (make signoff-releases from a clean checkout),56e4f54,0.643,0.000,0.043,0,0,357974,make signoff-releases PASS in 100.6 min beside run 026; dpd_path dpd_top dpd_path_eco dpd_top_eco dpd_path_1_2 dpd_top_1_2 SIGNOFF PASS; sign-off figures equal their recorded rows except dpd_top's stale rows (recorded again); earlier builds gone so no byte comparison with runs 022 to 025
 028,2026-12-25,both,release 1.3 timed at 6.510 ns by path class (make r20-picture),61e24cc,-0.227,,0.027,,,365431,flat: only the partition datapath fails (CORDIC -0.192 phase vector -0.227 quantizer -0.201 term multiply -0.161 term rotation -0.227 tap sum -0.167); reset -0.496 alone under the half-period budget and +0.616 flat; top alone +0.690; third budget set derived from these runs
 029,2026-12-25,both,release 2.0 layouts at 6.510 ns and sign-off with --record (working build),9153760,0.370,0.000,0.062,0,0,369432,dpd_path_2_0 and dpd_top_2_0 SIGNOFF PASS; partition setup +0.370 hold +0.093; top setup +0.879 hold +0.062; flat +0.378 / +0.073; partitions' clock 0.155 ns early mended by a buf_8 at each clock pin; nine spare columns 2.35% mended by one gap cluster (1.94%); utilization 53.8%; 27.52 / 132.75 mW
+030,2026-12-25,both,release 2.0 (make signoff from a clean checkout),baa706d,0.370,0.000,0.062,0,0,369432,make signoff PASS in 54.3 min; dpd_path_2_0 and dpd_top_2_0 SIGNOFF PASS with record checks; flat func +0.378 / +0.073 in four contexts; decks own checks spares and hand-off PASS; layouts byte-identical to run 029
+031,2026-12-25,both,releases 1.0 to 1.3 (make signoff-releases from a clean checkout),9153760,0.643,0.000,0.043,0,0,357974,make signoff-releases PASS in 106.2 min beside run 030; all eight configurations SIGNOFF PASS; 28 final files of releases 1.0 to 1.3 equal to run 026's SHA-256 checksums
