@@ -213,5 +213,5 @@ now, each of which changes no port's cycle behaviour only if the stage that
 it adds is taken from an existing register. The SRAM read path keeps
 +0.532 ns and would bind below about 6.0 ns.
 
-Not run here: the strict antenna and density decks ran after this record
-was written and are in run 030.
+The strict antenna and density decks (``make r20-decks``) ran on these
+layouts afterwards and passed at both levels, as in run 030.

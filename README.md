@@ -28,7 +28,9 @@ partitions' clock arrival to a buffer at each partition clock pin, and the
 top's spine got a spare cluster where it holds no register
 (`doc/specification.rst`, Speed grade of 153.6 MHz). The figures come from
 run 030 (`make signoff` from an empty build folder in a clean checkout of
-baa706d), which repeated run 029's layouts. The locked testbench is
+baa706d), which repeated run 029's layouts. The commits after baa706d change
+records and documents, and share one loop of the spare step, after which
+release 2.0's top and release 1.2's layouts rebuilt byte-identical. The locked testbench is
 byte-equal, and release 1.3's bench passes on release 2.0's RTL and final
 netlists.
 
