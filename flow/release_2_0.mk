@@ -106,7 +106,7 @@ r20-classes:
 
 # Derive the third budget set from the starting picture's flat runs
 r20-budget-derive:
-	$(BUDGET_TABLE) --runs $(R20_PICTURE) --period $(R20_PERIOD) --set-name third --make-target "make r20-picture" \
+	$(BUDGET_TABLE) --runs $(R20_PICTURE) --period $(R20_PERIOD) --set-name third --make-target "make r20-picture" --derive-command "make r20-budget-derive" \
 		--again "make r20-budget-derive" --rst doc/budgets_third_derivation.rst --derive $(R20_SDC)
 
 # Time release 2.0 flat, from the netlists and parasitics of its sign-off runs
@@ -123,7 +123,7 @@ r20-flat:
 
 # Write the table of the third budget set against release 2.0's flat runs
 r20-budget-table:
-	$(BUDGET_TABLE) --runs $(R20_FLAT) --period $(R20_PERIOD) --set-name third --again "make r20-budget-table" \
+	$(BUDGET_TABLE) --runs $(R20_FLAT) --period $(R20_PERIOD) --set-name third --again "make r20-budget-table" --derive-command "make r20-budget-derive" \
 		--budget $(R20_SDC) --rst doc/budgets_third.rst
 
 # Run the strict antenna deck and the density deck on release 2.0's GDS

@@ -257,7 +257,8 @@ def rst_table(title, header, rows):
     return lines + [""]
 
 
-def write_rst(path, runs, budget, second, ports, directions, unextracted, set_name="second", make_target=None):
+def write_rst(path, runs, budget, second, ports, directions, unextracted, set_name="second", make_target=None,
+              derive_command="make budget-derive"):
     """Write the budget table document."""
     shown = budget["name"] if budget.get("second_set") else None
     title = f"Partition budgets, {set_name} set" if shown else "Partition budgets"
@@ -339,7 +340,7 @@ def write_rst(path, runs, budget, second, ports, directions, unextracted, set_na
               "own run also adds the delay of its port driving cell, which the formula",
               "leaves out. A port with no path in a mode keeps half the period there, and",
               "every minimum delay stays at zero. You write the set with",
-              "``make budget-derive``." if set_name == "second" else "``make r20-budget-derive``.", ""]
+              f"``{derive_command}``.", ""]
     if second is None and not shown:
         lines += [f"The {set_name} set has not been derived from these runs.", ""]
 
@@ -412,11 +413,12 @@ def main():
     parser.add_argument("--sdc", default="constraints/dpd_path.sdc", help="partition constraints with the first budget")
     parser.add_argument("--budget", help="constraint set whose budget the table shows; default the first set")
     parser.add_argument("--rst", default="doc/budgets.rst", help="table document to write")
-    parser.add_argument("--derive", metavar="SDC", help="also write the second budget set here")
+    parser.add_argument("--derive", metavar="SDC", help="also write the derived budget set here")
     parser.add_argument("--second", metavar="SDC", help="show this second budget set beside the table")
     parser.add_argument("--set-name", default="second", help="name of the derived set in its header")
     parser.add_argument("--make-target", default="make flat-timing", help="command that made the flat runs")
     parser.add_argument("--again", help="command that writes the table again, where it is not the default")
+    parser.add_argument("--derive-command", default="make budget-derive", help="command that writes the derived set")
     parser.add_argument("--period", type=float,
                         help="functional period of a speed grade, in place of the first set's own")
     parser.add_argument("--allow-unextracted", action="store_true",
@@ -456,7 +458,8 @@ def main():
             values = read_port_budget(args.second, first)["value"]
             second = {(mode, port): (values(mode, port, directions[port]), "read")
                       for mode in MODES for port in ports}
-        write_rst(args.rst, runs, budget, second, ports, directions, unextracted, args.set_name, args.again)
+        write_rst(args.rst, runs, budget, second, ports, directions, unextracted, args.set_name, args.again,
+                  args.derive_command)
     except BudgetError as error:
         say(f"FAIL: {error}")
         return 1
