@@ -30,7 +30,8 @@ top's spine got a spare cluster where it holds no register
 run 030 (`make signoff` from an empty build folder in a clean checkout of
 baa706d), which repeated run 029's layouts. The commits after baa706d change
 records and documents, and share one loop of the spare step, after which
-release 2.0's top and release 1.2's layouts rebuilt byte-identical. The locked testbench is
+release 2.0's top and release 1.2's layouts rebuilt byte-identical. CI
+passed on a clean checkout of 86c25a4 in 927 s with an empty home folder. The locked testbench is
 byte-equal, and release 1.3's bench passes on release 2.0's RTL and final
 netlists.
 
