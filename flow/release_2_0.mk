@@ -57,29 +57,29 @@ r20-layout: r20-top
 # Each level alone (the partition under the first budget set at the new period)
 # and flat in the four contexts, with the failing endpoints listed by class.
 # It reads release 1.3's sign-off netlists and parasitics.
-R20_PICTURE_SIGNOFF := $(BUILD)/signoff
-R20_PICTURE_FILES := flow/level_timing.tcl flow/flat_classes.tcl flow/flat_timing.tcl flow/common/path_classes.tcl
+R20_SIGNOFF := $(BUILD)/signoff
 level_timing = mkdir -p $(6) && SIGNOFF_MODE=func FUNC_PERIOD_NS=$(R20_PERIOD) LEVEL_TOP=$(1) LEVEL_NETLIST=$(2) LEVEL_SPEF=$(3) \
 	LEVEL_SDC=$(4) LEVEL_LIBS="$(5)" LEVEL_OUT=$(6) LEVEL_MARGIN=$(7) LEVEL_SIDE=$(8) \
 	$(call layout,flow/level_timing.tcl,$(6)/level.log)
 # One flat run by class: $(call class_flat,mode,corner,margin,folder,release suffix,partition folder)
 class_flat = mkdir -p $(4)/$(1)_$(2) && FUNC_PERIOD_NS=$(R20_PERIOD) FLAT_CLASS_MARGIN=$(3) PATH_RESULTS=$(6) \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4)/$(1)_$(2) \
-	FLAT_PATH_NETLIST=$(R20_PICTURE_SIGNOFF)/dpd_path_$(5)/layout/final.v FLAT_TOP_NETLIST=$(R20_PICTURE_SIGNOFF)/dpd_top_$(5)/layout/final.v \
-	FLAT_PATH_SPEF=$(R20_PICTURE_SIGNOFF)/dpd_path_$(5)/parasitics/$(FLAT_CORNER_$(2)).spef \
-	FLAT_TOP_SPEF=$(R20_PICTURE_SIGNOFF)/dpd_top_$(5)/parasitics/$(FLAT_CORNER_$(2)).spef \
+	FLAT_PATH_NETLIST=$(R20_SIGNOFF)/dpd_path_$(5)/layout/final.v FLAT_TOP_NETLIST=$(R20_SIGNOFF)/dpd_top_$(5)/layout/final.v \
+	FLAT_PATH_SPEF=$(R20_SIGNOFF)/dpd_path_$(5)/parasitics/$(FLAT_CORNER_$(2)).spef \
+	FLAT_TOP_SPEF=$(R20_SIGNOFF)/dpd_top_$(5)/parasitics/$(FLAT_CORNER_$(2)).spef \
 	$(call layout,flow/flat_classes.tcl,$(4)/$(1)_$(2)/flat.log)
 r20_picture_flat = $(call class_flat,$(1),$(2),$(3),$(R20_PICTURE),1_3,$(R13_PATH))
-R20_SLOW_LIBS = $(PATH_CELL_LIB) $(R13_PATH)/views/$(PATH_SRAM)_slow_1p08V_125C.lib
-R20_FAST_LIBS = $(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R13_PATH)/views/$(PATH_SRAM)_fast_1p32V_m55C.lib
+# A partition's libraries at one corner, with the SRAM views of its folder: $(call slow_libs,folder)
+slow_libs = $(PATH_CELL_LIB) $(1)/views/$(PATH_SRAM)_slow_1p08V_125C.lib
+fast_libs = $(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(1)/views/$(PATH_SRAM)_fast_1p32V_m55C.lib
 
 .PHONY: r20-picture r20-budget-derive
 r20-picture: LAYOUT_THREADS = 2
 r20-picture:
-	$(call level_timing,dpd_path,$(R20_PICTURE_SIGNOFF)/dpd_path_1_3/layout/final.v,$(R20_PICTURE_SIGNOFF)/dpd_path_1_3/parasitics/slow_1p08V_125C.spef,constraints/dpd_path.sdc,$(R20_SLOW_LIBS),$(R20_PICTURE)/path_slow,1.5,max)
-	$(call level_timing,dpd_path,$(R20_PICTURE_SIGNOFF)/dpd_path_1_3/layout/final.v,$(R20_PICTURE_SIGNOFF)/dpd_path_1_3/parasitics/fast_1p32V_m40C.spef,constraints/dpd_path.sdc,$(R20_FAST_LIBS),$(R20_PICTURE)/path_fast,0.3,min)
-	$(call level_timing,dpd_top,$(R20_PICTURE_SIGNOFF)/dpd_top_1_3/layout/final.v,$(R20_PICTURE_SIGNOFF)/dpd_top_1_3/parasitics/slow_1p08V_125C.spef,constraints/dpd_top.sdc,$(PATH_CELL_LIB) $(R13_PATH)/views/dpd_path_slow.lib,$(R20_PICTURE)/top_slow,1.5,max)
-	$(call level_timing,dpd_top,$(R20_PICTURE_SIGNOFF)/dpd_top_1_3/layout/final.v,$(R20_PICTURE_SIGNOFF)/dpd_top_1_3/parasitics/fast_1p32V_m40C.spef,constraints/dpd_top.sdc,$(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R13_PATH)/views/dpd_path_fast.lib,$(R20_PICTURE)/top_fast,0.3,min)
+	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_1_3/layout/final.v,$(R20_SIGNOFF)/dpd_path_1_3/parasitics/slow_1p08V_125C.spef,constraints/dpd_path.sdc,$(call slow_libs,$(R13_PATH)),$(R20_PICTURE)/path_slow,1.5,max)
+	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_1_3/layout/final.v,$(R20_SIGNOFF)/dpd_path_1_3/parasitics/fast_1p32V_m40C.spef,constraints/dpd_path.sdc,$(call fast_libs,$(R13_PATH)),$(R20_PICTURE)/path_fast,0.3,min)
+	$(call level_timing,dpd_top,$(R20_SIGNOFF)/dpd_top_1_3/layout/final.v,$(R20_SIGNOFF)/dpd_top_1_3/parasitics/slow_1p08V_125C.spef,constraints/dpd_top.sdc,$(PATH_CELL_LIB) $(R13_PATH)/views/dpd_path_slow.lib,$(R20_PICTURE)/top_slow,1.5,max)
+	$(call level_timing,dpd_top,$(R20_SIGNOFF)/dpd_top_1_3/layout/final.v,$(R20_SIGNOFF)/dpd_top_1_3/parasitics/fast_1p32V_m40C.spef,constraints/dpd_top.sdc,$(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R13_PATH)/views/dpd_path_fast.lib,$(R20_PICTURE)/top_fast,0.3,min)
 	$(call r20_picture_flat,func,slow,1.5)
 	$(call r20_picture_flat,func,fast,0.3)
 	$(call r20_picture_flat,shift,slow,1.5)
@@ -89,15 +89,12 @@ r20-picture:
 
 # Time release 2.0's own layouts the same way, each level under its own constraints
 R20_CLASSES := $(R20)/classes
-R20_OWN_SLOW_LIBS = $(PATH_CELL_LIB) $(R20_PATH)/views/$(PATH_SRAM)_slow_1p08V_125C.lib
-R20_OWN_FAST_LIBS = $(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R20_PATH)/views/$(PATH_SRAM)_fast_1p32V_m55C.lib
-R20_SIGNOFF := $(BUILD)/signoff
 
 .PHONY: r20-classes
 r20-classes: LAYOUT_THREADS = 2
 r20-classes:
-	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_path_2_0/parasitics/slow_1p08V_125C.spef,$(R20_SDC),$(R20_OWN_SLOW_LIBS),$(R20_CLASSES)/path_slow,1.0,max)
-	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_path_2_0/parasitics/fast_1p32V_m40C.spef,$(R20_SDC),$(R20_OWN_FAST_LIBS),$(R20_CLASSES)/path_fast,0.2,min)
+	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_path_2_0/parasitics/slow_1p08V_125C.spef,$(R20_SDC),$(call slow_libs,$(R20_PATH)),$(R20_CLASSES)/path_slow,1.0,max)
+	$(call level_timing,dpd_path,$(R20_SIGNOFF)/dpd_path_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_path_2_0/parasitics/fast_1p32V_m40C.spef,$(R20_SDC),$(call fast_libs,$(R20_PATH)),$(R20_CLASSES)/path_fast,0.2,min)
 	$(call level_timing,dpd_top,$(R20_SIGNOFF)/dpd_top_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_top_2_0/parasitics/slow_1p08V_125C.spef,constraints/dpd_top.sdc,$(PATH_CELL_LIB) $(R20_PATH)/views/dpd_path_slow.lib,$(R20_CLASSES)/top_slow,1.5,max)
 	$(call level_timing,dpd_top,$(R20_SIGNOFF)/dpd_top_2_0/layout/final.v,$(R20_SIGNOFF)/dpd_top_2_0/parasitics/fast_1p32V_m40C.spef,constraints/dpd_top.sdc,$(PATH_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(R20_PATH)/views/dpd_path_fast.lib,$(R20_CLASSES)/top_fast,0.2,min)
 	$(call class_flat,func,slow,1.0,$(R20_CLASSES),2_0,$(R20_PATH))
