@@ -33,6 +33,9 @@ equivalence = python3 tools/equiv.py --threads $(EQUIV_THREADS) --wall $(EQUIV_W
 SIMULATE = poppy sim
 simulate = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
 
+# Four-state simulation on a set number of threads: $(call simulate_threads,file list,top,seed,plusargs,threads)
+simulate_threads = $(SIMULATE) --threads $(5) --build-threads $(5) -f $(1) --top $(2) --seed $(3) $(4)
+
 # Four-state simulation of a netlist with the kit's cell models and no timing: $(call simulate_netlist,argument file,top)
 NETLIST_SIM_THREADS ?= 2
 simulate_netlist = $(SIMULATE) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
@@ -40,3 +43,11 @@ simulate_netlist = $(SIMULATE) -nospecify --threads $(NETLIST_SIM_THREADS) --bui
 
 # Mapping of a small Verilog module onto a given set of cells, for the spare ECO
 SPARE_MAP = gatesyn tools/spare_map.tcl
+
+# Two-state simulation build of a bench: $(call simulate_build,file list,top,folder,log)
+# Registers may start at 0 or at a seeded random value, chosen at run time by two_state_start.
+VERILATE = verilator
+SIM_BUILD_THREADS ?= 4
+simulate_build = $(VERILATE) --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --top $(2) -f $(1) -Mdir $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+two_state_start = $(if $(filter random,$(1)),+verilator+rand+reset+2 +verilator+seed+$(2),+verilator+rand+reset+0)
