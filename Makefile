@@ -23,6 +23,7 @@ include flow/release_1_3_tests.mk
 include flow/eco.mk
 include flow/metal_eco.mk
 include flow/release_2_0.mk
+include flow/power.mk
 
 # Run the testbench and the model checks
 test: model bench
