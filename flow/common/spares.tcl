@@ -296,3 +296,67 @@ proc insert_spare_clusters {points clock_port enable_port tie_max_fanout reach_u
     }
     puts "spares: $index clusters, $cells spare cells and $tie_count tie cells"
 }
+
+# Move the spare flops' clocks behind one gate that opens in reset and scan shift
+# The flops serve only an ECO and the chains, so after reset, where they load
+# their tied inputs, they need no clock edge until scan shift. The gate's
+# enable is the inverted reset, which keeps the flops clocked for timing, and
+# its test enable is the scan enable. An ECO that takes a spare flop moves
+# its clock pin to a functional clock net. Gate and inverter are dont_touch,
+# so that no repair folds them away.
+proc gate_spare_clocks {clock_port enable_port reset_net gate_master inverter_master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set clock [[$block findBTerm $clock_port] getNet]
+    set enable [[$block findBTerm $enable_port] getNet]
+
+    # Find the spare flops on the clock net
+    set pins {}
+    foreach iterm [$clock getITerms] {
+        if {[string match spare_c* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        error "spares: no spare flop on the clock net [$clock getName]"
+    }
+
+    # Create the gate and its enable at the flops' mean position
+    set gate [odb::dbInst_create $block [$db findMaster $gate_master] spare_clock_gate]
+    set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] spare_clock_reset]
+    set gated [odb::dbNet_create $block spare_clock]
+    set in_reset [odb::dbNet_create $block spare_clock_in_reset]
+    $gated setSigType CLOCK
+    foreach iterm [$inverter getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $in_reset
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $reset_net
+        }
+    }
+    foreach iterm [$gate getITerms] {
+        switch -- [[$iterm getMTerm] getName] {
+            CLK { $iterm connect $clock }
+            GATE { $iterm connect $in_reset }
+            SCE { $iterm connect $enable }
+            GCLK { $iterm connect $gated }
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm connect $gated
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    foreach inst [list $gate $inverter] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
+    puts [format "spares: %d spare flop clocks behind %s at (%.1f, %.1f) um, open in reset on %s" [llength $pins] \
+        [$gate getName] [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}] [$reset_net getName]]
+}

@@ -69,6 +69,9 @@ global_placement -density $place_density
 # Place the spare clusters, so that the chains take their flops
 if {$spare_cells} {
     insert_spare_clusters [spare_points $spare_columns $spare_lines] clk $scan_enable $tie_max_fanout $spare_reach
+    if {$spare_clock_gate} {
+        gate_spare_clocks clk $scan_enable [[$block findBTerm rst_n] getNet] sg13g2_slgcp_1 sg13g2_inv_1
+    }
 }
 stitch_scan_chains $scan_chains scan_in scan_out
 group_tie_cells $tie_max_fanout $tie_bin

@@ -88,6 +88,8 @@ set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
 set spare_columns 6
 set spare_lines 4
 set spare_reach 40.0
+# From release 2.1 on, the spare flops are clocked in scan shift alone
+set spare_clock_gate [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE)}]
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
@@ -95,6 +97,10 @@ set spare_reach 40.0
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_max_skew 0.15
+# From release 2.1 on, small buffers drive the leaves, since a leaf drives at
+# most 8 clock pins, and the tree is built of the buffers listed.
+set cts_leaf_buffer [expr {[info exists ::env(CTS_LEAF_BUFFER)] ? $::env(CTS_LEAF_BUFFER) : ""}]
+set cts_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : ""}]
 set hold_margin 0.1
 # The SRAM inputs lose about 80 ps of hold between the global-route estimate
 # and the extracted fast corner, so hold repair counts 0.1 ns more uncertainty

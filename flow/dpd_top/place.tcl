@@ -122,6 +122,9 @@ global_placement -density $place_density
 if {$spare_cells} {
     insert_spare_clusters [spare_points_by_registers $spare_columns $spare_lines $spare_register_reach $spare_gap_columns] \
         clk $scan_enable $tie_max_fanout $spare_reach
+    if {$spare_clock_gate} {
+        gate_spare_clocks clk $scan_enable [[[$block findInst u_path_a1] findITerm rst_n] getNet] sg13g2_slgcp_1 sg13g2_inv_1
+    }
 }
 stitch_top_chains $scan_first_chain $scan_chains $scan_band $scan_avoid_end
 group_tie_cells $tie_max_fanout $tie_bin
