@@ -88,7 +88,7 @@ set spare_cells [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)}]
 set spare_columns 6
 set spare_lines 4
 set spare_reach 40.0
-# From release 2.1 on, the spare flops are clocked in scan shift alone
+# From release 2.1 on, the spare flops are clocked in reset and scan shift alone
 set spare_clock_gate [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE)}]
 
 # Clock tree

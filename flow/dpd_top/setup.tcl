@@ -86,7 +86,7 @@ set spare_gap_columns [expr {[info exists ::env(SPARE_GAP_COLUMNS)] ? $::env(SPA
 set spare_lines 2
 set spare_register_reach 170.0
 set spare_reach 40.0
-# From release 2.1 on, the spare flops are clocked in scan shift alone
+# From release 2.1 on, the spare flops are clocked in reset and scan shift alone
 set spare_clock_gate [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE)}]
 
 # Clock tree
@@ -96,8 +96,7 @@ set spare_clock_gate [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPAR
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_max_skew 0.15
-# From release 2.1 on, small buffers drive the leaves, since a leaf drives at
-# most 8 clock pins, and the tree is built of the buffers listed.
+# A release may name the leaves' buffer and the buffers that the tree is built of
 set cts_leaf_buffer [expr {[info exists ::env(CTS_LEAF_BUFFER)] ? $::env(CTS_LEAF_BUFFER) : ""}]
 set cts_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : ""}]
 set hold_margin 0.05
