@@ -23,7 +23,9 @@ include flow/release_1_3_tests.mk
 include flow/eco.mk
 include flow/metal_eco.mk
 include flow/release_2_0.mk
+include flow/release_2_1.mk
 include flow/power.mk
+include flow/lockstep.mk
 
 # Run the testbench and the model checks
 test: model bench
