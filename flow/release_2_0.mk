@@ -113,7 +113,7 @@ R20_FLAT_SETTINGS = FLAT_RESULTS=$(R20_FLAT) PATH_RESULTS=$(R20_PATH) FUNC_PERIO
 	FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_2_0/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_2_0/parasitics
 
 .PHONY: r20-flat r20-budget-table r20-decks r20-spares r20-spares-selftest r20-own-checks r20-port-load r20-pictures \
-	handoff-release-2.0 handoff
+	handoff-release-2.0
 
 r20-flat:
 	$(MAKE) flat-timing $(R20_FLAT_SETTINGS)
@@ -148,16 +148,15 @@ r20-port-load:
 	$(MAKE) port-load PORT_LOAD_OUT=$(R20)/port_load PORT_LOAD_PATH_VIEWS=$(R20_PATH)/views FUNC_PERIOD_NS=$(R20_PERIOD) \
 		PORT_LOAD_NETLIST=$(BUILD)/signoff/dpd_top_2_0/layout/final.v PORT_LOAD_SPEF_DIR=$(BUILD)/signoff/dpd_top_2_0/parasitics
 
-# Collect the hand-off views of release 2.0, then of the 133 MHz release 1.3 under its own name
+# Collect the hand-off views of release 2.0 under its own name
 handoff-release-2.0:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="2.0, 153.6 MHz" PATH_RESULTS=$(R20_PATH) \
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_2_0 HANDOFF_RELEASE="2.0, 153.6 MHz" PATH_RESULTS=$(R20_PATH) \
 		HANDOFF_TOP=$(R20_TOP) FLAT_RESULTS=$(R20_FLAT) PATH_SDC=$(R20_SDC) FUNC_PERIOD_NS=$(R20_PERIOD) \
 		HANDOFF_PERIOD=$(R20_PERIOD) HANDOFF_SET=third HANDOFF_SET_SDC=$(R20_SDC) HANDOFF_BUDGET_OPTIONS="--period $(R20_PERIOD)" \
 		HANDOFF_BASE_RST=doc/budgets_third_derivation.rst HANDOFF_BASE_NAME=budgets_derivation.rst \
 		HANDOFF_BASE_TEXT="release 1.3's layouts timed at 6.510 ns against the first set's split, per port and context" \
 		HANDOFF_BASE_README="gives release 1.3's layouts timed at 6.510 ns against the first set's split"
 
-handoff: handoff-release-2.0 handoff-release-1.3
 
 # Draw each level placed and routed, with its spare clusters framed
 doc/images/dpd_path_2_0_placed.png: $(R20_PATH)/3_place.def $(R12_PICTURE_FILES)

@@ -89,21 +89,3 @@ corner and +4 to +36 ps at the fast corner, against 130 ps. The lock check
 is not applicable in a clean checkout, which has no lock folder beside it;
 ``signoff run ... --only lock`` of all ten configurations passed in the
 working checkout.
-
-Layout checksums
-----------------
-
-``sha256sum`` of release 2.0's final files in run 030's build folder, taken
-before any change for a later release, so that rebuilds can be compared
-byte for byte. The working build folder held the same files.
-
-.. code-block:: text
-
-   c86d6fd88223f0f555c9221df0e050b5cd026a8c4a71f36c520791ce71cc90f2  build/release_2_0/dpd_path/6_final.def
-   e8ff094159524d541e1e39844e876571ceb4c29f7c56579871f0812a97d9fe48  build/release_2_0/dpd_path/6_final.v
-   86601df1a61ac8e2cf02853fe2a0692e10d1de3cdf48654360e9c8a5903f0081  build/release_2_0/dpd_path/6_final.spef
-   7fd0af34d53762ffaef491b1a76ef9ee98ab946bdecd4b4bddc43449eb0b1cb3  build/release_2_0/dpd_path/6_final.gds
-   5847aef4ceff45584b1c6ec9ade1c174bb88028d26da3b6dad69c3d7688fefb8  build/release_2_0/dpd_top/6_final.def
-   11f63b858d3986bec7439a84e0dfa04cec2ecddc0f7e5e0378aa80dfb78199d0  build/release_2_0/dpd_top/6_final.v
-   13f0bb57be4602cfad67199166cb45dd927f6951cc402d4e13dd59bf4ec08e8d  build/release_2_0/dpd_top/6_final.spef
-   2828e63bc4e2fdd7ff3c87b8802a0c422a8269dcfb3e67e65557eedde63b3c19  build/release_2_0/dpd_top/6_final.gds
