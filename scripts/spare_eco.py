@@ -495,7 +495,7 @@ def reference(old, net):
     raise EcoError(f"net {net} has no driver in the routed design")
 
 
-def build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, spare_types, prefix):
+def build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, prefix):
     """Give each mapped gate and new register a free spare and list the patch records.
 
     Nodes are the mapped gates and the new registers, joined by the mapped
@@ -604,6 +604,11 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
             ref = reference(old, best)
             records.append(["reconnect", spare, "RESET_B", ref])
             joins.append(("RESET_B", ref, reach))
+            if name in clocks:
+                best, reach = nearest_net(clocks[name], at)
+                ref = reference(old, best)
+                records.append(["reconnect", spare, "CLK", ref])
+                joins.append(("CLK", ref, reach))
             function = f"register {name}"
         table.append((spare, function, joins))
 
@@ -751,6 +756,7 @@ def run(args):
     targets = [new.pins[(name, eco_cones.data_pin(new.cells[new.instances[name]]))] for name in changed + added]
     index = signature_index(old, old_level, mask, args.patterns)
     resets = {}
+    clocks = {}
     for name in added:
         value = new_level[new.pins[(name, "RESET_B")]]
         if value not in index:
@@ -759,7 +765,10 @@ def run(args):
         clock = new_level[new.pins[(name, "CLK")]]
         spare_clocks = {old_level[old.pins[(spare, "CLK")]] for spare in old.registers if is_spare(spare)}
         if spare_clocks != {clock}:
-            raise EcoError(f"the spare flops' clock differs from that of {name}")
+            # Spare flops behind a gate of their own take the register's clock from a routed net
+            if clock not in index:
+                raise EcoError(f"the spare flops' clock differs from that of {name}, and no routed net carries it")
+            clocks[name] = sorted(index[clock])
     cone = Cone(new, new_level, index, mask, added)
     cone_path = os.path.join(args.work, "cone.v")
     mapped_path = os.path.join(args.work, "cone_mapped.v")
@@ -789,7 +798,7 @@ def run(args):
     print(f"spare_eco: mapped onto {len(mapped.instances)} spare gates: "
           + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
 
-    records, table, assigned = build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, spare_types, args.prefix)
+    records, table, assigned = build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, args.prefix)
     return new, old, module, records, table, assigned, added
 
 

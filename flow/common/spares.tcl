@@ -303,7 +303,8 @@ proc insert_spare_clusters {points clock_port enable_port tie_max_fanout reach_u
 # enable is the inverted reset, which keeps the flops clocked for timing, and
 # its test enable is the scan enable. An ECO that takes a spare flop moves
 # its clock pin to a functional clock net. Gate and inverter are dont_touch,
-# so that no repair folds them away.
+# so that no repair folds them away, and their names keep clear of the
+# clusters' spare_ prefix.
 proc gate_spare_clocks {clock_port enable_port reset_net gate_master inverter_master} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -322,10 +323,10 @@ proc gate_spare_clocks {clock_port enable_port reset_net gate_master inverter_ma
     }
 
     # Create the gate and its enable at the flops' mean position
-    set gate [odb::dbInst_create $block [$db findMaster $gate_master] spare_clock_gate]
-    set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] spare_clock_reset]
-    set gated [odb::dbNet_create $block spare_clock]
-    set in_reset [odb::dbNet_create $block spare_clock_in_reset]
+    set gate [odb::dbInst_create $block [$db findMaster $gate_master] gate_spare_clock]
+    set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] invert_spare_reset]
+    set gated [odb::dbNet_create $block gated_spare_clock]
+    set in_reset [odb::dbNet_create $block reset_for_spares]
     $gated setSigType CLOCK
     foreach iterm [$inverter getITerms] {
         if {[$iterm isOutputSignal]} {
