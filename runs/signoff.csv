@@ -75,6 +75,25 @@ dpd_path_2_0,setup_slack_ns,0.370449
 dpd_path_2_0,synth_cells,19361
 dpd_path_2_0,timed_endpoints,11594
 dpd_path_2_0,wire_length_um,970761
+dpd_path_2_1,bench_bus_latency_cycles,2
+dpd_path_2_1,bench_bus_throughput_pct,100
+dpd_path_2_1,bench_coef_load_cycles,1024
+dpd_path_2_1,bench_path_throughput_pct,100
+dpd_path_2_1,bench_sample_latency_cycles,26
+dpd_path_2_1,bench_window_end_ns,20444.7
+dpd_path_2_1,bench_window_start_ns,7287.94
+dpd_path_2_1,cell_area_um2,356686
+dpd_path_2_1,core_area_um2,767168
+dpd_path_2_1,die_area_um2,963838
+dpd_path_2_1,excepted_endpoints,0
+dpd_path_2_1,exceptions,4
+dpd_path_2_1,hold_slack_ns,0.085013
+dpd_path_2_1,period_ns,6.51
+dpd_path_2_1,power_mw,24.0042
+dpd_path_2_1,setup_slack_ns,0.317351
+dpd_path_2_1,synth_cells,19480
+dpd_path_2_1,timed_endpoints,10876
+dpd_path_2_1,wire_length_um,1.01694e+06
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -174,6 +193,26 @@ dpd_top_2_0,setup_slack_ns,0.879349
 dpd_top_2_0,synth_cells,4531
 dpd_top_2_0,timed_endpoints,16491
 dpd_top_2_0,wire_length_um,1.66169e+06
+dpd_top_2_1,bench_bus_latency_cycles,2
+dpd_top_2_1,bench_bus_throughput_pct,100
+dpd_top_2_1,bench_coef_load_cycles,1024
+dpd_top_2_1,bench_path_throughput_pct,100
+dpd_top_2_1,bench_sample_latency_cycles,26
+dpd_top_2_1,bench_window_end_ns,20444.7
+dpd_top_2_1,bench_window_start_ns,7287.94
+dpd_top_2_1,cell_area_um2,302644
+dpd_top_2_1,core_area_um2,988986
+dpd_top_2_1,die_area_um2,5.20029e+06
+dpd_top_2_1,excepted_endpoints,782
+dpd_top_2_1,exceptions,6
+dpd_top_2_1,hold_slack_ns,0.039334
+dpd_top_2_1,max_delays_ns,46.51
+dpd_top_2_1,period_ns,6.51
+dpd_top_2_1,power_mw,112.705
+dpd_top_2_1,setup_slack_ns,1.07922
+dpd_top_2_1,synth_cells,6599
+dpd_top_2_1,timed_endpoints,16643
+dpd_top_2_1,wire_length_um,1.82104e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024

@@ -1,0 +1,20 @@
+include = ["signoff/dpd_top_fast.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.grade_153.toml"]
+design = "build/release_2_1/designs/dpd_top.json"
+
+# Release 2.1: release 2.0 with fewer register and clock edges on the workload, in both levels
+[files]
+synth = "build/release_2_1/dpd_top/synth/dpd_top.v"
+def = "build/release_2_1/dpd_top/6_final.def"
+gds = "build/release_2_1/dpd_top/6_final.gds"
+
+[[macro]]
+name = "dpd_path"
+lef = "build/release_2_1/dpd_path/views/dpd_path.lef"
+gds = "build/release_2_1/dpd_path/6_final.gds"
+lib = { slow = "build/release_2_1/dpd_path/views/dpd_path_slow.lib", typical = "build/release_2_1/dpd_path/views/dpd_path_typ.lib", fast = "build/release_2_1/dpd_path/views/dpd_path_fast.lib" }
+report = "build/signoff/dpd_path_2_1/report.json"
+
+# Workload power at least 10% below release 2.0's 132.75 mW
+[[goal]]
+figure = "power_mw"
+max = 119.48
