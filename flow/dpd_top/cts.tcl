@@ -27,20 +27,24 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
     -max_skew $cts_max_skew {*}$cts_options
 report_cts -out_file $results/4_cts_tree.rpt
 
-# Delay each partition clock pin by one buffer
+# Delay each partition clock pin by one buffer or a short chain
 # Where the partition's own tree is short, the builder's balance leaves the
-# partitions' registers early against the top's, so each pin gets a buffer of
+# partitions' registers early against the top's, so each pin gets buffers of
 # its own ahead of it, placed at the pin.
 if {$partition_clock_buffer ne ""} {
     set units [$block getDefUnits]
     foreach instance [get_cells -filter "ref_name == $partition"] {
         set name [get_full_name $instance]
         lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+        set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
         insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        for {set stage 2} {$stage <= $partition_clock_stages} {incr stage} {
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
+                -location $location -buffer_name ${name}_clock_delay_$stage -net_name ${name}_clock_delay_$stage
+        }
     }
-    puts "clock tree: a $partition_clock_buffer ahead of each partition clock pin"
+    puts "clock tree: $partition_clock_stages $partition_clock_buffer ahead of each partition clock pin"
 }
 
 # Re-read the constraints, so that the port budgets count from the mean arrival

@@ -103,6 +103,7 @@ set hold_margin 0.05
 # A buffer ahead of each partition clock pin, for a grade whose partition
 # tree is shorter than the view-based balance allows for
 set partition_clock_buffer [expr {[info exists ::env(TOP_PARTITION_CLOCK_BUFFER)] ? $::env(TOP_PARTITION_CLOCK_BUFFER) : ""}]
+set partition_clock_stages [expr {[info exists ::env(TOP_PARTITION_CLOCK_STAGES)] ? $::env(TOP_PARTITION_CLOCK_STAGES) : 1}]
 
 # Routing
 # The vertical layers keep their whole capacity, because the channels need
