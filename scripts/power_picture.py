@@ -481,7 +481,7 @@ class Level:
             input_pins = [pin for pin, direction in info["pins"].items() if direction == "input"]
             output_pins = [pin for pin, direction in info["pins"].items() if direction == "output"]
             function = info["functions"].get(output_pins[0], "") if len(output_pins) == 1 else ""
-            function = function.replace(" ", "").strip("()")
+            function = re.sub(r"[\s()]", "", function)
             if not info["liberty"]:
                 kind = "macro"
             elif info["gate"]:
