@@ -6,8 +6,10 @@ four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
 The design comes in two speed grades with the same ports, pins, outline and
-cycle behaviour: release 2.0 at 153.6 MHz (6.510 ns) and release 1.3 at
-133 MHz (7.519 ns). Speed grades, below, gives what differs between them.
+cycle behaviour: release 2.1 at 153.6 MHz (6.510 ns) and release 1.3 at
+133 MHz (7.519 ns). Release 2.1 is release 2.0 with less power and the same
+behaviour at every port. Speed grades, below, gives what differs between
+them.
 Elsewhere, these notes describe release 1.3, which adds two status flags to the readback
 (Readback status flags, below) by rewiring spare cells of release 1.2's
 layouts in metal. Release 1.2 is release 1.1's design laid out again with
@@ -70,56 +72,72 @@ through both resets.
 Speed grades
 ------------
 
-Release 2.0 is release 1.3's RTL laid out again at both levels for a clock
-of 6.510 ns. Everything that you see in cycles is the same in both grades:
-the sample latency (26 cycles), the passing bus (2 cycles), the coefficient
-load (1,024 beats), the readback slots and both flags. The top's port delays
-are the same in nanoseconds, so they take a larger share of the shorter
-period. Choose the views of the grade that you run.
+Releases 2.0 and 2.1 are release 1.3's design laid out again at both levels
+for a clock of 6.510 ns, and release 2.1 draws less power with the same
+behaviour at every port. Everything that you see in cycles is the same in
+all three: the sample latency (26 cycles), the passing bus (2 cycles), the
+coefficient load (1,024 beats), the readback slots and both flags. The top's
+port delays are the same in nanoseconds, so they take a larger share of the
+shorter period. Choose the views of the release that you run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.1, 153.6 MHz
      - Release 2.0, 153.6 MHz
      - Release 1.3, 133 MHz
    * - Clock period
      - 6.510 ns
+     - 6.510 ns
      - 7.519 ns
    * - Clock insertion, ``clk`` to registers, flat, slow corner
+     - 1.970 to 2.407 ns
      - 1.703 to 2.240 ns
      - 1.484 to 2.048 ns
    * - Clock insertion, fast corner
+     - 0.831 to 1.079 ns
      - 0.768 to 0.992 ns
      - 0.682 to 0.916 ns
    * - Port delays outside the design (sample in, sample out, passing bus)
      - 3.4, 3.0, 3.8 ns
      - 3.4, 3.0, 3.8 ns
+     - 3.4, 3.0, 3.8 ns
    * - Scan ports, delay outside the design
      - 1.302 ns (a fifth of the period)
+     - 1.302 ns
      - 1.504 ns
    * - Top's setup slack at slow, hold at fast (sign-off)
+     - +1.079 ns, +0.039 ns
      - +0.879 ns, +0.062 ns
      - +1.700 ns, +0.038 ns
    * - Power on the workload, typical corner, chip
+     - 112.71 mW
      - 132.75 mW
      - 114.45 mW
    * - Static drop, top and partition
+     - 0.452% and 0.064%
      - 0.611% and 0.080%
      - 0.484% and 0.057%
    * - Hand-off folder (``make handoff``)
      - ``build/handoff``
+     - ``build/handoff_release_2_0``
      - ``build/handoff_release_1_3_133mhz``
    * - Partition budget set in the hand-off constraints
      - third (``constraints/dpd_path_budget3.sdc``)
+     - third
      - second (``constraints/dpd_path_budget2.sdc``)
 
-The figures of release 2.0 come from run 029 and again from run 030 (``make
-signoff`` from a clean checkout); those of release 1.3 from run 026. The
-drop and power scale with the clock, about 15% from one grade to the other,
-and stay well inside the 1% and 2% of the specification. The views of one
-grade must not be mixed with the netlist of the other: the timing views,
-SPEF and resolved constraints of each folder belong to that grade's layout.
+The figures of release 2.1 come from run 034 and again from run 035 (``make
+signoff`` from a clean checkout), those of release 2.0 from runs 029 and
+030, and those of release 1.3 from run 026. The views of one release must
+not be mixed with the netlist of another: the timing views, SPEF and
+resolved constraints of each folder belong to that release's layout.
+
+From release 2.1 on, the spare flops of both levels are clocked through one
+gate of their own, ``gate_spare_clock``, which opens while ``rst_n`` is low
+and in scan shift. A metal-only fix that takes a spare flop moves its clock
+pin to a net of its new clock, as ``scripts/spare_eco.py`` writes it.
 
 Port timing
 -----------
@@ -469,20 +487,22 @@ still tied as before.
 Hand-off views
 --------------
 
-``make handoff`` collects in ``build/handoff`` the views of release 2.0,
-and in ``build/handoff_release_1_3_133mhz`` those of release 1.3 at 133 MHz:
+``make handoff`` collects in ``build/handoff`` the views of release 2.1, in
+``build/handoff_release_2_0`` those of release 2.0 and in
+``build/handoff_release_1_3_133mhz`` those of release 1.3 at 133 MHz:
 the views of ``dpd_top`` that you integrate, the views of ``dpd_path`` and
-the flat timing reports. ``make handoff-release-2.0`` and ``make
-handoff-release-1.3`` collect one grade each. ``make handoff-release-1.2``,
+the flat timing reports. ``make handoff-release-2.1``, ``make
+handoff-release-2.0`` and ``make handoff-release-1.3`` collect one release
+each. ``make handoff-release-1.2``,
 ``make handoff-release-1.1`` and ``make handoff-release-1.0`` collect the
 same sets of the older releases in ``build/handoff_release_1_2``,
 ``build/handoff_release_1_1`` and ``build/handoff_release_1_0``; each
 README.txt names its release in its title line. It takes
 both levels as they are routed and never starts their layout, so you must
 route the top, write the partition's views and run the flat timing first
-(for release 2.0 ``make r20-layout``, the sign-off runs and ``make
-r20-flat``, or ``make signoff``; for release 1.3 the same with ``r13``, or
-``make signoff-releases``). A routed file
+(for release 2.1 ``make r21-layout``, the sign-off runs and ``make
+r21-flat``, or ``make signoff``; for releases 2.0 and 1.3 the same with
+``r20`` and ``r13``, or ``make signoff-releases``). A routed file
 or flat report that is missing or empty stops it with the file's name. The
 target then writes the top's abstract, timing views and resolved constraints,
 resolves the partition's constraints, copies the rest, and reads each resolved

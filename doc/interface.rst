@@ -8,6 +8,12 @@ transmitter. It has four band paths, each a copy of the partition
 and registers of both levels, fully enough to verify the design from it. The
 reference model in ``model/`` follows it bit for bit and cycle for cycle.
 
+Releases 2.0 and 2.1 run the same design at 153.6 MHz (6.510 ns). Release
+2.1 draws less power than release 2.0 and changes nothing that is seen at the
+ports or in the registers: every port of both levels shows release 1.3's
+values in every cycle, and the lockstep benches (``lockstep/README.rst``)
+compare the two releases port by port.
+
 Every port is sampled on the rising edge of ``clk``. Cycle numbers count
 rising edges: a value that is driven in cycle *k* is sampled at the edge that
 ends cycle *k*.

@@ -1,6 +1,169 @@
 Krazen-DPD releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at 153.6 MHz with less power on the testbench's
+workload: 24.00 mW in each partition and 112.71 mW in the chip, against
+27.52 and 132.75 mW, 12.8% and 15.1% below. Outlines, pins, orientations,
+power grid, scan architecture, limits and the ports' behaviour in every cycle
+are release 2.0's, which are release 1.3's, so the chip's integration changes
+only in its views. The RTL is release 1.3's with one more patch,
+``eco/rtl_2_1.patch``: rings in place of the shift lines of the
+configuration decoder and the tap delay, gated registers in the output
+alignment, and the term's pipeline scheduled again with its delays where it
+is narrowest. The layout clocks the spare flops through one gate that opens
+in reset and scan shift, builds the partition's clock tree with small leaf
+buffers, and puts two buffers ahead of each partition clock pin at the top
+(the specification, Power recovery of release 2.1).
+
+The release is commit c6b246a. Both configurations give SIGNOFF PASS on the
+153.6 MHz limits and on their power goals, the flat timing closes in all four
+contexts at both corners in both modes under the third budget set, and the
+lockstep benches show both levels' ports equal to release 1.3's in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - Release 2.1
+     - Release 2.0
+   * - Power on the workload, partition and chip
+     - at most 24.77 and 119.48 mW
+     - 24.00 and 112.71 mW
+     - 27.52 and 132.75 mW
+   * - Clock, sequential, combinational and SRAM groups of the partition
+     - none
+     - 2.94, 10.24, 6.59 and 4.24 mW
+     - 4.51, 12.34, 6.44 and 4.24 mW
+   * - The top's own cells
+     - none
+     - 16.69 mW
+     - 22.68 mW
+   * - Leakage, partition and top
+     - none
+     - 4.8 and 3.6 uW
+     - 5.0 and 3.3 uW
+   * - Energy per sample on the workload, partition and chip, per path
+     - none
+     - 324.7 and 381.2 pJ
+     - 372.3 and 449.0 pJ
+   * - Setup at slow, partition and top (sign-off)
+     - 0
+     - +0.317 and +1.079 ns
+     - +0.370 and +0.879 ns
+   * - Hold at fast, partition and top (sign-off)
+     - 0
+     - +0.085 and +0.039 ns
+     - +0.093 and +0.062 ns
+   * - Flat setup at slow and hold at fast, four contexts, third set
+     - 0
+     - +0.316 and +0.018 ns
+     - +0.378 and +0.073 ns
+   * - Partitions' mean clock arrival against the top's, slow and fast
+     - 130 ps
+     - +12 to +51 ps, -48 to -14 ps
+     - -16 to +21 ps, +4 to +36 ps
+   * - Static drop, partition and top
+     - 2% and 1%
+     - 0.064% and 0.452%
+     - 0.080% and 0.611%
+   * - Partition utilization
+     - 53%, over 56% with a reason
+     - 52.4%
+     - 53.8%
+   * - Placed cells, partition and top
+     - none
+     - 23,060 and 12,950
+     - 22,852 and 10,053
+   * - Spares, share and farthest register
+     - 1% to 2%, 200 um
+     - 312 (1.35%), 129.6 um and 195 (1.51%), 198.9 um
+     - 312 (1.37%), 128.9 um and 195 (1.94%), 167.0 um
+
+Release 2.1's figures come from run 034 in the working build, and ``make
+signoff`` from an empty build folder in a clean checkout of c6b246a repeated
+them (run 035). Release 2.0's come from run 030. Release 2.0's breakdown is
+run 032, and the clock-tree trials and the first layout are run 033.
+
+Release 2.1 closed the starting picture of release 2.0's power by group, unit,
+clock network part and SRAM access, and the fixes that it supports. It laid
+out and signed off both levels with goals on power, ran the flat timing in
+four contexts at both corners in both modes, the decks, the port load, the
+own checks with the spare check, the lockstep benches against release 1.3,
+the power picture of release 2.1 and the hand-off views. The changes have
+their design review, and the open items stand in ``tb/pending``.
+
+Deliverables of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 has the deliverables of release 2.0, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - Power picture of a release by group, unit, clock network part and
+       SRAM access
+     - ``scripts/power_picture.py``, ``scripts/sram_stats.py``, ``power/``,
+       ``flow/power.mk``, runs 032 and 034
+     - ``make power-picture``, ``make r21-power-picture``
+   * - RTL patch of release 2.1
+     - ``eco/rtl_2_1.patch``, ``flow/release_2_1.mk``
+     - ``make build/release_2_1/rtl_tree/applied``
+   * - Lockstep benches against release 1.3, and the term's unit bench
+     - ``lockstep/``, ``flow/lockstep.mk``, ``flow/term_check.mk``
+     - ``make lockstep``, ``make lockstep-selftest``, ``make term-check``
+   * - Layout of both levels
+     - ``flow/release_2_1.mk``
+     - ``make r21-path``, ``make r21-top``
+   * - Sign-off configurations of release 2.1
+     - ``signoff/dpd_path_2_1.toml``, ``signoff/dpd_top_2_1.toml``
+     - ``make signoff``
+   * - Third budget set against release 2.1's flat runs
+     - ``doc/budgets_third_2_1.rst``
+     - ``make r21-budget-table``
+   * - Flat timing, decks, port load, own checks and spare check
+     - ``flow/release_2_1.mk``
+     - ``make r21-flat``, ``make r21-decks``, ``make r21-port-load``,
+       ``make r21-own-checks``, ``make r21-spares``
+   * - Hand-off views of release 2.1
+     - ``build/handoff``
+     - ``make handoff-release-2.1``, also run by ``make signoff``
+   * - Placed and routed pictures of both levels
+     - ``doc/images/dpd_path_2_1_placed.png``, ``doc/images/dpd_top_2_1_placed.png``,
+       ``doc/images/dpd_path_2_1.png``, ``doc/images/dpd_top_2_1.png``
+     - ``make r21-pictures``
+
+``make handoff`` collects release 2.1 in ``build/handoff``, release 2.0 in
+``build/handoff_release_2_0`` and release 1.3 in
+``build/handoff_release_1_3_133mhz``. ``make signoff-releases`` rebuilds
+and signs off releases 1.0 to 2.0 and holds their 36 final files to the
+checksums recorded in runs 026 and 030 (``flow/release_checksums.sha256``).
+
+Known limitations of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.0 below hold for release 2.1 too, and these are added.
+
+- The sign-off's power takes the SRAMs' enables as independent, so its
+  macro figure of 4.24 mW a partition is below the 7.2 mW that the counted
+  accesses give. Both releases read the SRAMs alike (run 032).
+- An ECO that takes a spare flop moves its clock pin from the spares' gate
+  to its new clock's net. A trial patch on release 2.1's partition does so,
+  and no metal-only ECO has been routed on release 2.1.
+- The top's spare share fell to 1.51% and its farthest register stands
+  198.9 um from a cluster, inside the rule, against 1.94% and 167.0 um in
+  release 2.0.
+- The partitions' clock arrival rests on two buffers at each partition
+  clock pin, fitted to this layout; the own check holds every build to 2% of
+  the period.
+
 Release 2.0
 -----------
 
@@ -9,49 +172,189 @@ Release 2.0 is release 1.3's design at 153.6 MHz, a clock of 6.510 ns, for
 throughput, configuration, readback and both status flags are release 1.3's,
 so the chip's integration changes only in its clock and views (the
 integration notes, Speed grades). The RTL is release 1.3's, from release
-1.1's and 1.3's patches, with no change of its own: release 1.3's layouts
+1.1's and 1.3's patches, with no change of its own. Release 1.3's layouts
 timed at 6.510 ns failed only in the partition's datapath, by at most
-0.227 ns (run 028), which synthesis and layout at the new period closed.
-Both levels are laid out again from synthesis at 6.510 ns, with the
-partition on a third budget set, spares as in release 1.2 plus one cluster
-where the top's spine holds no register, and a buffer at each partition
-clock pin (the specification, Speed grade of 153.6 MHz).
+0.227 ns (run 028), and synthesis and layout at the new period closed that
+with no RTL change. Both levels are laid out again from synthesis at
+6.510 ns. The reset tree and the partition ports went to a third budget set,
+the partitions' clock arrival to a buffer at each partition clock pin, and
+the spares are those of release 1.2 plus one cluster where the top's spine
+holds no register (the specification, Speed grade of 153.6 MHz).
+
+The release is commit baa706d. Both configurations give SIGNOFF PASS on the
+153.6 MHz limits, and the flat timing closes in all four contexts at both
+corners in both modes under the third budget set. The locked testbench is
+byte-equal, and release 1.3's bench passes on release 2.0's RTL and final
+netlists.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0
+     - Limit
+     - Release 2.0, 153.6 MHz
+     - Release 1.3, 133 MHz
    * - Sign-off, partition and top (``signoff/dpd_path_2_0.toml``,
-       ``signoff/dpd_top_2_0.toml``, on the 153.6 MHz limits)
-     - SIGNOFF PASS at both levels, in func and shift at every corner
-   * - Setup at slow, hold at fast, partition
-     - +0.370 ns, +0.093 ns (release 1.3 at 7.519 ns: +0.464, +0.106 ns)
-   * - Setup at slow, hold at fast, top
-     - +0.879 ns, +0.062 ns (release 1.3: +1.700, +0.038 ns)
-   * - Flat setup at slow, hold at fast, four contexts, third set
-     - +0.378 ns, +0.073 ns (release 1.3: +0.782, +0.027 ns)
-   * - Partition utilization, placed cells of partition and top
-     - 53.8%, 22,852 and 10,053 (release 1.3: 53.3%, 22,127 and 9,750)
+       ``signoff/dpd_top_2_0.toml``)
+     - SIGNOFF PASS on the limits of the grade
+     - SIGNOFF PASS at both levels on the 153.6 MHz limits, in func and
+       shift at every corner
+     - SIGNOFF PASS at both levels on the 133 MHz limits
+   * - Clock
+     - 6.510 ns and 7.519 ns
+     - 6.510 ns
+     - 7.519 ns
+   * - Setup at slow with OCV, partition
+     - 0
+     - +0.370 ns
+     - +0.464 ns
+   * - Setup at slow with OCV, top
+     - 0
+     - +0.879 ns
+     - +1.700 ns
+   * - Hold at fast, partition and top
+     - 0
+     - +0.093 ns and +0.062 ns
+     - +0.106 ns and +0.038 ns
+   * - Flat setup at slow, hold at fast, four contexts
+     - 0
+     - +0.378 ns and +0.073 ns, third set
+     - +0.782 ns and +0.027 ns, second set
+   * - Flat, first set of each grade
+     - 0
+     - -0.227 ns, release 1.3's layouts at 6.510 ns before release 2.0
+       (run 028)
+     - +0.586 ns and +0.038 ns (release 1.0, run 013 at commit eedee3f)
+   * - Sample latency
+     - At most 29 cycles
+     - 26 cycles
+     - 26 cycles
+   * - Path throughput
+     - 100%
+     - 100%
+     - 100%
+   * - Coefficient load
+     - Under 1,200 cycles
+     - 1,024 cycles
+     - 1,024 cycles
+   * - Passing-bus latency and throughput
+     - At most 3 cycles, 100%
+     - 2 cycles, 100%
+     - 2 cycles, 100%
+   * - Die area, partition and top
+     - 963,800 to 963,900 um2 and 5,200,200 to 5,200,400 um2
+     - 963,838 um2 and 5,200,292 um2
+     - The same
+   * - Die aspect ratio
+     - Near 1.3:1
+     - 2,600.64 x 1,999.62 um, 1.30:1
+     - The same
+   * - Channels
+     - At most 40 um
+     - 39.84 um
+     - 39.84 um
+   * - Partition utilization
+     - 53%, over 56% with a reason
+     - 53.8%
+     - 53.3%
+   * - Partition orientations
+     - R0, MX, MY, R180
+     - R0, MX, MY, R180
+     - The same
+   * - Cells
+     - About 82,000 placed planned
+     - 81,975 synthesized (4 x 19,361 + 4,531), 101,461 placed
+       (4 x 22,852 + 10,053)
+     - 98,258 placed (4 x 22,127 + 9,750)
    * - Power on the workload, typical corner, partition and chip
-     - 27.52 mW and 132.75 mW (release 1.3: 23.89 and 114.45 mW)
-   * - Static drop, partition and top
-     - 0.080% and 0.611% (limits 2% and 1%)
-   * - Spares, partition and top
-     - 312 (1.37%, 24 clusters) and 195 (1.94%, 15 clusters, one of them at
-       2,145 um on the spine); every register within 128.9 and 167.0 um of
-       a cluster
+     - None
+     - 27.52 mW and 132.75 mW
+     - 23.89 mW and 114.45 mW
+   * - Static IR drop at the feed points, partition and top
+     - 2% and 1%
+     - 0.080% and 0.611%
+     - 0.057% and 0.484%
    * - Partitions' mean clock arrival against the top's, flat
+     - 2% of the period
      - -16 to +21 ps at slow, +4 to +36 ps at fast (within 130 ps)
-   * - Testbench of release 1.3 on release 2.0's RTL and final netlists
-     - Every run passes; sign-off's gate simulation runs the bench on the
-       final netlists of both levels; coverage and mutants at release 1.3's
-       bars
-   * - Scan and reset benches on release 2.0's netlists
+     - -70 to -64 ps at slow, -19 to -13 ps at fast (within 150 ps)
+   * - Clock insertion, flat, slow and fast
+     - None
+     - 1.703 to 2.240 ns and 0.768 to 0.992 ns
+     - 1.484 to 2.048 ns and 0.682 to 0.916 ns
+   * - DRC, LVS, antennas, router markers
+     - None
+     - None at either level
+     - None at either level
+   * - Antennas, strict deck across the partition edges
+     - Ratio 200, up to 220 allowed
+     - None at 200 or over at either level
+     - The same
+   * - Metal density, top, 800 um windows
+     - At most the kit's maximum
+     - No window over a maximum, and no fill
+     - The same
+   * - Spare cells, share of placed cells, partition and top
+     - About 1% to 2%
+     - 312 of 22,852 (1.37%) and 195 of 10,053 (1.94%), all free
+     - 312 (1.41%) and 182 (1.87%), 302 and 172 free after the ECO
+   * - Spare clusters, partition and top
+     - Spread over the cells, and at the top along the whole spine
+     - 24 in a 6 x 4 grid, and 15 at the top in 7 columns by register
+       position on 2 lines, with one more at 2,145 um on the spine
+     - 24 and 14, with none at the top from 1,780 to 2,510 um
+   * - Register to nearest complete cluster, partition and top
+     - About 200 um as built, 300 um after a change
+     - 128.9 um and 167.0 um
+     - 272.2 um and 294.4 um after the ECO
+   * - Status flags and output clamp
+     - As release 1.3
+     - Release 1.3's bench passes on the RTL and on both levels' final
+       netlists, which sign-off's gate simulation runs, with coverage and
+       mutants at release 1.3's bars
+     - 41 model checks and 111 runs pass, and the cross-runs fail only on
+       the flag bits
+   * - Scan and reset benches on the final netlists
+     - Pass
      - Pass at both levels (``make r20-own-checks``)
+     - Pass
+   * - Constant nets
+     - No repeater, at most 8 loads a tie
+     - 0 repeaters, 642 and 619 ties
+     - 0 repeaters, 646 and 592 ties
 
-The figures come from run 029 in the working build, and ``make signoff``
-from an empty build folder in a clean checkout repeated them (run 030).
+Release 2.0's figures come from run 029 in the working build, and ``make
+signoff`` from an empty build folder in a clean checkout of baa706d repeated
+them and run 029's layouts (run 030). Release 1.3's come from run 026 at
+commit 56e4f54. The commits after baa706d change records and documents, and
+share one loop of the spare step, after which release 2.0's top and release
+1.2's layouts rebuilt byte-identical. CI passed on a clean checkout of
+86c25a4 in 927 s with an empty home folder. ``make signoff-releases``
+rebuilt and signed off releases 1.0 to 1.3 from a clean checkout of 9153760
+(run 031).
+
+Release 2.0 closed the starting picture of release 1.3 at 6.510 ns by path
+class, each level alone and flat, and the third budget set derived from it
+with its tables. It laid out both levels at 6.510 ns with scan, clock gating
+and spares, the top's spares along the whole spine and a buffer at each
+partition clock pin. It signed off both levels on the 153.6 MHz limits and
+ran the flat timing in four contexts at both corners in both modes, the
+decks, the port load, the own checks with the spare check and the hand-off
+views at 6.510 ns. The grade has its design review, and the open items
+stand in ``tb/pending``.
+
+Until release 2.1, ``make signoff`` built release 2.0 from a clean build
+folder. It ran both levels from synthesis at 6.510 ns to GDS, the sign-off
+command on each, the strict antenna and density decks, the flat timing, the
+outputs' timing at the chip's load, the project's own checks (scan shift,
+four-state reset, constant nets, targets with the clock arrival and
+utilization, spare cells) and the hand-off views in ``build/handoff``.
+``make signoff-releases`` did the same for the 133 MHz releases. It ran
+release 1.0, then release 1.1, whose ECO, testbench cross-runs and hand-off
+views (``build/handoff_release_1_0``, ``build/handoff_release_1_1``) it ran
+after release 1.0's, and beside them release 1.2
+(``build/handoff_release_1_2``) and release 1.3 with its testbench
+cross-runs (``build/handoff_release_1_3_133mhz``).
 
 Deliverables of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,8 +370,9 @@ Release 2.0 has the deliverables of release 1.3, with these changes.
    * - Starting picture: release 1.3 at 6.510 ns by path class
      - ``flow/level_timing.tcl``, ``flow/flat_classes.tcl``,
        ``flow/common/path_classes.tcl``, run 028
-     - ``make r20-picture``
-   * - Third budget set and its tables
+     - ``make r20-picture``, ``make r20-classes``
+   * - Half period at 6.510 ns and third budget set, with their tables
+       against the flat slack per port and context
      - ``constraints/dpd_path_budget3.sdc``,
        ``doc/budgets_third_derivation.rst``, ``doc/budgets_third.rst``
      - ``make r20-budget-derive``, ``make r20-budget-table``
@@ -78,14 +382,16 @@ Release 2.0 has the deliverables of release 1.3, with these changes.
    * - Sign-off configurations of release 2.0
      - ``signoff/dpd_path_2_0.toml``, ``signoff/dpd_top_2_0.toml``, with
        ``signoff/*.grade_153.toml`` and the 153.6 MHz limits
-     - ``make signoff``
+     - ``make signoff`` (until release 2.1)
    * - Flat timing, decks, port load, own checks and spare check
      - ``flow/release_2_0.mk``
      - ``make r20-flat``, ``make r20-decks``, ``make r20-port-load``,
-       ``make r20-own-checks``
+       ``make r20-own-checks``, ``make r20-spares``
    * - Hand-off views of release 2.0
-     - ``build/handoff``
-     - ``make handoff-release-2.0``, also run by ``make signoff``
+     - ``build/handoff`` until release 2.1, ``build/handoff_release_2_0``
+       since
+     - ``make handoff-release-2.0``, also run by ``make signoff-releases``
+       since release 2.1
    * - Hand-off views of release 1.3 at 133 MHz
      - ``build/handoff_release_1_3_133mhz``
      - ``make handoff-release-1.3``, also run by ``make signoff-releases``
@@ -104,14 +410,18 @@ Those of release 1.3 below hold for release 2.0 too, except the ones that
 belong to release 1.3's ECO, and these are added.
 
 - Release 2.0 holds no metal-only change: every spare cell is free (312 in
-  each partition, 195 at the top).
+  each partition, 195 at the top). Neither sign-off target needed ``make
+  path-eco`` or ``make top-eco`` for it.
 - The partition's worst paths keep +0.370 to +0.443 ns at 6.510 ns (the
-  rotation's partial products, the synchronous clear of the SRAM enables,
-  the quantizer), so a faster grade needs RTL changes (run 029, What limits
-  the next grade).
+  rotation's partial products, the synchronous clear of the SRAM enables
+  under its budget, the quantizer), so a faster grade needs RTL changes.
+  Below about 6.0 ns the SRAM read path binds (run 029, What limits the
+  next grade).
 - The partitions' clock arrival against the top's rests on one buffer at
   each partition clock pin, fitted to this layout; the own check holds every
   build to 2% of the period.
+- The placed design has 101,461 cells against the 82,000 planned. The clock
+  trees, repair buffers, ties, diodes and spare cells make the difference.
 
 Release 1.3
 -----------
@@ -168,8 +478,8 @@ ECO of release 1.3) describes how the patch is found and routed, and
    * - Power on the workload, typical corner, partition and top
      - 23.89 mW and 114.45 mW (release 1.2: 23.89 and 114.42 mW)
    * - Testbench of release 1.3 on release 1.3's RTL and final netlists
-     - 41 model checks and every run pass; sign-off's gate simulation runs
-       the bench on the final netlists of both levels
+     - 41 model checks and all 111 runs pass; sign-off's gate simulation
+       runs the bench on the final netlists of both levels
    * - Testbench of release 1.3 on release 1.2's netlists
      - fails in 7 of 11 runs: 69 mismatches in readback bit ``[12]`` and
        29 in bit ``[120]``, and nothing else
@@ -182,7 +492,22 @@ The figures come from run 026 (``runs/026-release-1-3.rst``): ``make
 signoff`` from an empty build folder in a clean checkout of commit
 56e4f54. Release 1.3's sign-off stands at that commit. ``make
 signoff-releases`` passed beside it from another clean checkout of the same
-commit (run 027).
+commit (run 027). Release 1.3 stays the 133 MHz grade beside release 2.0.
+
+Release 1.3 closed the clip flag of each path and the top's malformed-beat
+flag in the RTL, the interface document, the model, the vector cases and
+both testbenches, as patches on release 1.1's sources. Its patch script
+finds the changed and new registers, writes their logic over the routed
+design's nets, maps it onto the spare types alone and gives each gate the
+nearest free spare of its type, with its table and a self-test. Its
+metal-only ECO stage routes the touched nets alone with every other net
+held, and compares every net by layer with the start. Both levels were
+signed off with frozen tables on release 1.2's layouts. The spare check
+covers the spares in use and the reach of the free clusters, with its
+self-test. The bench ran on the final netlists with both cross-runs, and
+the flat timing, decks, own checks and hand-off views of release 1.3 were
+built, with ``make signoff`` for release 1.3 and ``make signoff-releases``
+for releases 1.0, 1.1 and 1.2.
 
 The partition lost 0.134 ns of setup slack on its worst path, from ``rst_n``
 through the reset buffer chain to ``u_memory.g_tap[0].read_enable``: the
@@ -250,7 +575,8 @@ are added.
   run on Metal5. Only TopMetal1, TopMetal2 and their vias could be held.
 - The sign-off configurations name the held layers in ``[frozen] layers``
   (TopVia1, TopMetal1, TopVia2, TopMetal2), since the sign-off command
-  compares the layers listed there with the start. The layers that the ECO
+  compares the layers listed there with the start and fails on any change
+  to them. The layers that the ECO
   changes are listed in the specification and in run 026's routing
   comparison.
 - Spares were taken up to 360 um from the nets that they join, so a few new
@@ -310,6 +636,14 @@ signoff-releases`` passed from another clean checkout of the same commit,
 with byte-identical layouts of releases 1.0 and 1.1 (runs 024 and 025,
 ``runs/024-release-1-2-clean.rst``).
 
+Release 1.2 closed the spare-cell clusters in both levels. They are placed
+after the first global placement, tied, fixed and kept through repair and
+the clock tree, with the spare flops in the scan chains on the free clock.
+The spare check counts each type and measures the distance from every
+register to a complete cluster, and its self-test runs in CI. Both levels'
+sign-off, flat timing, decks, own checks and hand-off views of release 1.2
+were built.
+
 Deliverables of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -358,6 +692,14 @@ added.
   the free clock, which costs about 0.7 mW in each partition.
 - The spare flops' resets are tied high. A flop that a fix takes into use
   and that must reset needs its ``RESET_B`` rewired to a reset net.
+- The flat timing runs in the router's timer, which reads 0.114 ns less
+  setup slack than sign-off at the top's bus outputs, since it takes the
+  output budget's reference pin at its early clock arrival. Its worst hold
+  path in releases 1.2 and 1.3 is a passing-bus input of the west slice, at
+  +0.027 ns where the top's sign-off reads +0.038 ns for the same path.
+- The placed design has 98,258 cells in releases 1.2 and 1.3 against the
+  82,000 planned. The clock trees, repair buffers, ties, diodes and spare
+  cells make the difference.
 
 Release 1.1
 -----------
@@ -425,6 +767,18 @@ SIGNOFF PASS (run 022, ``runs/022-release-1-1-top.rst``). Release 1.1's
 sign-off stands at commit 312dfae. The same run is now ``make
 signoff-releases``.
 
+Release 1.1 closed the symmetric clamp in the RTL, the model, the vector
+cases and both testbenches, as patches that make applies to a copy of the
+sources, and the functional ECO stage on the routed partition with a patch
+script that finds the changed registers and copies their cones. The ECO
+stages repair hold at failing endpoints only, which took 86 hold cells in
+the self-test where 454 were added before. The partition's sign-off has its
+frozen table and goals, and the top's sign-off with the patched partition
+has no frozen table, since the top has no ECO. The flat timing, decks, own
+checks and hand-off views of release 1.1, the cross-runs of both
+testbenches, and the outputs' slack at 10 and 100 fF in the integration
+notes were built.
+
 Deliverables of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -441,7 +795,11 @@ Release 1.1 has the deliverables of release 1.0, with these changes.
      - ``make r11-trees`` applies them in ``build/release_1_1``
    * - ECO stage and its patch script
      - ``flow/dpd_path/clamp_eco.tcl``, ``scripts/eco_cones.py``
-     - ``make path-clamp-eco``
+     - ``make path-clamp-eco`` builds release 1.1's partition from release
+       1.0's
+   * - Testbench runs and cross-runs of release 1.1
+     - ``eco/``
+     - ``make r11-tests`` runs release 1.1's testbench and both cross-runs
    * - Sign-off configurations of release 1.1
      - ``signoff/dpd_path_eco.toml``, ``signoff/dpd_top_eco.toml``
      - ``make signoff-releases`` runs them after release 1.0's
@@ -474,6 +832,18 @@ come from run 018 at commit 763dc6a, and ``make signoff`` from a clean
 checkout of the release commit rebuilt byte-identical layouts and passed
 again, with both levels passing the sign-off command's release run
 (run 019).
+
+The RTL in ``rtl/`` is frozen at commit 3d66081, and releases 1.1 and 1.3
+change it by the patches in ``eco/``, which make applies to copies. The
+partition outline is fixed at 1,249.92 x 771.12 um, from the routed area of
+the frozen RTL at 53% utilization (the specification, Floorplan and RTL
+freeze). Release 1.0 closed both levels signed off with the goals, flat
+timing, constant nets without buffer trees, and the strict antenna run
+across the partition edges with a diode at each top input. The static drop
+is judged at the strap ends that the chip can reach, and the metal density
+is measured with no window over a maximum. The hand-off set of both levels
+holds the flat timing reports, and the ECO stage is scripted with its
+self-test.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -540,5 +910,9 @@ Known limitations
 - The partition's equivalence check with the RTL rests 433 of 8,442 compare
   points on random simulation rather than a full proof.
 - The ECO stage (``make path-eco``, ``make top-eco``) was shown on a
-  spoiled copy of the partition only. Both levels close at detailed routing
-  with no violation left, so the released layouts never went through it.
+  spoiled copy of the partition only (``make eco-selftest``). Both levels
+  close at detailed routing with no violation left, so the released layouts
+  never went through it.
+- The locked limits give the cell counts as 36,000 for the partition and
+  20,000 for the top, twice the specification's estimates (18,000 and
+  10,000). Nothing fails on it.

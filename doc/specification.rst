@@ -280,6 +280,9 @@ die, joined to the partitions' TopMetal1 pins, and TopMetal1 in the spine
 only. The static IR-drop limit of 3% per rail is shared as 2% inside the
 partition and 1% in the top, because the drops of the two levels add.
 
+The workload power of each release, with its breakdown and energy per sample,
+is given under Speed grade of 153.6 MHz and Power recovery of release 2.1.
+
 Timing budgets
 --------------
 
@@ -586,6 +589,116 @@ The next grade is limited by the rotation's partial products, the reset's
 synchronous clear of the SRAM enables under its budget and the quantizer,
 at +0.377, +0.370 and +0.443 ns, and below about 6.0 ns by the SRAM read
 path (run 029, What limits the next grade).
+
+Power recovery of release 2.1
+-----------------------------
+
+Release 2.1 draws less power than release 2.0 on the same grade, 6.510 ns,
+with the same outlines, pins, orientations, power grid, scan architecture
+and limits. Every port shows release 1.3's values in every cycle, so
+nothing changes at the ports or in the configuration registers. The
+workload is the testbench's, unchanged: a threshold and full coefficient
+load, 2,048 samples back to back, and a readback of every pair and
+threshold, 4,256 cycles in all.
+
+Release 2.0's power was broken down first (run 032). Registers drew 12.3 of
+the partition's 23.3 mW outside the SRAMs, and the clock network 4.5 mW.
+Each register that is clocked costs about 35 fJ at its clock pin, and the
+datapath's registers were already clocked only for valid slots, so the
+recovery takes out register bits that a slot clocks without need, and clock
+buffers that serve no function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - What it removes
+   * - Rings in place of shift lines
+     - Configuration decoder, tap delay
+     - A request's 108 bits, a read's 128 bits and a slot's magnitude and
+       phase are written once into a ring entry and read at each stage's
+       tap, in place of a register at every stage. A ring's pointer is
+       one-hot, moves only while an item is on its way and clears in reset.
+   * - Gated output alignment
+     - Output alignment
+     - Its 260 registers load only for a valid beat, and the zero once after
+       it, in place of every cycle.
+   * - Term pipeline scheduled again
+     - Term multiply and rotation, tap sum
+     - The low gain products keep the bits that reach the piece, the offset
+       joins the sum one stage earlier, the rotation's halves join in one
+       stage, and the pure delays sit where the pipeline is narrowest. The
+       results are the same, bit for bit.
+   * - Spare flops behind one gate
+     - Both levels
+     - The spare flops leave the root clock. Their gate opens while reset is
+       low and in scan shift, so they load their tied inputs in reset and
+       shift in the chains.
+   * - Small leaf buffers
+     - Partition clock tree
+     - The leaves, which drive at most 8 clock pins, take
+       ``sg13g2_buf_2``, and the tree is built of ``sg13g2_buf_2`` to
+       ``sg13g2_buf_8``. The top keeps release 2.0's tree, since the same
+       settings gave it longer wires and no gain.
+
+An SRAM read skipped where the address repeats was left out. A tap's address
+repeats in 1.0 to 1.4% of its reads on the workload, about 0.06 mW a
+partition, against the hazards of a held word. The SRAMs are read only for a
+valid slot or a readback, as before.
+
+The top's tree puts two ``sg13g2_buf_8`` ahead of each partition clock pin,
+where release 2.0 had one, because the partition's own tree is 0.31 ns longer
+with the small leaves and the top's tree is deeper with the rings' gates. The
+flat runs read the partitions' mean arrival +12 to +51 ps from the top's at
+the slow corner and -48 to -14 ps at the fast corner (run 034). The
+ports keep the third budget set, which release 2.1's flat runs meet in every
+context (``doc/budgets_third_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Power on the workload, typical corner, partition and chip
+     - 27.52 and 132.75 mW
+     - 24.00 and 112.71 mW
+   * - Of which the top's own cells
+     - 22.68 mW
+     - 16.69 mW
+   * - Partition groups: clock, sequential, combinational, SRAMs
+     - 4.51, 12.34, 6.44 and 4.24 mW
+     - 2.94, 10.24, 6.59 and 4.24 mW
+   * - Leakage, partition and top
+     - 5.0 and 3.3 uW
+     - 4.8 and 3.6 uW
+   * - Energy on the workload, partition and chip
+     - 762.4 and 3,678.1 nJ
+     - 665.1 and 3,122.7 nJ
+   * - Energy per sample on the workload, per path
+     - 372.3 pJ
+     - 324.7 pJ
+   * - Energy per sample on the workload, chip, per path
+     - 449.0 pJ
+     - 381.2 pJ
+   * - Placed cells, partition and top, fill excluded
+     - 22,852 and 10,053
+     - 23,060 and 12,950
+   * - Partition utilization, cells and SRAMs over the core
+     - 53.8%
+     - 52.4%
+   * - Setup at slow, hold at fast, partition and top (sign-off)
+     - +0.370 and +0.879 ns, +0.093 and +0.062 ns
+     - +0.317 and +1.079 ns, +0.085 and +0.039 ns
+
+Energy per sample is the workload's energy over its samples: 2,048 a path,
+8,192 for the chip. It takes in the load and the readback too, since the
+workload holds them. The figures of release 2.0 come from run 030 and those
+of release 2.1 from run 034. The sign-off's power tool takes the
+SRAMs' enables as independent, so its macro figure of 4.24 mW is below the
+7.2 mW that the counted accesses give. Both releases read the SRAMs alike,
+so the recovery is the same either way (run 032).
 
 RTL freeze
 ----------
