@@ -26,6 +26,7 @@ include flow/release_2_0.mk
 include flow/release_2_1.mk
 include flow/power.mk
 include flow/lockstep.mk
+include flow/term_check.mk
 
 # Run the testbench and the model checks
 test: model bench

@@ -189,3 +189,59 @@ plan. The rows below are its findings and what became of each.
      - Each figure now names its run, and release 2.0's power and drop come
        from its own sign-off runs.
      - Runs 028 to 030
+
+Power recovery of release 2.1
+-----------------------------
+
+The changes of release 2.1 (the specification, Power recovery of release 2.1)
+were reviewed by a reviewer who had no part in them, against the RTL patch,
+the layout scripts and the checks. The rows below are its findings and what
+became of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The spare flops' clocks hang behind their own gate, and the spare ECO
+       script required the spare flops' clock to equal the new register's,
+       so every ECO that adds a register stopped.
+     - medium
+     - The script now moves a taken spare flop's clock pin to the nearest
+       routed net of the new register's clock.
+     - A trial ECO that adds a register on release 2.1's routed partition
+       maps onto 7 spares, its clock from a leaf 52 um away, and release
+       1.3's patch comes out byte-identical (``make r13-patch-selftest``)
+   * - H2
+     - The spares' gate and inverter were named under the clusters'
+       ``spare_`` prefix, so the spare check failed on both layouts.
+     - medium
+     - Both take names outside the prefix, and both levels were laid out
+       again.
+     - ``make r21-spares``, in ``make signoff``
+   * - H3
+     - The term unit bench checked its own copy of the term patch, not the
+       release's patch, so a change to the release patch alone would pass it.
+     - low
+     - The bench takes its candidate from release 2.1's patched tree.
+     - ``make term-check``
+
+The review also worked these through and found no fault. Each ring pointer
+advances in every cycle from an item's write to its last read, and a reset
+clears the pointers with the valid lines, so no stale entry is read. A
+comparison of release 1.3's and 2.1's decoder and tap delay units over
+1.6 million cycles, with malformed beats, gaps of 0 to 12 cycles and 5,271
+asynchronous resets at every 1 ns phase, matched at every output. The term's
+rescheduled arithmetic is exact: the dropped low product bits never reach the
+piece, the piece stays within -40,952 and 40,932, and the narrower high
+rotation products stay within 22 bits for every phase. The spare gate cannot
+glitch, since ``rst_n`` reaches it from a synchronizer asserted on clock
+edges or from the pin in test mode, and every new gate has ``scan_en`` on its
+test enable. With ``scan_en`` pulsed in function mode the rings lose
+requests in flight, which the specification rules out by holding
+``scan_en`` at 0 there.
