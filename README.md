@@ -90,3 +90,4 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 - Clock trees, repair buffers, ties, diodes and spares take the placed cells over the 82,000 planned.
 - The sign-off's power takes the SRAMs' enables as independent, 4.24 mW a partition where the counted accesses give about 7.2 mW (run 032).
 - From release 2.1 on, an ECO that takes a spare flop moves its clock pin off the spares' gate; no metal-only ECO has been routed on release 2.1 yet.
+- A bounded formal comparison of release 2.1's term pipeline with release 1.3's did not finish; the term bench and the lockstep benches stand in.
