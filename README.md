@@ -13,15 +13,17 @@ and 133 MHz (releases 1.0 to 1.3).
 
 ## Status
 
-Release 2.1, commit c6b246a, is the current release. It is release
-2.0 at 153.6 MHz, a clock of 6.510 ns, with at least 10% less power on the
-workload at both levels, and with release 2.0's outlines, limits and cycle
-behaviour at every port. The release is signed off when both levels give
-SIGNOFF PASS on the 153.6 MHz limits and the power goals. Both levels give SIGNOFF PASS, with 24.00 mW in each partition and 112.71 mW in the chip, 12.8% and 15.1% below release 2.0. The
-figures come from run 035, `make signoff` from an empty build folder
-in a clean checkout of c6b246a. Release 1.3 (commit 56e4f54, run 026)
-stays the 133 MHz grade. `doc/release.rst` gives releases 1.0 to 2.0 with
-their figures, deliverables and known limitations.
+Release 2.1, commit c6b246a, is the current release. It is release 2.0 at
+153.6 MHz, a clock of 6.510 ns, with at least 10% less power on the workload
+at both levels, and with release 2.0's outlines, limits and cycle behaviour
+at every port. Both levels give SIGNOFF PASS on the 153.6 MHz limits and on
+their power goals, with 24.00 mW in each partition and 112.71 mW in the
+chip, 12.8% and 15.1% below release 2.0. The figures come from run 035,
+`make signoff` from an empty build folder in a clean checkout of c6b246a.
+The commits after it hold records, documents and the term unit bench.
+Release 1.3 (commit 56e4f54, run 026) stays the 133 MHz grade.
+`doc/release.rst` gives releases 1.0 to 2.1 with their figures,
+deliverables and known limitations.
 
 | Target | Limit | Release 2.1, 153.6 MHz | Release 1.3, 133 MHz |
 |---|---|---|---|
