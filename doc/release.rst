@@ -86,7 +86,9 @@ cycle.
 
 Release 2.1's figures come from run 034 in the working build, and ``make
 signoff`` from an empty build folder in a clean checkout of c6b246a repeated
-them (run 035). Release 2.0's come from run 030. Release 2.0's breakdown is
+them (run 035). ``make signoff-releases`` rebuilt releases 1.0 to 2.0 from the
+same checkout with every final file equal to its recorded checksum (run
+036). Release 2.0's figures come from run 030. Release 2.0's breakdown is
 run 032, and the clock-tree trials and the first layout are run 033.
 
 Release 2.1 closed the starting picture of release 2.0's power by group, unit,

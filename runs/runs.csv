@@ -34,3 +34,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033,2026-12-25,both,release 2.1 clock-tree trials on release 2.0's placement and first layout (working build),1e0edb4,0.194,0.000,0.100,0,0,371330,buf_2 leaves -0.79 mW of clock at slow with more slack; top keeps release 2.0's tree; first layout 25.37 mW FAIL goals and constrained (spare gate's enable tied low left 32 scan inputs unclocked); top's own cells 16.69 mW
 034,2026-12-25,both,release 2.1 layouts and sign-off with --record (working build),c6b246a,0.317,0.000,0.039,0,0,356686,dpd_path_2_1 and dpd_top_2_1 SIGNOFF PASS; 24.00 / 112.71 mW (goals 24.77 / 119.48); spares' gate renamed out of the spare_ prefix; two buffers at each partition clock pin for arrival +12 to +51 ps slow and -48 to -14 ps fast; flat +0.316 / +0.018; lockstep 40 of 40
 035,2026-12-25,both,release 2.1 (make signoff from a clean checkout),c6b246a,0.317,0.000,0.039,0,0,356686,make signoff PASS in 74 min beside run 036 and CI; dpd_path_2_1 and dpd_top_2_1 SIGNOFF PASS; 24.00 / 112.71 mW; flat +0.316 / +0.018 in four contexts; decks own checks spares lockstep power picture and hand-off PASS; layouts byte-identical to run 034
+036,2026-12-25,both,releases 1.0 to 2.0 (make signoff-releases from a clean checkout),c6b246a,0.370,0.000,0.043,0,0,369432,make signoff-releases PASS in 108 min beside run 035; all ten configurations SIGNOFF PASS; the 36 final files of releases 1.0 to 2.0 equal the checksums of runs 026 and 030
