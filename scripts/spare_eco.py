@@ -600,15 +600,12 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
             joins.append((pin, ref.split()[-1] if ref.startswith("new") else ref, reach))
         function = nodes[name]["master"]
         if name in added:
-            best, reach = nearest_net(resets[name], at)
-            ref = reference(old, best)
-            records.append(["reconnect", spare, "RESET_B", ref])
-            joins.append(("RESET_B", ref, reach))
-            if name in clocks:
-                best, reach = nearest_net(clocks[name], at)
-                ref = reference(old, best)
-                records.append(["reconnect", spare, "CLK", ref])
-                joins.append(("CLK", ref, reach))
+            for pin, candidates in (("RESET_B", resets[name]), ("CLK", clocks.get(name))):
+                if candidates:
+                    best, reach = nearest_net(candidates, at)
+                    ref = reference(old, best)
+                    records.append(["reconnect", spare, pin, ref])
+                    joins.append((pin, ref, reach))
             function = f"register {name}"
         table.append((spare, function, joins))
 

@@ -28,6 +28,19 @@ proc open_stage {name {only ""}} {
     set_dont_use $dont_use
 }
 
+# Give the clock tree the leaf and tree buffers that the release names, if any
+proc clock_tree_buffer_options {} {
+    global cts_leaf_buffer cts_buffers
+    set options {}
+    if {$cts_leaf_buffer ne ""} {
+        lappend options -sink_clustering_buffer $cts_leaf_buffer
+    }
+    if {$cts_buffers ne ""} {
+        lappend options -buf_list $cts_buffers
+    }
+    return $options
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
     global results

@@ -9,15 +9,8 @@ set block [ord::get_db_block]
 
 # Build the tree through the clock gates
 estimate_parasitics -placement
-set cts_options {}
-if {$cts_leaf_buffer ne ""} {
-    lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
-}
-if {$cts_buffers ne ""} {
-    lappend cts_options -buf_list $cts_buffers
-}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew {*}$cts_options
+    -max_skew $cts_max_skew {*}[clock_tree_buffer_options]
 report_cts -out_file $results/4_cts_tree.rpt
 
 # Re-read the constraints, so that the port budgets count from the mean arrival

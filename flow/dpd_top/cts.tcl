@@ -16,15 +16,8 @@ if {![llength [get_lib_cells -quiet */$partition]]} {
 # clock_tree_path arcs of its timing view and clocks the partition pins that
 # much earlier than the top's registers.
 estimate_parasitics -placement
-set cts_options {}
-if {$cts_leaf_buffer ne ""} {
-    lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
-}
-if {$cts_buffers ne ""} {
-    lappend cts_options -buf_list $cts_buffers
-}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew {*}$cts_options
+    -max_skew $cts_max_skew {*}[clock_tree_buffer_options]
 report_cts -out_file $results/4_cts_tree.rpt
 
 # Delay each partition clock pin by one buffer or a short chain
