@@ -1,4 +1,4 @@
-// Lockstep bench helpers
+// Lockstep bench functions
 
 package lockstep_pkg;
 
