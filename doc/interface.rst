@@ -14,6 +14,13 @@ ports or in the registers: every port of both levels shows release 1.3's
 values in every cycle, and the lockstep benches (``lockstep/README.rst``)
 compare the two releases port by port.
 
+Release 3.0 is the three-tap derivative at 133 MHz: every path has three
+memory taps (``TAPS`` = 3), so the design holds twelve SRAMs, and the top
+accepts a fifth configuration operation, the coefficient burst, which loads
+the full set of 3,072 words in 1,162 beats. It keeps release 2.1's ports and
+cycle behaviour otherwise. Where this document gives a rule for ``TAPS`` =
+3, release 3.0 follows it, and *Coefficient burst* below applies to it alone.
+
 Every port is sampled on the rising edge of ``clk``. Cycle numbers count
 rising edges: a value that is driven in cycle *k* is sampled at the edge that
 ends cycle *k*.
@@ -159,7 +166,7 @@ The header is ``cfr_data[127:96]``:
    * - ``[127:124]``
      - Operation
      - 1 threshold write, 2 threshold read, 3 coefficient write,
-       4 coefficient read
+       4 coefficient read, 5 coefficient burst (release 3.0)
    * - ``[123:122]``
      - Path
      - 0 a1, 1 a2, 2 b1, 3 b2
@@ -215,7 +222,9 @@ and 0 in bit ``[12]``.
 A beat is malformed if its operation is not 1 to 4, if a threshold operation
 names index 15, or if a coefficient operation names pair 1 while ``TAPS`` is
 2. A malformed beat is dropped: it changes nothing and its output slot is
-empty.
+empty. In release 3.0, operation 5 and payload beats are taken as
+*Coefficient burst* says, and a malformed burst header or a payload beat
+outside a burst is dropped in the same way.
 
 Status flags
 ------------
@@ -399,6 +408,184 @@ The full set of 2,048 words loads in 1,024 coefficient-write beats, one per
 cycle. The first sample that enters after the last of them uses the whole new
 set.
 
+Coefficient burst
+-----------------
+
+Release 3.0 loads coefficient words in runs with operation 5. You send one
+header beat, which names the first word and the word count and carries the
+first two words, and then payload beats, each of which carries 127 bits of
+the following words packed back to back. One burst of 1,162 beats, sent
+with no gap, loads the full set in 1,162 cycles.
+
+Word numbering
+~~~~~~~~~~~~~~
+
+The 3,072 words of the full set are numbered k = 0 to 3,071. Word k belongs
+to SRAM j = k mod 12 at address k div 12, so the path changes fastest and
+then the tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j = k mod 12
+     - Path
+     - Tap
+   * - 0, 1, 2, 3
+     - a1, a2, b1, b2
+     - 0
+   * - 4, 5, 6, 7
+     - a1, a2, b1, b2
+     - 1
+   * - 8, 9, 10, 11
+     - a1, a2, b1, b2
+     - 2
+
+For example, word 1,070 is tap 0 of path b1 at address 89.
+
+Header and payload beats
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst header is a configuration beat with operation 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - ``[127:124]``
+     - Operation
+     - 5
+   * - ``[123:120]``
+     - Reserved
+     - Ignored
+   * - ``[119:108]``
+     - Word count
+     - 1 to 3,072
+   * - ``[107:96]``
+     - First word k
+     - 0 to 3,071
+   * - ``[95:48]``
+     - Word k + 1
+     - Ignored when the count is 1
+   * - ``[47:0]``
+     - Word k
+     -
+
+A payload beat is a configuration beat with bit ``[127]`` set. Operations 1
+to 5 all have bit ``[127]`` clear, so a payload beat never looks like a
+header, and every configuration beat with bit ``[127]`` clear is a header.
+Bits ``[126:0]`` of a payload beat carry the burst's words.
+
+Packing
+~~~~~~~
+
+The words of a burst form one bit stream, each word least significant bit
+first. Stream bits 0 to 95 are the header's bits ``[95:0]``, and payload beat
+p (p = 1, 2, ...) holds stream bits 96 + 127 (p - 1) to 96 + 127 p - 1 in its
+bits ``[126:0]``, bit 0 first. Word k + i of the burst is stream bits 48 i to
+48 i + 47. A word is complete in the beat that holds its bit 48 i + 47, and
+it is written in that beat's slot, so a word split across two beats is
+written in the later beat's slot. Bits after the last word, in the last beat,
+are ignored.
+
+With k = 0, for example, payload beat 1 holds word 2 in ``[47:0]``, word 3 in
+``[95:48]`` and the low 31 bits of word 4 in ``[126:96]``; payload beat 2
+holds the high 17 bits of word 4 in ``[16:0]``, and word 4 is written in the
+slot of payload beat 2.
+
+A burst of count words takes 1 beat when the count is 1 or 2, and
+1 + ceil((48 x count - 96) / 127) beats otherwise. The full set takes
+1 + 1,161 = 1,162 beats. A beat completes at most three words, and
+consecutive words belong to different paths, so no partition and no SRAM
+takes more than one word in a slot.
+
+Writes and their order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each word is written as if the beat that completes it were a coefficient
+write of that word alone, by the rules of *Configuration timing and
+ordering*: it takes effect between that beat and the next. The beats of a
+burst give no output beat, so their output slots are empty, like those of
+other writes.
+
+Header checks
+~~~~~~~~~~~~~
+
+A burst header whose count is 0, or whose first word k plus count exceeds
+3,072, is malformed. Nothing of its burst is written, it sets the
+malformed-beat flag, and the payload beats that follow it are outside a
+burst. This is decided at the header. A first word of 3,072 or more is
+therefore malformed for every count.
+
+End of a burst
+~~~~~~~~~~~~~~
+
+A burst ends normally with the beat that holds the last bit of its last
+word. It ends early with any of the following, if that comes before the
+beat that completes its last word:
+
+* a sample beat (``cfr_valid`` high and ``cfr_config`` low);
+* a header of any operation, whether it is a valid request or malformed;
+* ``rst_n`` (see *Resets*).
+
+At an early end by a beat, the words completed by the beats before it are
+written whole, and the partial word and the rest of the burst are dropped.
+The early end sets the malformed-beat flag, and counts as a malformed beat
+that came just ahead of the beat that caused it. A read that ends a burst
+therefore returns bit ``[120]`` set in its own readback beat, and clears the
+flag. The beat that ends a burst is then taken as what it is: a sample, a
+read, a write, a new burst, or a malformed header, which sets the flag
+again. A malformed header that ends a burst leaves the flag set once.
+
+Cycles with ``cfr_valid`` low inside a burst carry nothing, and the burst
+goes on with the next payload beat. A payload beat outside a burst (before
+any header, after the last word of a burst, after a malformed burst header,
+after an early end, or after ``rst_n``) is malformed: it is dropped and sets
+the malformed-beat flag.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read of a word that a burst writes
+     - A read is a header, so it ends a running burst early. It returns the
+       new word if the beat that completes the word came before it, and the
+       old word otherwise; a word that the burst had not completed is never
+       written. A read after a burst that ended normally returns every word
+       of the burst.
+   * - A coefficient pair write (operation 3) to a word inside a running
+       burst's range
+     - The operation-3 header ends the burst early and sets the flag. The
+       words completed before it stay written, the pair write then writes
+       its two words, and the burst's later words are never written. Its
+       later payload beats are outside a burst and malformed.
+   * - A burst over words that were just read
+     - A read before the burst's header returns the old words, whatever the
+       spacing. The burst's words are written from the beats that complete
+       them on.
+   * - A sample during a burst
+     - The sample beat ends the burst early. Its taps read the coefficients
+       as they stand after every beat before it, so they use the words
+       completed by the burst's earlier beats. The first sample after a
+       complete burst uses every word of it.
+   * - A new burst header while a burst runs
+     - The first burst ends early, and the second starts at its own header.
+   * - Two words of one beat
+     - They belong to different paths, and both are written in that beat's
+       slot.
+
+Load time
+~~~~~~~~~
+
+The testbench counts the load of the full set from the cycle of the header
+to the cycle of the last payload beat, both included: 1,162 cycles when the
+beats are sent with no gap, below the required 1,200.
+
 Resets
 ------
 
@@ -454,6 +641,26 @@ go into reset two cycles after ``rst_n`` falls, while the top already drops
 their outputs. A read in flight is dropped and gives no readback beat. The tap
 history is empty after a reset, so the first sample after it has no memory
 terms from before.
+
+In release 3.0 the window of coefficient writes that ``rst_n`` drops is
+exact, for operation 3 as for operation 5. Let ``rst_n`` fall in the cycle
+before edge *f*, so that edge *f* is the first to sample it low, and stay low
+for at least 2 cycles:
+
+* A coefficient word is written if the beat that completes it (the pair
+  write's beat, or the burst beat that holds the word's last bit) was sampled
+  at edge *f* - 12 or earlier. It lands in its SRAM at edge *f* + 2 at the
+  latest.
+* Every word whose beat was sampled at edge *f* - 11 or later is dropped,
+  together with the partial word of a running burst. That is the words of
+  the last 11 beats before edge *f*, up to 30 words of a burst.
+* The burst ends. Payload beats after the release are outside a burst, and
+  are malformed.
+
+To finish a load after such a reset, you resend the burst from its header,
+or send a new header whose first word is at or before the first word that
+the beat of edge *f* - 11 completed. An ``rst_n`` that falls within the setup
+and hold window of an edge may be taken at that edge or the next.
 
 The thresholds and coefficients are undefined after power-up. Load them
 after the first reset and before you send samples. They then keep their values through both resets, so
@@ -519,7 +726,8 @@ beat that it sampled on ``cfr_*`` two cycles earlier.
        ``cfg_data[95:0]``
      - in
      - 10
-     - Coefficient request of the slot
+     - Coefficient request of the slot; in release 3.0 ``cfg_tap_select[2:0]``
+       takes the place of ``cfg_pair``
    * - ``seg_out[3:0]``
      - out
      - 10
@@ -545,6 +753,16 @@ tap-0 access, when no tap reads for that slot because its output is empty.
 ``thr_index`` at 15, a write changes nothing and a read returns 0. A request
 with both ``thr_valid`` and ``cfg_valid`` never reaches one slot, because the
 top sends each configuration beat to one port.
+
+In release 3.0 a coefficient request names its taps with
+``cfg_tap_select``, one bit for each tap that it writes or reads. Taps 0 and
+2 take ``cfg_data[47:0]`` and tap 1 takes ``cfg_data[95:48]``. A pair write
+or read of pair 0 selects taps 0 and 1 (``3'b011``), one of pair 1 selects
+tap 2 (``3'b100``), and a burst word selects its own tap alone. A read
+returns tap 0's or tap 2's word in ``rb_data[47:0]`` and tap 1's word in
+``rb_data[95:48]``, with 0 in the lanes of taps that it did not select. The
+top sends each path its own request, so up to three paths take a burst word
+in one slot, each with its own tap, address and data.
 
 The clip flag lives in the partition. A valid slot whose scaled I or Q sum
 lies outside [-32767, 32767] sets it at the edge that ends cycle 21, the edge
