@@ -17,6 +17,7 @@ POWER_OUT ?= $(BUILD)/power_picture
 POWER_PICTURE ?= $(POWER_OUT)/release_$(POWER_RELEASE).rst
 POWER_SRAM_STATS ?= $(POWER_OUT)/sram_stats.txt
 POWER_SRAM_WORK = $(POWER_OUT)/sram_$(POWER_RELEASE)
+POWER_COMMAND ?= make power-picture
 
 # Libraries of the sign-off's power run, for pin directions and the SRAM's access energies
 POWER_CELL_LIB ?= $(PATH_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -36,7 +37,7 @@ power-sram-stats: $(POWER_TREE)/applied $(POWER_RTL_TREE)/applied
 # Write the tables of both levels
 power-picture: power-sram-stats
 	python3 scripts/power_picture.py --partition $(POWER_PATH_SIGNOFF) --top $(POWER_TOP_SIGNOFF) $(POWER_PICTURE_ARGS) \
-		--sram-stats $(POWER_SRAM_STATS) --command "make power-picture POWER_SIGNOFF=$(POWER_SIGNOFF)" --output $(POWER_PICTURE)
+		--sram-stats $(POWER_SRAM_STATS) --command "$(POWER_COMMAND)" --output $(POWER_PICTURE)
 
 # See both scripts fail on spoiled copies of their inputs
 POWER_SELFTEST = $(POWER_OUT)/selftest_$(POWER_RELEASE)
@@ -82,3 +83,10 @@ power-picture-selftest: power-sram-stats
 	$(call power_must_fail,tap,python3 scripts/sram_stats.py collect --log $(POWER_SELFTEST)/tap.sim.log $(POWER_SRAM_ARGS) \
 		--output $(POWER_SELFTEST)/tap_stats.txt,reports taps)
 	@echo "power-picture-selftest: 5 spoiled inputs failed as expected"
+
+# Write the power tables of the run records: release 2.0's of run 032 and release 2.1's of run 034
+.PHONY: power-tables
+
+power-tables:
+	$(MAKE) power-picture POWER_PICTURE=runs/032-power-tables.rst POWER_COMMAND="make power-tables"
+	$(MAKE) r21-power-picture POWER_PICTURE=runs/034-power-tables.rst POWER_COMMAND="make power-tables"

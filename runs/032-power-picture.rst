@@ -98,3 +98,25 @@ What was not run: the picture reads the sign-off's own reports and adds no
 measurement of its own apart from the SRAM access count, which comes from a
 four-state simulation of release 1.3's RTL (release 2.0's) on the workload
 case with a bound monitor.
+
+The tables of this run and of run 034 were written again later by ``make
+power-tables``, from the working build's sign-off folders of releases 2.0
+and 2.1, so that they name those folders relative to the project's root.
+The release 2.0 reports there equal run 030's (27.517 and 132.751 mW), and
+every figure of both tables came out unchanged; only the header lines
+differ.
+
+The gap between the SRAM estimate and the sign-off's macro group lies in the
+sign-off's power run. Its activity file gives the macro pins' duties on the
+workload (release 2.1: ``A_MEN`` 0.6015, ``A_REN`` 0.5414, ``A_WEN`` 0.0602)
+and its power run evaluates the Liberty's conditions on them as if the pins
+were independent. A read edge (``A_MEN & !A_WEN & A_REN``) then counts
+0.6015 x 0.9398 x 0.5414 = 0.306 a cycle, where the design enables the macro
+for exactly its reads and writes and reads in 0.541 of the cycles. At the
+Liberty's 37.82 pJ a read and 48.44 pJ a write, the independent reading
+gives 3.80 mW for the two macros of a partition at 153.6 MHz, and the pins'
+toggles and idle clock edges the rest of the 4.24 mW. The counted accesses
+give 7.18 mW. The project's activity is right, so the item is listed as a
+fault of the tool, and the counted estimate stands beside the sign-off
+figure.
+

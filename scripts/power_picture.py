@@ -1077,6 +1077,15 @@ def sram_section(stats, level, macro_cell):
     return lines
 
 
+def project_path(folder):
+    # Name a folder relative to the project's root, which must hold it
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.path.relpath(os.path.abspath(folder), root)
+    if path.startswith(".."):
+        raise Failure(f"{folder} lies outside the project's root {root}")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the workload power picture of a release from its sign-off folders")
     parser.add_argument("--partition", required=True, help="sign-off folder of the partition")
@@ -1129,7 +1138,7 @@ def main():
         lines += paragraph(f"These tables break down the workload power that the sign-off measured on release "
                            f"{release}'s final layouts, at both levels. They were written from these sign-off folders:")
         for level in levels:
-            lines.append(f"* {LEVEL_TITLE[level.top]}: ``{os.path.abspath(level.folder)}``")
+            lines.append(f"* {LEVEL_TITLE[level.top]}: ``{project_path(level.folder)}``")
         lines.append("")
         lines += group_section(levels)
         for level, attribution in zip(levels, attributions):
