@@ -27,6 +27,7 @@ include flow/release_2_1.mk
 include flow/power.mk
 include flow/lockstep.mk
 include flow/term_check.mk
+include flow/release_3_0.mk
 
 # Run the testbench and the model checks
 test: model bench

@@ -14,6 +14,10 @@ PATH_CELL_LIB := $(PATH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PATH_SRAM_LIB := $(PATH_RESULTS)/views/$(PATH_SRAM)_slow_1p08V_125C.lib
 PATH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dpd_path.json'))['files']))")
 PATH_FLOW := flow/dpd_path/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/rows.tcl flow/common/ties.tcl
+# A release may name a settings file that the layout reads after setup.tcl,
+# and a floorplan script of its own
+PATH_SETTINGS ?=
+PATH_FLOORPLAN ?= flow/dpd_path/floorplan.tcl
 
 export PATH_RESULTS
 export PATH_NETLIST := $(PATH_SYNTH)/dpd_path.v
@@ -44,9 +48,9 @@ $(PATH_SYNTH)/dpd_path.v: $(PATH_RTL) $(PATH_SDC) tools/synth.tcl designs/dpd_pa
 path-synth: $(PATH_SYNTH)/dpd_path.v
 
 # Lay out stage by stage
-$(PATH_RESULTS)/1_floorplan.odb: $(PATH_SYNTH)/dpd_path.v flow/dpd_path/floorplan.tcl $(PATH_FLOW) \
+$(PATH_RESULTS)/1_floorplan.odb: $(PATH_SYNTH)/dpd_path.v $(PATH_FLOORPLAN) flow/dpd_path/outline.tcl $(PATH_FLOW) $(PATH_SETTINGS) \
 		$(PATH_RESULTS)/views/$(PATH_SRAM)_fast_1p32V_m55C.lib
-	$(call layout,flow/dpd_path/floorplan.tcl,$(PATH_RESULTS)/1_floorplan.log)
+	$(call layout,$(PATH_FLOORPLAN),$(PATH_RESULTS)/1_floorplan.log)
 
 $(PATH_RESULTS)/2_pdn.odb: $(PATH_RESULTS)/1_floorplan.odb flow/dpd_path/pdn.tcl
 	$(call layout,flow/dpd_path/pdn.tcl,$(PATH_RESULTS)/2_pdn.log)
@@ -113,7 +117,7 @@ path-early: $(PATH_RESULTS)/3_place.odb
 	signoff run signoff/dpd_path.toml --early $(PATH_RESULTS)/3_place.def --out $(BUILD)/signoff/dpd_path.early
 
 # Hold the placed design to the floorplan and scan targets
-PATH_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --def $(PATH_RESULTS)/3_place.def --setup flow/dpd_path/setup.tcl \
+PATH_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --def $(PATH_RESULTS)/3_place.def --setup flow/dpd_path/setup.tcl$(if $(PATH_SETTINGS), --setup $(PATH_SETTINGS)) \
 	--lef $(PATH_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef
 
 check-floorplan: $(PATH_RESULTS)/3_place.odb

@@ -7,6 +7,8 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_CELL_LIB := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dpd_top.json'))['files']))")
 TOP_FLOW := flow/dpd_top/setup.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/ties.tcl
+# A release may name a settings file that the layout reads after setup.tcl
+TOP_SETTINGS ?=
 TOP_PARTITION_DB ?= $(BUILD)/dpd_path/2_pdn.odb
 TOP_PARTITION_VIEWS := $(BUILD)/dpd_path/views
 TOP_PARTITION_GDS := $(BUILD)/dpd_path/6_final.gds
@@ -75,7 +77,7 @@ $(TOP_RESULTS)/views/dpd_path_antenna.lef: $(TOP_RESULTS)/views/partition.sum
 	grep -c 'ANTENNAGATEAREA [0-9.]* ;' $@
 
 # Lay out stage by stage
-$(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW) flow/dpd_top/floorplan.tcl $(TOP_FLOW)
+$(TOP_RESULTS)/1_floorplan.odb: $(TOP_SYNTH)/dpd_top.v $(TOP_PARTITION_VIEW) flow/dpd_top/floorplan.tcl $(TOP_FLOW) $(TOP_SETTINGS)
 	$(call layout,flow/dpd_top/floorplan.tcl,$(TOP_RESULTS)/1_floorplan.log)
 
 $(TOP_RESULTS)/2_pdn.odb: $(TOP_RESULTS)/1_floorplan.odb flow/dpd_top/pdn.tcl
@@ -119,7 +121,7 @@ $(TOP_CHANNELS)/channels.v: flow/dpd_top/channel_netlist.tcl
 	tclsh flow/dpd_top/channel_netlist.tcl $@
 
 $(TOP_CHANNELS)/channels.odb: $(TOP_CHANNELS)/channels.v $(TOP_PARTITION_VIEW) constraints/dpd_top.sdc \
-		flow/dpd_top/floorplan.tcl flow/dpd_top/pdn.tcl flow/dpd_top/channels.tcl $(TOP_FLOW)
+		flow/dpd_top/floorplan.tcl flow/dpd_top/pdn.tcl flow/dpd_top/channels.tcl $(TOP_FLOW) $(TOP_SETTINGS)
 	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/floorplan.tcl,$(TOP_CHANNELS)/1_floorplan.log)
 	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/pdn.tcl,$(TOP_CHANNELS)/2_pdn.log)
 	TOP_RESULTS=$(TOP_CHANNELS) TOP_NETLIST=$< $(call layout,flow/dpd_top/channels.tcl,$(TOP_CHANNELS)/channels.log)
@@ -143,6 +145,9 @@ check-top-floorplan: $(TOP_RESULTS)/3_place.odb
 	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) --chains 16:4
 
 # See the check fail on a turned partition, a wide channel, an overflowing channel and a cut chain
+# The overflow is written into a gcell of the upper channel, which a release
+# with another outline names in TOP_OVERFLOW_BOX.
+TOP_OVERFLOW_BOX ?= (1303.2, 1500.0) - (1310.4, 1507.2)
 check-top-floorplan-selftest: $(TOP_CHANNELS)/channels.odb $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(TOP_RESULTS)/selftest
 	sed 's/^\( *- u_path_a1 dpd_path .*\) N ;/\1 FN ;/' $(TOP_CHANNELS)/channels.def > $(TOP_RESULTS)/selftest/turned.def
@@ -156,7 +161,7 @@ check-top-floorplan-selftest: $(TOP_CHANNELS)/channels.odb $(TOP_RESULTS)/3_plac
 		| tee $(TOP_RESULTS)/selftest/wide.log | grep -E '^check_top_floorplan: PASS'
 	grep -qE 'channel is 4[1-9][.][0-9]+ um wide' $(TOP_RESULTS)/selftest/wide.log
 	printf 'Total 1000 900 90.0%% 0 / 12 / 12\n' > $(TOP_RESULTS)/selftest/overflow.log
-	printf 'violation type: Vertical congestion\n\tcomment: capacity:8 usage:20 congestion:12\n\tbbox = (1303.2, 1500.0) - (1310.4, 1507.2) on Layer -\n' \
+	printf 'violation type: Vertical congestion\n\tcomment: capacity:8 usage:20 congestion:12\n\tbbox = $(TOP_OVERFLOW_BOX) on Layer -\n' \
 		> $(TOP_RESULTS)/selftest/overflow.rpt
 	! python3 scripts/check_top_floorplan.py --def $(TOP_CHANNELS)/channels.def --lef $(TOP_CHECK_LEFS) \
 		--guides $(TOP_CHANNELS)/channels.guides --congestion $(TOP_RESULTS)/selftest/overflow.rpt \

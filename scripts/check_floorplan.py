@@ -84,6 +84,48 @@ def read_def(path):
     return design
 
 
+def check_sram_rows(srams, rows, core, size, halos, row_height, dbu):
+    """Return the faults of SRAMs in rows: the first along the top edge, each later one lower, with logic between."""
+    faults = []
+    core_x0, core_y0, core_x1, core_y1 = core
+    width, height = size
+    top_halo, side_halo, pin_halo = halos
+    if len(srams) != sum(rows):
+        faults.append(f"{len(srams)} SRAMs placed, not {sum(rows)} in rows of {rows}")
+        return faults
+    names = sorted(srams)
+    above = None
+    for index, count in enumerate(rows):
+        members = [(name, srams[name]) for name in names[sum(rows[:index]):sum(rows[:index + 1])]]
+        for name, c in members:
+            if c["orient"] != "N" or c["status"] not in ("FIXED", "FIRM"):
+                faults.append(f"SRAM {name} is {c['status']} {c['orient']}, not fixed at R0")
+            if c["x"] < core_x0 + side_halo or c["x"] + width > core_x1 - side_halo:
+                faults.append(f"SRAM {name} is inside its side halo of the core edge")
+            print(f"check_floorplan: SRAM {name} at ({c['x'] / dbu:.2f}, {c['y'] / dbu:.2f}) {c['orient']}, row {index + 1}")
+        ys = {c["y"] for _, c in members}
+        if len(ys) != 1:
+            faults.append(f"the SRAMs of row {index + 1} are not at one height")
+            continue
+        y = ys.pop()
+        ordered = sorted((c["x"] for _, c in members))
+        if any(left + width + 2 * side_halo > right for left, right in zip(ordered, ordered[1:])):
+            faults.append(f"the SRAMs of row {index + 1} are not side by side with their halos apart")
+        if above is None:
+            top_gap = core_y1 - (y + height)
+            if not top_halo <= top_gap < top_halo + row_height:
+                faults.append(f"row 1 of SRAMs is {top_gap / dbu:.2f} um below the top edge of the core")
+        else:
+            band = above - pin_halo - (y + height + top_halo)
+            print(f"check_floorplan: logic band of {band / dbu:.2f} um between SRAM rows {index} and {index + 1}")
+            if band < row_height:
+                faults.append(f"no logic band between SRAM rows {index} and {index + 1}")
+        if y - pin_halo - core_y0 < row_height:
+            faults.append(f"no logic rows below SRAM row {index + 1}")
+        above = y
+    return faults
+
+
 def check(design, settings, sizes):
     """Return the list of faults of a placed design."""
     faults = []
@@ -111,28 +153,32 @@ def check(design, settings, sizes):
     # SRAMs unrotated, side by side along the top edge, inside the core
     sram = settings["sram"]
     srams = {name: c for name, c in components.items() if c["master"] == sram}
-    if len(srams) != 2:
-        faults.append(f"{len(srams)} SRAMs placed, not 2")
     width, height = (v * dbu for v in sizes.get(sram, (0, 0)))
     top_halo = float(settings["sram_top_halo"]) * dbu
     side_halo = float(settings["sram_side_halo"]) * dbu
     pin_halo = float(settings["sram_pin_halo"]) * dbu
     row_height = float(settings["row_height"]) * dbu
-    for name, c in sorted(srams.items()):
-        if c["orient"] != "N" or c["status"] not in ("FIXED", "FIRM"):
-            faults.append(f"SRAM {name} is {c['status']} {c['orient']}, not fixed at R0")
-        if c["x"] is None:
-            continue
-        top_gap = core_y1 - (c["y"] + height)
-        if not top_halo <= top_gap < top_halo + row_height:
-            faults.append(f"SRAM {name} is {top_gap / dbu:.2f} um below the top edge of the core")
-        if c["x"] < core_x0 + side_halo or c["x"] + width > core_x1 - side_halo:
-            faults.append(f"SRAM {name} is inside its side halo of the core edge")
-        print(f"check_floorplan: SRAM {name} at ({c['x'] / dbu:.2f}, {c['y'] / dbu:.2f}) {c['orient']}")
-    if len(srams) == 2:
-        left, right = sorted(srams.values(), key=lambda c: c["x"])
-        if left["y"] != right["y"] or left["x"] + width + 2 * side_halo > right["x"]:
-            faults.append("the SRAMs are not side by side at one height with their halos apart")
+    if "sram_rows" in settings:
+        faults += check_sram_rows(srams, [int(n) for n in settings["sram_rows"]], (core_x0, core_y0, core_x1, core_y1),
+                                  (width, height), (top_halo, side_halo, pin_halo), row_height, dbu)
+    else:
+        if len(srams) != 2:
+            faults.append(f"{len(srams)} SRAMs placed, not 2")
+        for name, c in sorted(srams.items()):
+            if c["orient"] != "N" or c["status"] not in ("FIXED", "FIRM"):
+                faults.append(f"SRAM {name} is {c['status']} {c['orient']}, not fixed at R0")
+            if c["x"] is None:
+                continue
+            top_gap = core_y1 - (c["y"] + height)
+            if not top_halo <= top_gap < top_halo + row_height:
+                faults.append(f"SRAM {name} is {top_gap / dbu:.2f} um below the top edge of the core")
+            if c["x"] < core_x0 + side_halo or c["x"] + width > core_x1 - side_halo:
+                faults.append(f"SRAM {name} is inside its side halo of the core edge")
+            print(f"check_floorplan: SRAM {name} at ({c['x'] / dbu:.2f}, {c['y'] / dbu:.2f}) {c['orient']}")
+        if len(srams) == 2:
+            left, right = sorted(srams.values(), key=lambda c: c["x"])
+            if left["y"] != right["y"] or left["x"] + width + 2 * side_halo > right["x"]:
+                faults.append("the SRAMs are not side by side at one height with their halos apart")
 
     # Keep-out over the SRAM band and its pin halo
     for name, c in srams.items():
@@ -143,7 +189,7 @@ def check(design, settings, sizes):
         if not covered:
             faults.append(f"no placement blockage covers SRAM {name} with its halos")
         for row_x, row_y, count, step in rows:
-            if row_y + row_height > box[1] and row_x < box[2] and row_x + count * step > box[0]:
+            if row_y + row_height > box[1] and row_y < box[3] and row_x < box[2] and row_x + count * step > box[0]:
                 faults.append(f"a row at y = {row_y / dbu:.2f} um runs into the halo of SRAM {name}")
                 break
         for other, cell in components.items():
@@ -245,17 +291,26 @@ def mutate(text, kind):
         return re.sub(r"(- smp_valid \+ NET .*?\+ (?:PLACED|FIXED) \( -?\d+ )\d+( \) \w+ ;)", lambda m: m.group(1) + "700000" + m.group(2), text, count=1, flags=re.S)
     if kind == "broken_chain":
         return re.sub(r"\( (\S+) SCD \)", "", text, count=1)
+    if kind == "merged_rows":
+        places = sorted(re.findall(r"- (\S+) RM_IHPSG13_\S+ \+ FIXED \( -?\d+ (-?\d+) \)", text))
+        if len(places) < 2:
+            return text
+        last = re.escape(places[-1][0])
+        return re.sub(r"(- " + last + r" RM_IHPSG13_\S+ \+ FIXED \( -?\d+ )-?\d+", lambda m: m.group(1) + places[0][1], text, count=1)
     raise ValueError(kind)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True)
+    parser.add_argument("--setup", action="append", required=True,
+                        help="flow settings file; a later one overrides an earlier one")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--selftest", action="store_true", help="spoil the DEF in three ways and expect each to fail")
+    parser.add_argument("--selftest", action="store_true", help="spoil the DEF in each way and expect each to fail")
     args = parser.parse_args()
-    settings = read_settings(args.setup)
+    settings = {}
+    for path in args.setup:
+        settings.update(read_settings(path))
     sizes = read_lef_sizes(args.lef)
 
     if not args.selftest:
@@ -269,7 +324,8 @@ def main():
     text = open(args.def_file).read()
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for kind in ("rotated_sram", "pin_on_top", "broken_chain"):
+        kinds = ["rotated_sram", "pin_on_top", "broken_chain"] + (["merged_rows"] if "sram_rows" in settings else [])
+        for kind in kinds:
             spoiled = mutate(text, kind)
             if spoiled == text:
                 print(f"check_floorplan selftest: {kind} could not be made")

@@ -3,6 +3,7 @@
 source flow/dpd_path/setup.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/dpd_path/outline.tcl
 set_thread_count $threads
 
 # Read the netlist
@@ -17,20 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Sum the cell area with every flop counted as its scan twin
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $scan_pairs [$master getName]]} {
-        set master [[ord::get_db] findMaster [dict get $scan_pairs [$master getName]]]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+lassign [netlist_area $scan_pairs] cell_area macro_area
 
 # Derive the outline from the area at the target utilization
 set core_x0 [expr {ceil($core_space / $site_width) * $site_width}]
@@ -92,37 +80,8 @@ foreach row [$block getRows] {
 }
 puts [format "floorplan: logic band %.2f um high below the SRAM band" [expr {$band_y0 - $core_y0}]]
 
-# Order the pins by data flow
-set ports [lmap bterm [$block getBTerms] { $bterm getName }]
-set ordered {}
-foreach pattern $pin_groups {
-    set group [lsearch -all -inline -glob $ports $pattern]
-    set group [lsort -command {apply {{a b} {
-        regexp {^(.*?)(?:\[(\d+)\])?$} $a -> name_a bit_a
-        regexp {^(.*?)(?:\[(\d+)\])?$} $b -> name_b bit_b
-        if {$name_a ne $name_b} { return [string compare $name_a $name_b] }
-        expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
-    }}} $group]
-    if {![llength $group]} {
-        error "pin group $pattern matches no port"
-    }
-    lappend ordered {*}$group
-}
-if {[llength $ordered] != [llength $ports] || [llength [lsort -unique $ordered]] != [llength $ports]} {
-    error "the pin groups name [llength [lsort -unique $ordered]] of [llength $ports] ports"
-}
-
-# Place the pins on the bottom edge, toward the east end
-set pin_start [expr {floor(($die_width - $pin_east_space - ([llength $ordered] - 1) * $pin_pitch) / $site_width) * $site_width}]
-set index 0
-foreach port $ordered {
-    set x [expr {$pin_start + $index * $pin_pitch}]
-    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-    place_pin -pin_name $port -layer $layer -location [list $x 0] -pin_size {0.24 0.96} -force_to_die_boundary
-    incr index
-}
-puts [format "floorplan: %d pins from x = %.2f to %.2f um on the bottom edge" [llength $ordered] $pin_start \
-    [expr {$pin_start + ($index - 1) * $pin_pitch}]]
+# Place the pins on the bottom edge, in data-flow order toward the east end
+place_bottom_pins $pin_groups $pin_layers $pin_pitch $pin_east_space $die_width $site_width
 
 # Swap the flops for scan flops
 swap_scan_flops $scan_pairs $scan_enable

@@ -15,26 +15,38 @@ set block [ord::get_db_block]
 set row_ys [lsort -integer -unique [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
 
 # Fix each SRAM's read-data registers right below its DOUT pins
-# The DOUT pins may drive at most 64 fF, so the registers go into the top rows
-# right below them.
+# The DOUT pins may drive at most 64 fF, so the registers go into the rows
+# right below them. SRAMs at one height share those rows.
 set read_data {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram} {
         continue
     }
+    set sram_y [lindex [$inst getLocation] 1]
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-                lappend read_data [list [$load getInst] [shape_centre [$iterm getBBox]]]
+                dict lappend read_data $sram_y [list [$load getInst] [shape_centre [$iterm getBBox]]]
             }
         }
     }
 }
-set used [fix_in_rows $read_data [lreverse $row_ys]]
-puts "floorplan: [llength $read_data] read-data registers fixed below the SRAM pins in $used rows"
+set fixed 0
+set used 0
+dict for {sram_y registers} $read_data {
+    set below {}
+    foreach y $row_ys {
+        if {$y < $sram_y} {
+            lappend below $y
+        }
+    }
+    incr used [fix_in_rows $registers [lreverse $below]]
+    incr fixed [llength $registers]
+}
+puts "floorplan: $fixed read-data registers fixed below the SRAM pins in $used rows"
 
 # Fix the port registers in the bottom rows, under their pins
 # One budget serves every instance only if each port path stays inside the

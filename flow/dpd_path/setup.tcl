@@ -119,3 +119,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Views for the top level, one corner a session
 set view_libs [dict merge $corner_libs [dict create \
     typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $results/views/${sram}_typ_1p20V_25C.lib]]]
+
+# Settings of a release that differs from these, such as three taps
+if {[info exists ::env(PATH_SETTINGS)] && $::env(PATH_SETTINGS) ne ""} {
+    source $::env(PATH_SETTINGS)
+}

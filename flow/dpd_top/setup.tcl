@@ -113,3 +113,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # Decap cells break the kit's rule M1.b, so the rows take plain fill cells.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a release that differs from these, such as three taps
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+    source $::env(TOP_SETTINGS)
+}

@@ -1,0 +1,154 @@
+# Release 3.0: the three-tap derivative at 133 MHz
+
+R30 := $(BUILD)/release_3_0
+R30_RTL_PATCH := eco/rtl_3_0.patch
+R30_MODEL_PATCH := eco/model_3_0.patch
+R30_BENCH_SOURCES := $(shell find tb_taps3 -type f 2>/dev/null)
+
+# Patched trees
+# rtl_tree has the RTL patches of releases 1.1, 1.3, 2.1 and 3.0; tree also
+# has the test patches of releases 1.1 and 1.3, the model patch of release
+# 3.0 and the release 3.0 testbench.
+R30_TREE := $(R30)/tree
+R30_RTL_TREE := $(R30)/rtl_tree
+R30_RTL_PATCHES := $(R11_RTL_PATCH) $(R13_RTL_PATCH) $(R21_RTL_PATCH) $(R30_RTL_PATCH)
+R30_PATCHES := $(R11_RTL_PATCH) $(R11_TEST_PATCH) $(R13_RTL_PATCH) $(R13_TEST_PATCH) $(R21_RTL_PATCH) \
+	$(R30_RTL_PATCH) $(R30_MODEL_PATCH)
+
+$(R30_RTL_TREE)/applied: $(R30_RTL_PATCHES) $(R11_SOURCES)
+	$(call patched_tree,$(R30_RTL_TREE),$(R30_RTL_PATCHES))
+
+$(R30_TREE)/applied: $(R30_PATCHES) $(R11_SOURCES) $(R30_BENCH_SOURCES)
+	$(call patched_tree,$(R30_TREE),$(R30_PATCHES))
+	cp -r tb_taps3 $(R30_TREE)/
+
+.PHONY: r30-rtl-tree r30-tree
+
+r30-rtl-tree: $(R30_RTL_TREE)/applied
+r30-tree: $(R30_TREE)/applied
+
+# Settings of both levels
+# Both levels run the flow of release 2.1 at 133 MHz, with its spares and
+# their clock gate. The partition takes the first budget set of release 3.0,
+# the settings of three taps and the floorplan of two SRAM rows; the top
+# takes the constraints of the earlier releases, since its ports and clock
+# are theirs. The top's RTL takes the burst unpacking module of release 3.0
+# ahead of the configuration decoder, which holds it.
+R30_PATH := $(R30)/dpd_path
+R30_SYNTH := $(R30)/synth_path
+R30_TOP := $(R30)/dpd_top
+R30_SDC := constraints/dpd_path_3_0.sdc
+R30_PATH_SETUP := flow/dpd_path/setup_taps3.tcl
+R30_TOP_SETUP := flow/dpd_top/setup_taps3.tcl
+R30_TOP_FILES := $(patsubst rtl/config_decoder.sv,rtl/burst_unpack.sv rtl/config_decoder.sv,$(TOP_RTL))
+# The top check's self-test writes its overflow into this gcell, in the middle
+# of the upper channel (x = 1,405.92 to 1,445.76 um) of the first outline.
+R30_OVERFLOW_BOX := (1422.0, 1700.0) - (1429.2, 1707.2)
+
+R30_PATH_SETTINGS = PATH_RESULTS=$(R30_PATH) PATH_SYNTH=$(R30_SYNTH) PATH_SDC=$(R30_SDC) \
+	PATH_RTL="$(addprefix $(R30_RTL_TREE)/,$(PATH_RTL))" PATH_SETTINGS=$(R30_PATH_SETUP) \
+	PATH_FLOORPLAN=flow/dpd_path/floorplan_rows.tcl SPARE_CELLS=1 $(R21_PATH_CLOCK_SETTINGS)
+R30_TOP_SETTINGS = TOP_RESULTS=$(R30_TOP) TOP_NETLIST=$(R30_TOP)/synth/dpd_top.v \
+	TOP_RTL="$(addprefix $(R30_RTL_TREE)/,$(R30_TOP_FILES))" TOP_PARTITION_DB=$(R30_PATH)/2_pdn.odb \
+	TOP_PARTITION_VIEWS=$(R30_PATH)/views TOP_PARTITION_GDS=$(R30_PATH)/6_final.gds SPARE_CELLS=1 SPARE_GAP_COLUMNS=1 \
+	SPARE_CLOCK_GATE=1 TOP_SETTINGS=$(R30_TOP_SETUP) TOP_OVERFLOW_BOX="$(R30_OVERFLOW_BOX)"
+
+.PHONY: r30-path-synth r30-top-synth r30-synth
+
+# Synthesize both levels
+r30-path-synth: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-synth
+	grep -h '^cells\|^registers\|^area' $(R30_SYNTH)/results.rpt
+
+r30-top-synth: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_TOP_SETTINGS) top-synth
+
+r30-synth: r30-path-synth r30-top-synth
+
+.PHONY: r30-path-floorplan r30-path-pdn r30-path-place
+
+# Lay out the partition through placement
+r30-path-floorplan: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-floorplan
+
+r30-path-pdn: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-pdn
+
+r30-path-place: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-place
+
+.PHONY: r30-top-channels r30-top-floorplan r30-top-place
+
+# Route the sample buses through the empty top floorplan, then lay out the top
+# The top reads the abstract of the partition's power-grid stage.
+r30-top-channels: r30-path-pdn
+	$(MAKE) $(R30_TOP_SETTINGS) top-channels
+
+r30-top-floorplan: r30-path-pdn
+	$(MAKE) $(R30_TOP_SETTINGS) top-floorplan
+
+r30-top-place: r30-path-pdn
+	$(MAKE) $(R30_TOP_SETTINGS) top-place
+
+# Time each placed level by path class in the functional mode
+R30_CLASSES = SIGNOFF_MODE=func CLASS_MARGIN=2.0
+
+.PHONY: r30-path-classes r30-top-classes
+r30-top-classes: LAYOUT_THREADS = 4
+
+r30-path-classes:
+	$(R30_CLASSES) CLASS_LEVEL=dpd_path PATH_RESULTS=$(R30_PATH) PATH_SDC=$(R30_SDC) PATH_SETTINGS=$(R30_PATH_SETUP) \
+		$(call layout,flow/common/placed_classes.tcl,$(R30_PATH)/3_place_classes.log)
+
+r30-top-classes:
+	$(R30_CLASSES) CLASS_LEVEL=dpd_top TOP_RESULTS=$(R30_TOP) TOP_PARTITION_LEF=$(R30_TOP)/views/dpd_path.lef \
+		TOP_SETTINGS=$(R30_TOP_SETUP) \
+		$(call layout,flow/common/placed_classes.tcl,$(R30_TOP)/3_place_classes.log)
+
+.PHONY: r30-ci-path r30-path-equiv-placed r30-ci-top r30-pictures
+
+# Run release 3.0's leg of CI on the placed partition
+r30-ci-path: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-place
+	$(MAKE) $(R30_PATH_SETTINGS) path-constraints
+	$(MAKE) $(R30_PATH_SETTINGS) path-checks-selftest
+	$(MAKE) $(R30_PATH_SETTINGS) check-floorplan
+	$(MAKE) $(R30_PATH_SETTINGS) check-floorplan-selftest
+	$(MAKE) $(R30_PATH_SETTINGS) path-equiv
+	$(MAKE) r30-path-equiv-placed
+	$(MAKE) $(R30_PATH_SETTINGS) check-sram-inputs
+
+# Prove the placed netlist, with its port and repair buffers, equal to the RTL too
+r30-path-equiv-placed:
+	$(call equivalence,--top dpd_path --files $(R30_SYNTH)/files.f --netlist $(R30_PATH)/3_place.v \
+		--stages $(R30_SYNTH)/stages --work $(R30_PATH)/equiv_placed --lib $(PATH_CELL_LIB) \
+		--lib $(R30_PATH)/views/$(PATH_SRAM)_slow_1p08V_125C.lib --clock clk --constant scan_en=0 --remove-port scan_out)
+
+# Route the empty top floorplan and hold the placed top to its floorplan
+r30-ci-top: r30-path-pdn
+	$(MAKE) $(R30_TOP_SETTINGS) top-channels
+	$(MAKE) $(R30_TOP_SETTINGS) top-place
+	$(MAKE) $(R30_TOP_SETTINGS) check-top-floorplan
+	$(MAKE) $(R30_TOP_SETTINGS) check-top-floorplan-selftest
+
+# Draw each placed level, with its spare clusters framed
+doc/images/dpd_path_3_0_placed.png: $(R30_PATH)/3_place.def $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef,$@,$(R30)/picture_path_placed.log)
+
+doc/images/dpd_top_3_0_placed.png: $(R30_TOP)/3_place.def $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(R30_TOP)/views/dpd_path.lef,$@,$(R30)/picture_top_placed.log)
+
+r30-pictures: doc/images/dpd_path_3_0_placed.png doc/images/dpd_top_3_0_placed.png
+
+# Design files of both levels on release 3.0's tree
+R30_DESIGNS := $(R30)/designs/dpd_path.json $(R30)/designs/dpd_top.json
+
+$(R30)/designs/%.json: $(R30_TREE)/applied scripts/rebase_design.py
+	mkdir -p $(@D)
+	python3 scripts/rebase_design.py --tree $(R30_TREE) --plusarg +cases=$(R30_TREE)/tests/cases/taps3 \
+		$(R30_TREE)/designs/$*_3_0.json > $@.new
+	mv $@.new $@
+
+.PHONY: r30-designs
+
+r30-designs: $(R30_DESIGNS)
