@@ -84,7 +84,9 @@ coefficient set of the requirements, which loads in 1,024 beats, inside the
 side in each partition (3 x 596.48 um plus halos, about 1,800 um against the
 1,250 um planned width), and at least 1,536 beats to load 3,072 words, so it
 misses both the outline and the load limit. The RTL keeps ``TAPS`` as a
-parameter, and a coefficient pair of 1 addresses the third tap.
+parameter, and a coefficient pair of 1 addresses the third tap. Release 3.0
+builds ``TAPS`` = 3 with a second SRAM row and a coefficient burst, which
+answer both (Three-tap derivative, below).
 
 Pipeline and latency
 --------------------
@@ -699,6 +701,206 @@ of release 2.1 from run 034. The sign-off's power tool takes the
 SRAMs' enables as independent, so its macro figure of 4.24 mW is below the
 7.2 mW that the counted accesses give. Both releases read the SRAMs alike,
 so the recovery is the same either way (run 032).
+
+Three-tap derivative (release 3.0)
+----------------------------------
+
+Release 3.0 gives every path three memory taps, so the design holds twelve
+SRAMs, at 133 MHz (7.519 ns). Its RTL is release 2.1's, power recovery
+included, with ``TAPS`` = 3 and the coefficient burst (operation 5 in the
+interface specification), as the patch ``eco/rtl_3_0.patch`` on release
+2.1's tree, which make applies to a copy in ``build/release_3_0/rtl_tree``.
+The frozen ``rtl/`` and releases 1.0 to 2.1 are not changed. Everything that
+this section does not name is as described above.
+
+Units at three taps
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``tap_delay``
+     - Holds the history of taps 1 and 2: segments, magnitude, phase vector
+       and valid bit of slots n - 1 and n - 2 (already written for
+       ``TAPS``).
+   * - ``coef_memory``
+     - Three SRAMs with their read-data registers. Each tap is selected by
+       its own bit of ``cfg_tap_select``. Taps 0 and 2 take the low half of
+       ``cfg_data`` and tap 1 the high half, and a read returns each
+       selected word in its half of ``rb_data``.
+   * - ``tap_term``
+     - Built three times.
+   * - ``tap_sum``
+     - Adds three 29-bit terms into 31 bits before the rounding and the
+       saturation, in the same stage as two.
+   * - ``path_input``
+     - Registers ``cfg_tap_select[2:0]`` in place of ``cfg_pair``.
+   * - ``config_decoder``
+     - Tells payload beats from headers by bit 127, checks burst headers,
+       keeps the burst's position and counts each beat's words at its
+       input. Carries a burst beat's 127 bits through the request ring, and
+       unpacks them into words at the ring's end (``burst_unpack``). Sends
+       each path its own coefficient request.
+   * - ``burst_unpack``
+     - New: a 47-bit carry register for the part of a word that a beat
+       leaves, the shift that places the next beat after it, and the choice
+       of each path's word, tap and row.
+
+An SRAM is still read only for a valid history entry of a valid slot, and
+each SRAM of a path is accessed at the edge that ends partition cycle 12 of a
+slot. A configuration slot's own output is empty, so none of the three SRAMs
+of any path is read in that cycle, and every coefficient request of the slot,
+pair or burst word, takes it.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The stages and the latency of 26 cycles are those of release 2.1. The third
+term joins the sum in its existing stage: synthesized alone, the three-term
+sum with rounding and saturation takes about 3.2 ns at the slow corner,
+against 2.7 ns with two terms, and the placed partition's tap-sum paths keep
+0.805 ns of slack (run 037). The limit of 29 cycles is not approached.
+
+Coefficient burst
+~~~~~~~~~~~~~~~~~
+
+The decoder takes a burst's beats in stream order at its input, where it
+takes every other beat. A header of operation 5 is checked there (count 0,
+or first word plus count over 3,072, is malformed), and a valid one starts
+the burst's position: the words left, the SRAM index of the next word (0 to
+11), its row (the SRAM address) and the bit offset of the next word in the
+stream (0 to 47). The position sits behind one clock gate, and only the
+running bit is reset. A header carries one or two words, and a payload beat
+completes two words, or three when 17 or more bits of a word were carried
+into it, never more than are left. A sample beat or a header ends a running
+burst, and the malformed-beat flag takes the early end ahead of the beat that
+causes it.
+
+Each burst beat rides the coefficient line of the request ring as a write,
+with its 127 stream bits, the SRAM index and row of its first word, its bit
+offset and its word count, so a ring entry holds 127 data bits where release
+2.1's held 96. One cycle before the coefficient port, the leaving entry's
+control fields, address and data are registered, so the ring's read
+multiplexer is not on the same path as the unpacking. At the port stage,
+``burst_unpack`` places the beat after the carried bits, cuts up to three
+words, and gives each path the word whose SRAM lies on it, with its tap and
+the next row where the SRAM index passes 11. Consecutive words belong to
+different paths, so each path takes at most one word in a slot.
+
+Each path has its own coefficient request registers at the top (write bit,
+tap select, address and 96 data bits), since one burst beat sends different
+words to up to three paths. The two data halves of a path load only for a
+write of their taps. A word therefore lands in its SRAM 14 edges after the
+beat that completes it was sampled, as a pair write does, and the window of
+writes that ``rst_n`` drops is that of release 2.1: the words of beats
+sampled from edge *f* - 11 on, where *f* is the first edge that samples
+``rst_n`` low.
+
+The full set loads in one burst of 1,162 beats, 1,162 cycles when sent with
+no gap, against the limit of 1,199.
+
+Floorplan
+~~~~~~~~~
+
+Three SRAMs side by side need about 1,810 um of width with their halos, so
+with the two-tap spine and channels the die would be about 2:1 at 53%. The
+SRAMs therefore go in two rows. In the partition's own frame, the SRAMs of
+taps 0 and 1 lie side by side along the top edge, as in the two-tap design,
+and the SRAM of tap 2 lies in a second row at the west end, unrotated, all
+three with their pins facing down toward the spine. A logic band between the
+rows holds the term logic of taps 0 and 1 under their read-data registers,
+and the logic of tap 2 and the rest of the path lie below. No signal crosses
+an SRAM, whose Metal1 to Metal4 are blocked. The pins stay on the bottom
+edge toward the east end, so in every orientation they face the spine near
+the die centre. With the tap-2 SRAM at the east end, over the pins, the terms
+of taps 0 and 1 reached the tap sum only around it, and the placed partition
+missed by 1.066 ns (run 037).
+
+The first outline is derived from the synthesized area at 53%, with the
+width chosen so that the die, with the two-tap design's spine, channel and
+margins, comes to 1.3:1. The band's height gives it the 37% of the logic
+area that the term logic of taps 0 and 1 takes (two term units of
+75,775 um\ :sup:`2` each, synthesized alone with scan flops, of
+412,540 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Cells and SRAMs
+     - 412,540 + 212,550 um\ :sup:`2`
+     - Synthesized cells with every flop counted as its scan twin; three
+       SRAMs of 70,850 um\ :sup:`2`
+   * - Core
+     - 1,370.88 x 861.84 um
+     - 1,179,415 um\ :sup:`2` at 53%, 228 rows of 3.78 um
+   * - Partition
+     - 1,375.68 x 869.40 um
+     - Core width w from 2 w\ :sup:`2` + b w - 2 a A = 0 (aspect a = 1.3,
+       core area A, and b from the spine, channel and margins), on the site
+       grid, with one row of margin at the top and the bottom
+   * - SRAM rows
+     - Taps 0 and 1 at y = 740.88 um; tap 2 at (12.90, 355.32) um
+     - Top row under the top edge; a band of 244.10 um between the rows and
+       331.38 um of rows below the second
+   * - Die
+     - 2,852.16 x 2,196.18 um, 1.30:1
+     - 2 x 1,375.68 + 39.84 + 2 x 30.24 wide; 2 x 869.40 + 396.90 +
+       2 x 30.24 high
+   * - Channels
+     - 39.84 x 898.64 um
+     - The two-tap design's, longer by the partition's height; 130 bus nets
+       each, no overflow in the global route of the empty floorplan
+       (run 037)
+
+The architecture's first estimate, about 1,446 x 922 um, scaled release
+2.1's routed cell area by the taps. The synthesized area gives a smaller
+first outline; the outline is fixed at RTL freeze from the routed area of
+the frozen RTL at 53%, as for the two-tap design.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Placed
+   * - Partition
+     - 26,000 synthesized, 31,000 placed
+     - 25,663 cells, 3,003 of them registers
+     - 28,638 and 3 SRAMs
+   * - Top, own cells
+     - 7,000 synthesized
+     - 11,157 cells, 4,444 of them registers
+     - 14,990 (run 037)
+
+The partition meets its estimate. The top's own logic comes out 60% above
+it, so the estimate is corrected to about 11,200 synthesized cells. The
+burst makes the difference: the request ring grows from 1,080 to 1,510
+registers, each path's request registers (432) replace the shared 106, the
+ring's leaving fields take 150 registers and the carry and position 78, with
+their multiplexers. No logic was added or removed for a size. Both are
+within the locked cell limits of 52,000 and 20,000.
+
+Power, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The power grid, its layers and the IR-drop split (2% in the partition, 1% in
+the top) are the two-tap design's, with a macro grid over each of the three
+SRAMs. The partition draws about 40% more, and the die is larger, so the
+first routed layout measures the drop at both levels. Scan and clock gating
+are as in release 2.1: every flop is a scan flop, the partition's four chains
+take the third tap's registers, and the spare flops sit behind their own
+gate. The top's tree reaches four partition clock pins that lie farther
+apart, and holds the partitions' mean arrival within 2% of the period of
+its own.
 
 RTL freeze
 ----------

@@ -35,3 +35,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,2026-12-25,both,release 2.1 layouts and sign-off with --record (working build),c6b246a,0.317,0.000,0.039,0,0,356686,dpd_path_2_1 and dpd_top_2_1 SIGNOFF PASS; 24.00 / 112.71 mW (goals 24.77 / 119.48); spares' gate renamed out of the spare_ prefix; two buffers at each partition clock pin for arrival +12 to +51 ps slow and -48 to -14 ps fast; flat +0.316 / +0.018; lockstep 40 of 40
 035,2026-12-25,both,release 2.1 (make signoff from a clean checkout),c6b246a,0.317,0.000,0.039,0,0,356686,make signoff PASS in 74 min beside run 036 and CI; dpd_path_2_1 and dpd_top_2_1 SIGNOFF PASS; 24.00 / 112.71 mW; flat +0.316 / +0.018 in four contexts; decks own checks spares lockstep power picture and hand-off PASS; layouts byte-identical to run 034
 036,2026-12-25,both,releases 1.0 to 2.0 (make signoff-releases from a clean checkout),c6b246a,0.370,0.000,0.043,0,0,369432,make signoff-releases PASS in 108 min beside run 035; all ten configurations SIGNOFF PASS; the 36 final files of releases 1.0 to 2.0 equal the checksums of runs 026 and 030
+037,2026-12-25,both,release 3.0 synthesis and placement (working build),5fa58c1,0.441,0.000,-0.704,0,,650506,partition 25663 synthesized and 28638 placed cells and 3 SRAMs at 55.1%; outline 1375.68 x 869.40 and die 2852.16 x 2196.18 (1.30:1); top WNS +0.909 after the ring read was registered (+0.139 before); empty top floorplan routes both channels without overflow; tap-2 SRAM at the east end missed by 1.066 ns
