@@ -223,7 +223,9 @@ A beat is malformed if its operation is not 1 to 4, if a threshold operation
 names index 15, or if a coefficient operation names pair 1 while ``TAPS`` is
 2. A malformed beat is dropped: it changes nothing and its output slot is
 empty. In release 3.0, operation 5 and payload beats are taken as
-*Coefficient burst* says, and a malformed burst header or a payload beat
+*Coefficient burst* says: every configuration beat with bit ``[127]`` set
+(operations 8 to 15 in the header's place) is a payload beat, and is
+malformed only outside a burst. A malformed burst header or a payload beat
 outside a burst is dropped in the same way.
 
 Status flags
@@ -404,8 +406,9 @@ follow the last configuration beat, and configuration beats may follow the
 last sample, in any cycle; no gap is needed. Beats may go to different paths
 in any order.
 
-The full set of 2,048 words loads in 1,024 coefficient-write beats, one per
-cycle. The first sample that enters after the last of them uses the whole new
+With two taps, the full set of 2,048 words loads in 1,024 coefficient-write
+beats, one per cycle. With three taps, release 3.0 loads its 3,072 words in
+one burst of 1,162 beats (*Coefficient burst*). The first sample that enters after the last of them uses the whole new
 set.
 
 Coefficient burst
@@ -653,14 +656,17 @@ for at least 2 cycles:
   latest.
 * Every word whose beat was sampled at edge *f* - 11 or later is dropped,
   together with the partial word of a running burst. That is the words of
-  the last 11 beats before edge *f*, up to 30 words of a burst.
-* The burst ends. Payload beats after the release are outside a burst, and
-  are malformed.
+  the beats sampled at the last 11 edges before edge *f*, up to 30 words of
+  a burst.
+* The burst ends. Payload beats that are taken after the release (from edge
+  *k* + 2 on, see above) are outside a burst, and are malformed.
 
 To finish a load after such a reset, you resend the burst from its header,
 or send a new header whose first word is at or before the first word that
-the beat of edge *f* - 11 completed. An ``rst_n`` that falls within the setup
-and hold window of an edge may be taken at that edge or the next.
+no beat sampled at edge *f* - 12 or earlier completed. Threshold writes keep
+the rule above: each is written whole or dropped. An ``rst_n`` that falls
+within the setup and hold window of an edge may be taken at that edge or the
+next.
 
 The thresholds and coefficients are undefined after power-up. Load them
 after the first reset and before you send samples. They then keep their values through both resets, so
@@ -747,8 +753,8 @@ beat that it sampled on ``cfr_*`` two cycles earlier.
 
 Inside the partition a threshold write takes effect at the edge that ends
 cycle 9, the edge at which the slot's segment is registered. A coefficient
-write or read reaches both SRAMs at the edge that ends cycle 12, the slot's
-tap-0 access, when no tap reads for that slot because its output is empty.
+write or read reaches the SRAMs that it names (both, with two taps) at the
+edge that ends cycle 12, the slot's tap-0 access, when no tap reads for that slot because its output is empty.
 ``seg_out`` is not defined for an empty slot, and nothing uses it then. With
 ``thr_index`` at 15, a write changes nothing and a read returns 0. A request
 with both ``thr_valid`` and ``cfg_valid`` never reaches one slot, because the
