@@ -28,6 +28,7 @@ include flow/power.mk
 include flow/lockstep.mk
 include flow/term_check.mk
 include flow/release_3_0.mk
+include flow/release_3_0_tests.mk
 
 # Run the testbench and the model checks
 test: model bench

@@ -245,3 +245,81 @@ edges or from the pin in test mode, and every new gate has ``scan_en`` on its
 test enable. With ``scan_en`` pulsed in function mode the rings lose
 requests in flight, which the specification rules out by holding
 ``scan_en`` at 0 there.
+
+Three-tap derivative (release 3.0)
+----------------------------------
+
+The plan of release 3.0 (the specification, Three-tap derivative, with the
+interface's Coefficient burst) was reviewed before any work on it, by a
+reviewer who had no part in it and who read the requirements, the two-tap
+plan and the derivative's plan. Rows D1 to D3 are its findings, each fixed
+in the plan before the RTL was written. Rows D4 and D5 were found on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Nothing told a burst's payload beat from a header. A coefficient read
+       sent as beat 401 of a full-set burst was taken as payload, wrote its
+       header into word 1,070 (b1, tap 0, address 89) and gave no readback.
+       After an early end, the rest of the payload was decoded as headers.
+     - high
+     - Bit 127 marks a payload beat, and operations 1 to 5 keep it clear, so
+       a payload beat carries 127 bits and the full set takes 1,162 beats. A
+       payload beat outside a burst is malformed and dropped.
+     - Testbench run ``+test=early_ends`` (bursts ended by a sample beat, by
+       each header type and by ``rst_n``, the rest of the payload sent after
+       them, random words in every pattern of bits 127 to 124, readback of
+       all 3,072 words); the model's tests of the payload mark
+   * - D2
+     - ``rst_n`` in mid-burst could not keep the words completed before it,
+       since a beat's words land about 14 edges after it; the plan also set
+       the malformed flag, which the reset clears.
+     - high
+     - ``rst_n`` ends the burst and drops every word not yet in its SRAM:
+       the words of beats sampled from edge *f* - 11 on. Both flags clear.
+       The interface gives the window in edges.
+     - Testbench run ``+test=reset_window`` (``rst_n`` in each cycle of a
+       16-cycle window of a burst, at the minimum length, then readback of
+       every word and of bit ``[120]``); the model's window tests
+   * - D3
+     - A burst past word 3,071 wrapped its 8-bit address to 0 and overwrote
+       address 0 of eight SRAMs; a first word of 3,072 or more, and a count
+       of 0, were not rejected.
+     - medium
+     - A header with a count of 0, or with first word plus count over
+       3,072, is malformed, decided at the header, and writes nothing.
+     - Testbench run ``+test=header_checks`` (k + count of 3,072 and 3,073,
+       k = 3,072 with count 0, then readback of address 0 in all twelve
+       SRAMs); the model's header tests
+   * - D4
+     - The top's worst placed path ran from the request ring's pointer
+       through the ring's read multiplexer, the burst's stream shift and
+       the per-path multiplexer into a path's data register, 22 stages over
+       registers 1,640 um apart, with 0.139 ns left.
+     - medium
+     - The ring's address and data are registered one cycle before the
+       coefficient port, as its control fields are, behind a gate that
+       opens only for a leaving request.
+     - Run 037: the decoder's class keeps 0.985 ns at placement
+   * - D5
+     - The first floorplan of two SRAM rows placed tap 2's read-data
+       registers in the row pieces east of its SRAM, since a row that a
+       keep-out cut was searched as if whole.
+     - low
+     - A cut row takes a register only in the piece under its pin.
+     - The floorplan check (SRAM rows, utilization) on the placed
+       partition, in CI; run 037
+
+The reviewer also worked through the packing (at most three words a beat,
+on different paths, at every start offset), the load time, the SRAMs' free
+tap-0 cycle for tap 2 and for words split across beats, the segment
+exchange, the three-term sum's width (31 bits) and latency, the floorplan
+arithmetic, the channels' tracks, the passing bus's span and the write paths
+at 7.519 ns, the top's IR drop and the cell limits, and found no fault.

@@ -1,4 +1,4 @@
-include = ["signoff/dpd_path.limits.toml", "signoff/dpd_path.common.toml", "signoff/dpd_path.grade_133.toml"]
+include = ["signoff/dpd_path.limits.toml", "signoff/dpd_path.common.toml", "signoff/dpd_path.feed_two_taps.toml", "signoff/dpd_path.grade_133.toml"]
 design = "build/release_1_3/designs/dpd_path.json"
 
 # Release 1.3 rewires release 1.2's spare cells in metal

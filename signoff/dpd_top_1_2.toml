@@ -1,4 +1,4 @@
-include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.grade_133.toml"]
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.feed_two_taps.toml", "signoff/dpd_top.grade_133.toml"]
 design = "build/release_1_1/designs/dpd_top.json"
 
 # Release 1.2 lays out release 1.1's design again, with spare cells

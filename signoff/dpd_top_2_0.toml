@@ -1,4 +1,4 @@
-include = ["signoff/dpd_top_fast.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.grade_153.toml"]
+include = ["signoff/dpd_top_fast.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.feed_two_taps.toml", "signoff/dpd_top.grade_153.toml"]
 design = "build/release_2_0/designs/dpd_top.json"
 
 # Release 2.0 lays out release 1.3's design again at 153.6 MHz, in both levels

@@ -1,4 +1,4 @@
-include = ["signoff/dpd_top_fast.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.grade_153.toml"]
+include = ["signoff/dpd_top_fast.limits.toml", "signoff/dpd_top.common.toml", "signoff/dpd_top.feed_two_taps.toml", "signoff/dpd_top.grade_153.toml"]
 design = "build/release_2_1/designs/dpd_top.json"
 
 # Release 2.1: release 2.0 with fewer register and clock edges on the workload, in both levels
