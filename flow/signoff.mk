@@ -15,6 +15,9 @@ OWN_PATH_NETLIST = $(call own_netlist,$(OWN_PATH))
 OWN_TOP_NETLIST = $(call own_netlist,$(OWN_TOP))
 OWN_SIMULATE = '$(call simulate_netlist,{args},{top})'
 OWN_PERIOD ?= 7.519
+# A release with other partition ports names its own scan and reset benches
+OWN_PATH_SCAN_BENCH ?=
+OWN_PATH_RESET_BENCH ?=
 
 OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-ties-path own-ties-top own-targets
 
@@ -23,7 +26,7 @@ OWN_CHECK_STEPS := own-scan-path own-scan-top own-reset-path own-reset-top own-t
 # Shift a pattern through every chain of each level
 own-scan-path:
 	python3 scripts/check_scan.py --top dpd_path --chains 4 --netlist $(OWN_PATH_NETLIST) \
-		--work $(OWN_CHECKS)/scan_path --simulate $(OWN_SIMULATE)
+		--work $(OWN_CHECKS)/scan_path --simulate $(OWN_SIMULATE)$(if $(OWN_PATH_SCAN_BENCH), --testbench $(OWN_PATH_SCAN_BENCH))
 
 own-scan-top:
 	python3 scripts/check_scan.py --top dpd_top --chains 20 --netlist $(OWN_TOP_NETLIST) \
@@ -32,7 +35,7 @@ own-scan-top:
 # Reset each level from the all-unknown state
 own-reset-path:
 	python3 scripts/check_reset.py --top dpd_path --netlist $(OWN_PATH_NETLIST) --period-ns $(OWN_PERIOD) \
-		--work $(OWN_CHECKS)/reset_path --simulate $(OWN_SIMULATE)
+		--work $(OWN_CHECKS)/reset_path --simulate $(OWN_SIMULATE)$(if $(OWN_PATH_RESET_BENCH), --testbench $(OWN_PATH_RESET_BENCH))
 
 own-reset-top:
 	python3 scripts/check_reset.py --top dpd_top --netlist $(OWN_TOP_NETLIST) --block $(OWN_PATH_NETLIST) --period-ns $(OWN_PERIOD) \

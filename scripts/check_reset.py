@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the level's netlist")
     parser.add_argument("--top", required=True, choices=sorted(TESTBENCH))
+    parser.add_argument("--testbench", help="testbench of another port list, in place of the level's own")
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block of the level")
     parser.add_argument("--work", required=True, help="folder for the argument file and the log")
     parser.add_argument("--simulate", required=True,
@@ -31,7 +32,7 @@ def main():
         return 1
 
     # Reset from the all-unknown state and watch the control outputs
-    testbench = TESTBENCH[args.top]
+    testbench = args.testbench or TESTBENCH[args.top]
     passed = netlist.simulate(args.work, "reset", args.block + [args.netlist, testbench],
                               [f"+period_ns={args.period_ns}"], args.simulate,
                               os.path.basename(testbench)[:-3], "RESET")

@@ -93,6 +93,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the level's stitched netlist")
     parser.add_argument("--top", required=True, choices=sorted(TESTBENCH))
+    parser.add_argument("--testbench", help="testbench of another port list, in place of the level's own")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--block", action="append", default=[],
                         help="NETLIST:CHAINS of a hardened block that the level instantiates")
@@ -134,7 +135,7 @@ def main():
     plusargs = [f"+chains={len(chains)}", f"+period_ns={args.period_ns}"]
     for index, (length, inverted) in enumerate(chains):
         plusargs += [f"+length_{index}={length}", f"+invert_{index}={int(inverted)}"]
-    testbench = TESTBENCH[args.top]
+    testbench = args.testbench or TESTBENCH[args.top]
     passed = netlist.simulate(args.work, "scan", block_netlists + [args.netlist, CHECKER, testbench], plusargs,
                               args.simulate, os.path.basename(testbench)[:-3], "SCAN")
     print(f"check_scan: {'PASS' if passed else 'FAIL'}")
