@@ -31,3 +31,8 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[extra_bench]]
+top = "dpd_path_tb"
+files = ["build/release_3_0/tree/tb_taps3/dpd_ref_pkg.sv", "build/release_3_0/tree/tb_taps3/dpd_path_tb.sv"]
+plusargs = ["+test=partition +seed=1", "+test=partition +seed=2"]

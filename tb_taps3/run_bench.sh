@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and run the three-tap top-level testbench
+# Build and run the three-tap top-level and partition testbenches
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,18 +30,24 @@ done
 if [ ${#runs[@]} -eq 10 ]; then
   echo "no release 3.0 vector cases in tests/cases/taps3: no replay run"
 fi
+path_runs=(
+  "+test=partition +seed=1"
+  "+test=partition +seed=2"
+  "+test=partition +seed=3"
+)
+total=$(( (${#runs[@]} + ${#path_runs[@]}) * (seeds + 1) ))
 
 # Refuse to start without the release 3.0 RTL
 if [ ! -f "$R30_RTL/dpd_top.sv" ]; then
   echo "no release 3.0 RTL in $R30_RTL (make r30-rtl-tree)"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 
 # Write the clock gate cell model that the file list names
 if ! bash tests/run_bench.sh --models-only; then
   echo "cannot write the clock gate model"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 mkdir -p "$build/logs"
@@ -52,7 +58,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_
     -f tb_taps3/files.f -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
   echo "build failed"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 
@@ -64,25 +70,60 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_
     > "$build/logs/build_random.log" 2>&1; then
   tail -20 "$build/logs/build_random.log"
   echo "build failed"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 
-# List the runs from a random start
-random_runs=()
+# Build the partition bench, from zero and from a random start state
+echo "building the partition testbench"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
+    -f tb_taps3/files.f tb_taps3/dpd_path_tb.sv -Mdir "$build/obj_path" > "$build/logs/build_path.log" 2>&1; then
+  tail -20 "$build/logs/build_path.log"
+  echo "build failed"
+  echo "0 passed, $total failed"
+  exit 1
+fi
+echo "building the partition testbench with a random start state"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
+    --x-initial unique --x-assign unique -f tb_taps3/files.f tb_taps3/dpd_path_tb.sv \
+    -Mdir "$build/obj_path_random" > "$build/logs/build_path_random.log" 2>&1; then
+  tail -20 "$build/logs/build_path_random.log"
+  echo "build failed"
+  echo "0 passed, $total failed"
+  exit 1
+fi
+
+# List the partition runs and the runs from a random start
+entries=("${runs[@]}")
+for plusargs in "${path_runs[@]}"; do
+  entries+=("path $plusargs")
+done
 for seed in $(seq 1 "$seeds"); do
   for plusargs in "${runs[@]}"; do
-    random_runs+=("random$seed $plusargs +verilator+rand+reset+2 +verilator+seed+$seed")
+    entries+=("random$seed $plusargs +verilator+rand+reset+2 +verilator+seed+$seed")
+  done
+  for plusargs in "${path_runs[@]}"; do
+    entries+=("path_random$seed $plusargs +verilator+rand+reset+2 +verilator+seed+$seed")
   done
 done
 
 # Run each entry and judge its last line
 passed=0
 failed=0
-for plusargs in "${runs[@]}" "${random_runs[@]}"; do
+for plusargs in "${entries[@]}"; do
   binary="$build/obj/Vdpd_top_tb"
   prefix=""
   case "${plusargs%% *}" in
+    path)
+      binary="$build/obj_path/Vdpd_path_tb"
+      prefix="path:"
+      plusargs=${plusargs#* }
+      ;;
+    path_random*)
+      binary="$build/obj_path_random/Vdpd_path_tb"
+      prefix="${plusargs%% *}:"
+      plusargs=${plusargs#* }
+      ;;
     random*)
       binary="$build/obj_random/Vdpd_top_tb"
       prefix="${plusargs%% *}:"
