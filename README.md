@@ -7,7 +7,9 @@ with two 256x48 SRAMs for its memory taps, placed four times in the
 orientations R0, MX, MY and R180 around the spine of the top level
 `dpd_top`, which also carries two register slices of a passing AXI4 write
 bus. The design comes in two speed grades, 153.6 MHz (releases 2.0 and 2.1)
-and 133 MHz (releases 1.0 to 1.3).
+and 133 MHz (releases 1.0 to 1.3). Release 3.0, in progress, is a
+derivative with three memory taps, twelve SRAMs and a coefficient burst at
+133 MHz.
 
 <img src="doc/images/dpd_top_2_1.png" width="360" alt="Routed top level of release 2.1 with the four partitions around the spine">
 
@@ -25,6 +27,18 @@ Release 1.3 (commit 56e4f54, run 026) stays the 133 MHz grade.
 `doc/release.rst` gives releases 1.0 to 2.1 with their figures,
 deliverables and known limitations.
 
+Release 3.0 is in progress and not signed off. Its specification, interface
+(operation 5, the coefficient burst), reference model, RTL patch
+(`eco/rtl_3_0.patch`), testbenches (`tb_taps3/`) and first budget set have
+landed, and both levels are placed (run 037, commit 5fa58c1; the tables
+below give release 3.0's figures only where they come from that run). Both
+levels keep at least 0.44 ns of setup slack after placement, the testbench
+measures 100% throughput, 26 cycles of latency and a full load of 3,072
+words in 1,162 cycles, and the global route of the empty top floorplan has no
+overflow. Clock trees, routing, sign-off, flat timing, the RTL freeze and the
+outline are open. `make signoff` still builds release 2.1; release 3.0 has
+its own `r30-` targets in `flow/release_3_0.mk`.
+
 | Target | Limit | Release 2.1, 153.6 MHz | Release 1.3, 133 MHz |
 |---|---|---|---|
 | Clock period | 6.510 ns / 7.519 ns | 6.510 ns | 7.519 ns |
@@ -32,7 +46,7 @@ deliverables and known limitations.
 | Hold slack at fast, partition / top | 0 | +0.085 / +0.039 ns (035) | +0.106 / +0.038 ns (026) |
 | Flat setup at slow / hold at fast, four contexts | 0 | +0.316 / +0.018 ns, third set (035) | +0.782 / +0.027 ns, second set (026) |
 | Partitions' mean clock arrival against the top's, flat | 2% of the period | +12 to +51 ps slow, -48 to -14 ps fast, within 130 ps (035) | -70 to -64 ps slow, -19 to -13 ps fast, within 150 ps (026) |
-| Power on the workload, typical corner, partition / chip | at most 24.77 / 119.48 mW in release 2.1, 10% below release 2.0's 27.52 / 132.75 mW (030) | 24.00 / 112.71 mW (035) | 23.89 / 114.45 mW (026) |
+| Power on the workload, typical corner, partition / chip | at most 24.77 / 119.48 mW in release 2.1, 10% below release 2.0's 27.52 / 132.75 mW (030) | 24.00 / 112.71 mW (035); about 26.9 / 124.5 mW with the SRAMs' counted accesses (034) | 23.89 / 114.45 mW (026) |
 | Leakage at the typical corner, partition / top | none | 4.8 / 3.6 uW (035) | 4.95 / 3.16 uW (026 layouts) |
 | Energy per sample on the workload, chip, per path | none | 381.2 pJ (035) | 447.1 pJ (026 layouts) |
 | Static IR drop at the feed points, partition / top | 2% / 1% | 0.064% / 0.452% (035) | 0.057% / 0.484% (026) |
@@ -78,7 +92,16 @@ Run `make signoff` and `make signoff-releases` in separate build folders if
 you run them side by side. The stages of each level have their own targets
 in `flow/dpd_path.mk` and `flow/dpd_top.mk`, and each release's in its
 `flow/release_*.mk`. `flow/README.rst` describes the layout stages, the ECO
-stages and the spare cells.
+stages and the spare cells. `make r30-test` runs release 3.0's model tests
+and testbenches.
+
+CI (`.ci/run`) runs the test command, then the sign-off's lock, design,
+bench and mutant checks of each release's configurations, with coverage for
+releases 1.0 to 2.1, and the flow through placement with its checks. It
+runs all of them for releases 3.0 and 2.1, and for older releases only what
+differs: releases 1.2 and 2.0 lay out the RTL of releases 1.1 and 1.3 again,
+and release 1.1's top has release 1.0's RTL, so for those configurations it
+runs the lock and design checks alone.
 
 ## Open items
 
@@ -90,6 +113,7 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 - Four mutants survive the testbench because no input can show them (`tb/README.rst`).
 - The partition's `rb_valid` output is read by nothing at the top.
 - Clock trees, repair buffers, ties, diodes and spares take the placed cells over the 82,000 planned.
-- The sign-off's power takes the SRAMs' enables as independent, 4.24 mW a partition where the counted accesses give about 7.2 mW (run 032).
+- The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool: it counts 4.24 mW of SRAM power a partition where the counted accesses give 7.18 mW, so the power figures of the table are low by about 2.9 mW a partition (run 034, `runs/032-power-picture.rst`).
+- Release 3.0 is placed but not routed or signed off (run 037). Its top holds 11,157 synthesized cells of its own, above the plan's estimate of 7,000, which the specification corrects.
 - From release 2.1 on, an ECO that takes a spare flop moves its clock pin off the spares' gate; no metal-only ECO has been routed on release 2.1 yet.
 - A bounded formal comparison of release 2.1's term pipeline with release 1.3's did not finish; the term bench and the lockstep benches stand in.
