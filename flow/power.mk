@@ -11,6 +11,9 @@ POWER_TREE ?= $(R13_TREE)
 POWER_RTL_TREE ?= $(R13_RTL_TREE)
 POWER_PERIOD ?= $(R20_PERIOD)
 POWER_THREADS ?= 4
+# A release with a testbench of its own names its file list, RTL variable and cases, and its monitor list
+POWER_MONITOR_LIST ?= power/files.f
+POWER_BENCH_ARGS ?=
 
 # Outputs
 POWER_OUT ?= $(BUILD)/power_picture
@@ -30,9 +33,9 @@ POWER_SRAM_ARGS = --report $(POWER_PATH_SIGNOFF)/report.json --period $(POWER_PE
 
 # Count the SRAM accesses of the workload on the release's RTL
 power-sram-stats: $(POWER_TREE)/applied $(POWER_RTL_TREE)/applied
-	python3 scripts/sram_stats.py run --tree $(POWER_TREE) --rtl-tree $(POWER_RTL_TREE) --monitor-list power/files.f \
+	python3 scripts/sram_stats.py run --tree $(POWER_TREE) --rtl-tree $(POWER_RTL_TREE) --monitor-list $(POWER_MONITOR_LIST) \
 		--simulate '$(call simulate_threads,{files},{top},1,{plusargs},$(POWER_THREADS))' --work $(POWER_SRAM_WORK) \
-		$(POWER_SRAM_ARGS) --output $(POWER_SRAM_STATS)
+		$(POWER_SRAM_ARGS) $(POWER_BENCH_ARGS) --output $(POWER_SRAM_STATS)
 
 # Write the tables of both levels
 power-picture: power-sram-stats

@@ -51,7 +51,8 @@ R30_PATH_SETTINGS = PATH_RESULTS=$(R30_PATH) PATH_SYNTH=$(R30_SYNTH) PATH_SDC=$(
 R30_TOP_SETTINGS = TOP_RESULTS=$(R30_TOP) TOP_NETLIST=$(R30_TOP)/synth/dpd_top.v \
 	TOP_RTL="$(addprefix $(R30_RTL_TREE)/,$(R30_TOP_FILES))" TOP_PARTITION_DB=$(R30_PATH)/2_pdn.odb \
 	TOP_PARTITION_VIEWS=$(R30_PATH)/views TOP_PARTITION_GDS=$(R30_PATH)/6_final.gds SPARE_CELLS=1 SPARE_GAP_COLUMNS=1 \
-	SPARE_CLOCK_GATE=1 TOP_SETTINGS=$(R30_TOP_SETUP) TOP_OVERFLOW_BOX="$(R30_OVERFLOW_BOX)"
+	SPARE_CLOCK_GATE=1 TOP_SETTINGS=$(R30_TOP_SETUP) TOP_OVERFLOW_BOX="$(R30_OVERFLOW_BOX)" \
+	TOP_PARTITION_CLOCK_BUFFER=sg13g2_buf_8 TOP_PARTITION_CLOCK_STAGES=2
 
 .PHONY: r30-path-synth r30-top-synth r30-synth
 
@@ -77,6 +78,18 @@ r30-path-pdn: $(R30_RTL_TREE)/applied
 r30-path-place: $(R30_RTL_TREE)/applied
 	$(MAKE) $(R30_PATH_SETTINGS) path-place
 
+.PHONY: r30-path-cts r30-path-grt r30-path
+
+# Build the tree, route and write the views of the partition
+r30-path-cts: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-cts
+
+r30-path-grt: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-grt
+
+r30-path: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-route path-views
+
 .PHONY: r30-top-channels r30-top-floorplan r30-top-place
 
 # Route the sample buses through the empty top floorplan, then lay out the top
@@ -89,6 +102,22 @@ r30-top-floorplan: r30-path-pdn
 
 r30-top-place: r30-path-pdn
 	$(MAKE) $(R30_TOP_SETTINGS) top-place
+
+.PHONY: r30-top-cts r30-top-grt r30-top r30-layout
+
+# Lay out the top again on the routed partition's views, to GDS
+# These take the views that r30-path wrote and never start the partition's
+# own rules, as r30-top-place does before the partition is routed.
+r30-top-cts:
+	$(MAKE) $(R30_TOP_SETTINGS) top-cts
+
+r30-top-grt:
+	$(MAKE) $(R30_TOP_SETTINGS) top-grt
+
+r30-top: r30-path
+	$(MAKE) $(R30_TOP_SETTINGS) top-route top-gds
+
+r30-layout: r30-top
 
 # Time each placed level by path class in the functional mode
 R30_CLASSES = SIGNOFF_MODE=func CLASS_MARGIN=2.0
@@ -138,7 +167,14 @@ doc/images/dpd_path_3_0_placed.png: $(R30_PATH)/3_place.def $(R12_PICTURE_FILES)
 doc/images/dpd_top_3_0_placed.png: $(R30_TOP)/3_place.def $(R12_PICTURE_FILES)
 	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(R30_TOP)/views/dpd_path.lef,$@,$(R30)/picture_top_placed.log)
 
-r30-pictures: doc/images/dpd_path_3_0_placed.png doc/images/dpd_top_3_0_placed.png
+# Draw each level routed, with its spare clusters framed
+doc/images/dpd_path_3_0.png: $(R30_PATH)/6_final.def $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(PATH_PLATFORM)/lef/$(PATH_SRAM).lef,$@,$(R30)/picture_path.log)
+
+doc/images/dpd_top_3_0.png: $(R30_TOP)/6_final.def $(R12_PICTURE_FILES)
+	$(call spare_picture,$<,$(PATH_PLATFORM)/lef/sg13g2_stdcell.lef $(R30_PATH)/views/dpd_path.lef,$@,$(R30)/picture_top.log)
+
+r30-pictures: doc/images/dpd_path_3_0_placed.png doc/images/dpd_top_3_0_placed.png doc/images/dpd_path_3_0.png doc/images/dpd_top_3_0.png
 
 # Design files of both levels on release 3.0's tree
 R30_DESIGNS := $(R30)/designs/dpd_path.json $(R30)/designs/dpd_top.json
@@ -152,3 +188,61 @@ $(R30)/designs/%.json: $(R30_TREE)/applied scripts/rebase_design.py
 .PHONY: r30-designs
 
 r30-designs: $(R30_DESIGNS)
+
+# Time release 3.0 flat, from the netlists and parasitics of its sign-off runs
+# The partition's settings take the SRAM views from release 3.0's own folder.
+R30_PERIOD := 7.519
+R30_FLAT := $(R30)/flat
+R30_SECOND_SDC := constraints/dpd_path_3_0_budget2.sdc
+R30_FLAT_SETTINGS = FLAT_RESULTS=$(R30_FLAT) PATH_RESULTS=$(R30_PATH) FUNC_PERIOD_NS=$(R30_PERIOD) \
+	FLAT_PATH_NETLIST=$(BUILD)/signoff/dpd_path_3_0/layout/final.v FLAT_PATH_SPEF_DIR=$(BUILD)/signoff/dpd_path_3_0/parasitics \
+	FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_3_0/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_3_0/parasitics
+R30_BUDGET_TABLE = python3 scripts/budget_table.py --runs $(R30_FLAT) --sdc $(R30_SDC) --set-name second \
+	--make-target "make r30-flat" --derive-command "make r30-budget-derive" --rst doc/budgets_3_0_flat.rst
+
+.PHONY: r30-flat r30-budget-table r30-budget-derive
+
+r30-flat:
+	$(MAKE) flat-timing $(R30_FLAT_SETTINGS)
+
+# Write the table of the first budget set against release 3.0's flat runs, with the second set once it is derived
+r30-budget-table:
+	$(R30_BUDGET_TABLE) --again "make r30-budget-table" $(if $(wildcard $(R30_SECOND_SDC)),--second $(R30_SECOND_SDC))
+
+# Derive the second budget set from the flat runs of the first, and write the table with it
+r30-budget-derive:
+	$(R30_BUDGET_TABLE) --again "make r30-budget-derive" --derive $(R30_SECOND_SDC)
+
+.PHONY: r30-decks r30-spares r30-spares-selftest r30-own-checks r30-port-load r30-power-picture
+
+# Run the strict antenna deck and the density deck on release 3.0's GDS
+r30-decks:
+	$(MAKE) -k -j2 antenna-strict density DECK_LAYOUTS=$(R30)
+
+# Count the spares of each level and measure their reach
+r30-spares:
+	$(call check_spares,dpd_path,$(R30_PATH)/6_final.def,)
+	$(call check_spares,dpd_top,$(R30_TOP)/6_final.def,$(R30_PATH)/views/dpd_path.lef)
+
+r30-spares-selftest:
+	$(call check_spares,dpd_path,$(R30_PATH)/6_final.def,) --selftest
+
+# Run the own checks on release 3.0's netlists, layouts and flat timing
+r30-own-checks:
+	$(MAKE) own-checks OWN_STAGE=6_final OWN_PATH=$(R30_PATH) OWN_TOP=$(R30_TOP) \
+		FLAT_RESULTS=$(R30_FLAT) OWN_CHECKS=$(R30)/own_checks OWN_PERIOD=$(R30_PERIOD) FUNC_PERIOD_NS=$(R30_PERIOD) \
+		OWN_PATH_SCAN_BENCH=tests/scan/path_scan_taps3_tb.sv OWN_PATH_RESET_BENCH=tests/reset/path_reset_taps3_tb.sv
+	$(MAKE) r30-spares
+	$(MAKE) r30-spares-selftest
+
+# Time release 3.0's outputs at the chip's load
+r30-port-load:
+	$(MAKE) port-load PORT_LOAD_OUT=$(R30)/port_load PORT_LOAD_PATH_VIEWS=$(R30_PATH)/views FUNC_PERIOD_NS=$(R30_PERIOD) \
+		PORT_LOAD_NETLIST=$(BUILD)/signoff/dpd_top_3_0/layout/final.v PORT_LOAD_SPEF_DIR=$(BUILD)/signoff/dpd_top_3_0/parasitics
+
+# Break release 3.0's workload power down as release 2.1's, from its sign-off folders
+r30-power-picture:
+	$(MAKE) power-picture power-picture-selftest POWER_RELEASE=3_0 POWER_TREE=$(R30_TREE) POWER_RTL_TREE=$(R30_RTL_TREE) \
+		POWER_PERIOD=$(R30_PERIOD) POWER_SRAM_STATS=$(BUILD)/power_picture/sram_stats_3_0.txt \
+		POWER_MONITOR_LIST=power/files_taps3.f \
+		POWER_BENCH_ARGS="--bench-list tb_taps3/files.f --rtl-variable R30_RTL --cases tests/cases/taps3"

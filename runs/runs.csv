@@ -36,3 +36,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,2026-12-25,both,release 2.1 (make signoff from a clean checkout),c6b246a,0.317,0.000,0.039,0,0,356686,make signoff PASS in 74 min beside run 036 and CI; dpd_path_2_1 and dpd_top_2_1 SIGNOFF PASS; 24.00 / 112.71 mW; flat +0.316 / +0.018 in four contexts; decks own checks spares lockstep power picture and hand-off PASS; layouts byte-identical to run 034
 036,2026-12-25,both,releases 1.0 to 2.0 (make signoff-releases from a clean checkout),c6b246a,0.370,0.000,0.043,0,0,369432,make signoff-releases PASS in 108 min beside run 035; all ten configurations SIGNOFF PASS; the 36 final files of releases 1.0 to 2.0 equal the checksums of runs 026 and 030
 037,2026-12-25,both,release 3.0 synthesis and placement (working build),5fa58c1,0.441,0.000,-0.704,0,,650506,partition 25663 synthesized and 28638 placed cells and 3 SRAMs at 55.1%; outline 1375.68 x 869.40 and die 2852.16 x 2196.18 (1.30:1); top WNS +0.909 after the ring read was registered (+0.139 before); empty top floorplan routes both channels without overflow; tap-2 SRAM at the east end missed by 1.066 ns
+038,2026-12-25,both,release 3.0 first pass to GDS and sign-off on the first outline (working build),d23d15b,0.497,0.000,0.055,0,0,455240,dpd_path_3_0 28 checks PASS and record FAIL; dpd_top_3_0 29 PASS with record and levels FAIL; flat +0.496 / +0.069 in four contexts on the first set; arrival +103 to +117 ps slow; 21.49 / 103.38 mW; IR 0.044% / 0.449%; utilization 56.5% over the target; second budget set derived

@@ -1050,11 +1050,13 @@ def sram_section(stats, level, macro_cell):
             raise Failure(f"macro Liberty has no {MACRO_CLOCK_PIN} energy when {when}")
         state_energy[key] = energy[when]
     frequency_mhz = 1e3 / run["period_ns"]
+    tap_count = 1 + max(key[1] for key in taps)
+    tap_words = "both taps" if tap_count == 2 else f"all {tap_count} taps"
     lines += paragraph(
         f"The rough check sets (a), a physical estimate, beside (b), the sign-off's figure. The macro's Liberty "
         f"gives {state_energy['m1w0r1']:.2f} pJ on a rising {MACRO_CLOCK_PIN} for a read "
         f"(A_MEN & !A_WEN & A_REN) and {state_energy['m1w1r0']:.2f} pJ for a write (A_MEN & A_WEN & !A_REN). "
-        "Estimate (a) is the accesses per cycle of both taps over the whole run, times that energy, times "
+        f"Estimate (a) is the accesses per cycle of {tap_words} over the whole run, times that energy, times "
         f"{frequency_mhz:.1f} MHz. Write+read edges take their own energy, and the toggles of address and data "
         "pins are left out. Figure (b) is the partition report's macro group. Its power tool evaluates the "
         "Liberty conditions from each pin's duty, as if the enables were independent, so the two can differ.")

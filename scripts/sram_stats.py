@@ -27,9 +27,13 @@ def progress(message):
 
 
 # Rewrite the bench's file list onto the trees, and add the monitor's files
-def file_list(tree, rtl_tree, models, monitor_list, root):
+# A bench of its own folder may name the RTL through a variable, which then
+# stands for the RTL tree's rtl folder.
+def file_list(tree, rtl_tree, models, monitor_list, root, bench_list_name="tb/files.f", rtl_variable=None):
     lines = []
-    bench_list = os.path.join(tree, "tb", "files.f")
+    bench_list = os.path.join(tree, bench_list_name)
+    bench_folders = {"tb/", os.path.dirname(bench_list_name) + "/"}
+    rtl_prefix = f"${rtl_variable}/" if rtl_variable else None
     if not os.path.isfile(bench_list):
         raise Failure(f"missing file {bench_list}")
     for number, line in enumerate(open(bench_list), start=1):
@@ -41,7 +45,9 @@ def file_list(tree, rtl_tree, models, monitor_list, root):
             continue
         if line.startswith("rtl/"):
             path = os.path.join(rtl_tree, line)
-        elif line.startswith("tb/"):
+        elif rtl_prefix and line.startswith(rtl_prefix):
+            path = os.path.join(rtl_tree, "rtl", line[len(rtl_prefix):])
+        elif any(line.startswith(folder) for folder in bench_folders):
             path = os.path.join(tree, line)
         elif line.startswith("build/bench/models/"):
             path = os.path.join(models, line[len("build/bench/models/"):])
@@ -168,6 +174,9 @@ def main():
     run.add_argument("--tree", required=True, help="patched tree with the testbench and the cases")
     run.add_argument("--rtl-tree", required=True, help="patched tree with the RTL")
     run.add_argument("--monitor-list", required=True, help="file list of the monitor, relative to the repository")
+    run.add_argument("--bench-list", default="tb/files.f", help="file list of the testbench, relative to the tree")
+    run.add_argument("--rtl-variable", help="variable through which the bench's file list names the RTL")
+    run.add_argument("--cases", default="tests/cases", help="folder of the workload case, relative to the tree")
     run.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {plusargs}")
     run.add_argument("--work", required=True)
     collect_command = commands.add_parser("collect", help="collect the counts from a simulation log")
@@ -201,13 +210,13 @@ def main():
 
         progress("writing the file list")
         files = os.path.join(work, "files.f")
-        sources = file_list(args.tree, args.rtl_tree, models, args.monitor_list, root)
+        sources = file_list(args.tree, args.rtl_tree, models, args.monitor_list, root, args.bench_list, args.rtl_variable)
         checked = check_sources(sources, [args.rtl_tree, args.tree], args.report)
         progress(f"{checked} sources match the checksums in {args.report}")
         with open(files, "w") as handle:
             handle.write("\n".join(sources) + "\n")
 
-        cases = os.path.abspath(os.path.join(args.tree, "tests", "cases"))
+        cases = os.path.abspath(os.path.join(args.tree, args.cases))
         plusargs = (f"+test=workload +cases={cases} +period_ns={args.period:.3f} "
                     f"+sram_window_start_ns={window[0]:.3f} +sram_window_end_ns={window[1]:.3f}")
         command = args.simulate.format(files=shlex.quote(files), top=BENCH_TOP, plusargs=plusargs)

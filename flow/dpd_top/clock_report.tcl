@@ -16,12 +16,13 @@ proc view_insertion {lib_file kind slew} {
     set file [open $lib_file]
     set text [read $file]
     close $file
-    if {![regexp {lu_table_template\(template_5\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index]} {
-        error "no slew index for the clock tree tables in $lib_file"
-    }
     set start [string first "timing_type : $kind;" $text]
-    if {$start < 0 || ![regexp -start $start {cell_rise\(template_5\)\s*\{\s*values\("([^"]*)"\)} $text -> values]} {
+    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
         error "no $kind table in $lib_file"
+    }
+    # The writer numbers its templates by first use, so the table names its own
+    if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+        error "no slew index for the clock tree tables in $lib_file"
     }
     set slews [split $index ,]
     set delays [split $values ,]

@@ -1,0 +1,2 @@
+power/sram_monitor.sv
+power/sram_monitor_taps3_bind.sv
