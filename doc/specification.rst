@@ -859,8 +859,8 @@ area that the term logic of taps 0 and 1 takes (two term units of
 
 The architecture's first estimate, about 1,446 x 922 um, scaled release
 2.1's routed cell area by the taps. The synthesized area gives a smaller
-first outline; the outline is fixed at RTL freeze from the routed area of
-the frozen RTL at 53%, as for the two-tap design.
+first outline. The table gives that first outline (runs 037 and 038); the
+outline fixed at RTL freeze follows below.
 
 Size
 ~~~~
@@ -894,13 +894,65 @@ Power, clock and scan
 
 The power grid, its layers and the IR-drop split (2% in the partition, 1% in
 the top) are the two-tap design's, with a macro grid over each of the three
-SRAMs. The partition draws about 40% more, and the die is larger, so the
-first routed layout measures the drop at both levels. Scan and clock gating
-are as in release 2.1: every flop is a scan flop, the partition's four chains
-take the third tap's registers, and the spare flops sit behind their own
-gate. The top's tree reaches four partition clock pins that lie farther
-apart, and holds the partitions' mean arrival within 2% of the period of
-its own.
+SRAMs. The first routed layout measured 0.048% in the partition and 0.449%
+at the top (run 038). Scan and clock gating are as in release 2.1: every flop
+is a scan flop, the partition's four chains of 762 to 763 flops take the
+third tap's registers, the top's four chains hold its own 4,478 flops, and
+the spare flops sit behind their own gate. The partition's tree has
+``sg13g2_buf_2`` leaves and the top puts two ``sg13g2_buf_8`` ahead of each
+partition clock pin, so that flat the partitions' mean clock arrival lies
++103 to +117 ps after the top's at slow and +22 to +36 ps at fast, within 2%
+of the period (150 ps, run 038).
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's RTL is frozen at commit 5545c52: ``eco/rtl_3_0.patch``
+(SHA-256 a0255343...f3e0b6) on release 2.1's tree, with the files of
+``designs/dpd_top_3_0.json``. The first full pass (run 038) called for no
+change to it. A later change of the patch needs a reason from a report, a
+review or a failing test, named in its commit message.
+
+The outline is fixed from the routed layout of the frozen RTL on the first
+outline, whose cells grew 10.4% from synthesis through the clock tree and
+repair and filled 56.5% of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Core area
+     - 1,259,989 um\ :sup:`2`
+     - 455,244 um\ :sup:`2` of routed cells and 212,550 um\ :sup:`2` of
+       SRAMs at 53%
+   * - Partition
+     - 1,416.96 x 903.42 um
+     - Core width 1,412.16 um, from the same equation as the first
+       outline, on the site grid; 237 rows of 3.78 um and one row of margin
+       at the top and the bottom
+   * - SRAM rows
+     - Taps 0 and 1 at y = 774.90 um; tap 2 at (12.90, 378.00) um
+     - A band of 255.44 um between the rows and 354.06 um of rows below the
+       second
+   * - Die
+     - 2,934.72 x 2,256.66 um, 1.30:1
+     - 2 x 1,416.96 + 39.84 + 2 x 30.24 wide at 1.3:1, on the row grid
+   * - Spine height
+     - 389.34 um
+     - Die height less two partitions and the margins
+   * - Channels
+     - 39.84 um
+     - x = 1,447.20 to 1,487.04 um
+   * - Spare columns at the top
+     - 9
+     - Every top register within 170 um of a cluster after the first
+       placement
+
+The partition routes at 53% of this outline (run 039). Its die area,
+1,280,110 um\ :sup:`2`, and the top's, 6,622,665 um\ :sup:`2`, are the
+figures that the sign-off reports as ``die_area_um2`` for the two levels.
 
 RTL freeze
 ----------

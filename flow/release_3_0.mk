@@ -42,8 +42,8 @@ R30_PATH_SETUP := flow/dpd_path/setup_taps3.tcl
 R30_TOP_SETUP := flow/dpd_top/setup_taps3.tcl
 R30_TOP_FILES := $(patsubst rtl/config_decoder.sv,rtl/burst_unpack.sv rtl/config_decoder.sv,$(TOP_RTL))
 # The top check's self-test writes its overflow into this gcell, in the middle
-# of the upper channel (x = 1,405.92 to 1,445.76 um) of the first outline.
-R30_OVERFLOW_BOX := (1422.0, 1700.0) - (1429.2, 1707.2)
+# of the upper channel (x = 1,447.20 to 1,487.04 um).
+R30_OVERFLOW_BOX := (1464.0, 1700.0) - (1471.2, 1707.2)
 
 R30_PATH_SETTINGS = PATH_RESULTS=$(R30_PATH) PATH_SYNTH=$(R30_SYNTH) PATH_SDC=$(R30_SDC) \
 	PATH_RTL="$(addprefix $(R30_RTL_TREE)/,$(PATH_RTL))" PATH_SETTINGS=$(R30_PATH_SETUP) \

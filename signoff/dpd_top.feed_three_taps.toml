@@ -31,34 +31,36 @@ sources.VDD = [
     ["TopMetal2", 0, 1948.24],
     ["TopMetal2", 0, 2023.84],
     ["TopMetal2", 0, 2099.44],
-    ["TopMetal2", 2852.16, 58.24],
-    ["TopMetal2", 2852.16, 133.84],
-    ["TopMetal2", 2852.16, 209.44],
-    ["TopMetal2", 2852.16, 285.04],
-    ["TopMetal2", 2852.16, 360.64],
-    ["TopMetal2", 2852.16, 436.24],
-    ["TopMetal2", 2852.16, 511.84],
-    ["TopMetal2", 2852.16, 587.44],
-    ["TopMetal2", 2852.16, 663.04],
-    ["TopMetal2", 2852.16, 738.64],
-    ["TopMetal2", 2852.16, 814.24],
-    ["TopMetal2", 2852.16, 889.84],
-    ["TopMetal2", 2852.16, 965.44],
-    ["TopMetal2", 2852.16, 1041.04],
-    ["TopMetal2", 2852.16, 1116.64],
-    ["TopMetal2", 2852.16, 1192.24],
-    ["TopMetal2", 2852.16, 1267.84],
-    ["TopMetal2", 2852.16, 1343.44],
-    ["TopMetal2", 2852.16, 1419.04],
-    ["TopMetal2", 2852.16, 1494.64],
-    ["TopMetal2", 2852.16, 1570.24],
-    ["TopMetal2", 2852.16, 1645.84],
-    ["TopMetal2", 2852.16, 1721.44],
-    ["TopMetal2", 2852.16, 1797.04],
-    ["TopMetal2", 2852.16, 1872.64],
-    ["TopMetal2", 2852.16, 1948.24],
-    ["TopMetal2", 2852.16, 2023.84],
-    ["TopMetal2", 2852.16, 2099.44],
+    ["TopMetal2", 0, 2175.04],
+    ["TopMetal2", 2934.72, 58.24],
+    ["TopMetal2", 2934.72, 133.84],
+    ["TopMetal2", 2934.72, 209.44],
+    ["TopMetal2", 2934.72, 285.04],
+    ["TopMetal2", 2934.72, 360.64],
+    ["TopMetal2", 2934.72, 436.24],
+    ["TopMetal2", 2934.72, 511.84],
+    ["TopMetal2", 2934.72, 587.44],
+    ["TopMetal2", 2934.72, 663.04],
+    ["TopMetal2", 2934.72, 738.64],
+    ["TopMetal2", 2934.72, 814.24],
+    ["TopMetal2", 2934.72, 889.84],
+    ["TopMetal2", 2934.72, 965.44],
+    ["TopMetal2", 2934.72, 1041.04],
+    ["TopMetal2", 2934.72, 1116.64],
+    ["TopMetal2", 2934.72, 1192.24],
+    ["TopMetal2", 2934.72, 1267.84],
+    ["TopMetal2", 2934.72, 1343.44],
+    ["TopMetal2", 2934.72, 1419.04],
+    ["TopMetal2", 2934.72, 1494.64],
+    ["TopMetal2", 2934.72, 1570.24],
+    ["TopMetal2", 2934.72, 1645.84],
+    ["TopMetal2", 2934.72, 1721.44],
+    ["TopMetal2", 2934.72, 1797.04],
+    ["TopMetal2", 2934.72, 1872.64],
+    ["TopMetal2", 2934.72, 1948.24],
+    ["TopMetal2", 2934.72, 2023.84],
+    ["TopMetal2", 2934.72, 2099.44],
+    ["TopMetal2", 2934.72, 2175.04],
 ]
 sources.VSS = [
     ["TopMetal2", 0, 50.24],
@@ -89,32 +91,34 @@ sources.VSS = [
     ["TopMetal2", 0, 1940.24],
     ["TopMetal2", 0, 2015.84],
     ["TopMetal2", 0, 2091.44],
-    ["TopMetal2", 2852.16, 50.24],
-    ["TopMetal2", 2852.16, 125.84],
-    ["TopMetal2", 2852.16, 201.44],
-    ["TopMetal2", 2852.16, 277.04],
-    ["TopMetal2", 2852.16, 352.64],
-    ["TopMetal2", 2852.16, 428.24],
-    ["TopMetal2", 2852.16, 503.84],
-    ["TopMetal2", 2852.16, 579.44],
-    ["TopMetal2", 2852.16, 655.04],
-    ["TopMetal2", 2852.16, 730.64],
-    ["TopMetal2", 2852.16, 806.24],
-    ["TopMetal2", 2852.16, 881.84],
-    ["TopMetal2", 2852.16, 957.44],
-    ["TopMetal2", 2852.16, 1033.04],
-    ["TopMetal2", 2852.16, 1108.64],
-    ["TopMetal2", 2852.16, 1184.24],
-    ["TopMetal2", 2852.16, 1259.84],
-    ["TopMetal2", 2852.16, 1335.44],
-    ["TopMetal2", 2852.16, 1411.04],
-    ["TopMetal2", 2852.16, 1486.64],
-    ["TopMetal2", 2852.16, 1562.24],
-    ["TopMetal2", 2852.16, 1637.84],
-    ["TopMetal2", 2852.16, 1713.44],
-    ["TopMetal2", 2852.16, 1789.04],
-    ["TopMetal2", 2852.16, 1864.64],
-    ["TopMetal2", 2852.16, 1940.24],
-    ["TopMetal2", 2852.16, 2015.84],
-    ["TopMetal2", 2852.16, 2091.44],
+    ["TopMetal2", 0, 2167.04],
+    ["TopMetal2", 2934.72, 50.24],
+    ["TopMetal2", 2934.72, 125.84],
+    ["TopMetal2", 2934.72, 201.44],
+    ["TopMetal2", 2934.72, 277.04],
+    ["TopMetal2", 2934.72, 352.64],
+    ["TopMetal2", 2934.72, 428.24],
+    ["TopMetal2", 2934.72, 503.84],
+    ["TopMetal2", 2934.72, 579.44],
+    ["TopMetal2", 2934.72, 655.04],
+    ["TopMetal2", 2934.72, 730.64],
+    ["TopMetal2", 2934.72, 806.24],
+    ["TopMetal2", 2934.72, 881.84],
+    ["TopMetal2", 2934.72, 957.44],
+    ["TopMetal2", 2934.72, 1033.04],
+    ["TopMetal2", 2934.72, 1108.64],
+    ["TopMetal2", 2934.72, 1184.24],
+    ["TopMetal2", 2934.72, 1259.84],
+    ["TopMetal2", 2934.72, 1335.44],
+    ["TopMetal2", 2934.72, 1411.04],
+    ["TopMetal2", 2934.72, 1486.64],
+    ["TopMetal2", 2934.72, 1562.24],
+    ["TopMetal2", 2934.72, 1637.84],
+    ["TopMetal2", 2934.72, 1713.44],
+    ["TopMetal2", 2934.72, 1789.04],
+    ["TopMetal2", 2934.72, 1864.64],
+    ["TopMetal2", 2934.72, 1940.24],
+    ["TopMetal2", 2934.72, 2015.84],
+    ["TopMetal2", 2934.72, 2091.44],
+    ["TopMetal2", 2934.72, 2167.04],
 ]

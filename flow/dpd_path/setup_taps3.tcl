@@ -5,11 +5,15 @@
 # of taps 0 and 1 keep the top edge and the SRAM of tap 2 takes a second row
 # below them, at the west end, away from the pins. Its pins face the bottom
 # edge like the others. At the east end, over the pins, it would leave the
-# terms of taps 0 and 1 to reach the tap sum around it. The first outline is derived from the synthesized
-# area at the target utilization, with the width chosen so that the die, with
-# the spine, channel and margins of the two-tap top, comes to 1.3:1.
-set die_width ""
-set die_height ""
+# terms of taps 0 and 1 to reach the tap sum around it.
+# The outline is fixed at RTL freeze from the routed layout of the frozen
+# RTL: 455,244 um2 of cells and 212,550 um2 of SRAMs at 53% need
+# 1,259,989 um2 of core. The width that brings the die, with the spine,
+# channel and margins of the two-tap top, to 1.3:1 is 1,416.96 um on the site
+# grid, so 237 rows of 3.78 um and one row of margin at the top and the
+# bottom. Empty values derive the outline from the synthesized area instead.
+set die_width 1416.96
+set die_height 903.42
 set die_aspect 1.3
 set top_spine 396.90
 set top_channel 39.84
