@@ -87,9 +87,11 @@ power-picture-selftest: power-sram-stats
 		--output $(POWER_SELFTEST)/tap_stats.txt,reports taps)
 	@echo "power-picture-selftest: 5 spoiled inputs failed as expected"
 
-# Write the power tables of the run records: release 2.0's of run 032 and release 2.1's of run 034
+# Write the power tables of the run records: release 2.0's of run 032, release 2.1's of run 034
+# and release 3.0's of run 039
 .PHONY: power-tables
 
 power-tables:
 	$(MAKE) power-picture POWER_PICTURE=runs/032-power-tables.rst POWER_COMMAND="make power-tables"
 	$(MAKE) r21-power-picture POWER_PICTURE=runs/034-power-tables.rst POWER_COMMAND="make power-tables"
+	$(MAKE) r30-power-picture POWER_PICTURE=runs/039-power-tables.rst POWER_COMMAND="make power-tables"

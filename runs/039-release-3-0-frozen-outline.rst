@@ -80,7 +80,12 @@ and the top's to 0.516%, against shares of 2% and 1%. Energy on the workload
 is 869.6 nJ in the partition and 4,175.7 nJ in the chip over 40,405 ns with
 2,000 samples a path: 434.8 pJ a sample in the partition and 522.0 pJ a path
 sample in the chip. Leakage is 6.3 uW in a partition and 5.0 uW in the top's
-own cells.
+own cells. ``runs/039-power-tables.rst`` breaks the power down by group, unit
+and clock network part (``make power-tables``). The SRAMs' counted accesses
+(1.26 reads and 0.14 writes a cycle over the three macros) give 7.25 mW a
+partition where the sign-off's power run counts 3.39 mW, the tool item of
+release 2.1, so the partition draws about 25.4 mW and the chip about
+118.8 mW by that estimate.
 
 The project's own checks pass on the routed netlists and flat runs: the scan
 shift through every chain of both levels (the partition's four with its
