@@ -27,36 +27,37 @@ Release 1.3 (commit 56e4f54, run 026) stays the 133 MHz grade.
 `doc/release.rst` gives releases 1.0 to 2.1 with their figures,
 deliverables and known limitations.
 
-Release 3.0 is in progress and not signed off. Its specification, interface
-(operation 5, the coefficient burst), reference model, RTL patch
-(`eco/rtl_3_0.patch`), testbenches (`tb_taps3/`) and first budget set have
-landed, and both levels are placed (run 037, commit 5fa58c1; the tables
-below give release 3.0's figures only where they come from that run). Both
-levels keep at least 0.44 ns of setup slack after placement, the testbench
-measures 100% throughput, 26 cycles of latency and a full load of 3,072
-words in 1,162 cycles, and the global route of the empty top floorplan has no
-overflow. Clock trees, routing, sign-off, flat timing, the RTL freeze and the
-outline are open. `make signoff` still builds release 2.1; release 3.0 has
-its own `r30-` targets in `flow/release_3_0.mk`.
+Release 3.0 is in progress. It has three memory taps, twelve SRAMs and a
+coefficient burst (operation 5) that loads the 3,072 words in 1,162 cycles,
+at 133 MHz. Its specification, interface, reference model, RTL patch
+(`eco/rtl_3_0.patch`, frozen at commit 5545c52), testbenches (`tb_taps3/`)
+and both budget sets have landed. Both levels give SIGNOFF PASS on the first
+budget set, on the outline fixed at RTL freeze (partition 1,416.96 x
+903.42 um, die 2,934.72 x 2,256.66 um), and flat timing passes in all four
+contexts (run 039, working build at commit 4ded435). Closure of both levels
+and of flat timing to the second budget set, derived in run 038, is open, so
+release 3.0 is not signed off. `make signoff` still builds release 2.1;
+release 3.0 has its own `r30-` targets in `flow/release_3_0.mk`, and the
+column below gives its figures on the first set.
 
-| Target | Limit | Release 2.1, 153.6 MHz | Release 1.3, 133 MHz |
-|---|---|---|---|
-| Clock period | 6.510 ns / 7.519 ns | 6.510 ns | 7.519 ns |
-| Setup slack at slow with OCV, partition / top | 0 | +0.317 / +1.079 ns (035) | +0.464 / +1.700 ns (026) |
-| Hold slack at fast, partition / top | 0 | +0.085 / +0.039 ns (035) | +0.106 / +0.038 ns (026) |
-| Flat setup at slow / hold at fast, four contexts | 0 | +0.316 / +0.018 ns, third set (035) | +0.782 / +0.027 ns, second set (026) |
-| Partitions' mean clock arrival against the top's, flat | 2% of the period | +12 to +51 ps slow, -48 to -14 ps fast, within 130 ps (035) | -70 to -64 ps slow, -19 to -13 ps fast, within 150 ps (026) |
-| Power on the workload, typical corner, partition / chip | at most 24.77 / 119.48 mW in release 2.1, 10% below release 2.0's 27.52 / 132.75 mW (030) | 24.00 / 112.71 mW (035); about 26.9 / 124.5 mW with the SRAMs' counted accesses (034) | 23.89 / 114.45 mW (026) |
-| Leakage at the typical corner, partition / top | none | 4.8 / 3.6 uW (035) | 4.95 / 3.16 uW (026 layouts) |
-| Energy per sample on the workload, chip, per path | none | 381.2 pJ (035) | 447.1 pJ (026 layouts) |
-| Static IR drop at the feed points, partition / top | 2% / 1% | 0.064% / 0.452% (035) | 0.057% / 0.484% (026) |
-| Partition utilization | 53%, over 56% with a reason | 52.4% (035) | 53.3% (026) |
-| Path throughput | 100% | 100% (035) | 100% (026) |
-| Sample latency | at most 29 cycles | 26 cycles (035) | 26 cycles (026) |
-| Coefficient load | under 1,200 cycles | 1,024 cycles (035) | 1,024 cycles (026) |
-| Passing-bus latency | at most 3 cycles | 2 cycles (035) | 2 cycles (026) |
-| DRC and LVS | none | none at either level (035) | none at either level (026) |
-| Spare cells, share of placed cells, partition / top | about 1% to 2% | 312 (1.35%) / 195 (1.51%) (035) | 312 (1.41%) / 182 (1.87%), 302 and 172 free after the ECO (026) |
+| Target | Limit | Release 2.1, 153.6 MHz | Release 1.3, 133 MHz | Release 3.0 in progress, 133 MHz |
+|---|---|---|---|---|
+| Clock period | 6.510 ns / 7.519 ns | 6.510 ns | 7.519 ns | 7.519 ns |
+| Setup slack at slow with OCV, partition / top | 0 | +0.317 / +1.079 ns (035) | +0.464 / +1.700 ns (026) | +0.343 / +1.305 ns, first set (039) |
+| Hold slack at fast, partition / top | 0 | +0.085 / +0.039 ns (035) | +0.106 / +0.038 ns (026) | +0.099 / +0.053 ns (039) |
+| Flat setup at slow / hold at fast, four contexts | 0 | +0.316 / +0.018 ns, third set (035) | +0.782 / +0.027 ns, second set (026) | +0.378 / +0.053 ns, first set; second set open (039) |
+| Partitions' mean clock arrival against the top's, flat | 2% of the period | +12 to +51 ps slow, -48 to -14 ps fast, within 130 ps (035) | -70 to -64 ps slow, -19 to -13 ps fast, within 150 ps (026) | +35 to +43 ps slow, 0 to +8 ps fast, within 150 ps (039) |
+| Power on the workload, typical corner, partition / chip | at most 24.77 / 119.48 mW in release 2.1, 10% below release 2.0's 27.52 / 132.75 mW (030) | 24.00 / 112.71 mW (035); about 26.9 / 124.5 mW with the SRAMs' counted accesses (034) | 23.89 / 114.45 mW (026) | 21.52 / 103.35 mW (039); about 25.4 / 118.8 mW with the SRAMs' counted accesses |
+| Leakage at the typical corner, partition / top | none | 4.8 / 3.6 uW (035) | 4.95 / 3.16 uW (026 layouts) | 6.3 / 5.0 uW (039) |
+| Energy per sample on the workload, chip, per path | none | 381.2 pJ (035) | 447.1 pJ (026 layouts) | 522.0 pJ (039) |
+| Static IR drop at the feed points, partition / top | 2% / 1% | 0.064% / 0.452% (035) | 0.057% / 0.484% (026) | 0.064% / 0.516% (039) |
+| Partition utilization | 53%, over 56% with a reason | 52.4% (035) | 53.3% (026) | 52.9%, outline fixed at RTL freeze (039) |
+| Path throughput | 100% | 100% (035) | 100% (026) | 100% (039) |
+| Sample latency | at most 29 cycles | 26 cycles (035) | 26 cycles (026) | 26 cycles (039) |
+| Coefficient load | under 1,200 cycles | 1,024 cycles (035) | 1,024 cycles (026) | 1,162 cycles for 3,072 words (039) |
+| Passing-bus latency | at most 3 cycles | 2 cycles (035) | 2 cycles (026) | 2 cycles (039) |
+| DRC and LVS | none | none at either level (035) | none at either level (026) | none at either level (039) |
+| Spare cells, share of placed cells, partition / top | about 1% to 2% | 312 (1.35%) / 195 (1.51%) (035) | 312 (1.41%) / 182 (1.87%), 302 and 172 free after the ECO (026) | 312 (1.03%) / 247 (1.32%) (039) |
 
 Run 026 is `make signoff` from an empty build folder in a clean checkout of
 56e4f54. Release 1.3's leakage and workload energy come from the sign-off
@@ -97,7 +98,7 @@ and testbenches.
 
 CI (`.ci/run`) runs the test command, then the sign-off's lock, design,
 bench and mutant checks of each release's configurations, with coverage for
-releases 1.0 to 2.1, and the flow through placement with its checks. It
+releases 1.0 to 3.0, and the flow through placement with its checks. It
 runs all of them for releases 3.0 and 2.1, and for older releases only what
 differs: releases 1.2 and 2.0 lay out the RTL of releases 1.1 and 1.3 again,
 and release 1.1's top has release 1.0's RTL, so for those configurations it
@@ -114,6 +115,6 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 - The partition's `rb_valid` output is read by nothing at the top.
 - Clock trees, repair buffers, ties, diodes and spares take the placed cells over the 82,000 planned.
 - The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool: it counts 4.24 mW of SRAM power a partition where the counted accesses give 7.18 mW, so the power figures of the table are low by about 2.9 mW a partition (run 034, `runs/032-power-picture.rst`).
-- Release 3.0 is placed but not routed or signed off (run 037). Its top holds 11,157 synthesized cells of its own, above the plan's estimate of 7,000, which the specification corrects.
+- Release 3.0 is signed off on its first budget set only; closure to the second set is open (run 039). Its top holds 11,153 synthesized cells of its own, above the plan's estimate of 7,000, which the specification corrects.
 - From release 2.1 on, an ECO that takes a spare flop moves its clock pin off the spares' gate; no metal-only ECO has been routed on release 2.1 yet.
 - A bounded formal comparison of release 2.1's term pipeline with release 1.3's did not finish; the term bench and the lockstep benches stand in.
