@@ -95,4 +95,78 @@ three-tap bench), the reset checks, the constant nets, the outline targets
 density deck on both GDS, and the outputs at the chip's load (least setup
 +1.892 ns at 100 fF). The second budget set stays as derived in run 038.
 
+Sign-off of the partition (``build/signoff/dpd_path_3_0``)::
+
+   N/A  frozen       the configuration freezes nothing
+   N/A  rebuilt      no [[rebuilt]] view is listed
+   PASS lock         2 of 2 items passed, 0 s
+   PASS design       14 of 14 items passed, 2 s
+   PASS size         2 of 2 items passed, 6 s
+   PASS structure    7 of 7 items passed, 26 s
+   PASS antenna      1 of 1 items passed, 40 s
+   PASS placement    3 of 3 items passed, 54 s
+   PASS grid         7 of 7 items passed, 56 s
+   PASS crossings    2 of 2 items passed, 70 s
+   PASS equiv        6 of 6 items passed, 72 s
+   PASS macros       7 of 7 items passed, 80 s
+   PASS parasitics   3 of 3 items passed, 88 s
+   PASS electrical   19 of 19 items passed, 90 s
+   PASS corners      12 of 12 items passed, 90 s
+   PASS slack        42 of 42 items passed, 91 s
+   PASS coverage     3 of 3 items passed, 105 s
+   PASS bench        15 of 15 items passed, 120 s
+   PASS constrained  19 of 19 items passed, 146 s
+   PASS clocks       10 of 10 items passed, 148 s
+   PASS exceptions   3 of 3 items passed, 150 s
+   PASS sdc          20 of 20 items passed, 154 s
+   PASS routing      6 of 6 items passed, 203 s
+   PASS gatesim      24 of 24 items passed, 226 s
+   PASS mutants      2 of 2 items passed, 244 s
+   PASS power        3 of 3 items passed, 266 s
+   PASS rtl          7 of 7 items passed, 291 s
+   PASS lvs          10 of 10 items passed, 316 s
+   PASS ir           2 of 2 items passed, 332 s
+   PASS drc          3 of 3 items passed, 789 s
+   N/A  levels       no macro is a hardened block with a gds and no netlist
+   N/A  goals        no [[goal]] has a bound
+   N/A  faults       no [[fault]] is listed for this run
+   N/A  record       19 figures were written to runs/signoff.csv, not compared
+
+Sign-off of the top (``build/signoff/dpd_top_3_0``)::
+
+   N/A  rebuilt      no [[rebuilt]] view is listed
+   N/A  frozen       the configuration freezes nothing
+   PASS lock         2 of 2 items passed, 0 s
+   PASS design       14 of 14 items passed, 1 s
+   PASS size         2 of 2 items passed, 3 s
+   PASS structure    6 of 6 items passed, 10 s
+   PASS placement    3 of 3 items passed, 21 s
+   PASS antenna      1 of 1 items passed, 23 s
+   PASS crossings    4 of 4 items passed, 66 s
+   PASS grid         7 of 7 items passed, 68 s
+   PASS equiv        6 of 6 items passed, 71 s
+   PASS parasitics   3 of 3 items passed, 77 s
+   PASS electrical   19 of 19 items passed, 79 s
+   PASS slack        45 of 45 items passed, 79 s
+   PASS corners      12 of 12 items passed, 89 s
+   PASS bench        15 of 15 items passed, 89 s
+   PASS coverage     3 of 3 items passed, 142 s
+   PASS exceptions   3 of 3 items passed, 144 s
+   PASS constrained  19 of 19 items passed, 144 s
+   PASS clocks       10 of 10 items passed, 144 s
+   PASS sdc          20 of 20 items passed, 149 s
+   PASS macros       7 of 7 items passed, 154 s
+   PASS power        3 of 3 items passed, 228 s
+   PASS gatesim      24 of 24 items passed, 249 s
+   PASS routing      6 of 6 items passed, 250 s
+   PASS ir           2 of 2 items passed, 280 s
+   PASS mutants      2 of 2 items passed, 291 s
+   PASS rtl          6 of 6 items passed, 294 s
+   PASS lvs          10 of 10 items passed, 379 s
+   PASS drc          3 of 3 items passed, 1513 s
+   PASS levels       1 of 1 items passed, 0 s
+   PASS goals        5 of 5 items passed, 0 s
+   N/A  faults       no [[fault]] is listed for this run
+   N/A  record       20 figures were written to runs/signoff.csv, not compared
+
 Not run here: layout on the second budget set, which is the next step.
