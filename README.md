@@ -102,7 +102,12 @@ releases 1.0 to 3.0, and the flow through placement with its checks. It
 runs all of them for releases 3.0 and 2.1, and for older releases only what
 differs: releases 1.2 and 2.0 lay out the RTL of releases 1.1 and 1.3 again,
 and release 1.1's top has release 1.0's RTL, so for those configurations it
-runs the lock and design checks alone.
+runs the lock and design checks alone. After the model and testbench of
+release 1.0, CI runs three lanes side by side, each logging to `build/ci`:
+releases 1.0 to 2.0, releases 2.1 and 3.0, and release 3.0's testbenches
+with release 1.0's flow checks. It took 662 s on a clean checkout of 245dc9c
+with an empty home folder and no other load (1,550 s in one lane at
+953c8ce).
 
 ## Open items
 
