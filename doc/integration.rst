@@ -21,6 +21,28 @@ run 023 release 1.2's. Figures named by run 018 were measured on release
 1.0, whose top layout release 1.1 reused unchanged, and hold for releases
 1.0 and 1.1.
 
+Release 3.0, in progress
+------------------------
+
+Release 3.0 is a larger derivative with three memory taps in each path, at
+133 MHz. It is signed off on its first budget set only and has no hand-off
+views yet, so you plan with it but do not integrate it. What it changes at
+the chip's boundary:
+
+* The die is 2,934.72 x 2,256.66 um (6.62 mm\ :sup:`2`), where the two-tap
+  releases are 2,600.64 x 1,999.62 um. The pins stay on the same edges and
+  in the same order, and the channels between the partitions are 39.84 um.
+* The ports, their timing budgets and the clock are those of the 133 MHz
+  grade. The configuration stream takes a fifth operation, the coefficient
+  burst, which loads the full set of 3,072 words in 1,162 beats; the host
+  that drives ``cfr_*`` must send it as *Krazen-DPD interface*, Coefficient
+  burst, says. Operations 1 to 4 are unchanged, and a coefficient pair of 1
+  addresses the third tap.
+* The chip draws 103.35 mW on the workload at the typical corner by the
+  sign-off's figure, or about 118.8 mW with the SRAMs' counted accesses, and
+  the top's static drop is 0.516% with supplies at its TopMetal2 strap ends
+  (run 039).
+
 Clock and resets
 ----------------
 
