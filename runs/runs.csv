@@ -39,3 +39,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038,2026-12-25,both,release 3.0 first pass to GDS and sign-off on the first outline (working build),d23d15b,0.497,0.000,0.055,0,0,455240,dpd_path_3_0 28 checks PASS and record FAIL; dpd_top_3_0 29 PASS with record and levels FAIL; flat +0.496 / +0.069 in four contexts on the first set; arrival +103 to +117 ps slow; 21.49 / 103.38 mW; IR 0.044% / 0.449%; utilization 56.5% over the target; second budget set derived
 039,2026-12-25,both,release 3.0 RTL freeze and fixed outline with sign-off --record (working build),4ded435,0.343,0.000,0.053,0,0,456316,dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS on the first budget set; partition 1416.96 x 903.42 (1280110 um2) at 52.9% and die 2934.72 x 2256.66 (6622665 um2); flat +0.378 / +0.053 in four contexts; arrival +35 to +43 ps slow; 21.52 / 103.35 mW; IR 0.064% / 0.516%; own checks decks and port load PASS
 040,2026-12-25,both,release 3.0 layouts from a clean checkout (make r30-layout),af03600,0.343,0.000,0.053,0,0,456316,synthesis placement routing GDS and views of both levels byte-identical to run 039's working build
+041,2026-12-25,both,releases 1.0 to 2.1 layouts from a clean checkout (no sign-off),63bd18d,,,,,,,all 36 final files of releases 1.0 to 2.0 equal flow/release_checksums.sha256 and the eight of release 2.1 equal run 035's after release 3.0's changes to the shared flow scripts
