@@ -40,3 +40,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,2026-12-25,both,release 3.0 RTL freeze and fixed outline with sign-off --record (working build),4ded435,0.343,0.000,0.053,0,0,456316,dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS on the first budget set; partition 1416.96 x 903.42 (1280110 um2) at 52.9% and die 2934.72 x 2256.66 (6622665 um2); flat +0.378 / +0.053 in four contexts; arrival +35 to +43 ps slow; 21.52 / 103.35 mW; IR 0.064% / 0.516%; own checks decks and port load PASS
 040,2026-12-25,both,release 3.0 layouts from a clean checkout (make r30-layout),af03600,0.343,0.000,0.053,0,0,456316,synthesis placement routing GDS and views of both levels byte-identical to run 039's working build
 041,2026-12-25,both,releases 1.0 to 2.1 layouts from a clean checkout (no sign-off),63bd18d,,,,,,,all 36 final files of releases 1.0 to 2.0 equal flow/release_checksums.sha256 and the eight of release 2.1 equal run 035's after release 3.0's changes to the shared flow scripts
+042,2026-12-25,both,release 3.0 on the second budget set at the fixed outline (trial in a scratch build),77c8dd9,0.370,0.000,0.040,0,0,,tree step passes with every SRAM clock ahead of its read-data registers; sign-off slack and electrical groups PASS at both levels; flat +0.498 / +0.040 in four contexts; arrival +72 to +89 ps slow; whole sign-off not run
