@@ -100,9 +100,13 @@ def check_sram_rows(srams, rows, core, size, halos, row_height, dbu):
         for name, c in members:
             if c["orient"] != "N" or c["status"] not in ("FIXED", "FIRM"):
                 faults.append(f"SRAM {name} is {c['status']} {c['orient']}, not fixed at R0")
+            if c["x"] is None:
+                continue
             if c["x"] < core_x0 + side_halo or c["x"] + width > core_x1 - side_halo:
                 faults.append(f"SRAM {name} is inside its side halo of the core edge")
             print(f"check_floorplan: SRAM {name} at ({c['x'] / dbu:.2f}, {c['y'] / dbu:.2f}) {c['orient']}, row {index + 1}")
+        if any(c["x"] is None for _, c in members):
+            continue
         ys = {c["y"] for _, c in members}
         if len(ys) != 1:
             faults.append(f"the SRAMs of row {index + 1} are not at one height")
@@ -150,7 +154,7 @@ def check(design, settings, sizes):
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.1%} is off the target {target:.0%}")
 
-    # SRAMs unrotated, side by side along the top edge, inside the core
+    # SRAMs unrotated in rows, the first along the top edge, inside the core
     sram = settings["sram"]
     srams = {name: c for name, c in components.items() if c["master"] == sram}
     width, height = (v * dbu for v in sizes.get(sram, (0, 0)))
@@ -158,27 +162,10 @@ def check(design, settings, sizes):
     side_halo = float(settings["sram_side_halo"]) * dbu
     pin_halo = float(settings["sram_pin_halo"]) * dbu
     row_height = float(settings["row_height"]) * dbu
-    if "sram_rows" in settings:
-        faults += check_sram_rows(srams, [int(n) for n in settings["sram_rows"]], (core_x0, core_y0, core_x1, core_y1),
-                                  (width, height), (top_halo, side_halo, pin_halo), row_height, dbu)
-    else:
-        if len(srams) != 2:
-            faults.append(f"{len(srams)} SRAMs placed, not 2")
-        for name, c in sorted(srams.items()):
-            if c["orient"] != "N" or c["status"] not in ("FIXED", "FIRM"):
-                faults.append(f"SRAM {name} is {c['status']} {c['orient']}, not fixed at R0")
-            if c["x"] is None:
-                continue
-            top_gap = core_y1 - (c["y"] + height)
-            if not top_halo <= top_gap < top_halo + row_height:
-                faults.append(f"SRAM {name} is {top_gap / dbu:.2f} um below the top edge of the core")
-            if c["x"] < core_x0 + side_halo or c["x"] + width > core_x1 - side_halo:
-                faults.append(f"SRAM {name} is inside its side halo of the core edge")
-            print(f"check_floorplan: SRAM {name} at ({c['x'] / dbu:.2f}, {c['y'] / dbu:.2f}) {c['orient']}")
-        if len(srams) == 2:
-            left, right = sorted(srams.values(), key=lambda c: c["x"])
-            if left["y"] != right["y"] or left["x"] + width + 2 * side_halo > right["x"]:
-                faults.append("the SRAMs are not side by side at one height with their halos apart")
+    # The two-tap settings name no rows: their two SRAMs form one row
+    sram_rows = [int(n) for n in settings.get("sram_rows", ["2"])]
+    faults += check_sram_rows(srams, sram_rows, (core_x0, core_y0, core_x1, core_y1),
+                              (width, height), (top_halo, side_halo, pin_halo), row_height, dbu)
 
     # Keep-out over the SRAM band and its pin halo
     for name, c in srams.items():
@@ -324,7 +311,7 @@ def main():
     text = open(args.def_file).read()
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        kinds = ["rotated_sram", "pin_on_top", "broken_chain"] + (["merged_rows"] if "sram_rows" in settings else [])
+        kinds = ["rotated_sram", "pin_on_top", "broken_chain"] + (["merged_rows"] if len(settings.get("sram_rows", [])) > 1 else [])
         for kind in kinds:
             spoiled = mutate(text, kind)
             if spoiled == text:
