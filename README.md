@@ -120,6 +120,6 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 - The partition's `rb_valid` output is read by nothing at the top.
 - Clock trees, repair buffers, ties, diodes and spares take the placed cells over the 82,000 planned.
 - The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool: it counts 4.24 mW of SRAM power a partition where the counted accesses give 7.18 mW, so the power figures of the table are low by about 2.9 mW a partition (run 034, `runs/032-power-picture.rst`).
-- Release 3.0 is signed off on its first budget set only; closure to the second set is open (run 039). Its top holds 11,157 synthesized cells of its own (run 037), above the plan's estimate of 7,000, which the specification corrects.
+- Release 3.0 is signed off on its first budget set only; closure to the second set is open (run 039). A trial on the second set passes the tree step, both levels' slack groups and flat timing, but its whole sign-off has not been run (run 042). Its top holds 11,157 synthesized cells of its own (run 037), above the plan's estimate of 7,000, which the specification corrects.
 - From release 2.1 on, an ECO that takes a spare flop moves its clock pin off the spares' gate; no metal-only ECO has been routed on release 2.1 yet.
 - A bounded formal comparison of release 2.1's term pipeline with release 1.3's did not finish; the term bench and the lockstep benches stand in.
