@@ -7,10 +7,15 @@ module dpd_path_tb;
   // Partition cycles of a slot's requests and results
   localparam int THR_AT = 8;
   localparam int CFG_AT = 10;
+  localparam int SEG_OUT_AT = 10;
+  localparam int SEG_IN_AT = 11;
   localparam int RB_AT = 15;
   localparam int OUT_AT = 22;
   localparam int ERROR_LIMIT = 20;
   localparam int WATCHDOG_CYCLES = 40000;
+
+  // Fewest of the 240 addresses with distinct own and sibling halves that checked samples must use
+  localparam int SPLIT_PAIRS_MIN = 120;
 
   localparam bit [2:0] SELECT_PAIR_0 = 3'b011;
   localparam bit [2:0] SELECT_PAIR_1 = 3'b100;
@@ -47,10 +52,12 @@ module dpd_path_tb;
     bit [95:0] mask;
   } want_t;
 
-  // A sample and the tap words that take one component of its scaled sum to target
+  // A sample, its sibling's sample and the tap words that take one component of its scaled sum to target
   typedef struct packed {
     bit [15:0] sample_i;
     bit [15:0] sample_q;
+    bit [15:0] sibling_i;
+    bit [15:0] sibling_q;
     bit [2:0][47:0] words;
     int component;
     int target;
@@ -60,6 +67,8 @@ module dpd_path_tb;
   typedef struct packed {
     bit [15:0] sample_i;
     bit [15:0] sample_q;
+    bit [15:0] sibling_i;
+    bit [15:0] sibling_q;
     int component;
     int target;
     bit judged;
@@ -136,11 +145,13 @@ module dpd_path_tb;
   bit checks_on;
   bit in_reset;
   int reset_left;
-  logic [3:0] segment_held;
   dpd_ref model;
   thr_request_t thr_plan[int];
   cfg_request_t cfg_plan[int];
+  bit [3:0] sibling_plan[int];
+  bit [3:0] segment_want[int];
   want_t out_want[int];
+  int out_address[int];
   want_t rb_want[int];
   slot_t slot_q[$];
   request_t request_q[$];
@@ -155,6 +166,9 @@ module dpd_path_tb;
   int single_writes;
   int clamped_high;
   int clamped_low;
+  int segments_checked;
+  int split_samples;
+  bit split_pair_seen[256];
 
   // Report a failure
   function automatic void fail(string message);
@@ -285,17 +299,24 @@ module dpd_path_tb;
   function automatic void start_slot(slot_t kind);
     bit [15:0] sample_i;
     bit [15:0] sample_q;
+    bit [15:0] sibling_i;
+    bit [15:0] sibling_q;
     edge_sample_t edge_sample;
     expect_t result;
+    entry_t entry;
     int index;
 
     sample_i = random_component();
     sample_q = random_component();
+    sibling_i = random_component();
+    sibling_q = random_component();
     edge_sample = '0;
     if (kind == EDGE) begin
       edge_sample = edge_q.pop_front();
       sample_i = edge_sample.sample_i;
       sample_q = edge_sample.sample_q;
+      sibling_i = edge_sample.sibling_i;
+      sibling_q = edge_sample.sibling_q;
       kind = SAMPLE;
     end
 
@@ -320,8 +341,16 @@ module dpd_path_tb;
     case (kind)
       SAMPLE: begin
         smp_valid = 1;
-        result = model.step(1, 0, {4{sample_q, sample_i}});
+
+        // Lane 1 carries the sibling's sample, so its segment reaches seg_in as the top would send it
+        result = model.step(1, 0, {sample_q, sample_i, sample_q, sample_i, sibling_q, sibling_i, sample_q, sample_i});
         out_want[cycle + OUT_AT] = '{valid: 1, data: 96'(result.data[31:0]), mask: 96'(result.mask[31:0])};
+
+        // Plan seg_in and the seg_out check from the history entry that the reference made for the slot
+        entry = model.history[0][1];
+        sibling_plan[cycle + SEG_IN_AT] = 4'(entry.sib_seg);
+        if (entry.known) segment_want[cycle + SEG_OUT_AT] = 4'(entry.own_seg);
+        out_address[cycle + OUT_AT] = 16 * entry.own_seg + entry.sib_seg;
         for (int c = 0; c < 2; c++) begin
           if (model.scaled[0][c] > OUT_MAX) clamped_high++;
           if (model.scaled[0][c] < OUT_MIN) clamped_low++;
@@ -352,6 +381,14 @@ module dpd_path_tb;
     endcase
   endfunction
 
+  // Count the addresses of checked samples whose halves differ
+  function automatic int split_pairs();
+    int count;
+    count = 0;
+    foreach (split_pair_seen[address]) count += split_pair_seen[address];
+    return count;
+  endfunction
+
   // Hold the reference to the clip flag that a directed check was built for
   function automatic string check_flag_plan(bit flag);
     flag_plan_t planned;
@@ -379,6 +416,11 @@ module dpd_path_tb;
     cfg_tap_select = 3'($urandom());
     cfg_addr = 8'($urandom());
     cfg_data = {$urandom(), $urandom(), $urandom()};
+    seg_in = 4'($urandom());
+    if (sibling_plan.exists(cycle)) begin
+      seg_in = sibling_plan[cycle];
+      sibling_plan.delete(cycle);
+    end
     if (thr_plan.exists(cycle)) begin
       thr_valid = 1;
       {thr_write, thr_index, thr_data} = thr_plan[cycle];
@@ -397,6 +439,8 @@ module dpd_path_tb;
     foreach (rb_want[index]) if (index >= cycle) rb_want[index] = '{valid: 0, data: '0, mask: '1};
     thr_plan.delete();
     cfg_plan.delete();
+    sibling_plan.delete();
+    segment_want.delete();
     model.clear_history();
     model.clear_flags();
   endfunction
@@ -404,6 +448,9 @@ module dpd_path_tb;
   // Compare the outputs of this cycle
   function automatic void sample_ports();
     want_t want;
+    int address;
+    address = out_address.exists(cycle) ? out_address[cycle] : 0;
+    out_address.delete(cycle);
     if (!checks_on) return;
     if (!netlist && scan_out !== 4'b0000) fail($sformatf("scan_out %b", scan_out));
     if (!rst_n) begin
@@ -412,12 +459,24 @@ module dpd_path_tb;
         fail($sformatf("outputs active while rst_n is low: out_valid %b rb_valid %b", out_valid, rb_valid));
     end
 
+    if (segment_want.exists(cycle)) begin
+      if (seg_out !== segment_want[cycle]) fail($sformatf("seg_out %h, expected %h", seg_out, segment_want[cycle]));
+      else segments_checked++;
+      segment_want.delete(cycle);
+    end
+
     want = out_want.exists(cycle) ? out_want[cycle] : '{valid: 0, data: '0, mask: '1};
     out_want.delete(cycle);
     if (out_valid !== want.valid) fail($sformatf("out_valid %b, expected %b", out_valid, want.valid));
     else if (({out_q, out_i} & want.mask[31:0]) !== (want.data[31:0] & want.mask[31:0]))
       fail($sformatf("out_i %h out_q %h, expected %h %h", out_i, out_q, want.data[15:0], want.data[31:16]));
-    else if (want.valid && want.mask[31:0] == '1) samples_checked++;
+    else if (want.valid && want.mask[31:0] == '1) begin
+      samples_checked++;
+      if (address[7:4] != address[3:0]) begin
+        split_samples++;
+        split_pair_seen[address] = 1;
+      end
+    end
 
     want = rb_want.exists(cycle) ? rb_want[cycle] : '{valid: 0, data: '0, mask: '1};
     rb_want.delete(cycle);
@@ -445,11 +504,9 @@ module dpd_path_tb;
       end
       start_slot(slot_q.size() > 0 ? slot_q.pop_front() : IDLE);
       drive_requests();
-      seg_in = segment_held;
       if (reset_left > 0) reset_left--;
       #(0.4 * period);
       sample_ports();
-      segment_held = seg_out;
       #(0.1 * period);
       clk = 1;
       cycle++;
@@ -477,7 +534,6 @@ module dpd_path_tb;
     test_mode = 0;
     scan_in = '0;
     seg_in = '0;
-    segment_held = '0;
     samples_checked = 0;
     readbacks_checked = 0;
     reset_cycles_checked = 0;
@@ -486,6 +542,9 @@ module dpd_path_tb;
     single_writes = 0;
     clamped_high = 0;
     clamped_low = 0;
+    segments_checked = 0;
+    split_samples = 0;
+    foreach (split_pair_seen[address]) split_pair_seen[address] = 0;
   endfunction
 
   task automatic wait_cycles(int count);
@@ -611,8 +670,9 @@ module dpd_path_tb;
   endfunction
 
   // Find a sample and tap words whose scaled sum in one component is exactly target,
-  // with the other component far from the limits. With three taps the pieces are split
-  // about equally, so the first two samples of the run stay below two thirds of it.
+  // with the other component far from the limits, and a random sibling sample. With three
+  // taps the pieces are split about equally, so the first two samples of the run stay below
+  // two thirds of it.
   function automatic edge_case_t find_edge(int component, int target, int taps_used);
     edge_case_t found;
     int mag;
@@ -633,6 +693,8 @@ module dpd_path_tb;
     found.component = component;
     found.target = target;
     found.taps_used = taps_used;
+    found.sibling_i = random_component();
+    found.sibling_q = random_component();
     wanted = 256 * longint'(target);
     for (int trial = 0; trial < 400; trial++) begin
       found.sample_i = 16'($urandom_range(30000, 14000));
@@ -686,22 +748,27 @@ module dpd_path_tb;
     return found;
   endfunction
 
-  // Write a case's three words where its sample lands
+  // Write a case's three words where its sample and its sibling's sample land
   function automatic void plan_edge_words(edge_case_t edge_case);
     int mag;
     int cosine;
     int sine;
     int segment;
+    int sibling_segment;
     cordic(int'(signed'(edge_case.sample_i)), int'(signed'(edge_case.sample_q)), mag, cosine, sine);
     segment = model.segment(0, mag);
-    for (int tap = 0; tap < MAX_TAPS; tap++) plan(tap_write(tap, 16 * segment + segment, edge_case.words[tap]));
+    cordic(int'(signed'(edge_case.sibling_i)), int'(signed'(edge_case.sibling_q)), mag, cosine, sine);
+    sibling_segment = model.segment(1, mag);
+    for (int tap = 0; tap < MAX_TAPS; tap++)
+      plan(tap_write(tap, 16 * segment + sibling_segment, edge_case.words[tap]));
   endfunction
 
   // Send a case's samples; the last one, with every tap filled, reaches the target
   function automatic void plan_edge_samples(edge_case_t edge_case);
     for (int i = 0; i < edge_case.taps_used; i++) begin
-      edge_q.push_back('{sample_i: edge_case.sample_i, sample_q: edge_case.sample_q, component: edge_case.component,
-                         target: edge_case.target, judged: i == edge_case.taps_used - 1});
+      edge_q.push_back('{sample_i: edge_case.sample_i, sample_q: edge_case.sample_q, sibling_i: edge_case.sibling_i,
+                         sibling_q: edge_case.sibling_q, component: edge_case.component, target: edge_case.target,
+                         judged: i == edge_case.taps_used - 1});
       slot_q.push_back(EDGE);
     end
   endfunction
@@ -723,10 +790,12 @@ module dpd_path_tb;
         for (int component = 0; component < 2; component++)
           cases.push_back(find_edge(component, targets[t], taps_used));
 
-    // Write a unity word for the quiet samples; no sample has been sent since the reset
-    plan(tap_write(0, 0, 48'h000000000400));
-    plan(tap_write(1, 0, 48'h0));
-    plan(tap_write(2, 0, 48'h0));
+    // Write a unity word for the quiet samples at every sibling segment; no sample has been sent since the reset
+    for (int sibling = 0; sibling < 16; sibling++) begin
+      plan(tap_write(0, sibling, 48'h000000000400));
+      plan(tap_write(1, sibling, 48'h0));
+      plan(tap_write(2, sibling, 48'h0));
+    end
     slot_q.push_back(THR_READ);
     plan_flag(0, "first read after the reset");
 
@@ -813,9 +882,15 @@ module dpd_path_tb;
     reset_sweep();
     random_traffic(300, 0);
     read_all();
+    if (split_pairs() < SPLIT_PAIRS_MIN)
+      fail($sformatf("checked samples used %0d addresses with distinct halves, fewer than %0d", split_pairs(),
+                     SPLIT_PAIRS_MIN));
     $display("summary: %0d errors, %0d samples, %0d readbacks, %0d edge sums, %0d directed clip flags,",
              errors, samples_checked, readbacks_checked, edges_checked, flags_checked);
     $display("  %0d single-tap writes and %0d reset cycles checked", single_writes, reset_cycles_checked);
+    $display("seg_out checked in %0d slots, %0d samples checked with seg_in not equal to the own segment,",
+             segments_checked, split_samples);
+    $display("  %0d of the 240 such address pairs", split_pairs());
     $display("reference outputs clamped: %0d above %0d, %0d below %0d", clamped_high, OUT_MAX, clamped_low,
              OUT_MIN);
     if (errors == 0) $display("BENCH PASS");

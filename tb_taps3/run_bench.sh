@@ -37,6 +37,22 @@ path_runs=(
 )
 total=$(( (${#runs[@]} + ${#path_runs[@]}) * (seeds + 1) ))
 
+# With --four-state, run each of these once at every traffic seed of four_state_seeds instead
+four_state=0
+four_state_seeds="1 2 3"
+if [ "${1:-}" = "--four-state" ]; then
+  four_state=1
+  declare -A listed
+  four_state_runs=()
+  for plusargs in "${runs[@]}" "${path_runs[@]}"; do
+    plusargs=$(echo "$plusargs" | sed 's/ *+seed=[0-9]*//')
+    [ -n "${listed[$plusargs]:-}" ] && continue
+    listed[$plusargs]=1
+    four_state_runs+=("$plusargs")
+  done
+  total=$(( ${#four_state_runs[@]} * $(echo $four_state_seeds | wc -w) ))
+fi
+
 # Refuse to start without the release 3.0 RTL
 if [ ! -f "$R30_RTL/dpd_top.sv" ]; then
   echo "no release 3.0 RTL in $R30_RTL (make r30-rtl-tree)"
@@ -44,18 +60,107 @@ if [ ! -f "$R30_RTL/dpd_top.sv" ]; then
   exit 1
 fi
 
-# Write the clock gate cell model that the file list names
-if ! bash tests/run_bench.sh --models-only; then
+# Write the clock gate cell model into the build folder, and file lists that name it there
+mkdir -p "$build/logs"
+if ! BENCH_BUILD="$build" bash tests/run_bench.sh --models-only; then
   echo "cannot write the clock gate model"
   echo "0 passed, $total failed"
   exit 1
 fi
-mkdir -p "$build/logs"
+sed "s#^build/bench/models/#$build/models/#" tb_taps3/files.f > "$build/files.f"
+{ cat "$build/files.f"; echo tb_taps3/dpd_path_tb.sv; } > "$build/files_path.f"
+if ! grep -qxF "$build/models/sg13g2_slgcp_1.v" "$build/files.f"; then
+  echo "tb_taps3/files.f does not name build/bench/models/sg13g2_slgcp_1.v"
+  echo "0 passed, $total failed"
+  exit 1
+fi
+
+# Pass when the run exits 0, prints no failure and ends with BENCH PASS
+judge() {
+  local status=$1
+  local log=$2
+  local last
+  last=$(grep -v '^- \|^\s*$' "$log" | tail -1)
+  [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"
+}
+
+# Run one entry in the four-state simulator and print its result
+# The simulator command comes from the caller, with {files}, {top}, {seed} and {plusargs} in it.
+run_four_state() {
+  local plusargs=$1
+  local seed=$2
+  local top=dpd_top_tb
+  local files="$build/files.f"
+  local name
+  local log
+  local command
+  local start
+  local status
+  local milliseconds
+  local report
+  if [ "${plusargs%% *}" = "+test=partition" ]; then
+    top=dpd_path_tb
+    files="$build/files_path.f"
+  fi
+  name=$(echo "four_state:$plusargs +seed=$seed" | sed 's/^+//; s/ +/,/g; s/:+/:/')
+  log="$build/logs/${name//[=,:]/_}.log"
+  command=${simulate//'{files}'/$files}
+  command=${command//'{top}'/$top}
+  command=${command//'{seed}'/$seed}
+  command=${command//'{plusargs}'/$plusargs +seed=$seed +period_ns=$period}
+  start=$(date +%s%N)
+  timeout "$run_limit" bash -c "$command" > "$log" 2>&1
+  status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  if judge $status "$log"; then
+    printf "%-48s PASS  %6d ms\n" "$name" "$milliseconds"
+    echo PASS > "$log.result"
+    return
+  fi
+
+  # Print the failure in one piece, since other runs print beside it
+  [ $status -eq 124 ] && echo "stopped after $run_limit s" >> "$log"
+  report=$(printf "%-48s FAIL  %6d ms  (%s)\n" "$name" "$milliseconds" "$log"
+    { grep 'BENCH FAIL\|%Error' "$log" | head -5; echo "exit status $status, last line: $(tail -1 "$log")"; } |
+      sed 's/^/  /')
+  echo "$report"
+  echo FAIL > "$log.result"
+}
+
+# Run the four-state list, at most jobs at a time, and count the results
+if [ $four_state -eq 1 ]; then
+  simulate=${TAPS3_SIMULATE:-}
+  jobs=${TAPS3_JOBS:-4}
+  run_limit=${TAPS3_TIMEOUT:-600}
+  if [ -z "$simulate" ]; then
+    echo "no simulator command in TAPS3_SIMULATE"
+    echo "0 passed, $total failed"
+    exit 1
+  fi
+  rm -f "$build"/logs/four_state_*.log "$build"/logs/four_state_*.log.result
+  echo "running $total four-state runs with the RTL in $R30_RTL, $jobs at a time"
+  begin=$(date +%s)
+  for seed in $four_state_seeds; do
+    for plusargs in "${four_state_runs[@]}"; do
+      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+      done
+      run_four_state "$plusargs" "$seed" &
+    done
+  done
+  wait
+  passed=$(cat "$build"/logs/four_state_*.log.result 2>/dev/null | grep -cx PASS)
+  failed=$(( total - passed ))
+  echo "four-state runs took $(( $(date +%s) - begin )) s"
+  echo "$passed passed, $failed failed"
+  [ $failed -eq 0 ]
+  exit
+fi
 
 # Build the bench, then again with a random start state
 echo "building the testbench with the RTL in $R30_RTL"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
-    -f tb_taps3/files.f -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
+    -f "$build/files.f" -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
   echo "build failed"
   echo "0 passed, $total failed"
@@ -66,7 +171,7 @@ fi
 # runs of sign-off, so that state which no reset reaches shows up
 echo "building the testbench with a random start state"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
-    --x-initial unique --x-assign unique -f tb_taps3/files.f -Mdir "$build/obj_random" \
+    --x-initial unique --x-assign unique -f "$build/files.f" -Mdir "$build/obj_random" \
     > "$build/logs/build_random.log" 2>&1; then
   tail -20 "$build/logs/build_random.log"
   echo "build failed"
@@ -77,7 +182,7 @@ fi
 # Build the partition bench, from zero and from a random start state
 echo "building the partition testbench"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
-    -f tb_taps3/files.f tb_taps3/dpd_path_tb.sv -Mdir "$build/obj_path" > "$build/logs/build_path.log" 2>&1; then
+    -f "$build/files_path.f" -Mdir "$build/obj_path" > "$build/logs/build_path.log" 2>&1; then
   tail -20 "$build/logs/build_path.log"
   echo "build failed"
   echo "0 passed, $total failed"
@@ -85,8 +190,8 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_
 fi
 echo "building the partition testbench with a random start state"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
-    --x-initial unique --x-assign unique -f tb_taps3/files.f tb_taps3/dpd_path_tb.sv \
-    -Mdir "$build/obj_path_random" > "$build/logs/build_path_random.log" 2>&1; then
+    --x-initial unique --x-assign unique -f "$build/files_path.f" -Mdir "$build/obj_path_random" \
+    > "$build/logs/build_path_random.log" 2>&1; then
   tail -20 "$build/logs/build_path_random.log"
   echo "build failed"
   echo "0 passed, $total failed"
@@ -138,9 +243,8 @@ for plusargs in "${entries[@]}"; do
   "$binary" $plusargs +period_ns=$period > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
-  last=$(grep -v '^- \|^\s*$' "$log" | tail -1)
   grep '^FIGURE' "$log" | sed 's/^/  /'
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+  if judge $status "$log"; then
     passed=$((passed + 1))
     printf "%-40s PASS  %6d ms\n" "$name" "$milliseconds"
   else
