@@ -258,7 +258,7 @@ def rst_table(title, header, rows):
 
 
 def write_rst(path, runs, budget, second, ports, directions, unextracted, set_name="second", make_target=None,
-              derive_command="make budget-derive"):
+              derive_command="make budget-derive", flat_target="make flat-timing", run_name=None):
     """Write the budget table document."""
     shown = budget["name"] if budget.get("second_set") else None
     title = f"Partition budgets, {set_name} set" if shown else "Partition budgets"
@@ -299,10 +299,15 @@ def write_rst(path, runs, budget, second, ports, directions, unextracted, set_na
             "",
         ]
     summary = runs[("func", "slow")]["summary"]
-    lines += ["Flat runs", "---------", "",
-              "You run all four with ``make flat-timing``. The figures on this page come from",
-              f"that command on the parasitics extracted at {summary['top_spef_date']} (top) and",
-              f"{summary['path_spef_date']} (partition), with the netlists named below. The",
+    if run_name:
+        source = [f"You run all four with ``{flat_target}``. The figures on this page come from",
+                  f"{run_name}, whose runs read the parasitics extracted at {summary['top_spef_date']} (top)",
+                  f"and {summary['path_spef_date']} (partition), with the netlists named below. The"]
+    else:
+        source = [f"You run all four with ``{flat_target}``. The figures on this page come from",
+                  f"that command on the parasitics extracted at {summary['top_spef_date']} (top) and",
+                  f"{summary['path_spef_date']} (partition), with the netlists named below. The"]
+    lines += ["Flat runs", "---------", ""] + source + [
               "top's port delays count from the mean clock arrival over every register of",
               "the flat chip, because the top's constraints are read unchanged.", ""]
     rows = []
@@ -418,6 +423,7 @@ def main():
     parser.add_argument("--set-name", default="second", help="name of the derived set in its header")
     parser.add_argument("--make-target", default="make flat-timing", help="command that made the flat runs")
     parser.add_argument("--again", help="command that writes the table again, where it is not the default")
+    parser.add_argument("--run", help="recorded run whose flat timing the table shows, named on the page")
     parser.add_argument("--derive-command", default="make budget-derive", help="command that writes the derived set")
     parser.add_argument("--period", type=float,
                         help="functional period of a speed grade, in place of the first set's own")
@@ -459,7 +465,7 @@ def main():
             second = {(mode, port): (values(mode, port, directions[port]), "read")
                       for mode in MODES for port in ports}
         write_rst(args.rst, runs, budget, second, ports, directions, unextracted, args.set_name, args.again,
-                  args.derive_command)
+                  args.derive_command, args.make_target, args.run)
     except BudgetError as error:
         say(f"FAIL: {error}")
         return 1
