@@ -952,7 +952,24 @@ repair and filled 56.5% of the core:
 
 The partition routes at 53% of this outline (run 039). Its die area,
 1,280,110 um\ :sup:`2`, and the top's, 6,622,665 um\ :sup:`2`, are the
-figures that the sign-off reports as ``die_area_um2`` for the two levels.
+figures that the sign-off reports as ``die_area_um2`` for the two levels,
+and the limits hold both as goals within 50 and 100 um\ :sup:`2`.
+
+Budgets
+~~~~~~~
+
+The first budget set (``constraints/dpd_path_3_0.sdc``) gives every port
+half the period, 3.760 ns in the functional mode and 20 ns in scan shift.
+The second set (``constraints/dpd_path_3_0_budget2.sdc``) was derived once,
+from the flat runs of the first full pass (run 038), by the rule of the
+two-tap design: each port's split moves so that its worst context's setup
+slack at slow is shared equally between the levels. Its functional delays
+run from 2.985 to 4.767 ns on inputs and from 3.204 to 4.806 ns on outputs.
+Release 3.0 is closed to the second set, with no instance given its own
+constraints. ``doc/budgets_3_0_flat.rst`` gives the first set against the
+flat slack of run 038 with the second set beside it, and
+``doc/budgets_3_0_second.rst`` the second set against the flat slack of the
+layouts closed to it.
 
 RTL freeze
 ----------

@@ -29,15 +29,17 @@ r30-tree: $(R30_TREE)/applied
 
 # Settings of both levels
 # Both levels run the flow of release 2.1 at 133 MHz, with its spares and
-# their clock gate. The partition takes the first budget set of release 3.0,
-# the settings of three taps and the floorplan of two SRAM rows; the top
+# their clock gate. The partition takes the second budget set of release 3.0,
+# derived from the flat runs of the first pass on the first set, the settings
+# of three taps and the floorplan of two SRAM rows; the top
 # takes the constraints of the earlier releases, since its ports and clock
 # are theirs. The top's RTL takes the burst unpacking module of release 3.0
 # ahead of the configuration decoder, which holds it.
 R30_PATH := $(R30)/dpd_path
 R30_SYNTH := $(R30)/synth_path
 R30_TOP := $(R30)/dpd_top
-R30_SDC := constraints/dpd_path_3_0.sdc
+R30_FIRST_SDC := constraints/dpd_path_3_0.sdc
+R30_SDC := constraints/dpd_path_3_0_budget2.sdc
 R30_PATH_SETUP := flow/dpd_path/setup_taps3.tcl
 R30_TOP_SETUP := flow/dpd_top/setup_taps3.tcl
 R30_TOP_FILES := $(patsubst rtl/config_decoder.sv,rtl/burst_unpack.sv rtl/config_decoder.sv,$(TOP_RTL))
@@ -193,25 +195,53 @@ r30-designs: $(R30_DESIGNS)
 # The partition's settings take the SRAM views from release 3.0's own folder.
 R30_PERIOD := 7.519
 R30_FLAT := $(R30)/flat
-R30_SECOND_SDC := constraints/dpd_path_3_0_budget2.sdc
 R30_FLAT_SETTINGS = FLAT_RESULTS=$(R30_FLAT) PATH_RESULTS=$(R30_PATH) FUNC_PERIOD_NS=$(R30_PERIOD) \
 	FLAT_PATH_NETLIST=$(BUILD)/signoff/dpd_path_3_0/layout/final.v FLAT_PATH_SPEF_DIR=$(BUILD)/signoff/dpd_path_3_0/parasitics \
 	FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_3_0/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_3_0/parasitics
-R30_BUDGET_TABLE = python3 scripts/budget_table.py --runs $(R30_FLAT) --sdc $(R30_SDC) --set-name second \
-	--make-target "make r30-flat" --derive-command "make r30-budget-derive" --rst doc/budgets_3_0_flat.rst
+R30_BUDGET_TABLE = python3 scripts/budget_table.py --runs $(R30_FLAT) --sdc $(R30_FIRST_SDC) --set-name second \
+	--make-target "make r30-flat" --derive-command "make r30-budget-derive"
 
-.PHONY: r30-flat r30-budget-table r30-budget-derive
+# Recorded runs whose flat timing each table shows
+R30_FIRST_FLAT_RUN := run 038
+R30_SECOND_FLAT_RUN := run 043
+
+.PHONY: r30-flat r30-budget-table r30-budget-table-first r30-budget-derive
 
 r30-flat:
 	$(MAKE) flat-timing $(R30_FLAT_SETTINGS)
 
-# Write the table of the first budget set against release 3.0's flat runs, with the second set once it is derived
+# Write the table of the second budget set against the flat runs of the layouts closed to it
 r30-budget-table:
-	$(R30_BUDGET_TABLE) --again "make r30-budget-table" $(if $(wildcard $(R30_SECOND_SDC)),--second $(R30_SECOND_SDC))
+	$(R30_BUDGET_TABLE) --again "make r30-budget-table" --run "$(R30_SECOND_FLAT_RUN)" --budget $(R30_SDC) \
+		--rst doc/budgets_3_0_second.rst
 
-# Derive the second budget set from the flat runs of the first, and write the table with it
+# Write the table of the first set against the flat runs of the first pass, with the second set beside it
+# Both tables read build/release_3_0/flat, so the first one and the derivation
+# hold only for run 038's layouts on the first set, built at commit d23d15b.
+r30-budget-table-first:
+	$(R30_BUDGET_TABLE) --again "make r30-budget-table-first" --run "$(R30_FIRST_FLAT_RUN)" --second $(R30_SDC) \
+		--rst doc/budgets_3_0_flat.rst
+
+# Derive the second budget set from the flat runs of the first pass, and write the table with it
 r30-budget-derive:
-	$(R30_BUDGET_TABLE) --again "make r30-budget-derive" --derive $(R30_SECOND_SDC)
+	$(R30_BUDGET_TABLE) --again "make r30-budget-derive" --run "$(R30_FIRST_FLAT_RUN)" --derive $(R30_SDC) \
+		--rst doc/budgets_3_0_flat.rst
+
+.PHONY: handoff-release-3.0 handoff
+
+# Collect the hand-off views of release 3.0
+handoff-release-3.0:
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="3.0, three taps, 133 MHz" PATH_RESULTS=$(R30_PATH) \
+		HANDOFF_TOP=$(R30_TOP) FLAT_RESULTS=$(R30_FLAT) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) \
+		HANDOFF_PERIOD=$(R30_PERIOD) HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) \
+		HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make r30-flat'" \
+		HANDOFF_PATH_FEEDS=signoff/dpd_path.feed_three_taps.toml HANDOFF_TOP_FEEDS=signoff/dpd_top.feed_three_taps.toml \
+		HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
+		HANDOFF_BASE_TEXT="first budget set against the flat slack of the first pass's layouts, per port and context" \
+		HANDOFF_BASE_README="gives the first set against the flat slack of the first pass's layouts"
+
+# Collect release 3.0's views, then those of releases 2.1, 2.0 and 1.3 under their own names
+handoff: handoff-release-3.0 handoff-release-2.1 handoff-release-2.0 handoff-release-1.3
 
 .PHONY: r30-decks r30-spares r30-spares-selftest r30-own-checks r30-port-load r30-power-picture
 

@@ -101,18 +101,18 @@ dpd_path_3_0,bench_path_throughput_pct,100
 dpd_path_3_0,bench_sample_latency_cycles,26
 dpd_path_3_0,bench_window_end_ns,24297.6
 dpd_path_3_0,bench_window_start_ns,9462.66
-dpd_path_3_0,cell_area_um2,456316
+dpd_path_3_0,cell_area_um2,455240
 dpd_path_3_0,core_area_um2,1.05692e+06
 dpd_path_3_0,die_area_um2,1.28011e+06
 dpd_path_3_0,excepted_endpoints,0
 dpd_path_3_0,exceptions,4
-dpd_path_3_0,hold_slack_ns,0.098854
+dpd_path_3_0,hold_slack_ns,0.086927
 dpd_path_3_0,period_ns,7.519
-dpd_path_3_0,power_mw,21.522
-dpd_path_3_0,setup_slack_ns,0.343262
+dpd_path_3_0,power_mw,21.595
+dpd_path_3_0,setup_slack_ns,0.370352
 dpd_path_3_0,synth_cells,25660
 dpd_path_3_0,timed_endpoints,13284
-dpd_path_3_0,wire_length_um,1.3847e+06
+dpd_path_3_0,wire_length_um,1.38637e+06
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -239,19 +239,19 @@ dpd_top_3_0,bench_path_throughput_pct,100
 dpd_top_3_0,bench_sample_latency_cycles,26
 dpd_top_3_0,bench_window_end_ns,24297.6
 dpd_top_3_0,bench_window_start_ns,9462.66
-dpd_top_3_0,cell_area_um2,408146
+dpd_top_3_0,cell_area_um2,409510
 dpd_top_3_0,core_area_um2,1.09733e+06
 dpd_top_3_0,die_area_um2,6.62267e+06
 dpd_top_3_0,excepted_endpoints,784
 dpd_top_3_0,exceptions,6
-dpd_top_3_0,hold_slack_ns,0.052576
+dpd_top_3_0,hold_slack_ns,0.039912
 dpd_top_3_0,max_delays_ns,47.519
 dpd_top_3_0,period_ns,7.519
-dpd_top_3_0,power_mw,103.345
-dpd_top_3_0,setup_slack_ns,1.30507
+dpd_top_3_0,power_mw,103.6
+dpd_top_3_0,setup_slack_ns,1.5456
 dpd_top_3_0,synth_cells,11153
 dpd_top_3_0,timed_endpoints,20641
-dpd_top_3_0,wire_length_um,2.42751e+06
+dpd_top_3_0,wire_length_um,2.41981e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024
