@@ -17,6 +17,10 @@ HANDOFF_BASE_NAME := budgets_first.rst
 HANDOFF_BASE_TEXT := first budget set against the flat slack of the layouts closed to it, per port and context
 HANDOFF_BASE_README := gives the first set against the flat slack of the layouts that were closed to it
 
+# The supply feed points that each level's drop was judged at
+HANDOFF_PATH_FEEDS := signoff/dpd_path.feed_two_taps.toml
+HANDOFF_TOP_FEEDS := signoff/dpd_top.feed_two_taps.toml
+
 # Take the routed levels as they are
 # HANDOFF_PATH and HANDOFF_TOP name the release's layout folders.
 HANDOFF_PATH := $(PATH_RESULTS)
@@ -25,6 +29,7 @@ HANDOFF_TOP := $(TOP_RESULTS)
 # so that no hand-off target can start a layout rule of either level.
 HANDOFF_INPUTS := $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef \
 	$(HANDOFF_PATH)/6_final.odb $(HANDOFF_PATH)/6_final.gds $(HANDOFF_PATH)/6_final.v $(HANDOFF_PATH)/6_final.spef \
+	$(HANDOFF_TOP)/6_final.def $(HANDOFF_PATH)/6_final.def \
 	$(HANDOFF_PATH)/views/dpd_path.lef $(PATH_SRAM_LIB) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PATH)/views/dpd_path_$(corner).lib)
 
@@ -49,6 +54,8 @@ dpd_path.lef abstract of the partition
 dpd_path_slow.lib timing view of the partition, slow 1.08 V 125 C
 dpd_path_typ.lib timing view of the partition, typical 1.20 V 25 C
 dpd_path_fast.lib timing view of the partition, fast 1.32 V -40 C with the SRAM at -55 C
+dpd_top.def routed top, with dpd_path as its child cell
+dpd_path.def routed partition
 dpd_top.v final netlist of the top
 dpd_path.v final netlist of the partition
 dpd_top.spef parasitics of the top, the kit's one RC model
@@ -58,6 +65,8 @@ dpd_top_shift.sdc top, scan shift mode constraints as the timer resolves them
 dpd_path_func.sdc partition, functional mode constraints of the $(HANDOFF_SET) budget set as the timer resolves them
 dpd_path_shift.sdc partition, scan shift mode constraints of the $(HANDOFF_SET) budget set as the timer resolves them
 dpd_top.sdc source of the top's constraints, mode chosen by SIGNOFF_MODE, needs the sign-off command's SDC procedures
+dpd_top_feed_points.toml supply feed points of the top on TopMetal2, at which its static drop was judged
+dpd_path_feed_points.toml supply feed points of the partition on TopMetal1, at which its static drop was judged
 $(HANDOFF_BASE_NAME) $(HANDOFF_BASE_TEXT)
 budgets_$(HANDOFF_SET).rst $(HANDOFF_SET) budget set against the flat slack of the runs in flat, per port and context
 endef
@@ -135,6 +144,15 @@ SIGNOFF_MODE and loads the sign-off command's SDC procedures to find the
 reference register, so it reads only where that command is installed. Do not
 use it in the chip's timing.
 
+Supply feed points
+
+dpd_top_feed_points.toml gives the points at which the top's static drop
+was judged, at the ends of its TopMetal2 straps on the die's edge, and
+dpd_path_feed_points.toml those of the partition, where the top's TopMetal2
+straps cross its TopMetal1 straps. Feed the top's grid at those ends. Each
+file lists the points of VDD and VSS in microns, in that level's own
+coordinates.
+
 Flat timing
 
 flat/MODE_CORNER holds the flat timing run of one mode at one corner, with
@@ -202,6 +220,10 @@ handoff-folder: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_PATH)/6_final.gds $(HANDOFF)/dpd_path.gds
 	cp $(HANDOFF_PATH)/views/dpd_path.lef $(HANDOFF)/dpd_path.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_PATH)/views/dpd_path_$$corner.lib $(HANDOFF)/ || exit 1; done
+	cp $(HANDOFF_TOP)/6_final.def $(HANDOFF)/dpd_top.def
+	cp $(HANDOFF_PATH)/6_final.def $(HANDOFF)/dpd_path.def
+	cp $(HANDOFF_TOP_FEEDS) $(HANDOFF)/dpd_top_feed_points.toml
+	cp $(HANDOFF_PATH_FEEDS) $(HANDOFF)/dpd_path_feed_points.toml
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/dpd_top.v
 	cp $(HANDOFF_PATH)/6_final.v $(HANDOFF)/dpd_path.v
 	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/dpd_top.spef

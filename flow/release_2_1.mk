@@ -82,7 +82,7 @@ R21_FLAT_SETTINGS = FLAT_RESULTS=$(R21_FLAT) PATH_RESULTS=$(R21_PATH) FUNC_PERIO
 	FLAT_TOP_NETLIST=$(BUILD)/signoff/dpd_top_2_1/layout/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/dpd_top_2_1/parasitics
 
 .PHONY: r21-flat r21-budget-table r21-decks r21-spares r21-spares-selftest r21-own-checks r21-port-load r21-pictures \
-	r21-power-picture handoff-release-2.1 handoff
+	r21-power-picture handoff-release-2.1
 
 r21-flat:
 	$(MAKE) flat-timing $(R21_FLAT_SETTINGS)
@@ -123,15 +123,12 @@ r21-power-picture:
 
 # Collect the hand-off views of release 2.1
 handoff-release-2.1:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="2.1, 153.6 MHz" PATH_RESULTS=$(R21_PATH) \
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_2_1 HANDOFF_RELEASE="2.1, 153.6 MHz" PATH_RESULTS=$(R21_PATH) \
 		HANDOFF_TOP=$(R21_TOP) FLAT_RESULTS=$(R21_FLAT) PATH_SDC=$(R21_SDC) FUNC_PERIOD_NS=$(R21_PERIOD) \
 		HANDOFF_PERIOD=$(R21_PERIOD) HANDOFF_SET=third HANDOFF_SET_SDC=$(R21_SDC) HANDOFF_BUDGET_OPTIONS="--period $(R21_PERIOD)" \
 		HANDOFF_BASE_RST=doc/budgets_third_derivation.rst HANDOFF_BASE_NAME=budgets_derivation.rst \
 		HANDOFF_BASE_TEXT="release 1.3's layouts timed at 6.510 ns against the first set's split, per port and context" \
 		HANDOFF_BASE_README="gives release 1.3's layouts timed at 6.510 ns against the first set's split"
-
-# Collect release 2.1's views, then those of releases 2.0 and 1.3 under their own names
-handoff: handoff-release-2.1 handoff-release-2.0 handoff-release-1.3
 
 # Draw each level placed and routed, with its spare clusters framed
 doc/images/dpd_path_2_1_placed.png: $(R21_PATH)/3_place.def $(R12_PICTURE_FILES)

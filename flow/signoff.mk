@@ -132,45 +132,46 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 signoff_verdict = if [ -s $(SIGNOFF_FAILED) ]; then echo "make $(1): FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi; \
 	echo "make $(1): PASS"
 
-.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0
+.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 signoff-release-2.1
 
 signoff:
-	rm -rf $(R21) $(BUILD)/signoff/dpd_path_2_1 $(BUILD)/signoff/dpd_top_2_1 $(BUILD)/handoff $(SIGNOFF_FAILED)
+	rm -rf $(R30) $(BUILD)/signoff/dpd_path_3_0 $(BUILD)/signoff/dpd_top_3_0 $(BUILD)/handoff $(SIGNOFF_FAILED)
 
-	# Release 2.1: the partition to GDS at 153.6 MHz with its views and spares, then its sign-off
-	$(MAKE) r21-path
-	$(call signoff_level,dpd_path_2_1)
+	# Release 3.0: the partition to GDS on the second budget set with its views and spares, then its sign-off
+	$(MAKE) r30-designs
+	$(MAKE) r30-path
+	$(call signoff_level,dpd_path_3_0)
 
 	# The top to GDS with its spares, then its sign-off
-	$(MAKE) r21-layout
-	$(call signoff_level,dpd_top_2_1)
+	$(MAKE) r30-layout
+	$(call signoff_level,dpd_top_3_0)
 
-	# Decks, flat timing, port load, own checks with the spare check, the lockstep comparison with
-	# release 1.3, the power picture and the hand-off views
-	$(MAKE) r21-decks || echo "release 2.1 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r21-flat || echo "release 2.1 flat timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r21-port-load || echo "release 2.1 port load timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r21-own-checks || echo "release 2.1 own checks failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) lockstep lockstep-selftest || echo "release 2.1 lockstep comparison failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r21-power-picture || echo "release 2.1 power picture failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff-release-2.1 || echo "release 2.1 hand-off views failed" >> $(SIGNOFF_FAILED)
+	# Decks, flat timing, port load, own checks with the spare check, the power picture and the hand-off views
+	$(MAKE) r30-decks || echo "release 3.0 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-flat || echo "release 3.0 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-port-load || echo "release 3.0 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-own-checks || echo "release 3.0 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-power-picture || echo "release 3.0 power picture failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-3.0 || echo "release 3.0 hand-off views failed" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff)
 
-# Rebuild and sign off releases 1.0 to 2.0 the same way
+# Rebuild and sign off releases 1.0 to 2.1 the same way
 # Release 1.1 is an ECO of release 1.0, release 1.2 a new layout of release
 # 1.1's design and release 1.3 an ECO of release 1.2, so 1.2 and 1.3 run beside
-# the other two once release 1.1's patched sources are there. Release 2.0
-# lays out release 1.3's RTL again, so it runs beside them too. The final
-# files are then held to the checksums recorded before the next release.
+# the other two once release 1.1's patched sources are there. Releases 2.0
+# and 2.1 lay out release 1.3's RTL and its power patch again, so they run
+# beside them too. The final files are then held to the checksums recorded
+# before the next release.
 signoff-releases:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
 		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff_release_1_1 $(SIGNOFF_FAILED) \
 		$(ANTENNA) $(DENSITY) $(R11) $(BUILD)/signoff/dpd_path_eco $(BUILD)/signoff/dpd_top_eco $(BUILD)/handoff_release_1_0 \
 		$(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff_release_1_2 \
 		$(R13) $(BUILD)/signoff/dpd_path_1_3 $(BUILD)/signoff/dpd_top_1_3 $(R13_HANDOFF) \
-		$(R20) $(BUILD)/signoff/dpd_path_2_0 $(BUILD)/signoff/dpd_top_2_0 $(BUILD)/handoff_release_2_0
+		$(R20) $(BUILD)/signoff/dpd_path_2_0 $(BUILD)/signoff/dpd_top_2_0 $(BUILD)/handoff_release_2_0 \
+		$(R21) $(BUILD)/signoff/dpd_path_2_1 $(BUILD)/signoff/dpd_top_2_1 $(BUILD)/handoff_release_2_1
 	$(MAKE) r11-trees r11-designs $(R13_TREE)/applied $(R13_RTL_TREE)/applied
-	$(MAKE) -k -j3 signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 || \
+	$(MAKE) -k -j4 signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 signoff-release-2.1 || \
 		echo "a release's sign-off run stopped" >> $(SIGNOFF_FAILED)
 	sha256sum -c flow/release_checksums.sha256 || echo "a final file differs from its recorded checksum" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff-releases)
@@ -261,3 +262,23 @@ signoff-release-2.0:
 	$(MAKE) r20-port-load || echo "release 2.0 port load timing failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r20-own-checks || echo "release 2.0 own checks failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-2.0 || echo "release 2.0 hand-off views failed" >> $(SIGNOFF_FAILED)
+
+# Release 2.1: release 2.0 with fewer register and clock edges, at 153.6 MHz
+signoff-release-2.1:
+	# The partition to GDS with its views and spares, then its sign-off
+	$(MAKE) r21-path
+	$(call signoff_level,dpd_path_2_1)
+
+	# The top to GDS with its spares, then its sign-off
+	$(MAKE) r21-layout
+	$(call signoff_level,dpd_top_2_1)
+
+	# Decks, flat timing, port load, own checks with the spare check, the lockstep comparison with
+	# release 1.3, the power picture and the hand-off views
+	$(MAKE) r21-decks || echo "release 2.1 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r21-flat || echo "release 2.1 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r21-port-load || echo "release 2.1 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r21-own-checks || echo "release 2.1 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) lockstep lockstep-selftest || echo "release 2.1 lockstep comparison failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r21-power-picture || echo "release 2.1 power picture failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-2.1 || echo "release 2.1 hand-off views failed" >> $(SIGNOFF_FAILED)
