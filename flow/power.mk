@@ -94,4 +94,4 @@ power-picture-selftest: power-sram-stats
 power-tables:
 	$(MAKE) power-picture POWER_PICTURE=runs/032-power-tables.rst POWER_COMMAND="make power-tables"
 	$(MAKE) r21-power-picture POWER_PICTURE=runs/034-power-tables.rst POWER_COMMAND="make power-tables"
-	$(MAKE) r30-power-picture POWER_PICTURE=runs/039-power-tables.rst POWER_COMMAND="make power-tables"
+	$(MAKE) r30-power-picture POWER_PICTURE=runs/043-power-tables.rst POWER_COMMAND="make power-tables"
