@@ -1,6 +1,210 @@
 Krazen-DPD releases
 ===================
 
+Release 3.0
+-----------
+
+Release 3.0 is the three-tap derivative at 133 MHz. Each path has three
+memory taps, so the chip holds twelve 256x48 SRAMs, and the configuration
+stream takes a fifth operation, the coefficient burst, which loads the full
+set of 3,072 words in 1,162 cycles (*Krazen-DPD interface*, Coefficient
+burst). Operations 1 to 4, the sample streams, the passing bus, the clock,
+the top's port budgets and the scan and clock-gating scheme are release
+2.1's. The RTL is release 2.1's with one more patch, ``eco/rtl_3_0.patch``,
+frozen at commit 5545c52: a third tap in each path and the burst's unpacking
+ahead of the configuration decoder (the specification, Three-tap derivative
+(release 3.0)). The partition is 1,416.96 x 903.42 um with its SRAMs in two
+rows, and the die 2,934.72 x 2,256.66 um, both fixed at RTL freeze and held
+as goals by the limits.
+
+Both configurations give SIGNOFF PASS on the three-tap limits, with the
+outline goals and the top's testbench goals met, and the flat timing closes
+in all four contexts at both corners in both modes under the second budget
+set, which both levels were closed to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - Release 3.0
+     - Release 2.1, 153.6 MHz
+   * - Clock period
+     - 7.519 ns (133 MHz)
+     - 7.519 ns
+     - 6.510 ns
+   * - Setup at slow, partition and top (sign-off)
+     - 0
+     - +0.370 and +1.546 ns
+     - +0.317 and +1.079 ns
+   * - Hold at fast, partition and top (sign-off)
+     - 0
+     - +0.087 and +0.040 ns
+     - +0.085 and +0.039 ns
+   * - Flat setup at slow and hold at fast, four contexts
+     - 0
+     - +0.498 and +0.040 ns, second set
+     - +0.316 and +0.018 ns, third set
+   * - Flat setup and hold in scan shift
+     - 0
+     - +28.552 and +0.040 ns
+     - +28.769 and +0.018 ns
+   * - Partitions' mean clock arrival against the top's, slow and fast
+     - 2% of the period
+     - +72 to +88 ps, +9 to +24 ps
+     - +12 to +51 ps, -48 to -14 ps
+   * - Power on the workload, partition and chip
+     - none
+     - 21.60 and 103.60 mW; about 25.5 and 119.0 mW with the SRAMs' counted
+       accesses
+     - 24.00 and 112.71 mW; about 26.9 and 124.5 mW
+   * - Clock, sequential, combinational and SRAM groups of the partition
+     - none
+     - 2.94, 9.29, 5.97 and 3.39 mW
+     - 2.94, 10.24, 6.59 and 4.24 mW
+   * - Leakage, partition and top
+     - none
+     - 6.2 and 5.0 uW
+     - 4.8 and 3.6 uW
+   * - Energy per sample on the workload, partition and chip, per path
+     - none
+     - 436.3 and 523.2 pJ
+     - 324.7 and 381.2 pJ
+   * - Static drop, partition and top
+     - 2% and 1%
+     - 0.052% and 0.456%
+     - 0.064% and 0.452%
+   * - Partition and die
+     - 53% utilization; 1.3:1; channels at most 40 um
+     - 52.8%; 2,934.72 x 2,256.66 um, 1.300:1; 39.84 um
+     - 52.4%; 2,600.64 x 1,999.62 um; 39.84 um
+   * - Path throughput and sample latency
+     - 100%; at most 29 cycles
+     - 100%; 26 cycles
+     - 100%; 26 cycles
+   * - Coefficient load
+     - under 1,200 cycles
+     - 1,162 cycles for 3,072 words
+     - 1,024 cycles for 2,048 words
+   * - Passing-bus latency and throughput
+     - at most 3 cycles; 100%
+     - 2 cycles; 100%
+     - 2 cycles; 100%
+   * - Synthesized cells, partition and top
+     - at most 52,000 and 22,400 (release 2.1: 36,000 and 20,000)
+     - 25,660 and 11,153
+     - 19,480 and 6,599
+   * - Placed cells, partition and top
+     - none
+     - 30,057 and 18,944
+     - 23,060 and 12,950
+   * - DRC, LVS, router and antenna violations
+     - none
+     - none at either level
+     - none at either level
+   * - Spares, share and farthest register
+     - 1% to 2%, 200 um
+     - 312 (1.04%), 148.4 um and 247 (1.30%), 181.4 um
+     - 312 (1.35%), 129.6 um and 195 (1.51%), 198.9 um
+
+Release 3.0's figures come from run 043 in the working build. Release 2.1's
+come from run 035, apart from its counted SRAM estimate (run 034). The first
+pass (run 038) derived the second budget set from the first, run 039 froze
+the RTL and fixed the outline on the first set, and run 043 closed both
+levels to the second set with no failure in any class.
+
+Deliverables of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 has the deliverables of release 2.1, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - RTL patch and the burst's new module
+     - ``eco/rtl_3_0.patch``, ``flow/release_3_0.mk``
+     - ``make r30-rtl-tree``
+   * - Reference model of three taps and the burst, with its cases
+     - ``eco/model_3_0.patch``, ``tests/cases/taps3/``
+     - ``make r30-test``
+   * - Testbenches of both levels, and their four-state runs
+     - ``tb_taps3/``, ``flow/release_3_0_tests.mk``
+     - ``make r30-test``, ``make r30-bench-4state-all``
+   * - Constraints, first and second budget sets
+     - ``constraints/dpd_path_3_0.sdc``, ``constraints/dpd_path_3_0_budget2.sdc``
+     - ``make r30-budget-derive``
+   * - Budget tables of both sets against flat slack
+     - ``doc/budgets_3_0_flat.rst`` (first set, run 038),
+       ``doc/budgets_3_0_second.rst`` (second set, run 043)
+     - ``make r30-budget-table``
+   * - Layout of both levels, floorplan of two SRAM rows
+     - ``flow/release_3_0.mk``, ``flow/dpd_path/floorplan_rows.tcl``,
+       ``flow/dpd_path/setup_taps3.tcl``, ``flow/dpd_top/setup_taps3.tcl``
+     - ``make r30-layout``
+   * - Sign-off configurations and supply feed points
+     - ``signoff/dpd_path_3_0.toml``, ``signoff/dpd_top_3_0.toml``,
+       ``signoff/*.feed_three_taps.toml``
+     - ``make signoff``
+   * - Flat timing, decks, port load, own checks and spare check
+     - ``flow/release_3_0.mk``, ``tests/scan/path_scan_taps3_tb.sv``,
+       ``tests/reset/path_reset_taps3_tb.sv``
+     - ``make r30-flat``, ``make r30-decks``, ``make r30-port-load``,
+       ``make r30-own-checks``
+   * - Workload power tables
+     - ``runs/043-power-tables.rst``
+     - ``make power-tables``
+   * - Hand-off views of release 3.0, with both levels' DEF and feed points
+     - ``build/handoff``
+     - ``make handoff-release-3.0``, also run by ``make signoff``
+   * - Placed and routed pictures of both levels
+     - ``doc/images/dpd_path_3_0_placed.png``, ``doc/images/dpd_top_3_0_placed.png``,
+       ``doc/images/dpd_path_3_0.png``, ``doc/images/dpd_top_3_0.png``
+     - ``make r30-pictures``
+
+``make handoff`` collects release 3.0 in ``build/handoff``, release 2.1 in
+``build/handoff_release_2_1``, release 2.0 in ``build/handoff_release_2_0``
+and release 1.3 in ``build/handoff_release_1_3_133mhz``. ``make signoff``
+builds release 3.0, and ``make signoff-releases`` rebuilds and signs off
+releases 1.0 to 2.1 and holds their 44 final files to the checksums
+recorded in runs 026, 030 and 035 (``flow/release_checksums.sha256``).
+
+Known limitations of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.1 below hold for release 3.0 too, except the figures that
+the table above replaces, and these are added.
+
+- The sign-off's power run takes the SRAMs' enables as independent and
+  counts 3.39 mW for the three macros of a partition, where the counted
+  accesses on the workload (1.26 reads and 0.14 writes a cycle) give
+  7.25 mW. The partition then draws about 25.5 mW and the chip about
+  119.0 mW. Version 1.6d of the sign-off command counts the same (run 043).
+- The sign-off's ``rtl`` check passes but is not a full proof. Its note
+  reads "758 of 9797 compare points rest on 20000 random cycles", all in
+  the high bits of the term's products (``g_term[0].u_term.gain_i_high``
+  and the like). The ``equiv`` check
+  proves the netlists equal to the synthesized one.
+- Two mutants survive because no input within the specification can show
+  them: bit 19 of a CORDIC sum that stays below 2\ :sup:`19`, and a
+  never-reset stage of the decoder's read valid line that loads 0 at the
+  first edge of any legal reset (``tb_taps3/README.rst``).
+- The testbenches never move ``rst_n`` into the setup window of a clock
+  edge and never have a threshold or coefficient write in flight at a
+  partition reset. Their four-state runs start from X at seeds 1 to 3 only.
+  The partition testbench reaches about 200 of the 240 address pairs with
+  distinct own and sibling segments at a seed, and its minimum of 120 is a
+  chosen figure.
+- Neither level holds metal fill, so the chip's fill must add it inside the
+  outline.
+- The SRAM of tap 2 stands alone at the west end of the partition's second
+  row. Three SRAMs side by side would have made the die about 2:1, and with
+  tap 2 at the east end, over the pins, the terms of taps 0 and 1 reached
+  the tap sum only around it and the placed partition missed by 1.066 ns
+  (run 037).
+
 Release 2.1
 -----------
 
@@ -135,18 +339,19 @@ Release 2.1 has the deliverables of release 2.0, with these changes.
      - ``make r21-flat``, ``make r21-decks``, ``make r21-port-load``,
        ``make r21-own-checks``, ``make r21-spares``
    * - Hand-off views of release 2.1
-     - ``build/handoff``
-     - ``make handoff-release-2.1``, also run by ``make signoff``
+     - ``build/handoff_release_2_1``
+     - ``make handoff-release-2.1``, also run by ``make signoff-releases``
    * - Placed and routed pictures of both levels
      - ``doc/images/dpd_path_2_1_placed.png``, ``doc/images/dpd_top_2_1_placed.png``,
        ``doc/images/dpd_path_2_1.png``, ``doc/images/dpd_top_2_1.png``
      - ``make r21-pictures``
 
-``make handoff`` collects release 2.1 in ``build/handoff``, release 2.0 in
-``build/handoff_release_2_0`` and release 1.3 in
-``build/handoff_release_1_3_133mhz``. ``make signoff-releases`` rebuilds
-and signs off releases 1.0 to 2.0 and holds their 36 final files to the
-checksums recorded in runs 026 and 030 (``flow/release_checksums.sha256``).
+Until release 3.0, ``make signoff`` built release 2.1 and collected its
+hand-off views in ``build/handoff``, and ``make signoff-releases`` rebuilt
+and signed off releases 1.0 to 2.0 and held their 36 final files to the
+checksums recorded in runs 026 and 030. Release 2.1 now runs in ``make
+signoff-releases`` beside them, with the same checks and its lockstep
+comparison, and its eight final files are held to run 035's checksums.
 
 Known limitations of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ nets, the outline targets (20 of 20, utilization 52.8%, die 1.300:1,
 channels 39.84 um, clock arrival within 150 ps), the spares with their
 selftest, the strict antenna deck (0 markers at either level) and the
 density deck on both GDS (the decks took 29 minutes), and the outputs at the
-chip's load (least setup +1.890 ns and hold +0.279 ns at 10 to 100 fF).
+chip's load (least setup +1.890 ns and hold +0.213 ns at 10 to 100 fF).
 ``make handoff-release-3.0`` wrote 62 files, and its constraint check
 passed on all four resolved files.
 
