@@ -284,7 +284,7 @@ Power and static drop
 The sign-off's power run reads the SRAM enables as independent and counts
 3.39 mW for the three macros of a partition, where the accesses counted on
 the workload (1.26 reads and 0.14 writes a cycle) give 7.25 mW. Size the
-chip's supply for the second row.
+chip's supply for the figures with the counted accesses.
 
 The supply pins are 29 ``VDD`` and 29 ``VSS`` straps on TopMetal2, 4 um
 wide, that run across the whole die from the west edge to the east edge, at

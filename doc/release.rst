@@ -107,7 +107,17 @@ set, which both levels were closed to.
      - 312 (1.04%), 148.4 um and 247 (1.30%), 181.4 um
      - 312 (1.35%), 129.6 um and 195 (1.51%), 198.9 um
 
-Release 3.0's figures come from run 043 in the working build. Release 2.1's
+The release is commit b9257da. Release 3.0's figures come from run 043 in
+the working build, and ``make signoff`` from an empty build folder in a
+clean checkout of b9257da repeated them with byte-identical layouts and
+equal sign-off figures (run 044, 69 minutes). Both configurations also pass
+the sign-off command's release run (``--release``) on run 043's build.
+``make signoff-releases`` from a second clean checkout of b9257da (run 045)
+held all 44 final files of releases 1.0 to 2.1 to their recorded checksums
+and gave SIGNOFF PASS in eleven of its twelve configurations. In the twelfth,
+release 1.0's top, the sign-off command could not start one of its own
+mutant bench scripts (``Text file busy``), so the target ended FAIL; that
+sign-off passed when run again on the same build. Release 2.1's figures
 come from run 035, apart from its counted SRAM estimate (run 034). The first
 pass (run 038) derived the second budget set from the first, run 039 froze
 the RTL and fixed the outline on the first set, and run 043 closed both
@@ -199,6 +209,11 @@ the table above replaces, and these are added.
   chosen figure.
 - Neither level holds metal fill, so the chip's fill must add it inside the
   outline.
+- ``make signoff-releases`` ended FAIL in run 045 because the sign-off
+  command could not start one of its own mutant bench scripts while four
+  lanes ran at once. The check passed when run again. Its four lanes use up
+  to 40 GB, so it must not run beside ``make signoff`` on a machine of
+  47 GB.
 - The SRAM of tap 2 stands alone at the west end of the partition's second
   row. Three SRAMs side by side would have made the die about 2:1, and with
   tap 2 at the east end, over the pins, the terms of taps 0 and 1 reached

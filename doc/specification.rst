@@ -969,7 +969,12 @@ Release 3.0 is closed to the second set, with no instance given its own
 constraints. ``doc/budgets_3_0_flat.rst`` gives the first set against the
 flat slack of run 038 with the second set beside it, and
 ``doc/budgets_3_0_second.rst`` the second set against the flat slack of the
-layouts closed to it.
+layouts closed to it (run 043). The first page was written on run 038's flat
+runs, before the generator named the run on its pages, by the target that
+now writes the second page, so its own line on how to write it again names
+``make r30-budget-table``. Its target is now ``make r30-budget-table-first``,
+which holds only for run 038's layouts on the first outline. The committed
+flow no longer builds those, since the outline was fixed after them.
 
 RTL freeze
 ----------
