@@ -117,7 +117,9 @@ held all 44 final files of releases 1.0 to 2.1 to their recorded checksums
 and gave SIGNOFF PASS in eleven of its twelve configurations. In the twelfth,
 release 1.0's top, the sign-off command could not start one of its own
 mutant bench scripts (``Text file busy``), so the target ended FAIL; that
-sign-off passed when run again on the same build. Release 2.1's figures
+sign-off passed when run again on the same build, and the whole target run
+again from a third clean checkout passed with all twelve configurations
+SIGNOFF PASS (run 046). Release 2.1's figures
 come from run 035, apart from its counted SRAM estimate (run 034). The first
 pass (run 038) derived the second budget set from the first, run 039 froze
 the RTL and fixed the outline on the first set, and run 043 closed both

@@ -52,5 +52,5 @@ files each.
 The machine has 47 GB and no swap. With four lanes alone the used memory
 peaked at 39.7 GB (15:42, the four partitions' sign-off runs at once), so
 this target and ``make signoff`` must not run side by side on it (run 044).
-A second run of the target from another clean checkout of b9257da (run 046)
-was started at 17:21.
+A second run of the target from another clean checkout of b9257da, alone,
+passed (run 046).

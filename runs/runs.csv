@@ -44,3 +44,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,2026-12-25,both,release 3.0 closed on the second budget set with sign-off --record (working build),dc83435,0.370,0.000,0.040,0,0,455240,dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS with the locked die-area goals; layouts byte-identical to run 042; flat +0.498 / +0.040 in four contexts; arrival +72 to +88 ps slow; 21.60 / 103.60 mW (about 25.5 / 119.0 with counted SRAM accesses); IR 0.052% / 0.456%; own checks decks port load and hand-off PASS
 044,2026-12-25,both,release 3.0 (make signoff from a clean checkout),b9257da,0.370,0.000,0.040,0,0,455240,make signoff PASS in 69 min; dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS; layouts and every sign-off figure equal to run 043; flat +0.498 / +0.040 in four contexts; decks own checks port load power picture and hand-off PASS; a first attempt beside make signoff-releases lost four sign-off processes to the out-of-memory killer
 045,2026-12-25,both,releases 1.0 to 2.1 (make signoff-releases from a clean checkout),b9257da,,,,,,,make signoff-releases FAIL in 98 min on one check: the mutant check of release 1.0's top could not start a bench script (Text file busy) and passed when run again on that build; the eleven other configurations SIGNOFF PASS; all 44 final files equal flow/release_checksums.sha256
+046,2026-12-25,both,releases 1.0 to 2.1 (make signoff-releases from a clean checkout again),b9257da,,,,,,,make signoff-releases PASS in 86 min alone; all twelve configurations SIGNOFF PASS; all 44 final files equal flow/release_checksums.sha256

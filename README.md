@@ -24,13 +24,16 @@ goals met, and the flat timing closes in all four contexts at both corners
 in both modes under the second budget set. The figures come from run 044,
 `make signoff` from an empty build folder in a clean checkout of
 b9257da, whose layouts are byte-identical to run 043's in the working
-build. The commits after b9257da hold records and documents. `make
+build. The commits after b9257da hold records, documents and a fix of the
+hand-off selftest, which `make signoff` does not run. `make
 signoff-releases` from a second clean checkout of b9257da (run 045) held
 all 44 final files of releases 1.0 to 2.1 to their recorded checksums and
 gave SIGNOFF PASS in eleven of twelve configurations, but ended FAIL
 because the sign-off command could not start one of its own mutant bench
 scripts for release 1.0's top ("Text file busy"); that sign-off passed when
-run again on the same build. Release 2.1 (commit c6b246a, run 035) stays the
+run again on the same build. Run again alone from a third clean checkout of
+b9257da, `make signoff-releases` passed with all twelve configurations
+SIGNOFF PASS and every checksum equal (run 046, 86 minutes). Release 2.1 (commit c6b246a, run 035) stays the
 153.6 MHz grade and release 1.3 (commit 56e4f54, run 026) the two-tap
 133 MHz grade.
 `doc/release.rst` gives releases 1.0 to 3.0 with their figures,
@@ -118,7 +121,7 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 
 - The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool that version 1.6d repeats: it counts 3.39 mW of SRAM power in a release 3.0 partition where the counted accesses give 7.25 mW (4.24 against 7.18 mW in release 2.1), so the sign-off's power figures of the table are low by about 3.9 mW a partition (runs 043 and 034).
 - Neither level holds metal fill, so the chip's fill must add it inside the outline.
-- `make signoff-releases` ended FAIL in run 045 on one check that the sign-off command could not start ("Text file busy" on its own mutant bench script, a fault of the tool under load); the check passed when run again.
+- `make signoff-releases` ended FAIL in run 045 on one check that the sign-off command could not start ("Text file busy" on its own mutant bench script, a fault of the tool under load); the check passed when run again, and so did the whole target (run 046).
 - `make signoff` and `make signoff-releases` cannot run side by side on a machine of 47 GB: the out-of-memory killer ended four sign-off processes when they did (run 044).
 - The sign-off's `rtl` check of release 3.0's partition rests 758 of 9,797 compare points on random cycles, in the term's products, and passes; `equiv` proves the netlists (run 043).
 - Two mutants of release 3.0 and four of releases 1.0 to 2.1 survive because no input can show them (`tb_taps3/README.rst`, `tb/README.rst`).
