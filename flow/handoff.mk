@@ -263,7 +263,7 @@ handoff-selftest:
 	# Name an SRAM pin that the netlist lacks, which the timer only warns about
 	sed 's/A_DOUT\[7\]}/A_DOUT[77]}/' $(HANDOFF)/dpd_path_func.sdc > $(HANDOFF_BAD)/warning.sdc
 	! ( $(call check_sdc,dpd_path,$(HANDOFF)/dpd_path.v,$(HANDOFF_PATH_LIBS),$(HANDOFF_BAD)/warning.sdc,$(HANDOFF_BAD)/warning.log) )
-	grep -qE 'FAIL: [1-9][0-9]* warnings or errors while reading' $(HANDOFF_BAD)/warning.log
+	grep -q "FAIL: $$(grep -c 'A_DOUT\[7\]}' $(HANDOFF)/dpd_path_func.sdc) warnings or errors while reading" $(HANDOFF_BAD)/warning.log
 
 	# Empty one listed file and leave out another in a linked copy of the folder
 	cp -rs $(abspath $(HANDOFF)) $(HANDOFF_BAD)/folder
