@@ -19,7 +19,15 @@ memory taps (``TAPS`` = 3), so the design holds twelve SRAMs, and the top
 accepts a fifth configuration operation, the coefficient burst, which loads
 the full set of 3,072 words in 1,162 beats. It keeps release 2.1's ports and
 cycle behaviour otherwise. Where this document gives a rule for ``TAPS`` =
-3, release 3.0 follows it, and *Coefficient burst* below applies to it alone.
+3, release 3.0 follows it, and *Coefficient burst* below applies to no
+earlier release.
+
+Release 3.1 is release 3.0 with two more status flags: the overrange flag of
+each path, in bit ``[13]`` of a threshold readback, and the top's
+burst-complete flag, in bit ``[119]`` of every readback beat (see Status
+flags). Every rule that this document gives for release 3.0 holds for
+release 3.1, and nothing else changes at the ports. The rules marked release
+3.1 apply to it alone.
 
 Every port is sampled on the rising edge of ``clk``. Cycle numbers count
 rising edges: a value that is driven in cycle *k* is sampled at the edge that
@@ -208,16 +216,21 @@ it was sampled, with ``dac_valid`` and ``dac_config`` high:
      - Coefficient read
    * - ``[127:96]``
      - The header as received, with the malformed-beat flag in ``[120]``
+       and, in release 3.1, the burst-complete flag in ``[119]``
      - The header as received, with the malformed-beat flag in ``[120]``
+       and, in release 3.1, the burst-complete flag in ``[119]``
    * - ``[95:0]``
-     - Threshold in ``[11:0]``, the path's clip flag in ``[12]``, zero above
+     - Threshold in ``[11:0]``, the path's clip flag in ``[12]``, in release
+       3.1 its overrange flag in ``[13]``, zero above
      - Word of tap 2 x pair in ``[47:0]``, word of tap 2 x pair + 1 in
        ``[95:48]`` (zero for pair 1)
 
 A write gives no output beat. Bit ``[120]`` of a readback beat and bit
-``[12]`` of a threshold readback are the status flags of release 1.3 (see
-Status flags); release 1.2 and earlier returned the received bit ``[120]``
-and 0 in bit ``[12]``.
+``[12]`` of a threshold readback are the status flags of release 1.3, and bit
+``[119]`` of a readback beat and bit ``[13]`` of a threshold readback those of
+release 3.1 (see Status flags). Release 1.2 and earlier returned the received
+bit ``[120]`` and 0 in bit ``[12]``, and releases before 3.1 return the
+received bit ``[119]`` and 0 in bit ``[13]``.
 
 A beat is malformed if its operation is not 1 to 4, if a threshold operation
 names index 15, or if a coefficient operation names pair 1 while ``TAPS`` is
@@ -231,9 +244,45 @@ outside a burst is dropped in the same way.
 Status flags
 ------------
 
-Release 1.3 adds two sticky flags. Both are 0 after either reset that clears
-the partitions and the configuration decoder (``rst_n``, see Resets), and
-nothing but a read clears them.
+Release 1.3 adds two sticky flags, the clip flag of each path and the top's
+malformed-beat flag. Release 3.1 adds two more, the overrange flag of each
+path and the top's burst-complete flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Release
+     - Returned in
+     - Cleared by
+     - Reset with
+   * - Clip flag of a path
+     - 1.3
+     - Bit ``[12]`` of a threshold readback of the path
+     - A threshold read of the path
+     - The partition
+   * - Overrange flag of a path
+     - 3.1
+     - Bit ``[13]`` of a threshold readback of the path
+     - A threshold read of the path
+     - The partition
+   * - Malformed-beat flag
+     - 1.3
+     - Bit ``[120]`` of every readback beat
+     - Every read
+     - The configuration decoder
+   * - Burst-complete flag
+     - 3.1
+     - Bit ``[119]`` of every readback beat
+     - Every read
+     - The configuration decoder
+
+Every flag is 0 after ``rst_n``. The clip and overrange flags are reset with
+the partitions and the other two with the configuration decoder, all by the
+second internal reset of ``rst_n`` (see Resets). ``axi_rst_n`` clears no
+flag. Apart from ``rst_n``, only a read that returns a flag clears it.
+Writes, samples, idle cycles and dropped beats, a threshold read of index 15
+among them, neither return nor clear a flag.
 
 Clip flag of a path
 ~~~~~~~~~~~~~~~~~~~
@@ -242,8 +291,9 @@ Each path has a clip flag. It is set by every valid output sample of the path
 whose I or Q part was limited by ``sat16``, that is whose scaled sum lay
 outside [-32767, 32767] before the clamp: -32768 counts, and so do sums far
 outside. Every threshold readback of the path returns the flag in bit
-``[12]`` (``[95:13]`` stay 0), and a threshold read of the path clears it.
-Coefficient readbacks, and reads of other paths, neither return nor clear it.
+``[12]``, and a threshold read of the path clears it. Bits ``[95:13]`` of a
+threshold readback are 0 (bits ``[95:14]`` in release 3.1). Coefficient
+readbacks, and reads of other paths, neither return nor clear it.
 
 The flag is taken by a read in the partition's readback stage, seven cycles
 ahead of the stage where a sample's saturation is known. In input beats: let
@@ -262,6 +312,38 @@ read of the path right after a first one returns 0 in bit ``[12]`` unless a
 clip came between their windows. A configuration beat carries no sample and
 never sets the flag.
 
+Overrange flag of a path (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path has an overrange flag. It is set by every valid sample of the path
+whose own segment is 15, that is whose magnitude reaches every threshold of
+the path (see Segment). Such a sample lies at or above the highest
+threshold, where the coefficients of the top segment extrapolate. Every
+threshold readback of the path returns the flag in bit ``[13]``, and a
+threshold read of the path clears it. Coefficient readbacks, and reads of
+other paths, neither return nor clear it. A configuration beat carries no
+sample and never sets the flag.
+
+The flag is set at the address stage from the history of tap 2, in the
+sample's partition cycle 13, and a read takes it in its own cycle 14 (see
+Partition ports). In input beats: let a threshold read of path p be
+sampled on ``cfr_*`` at edge *k*.
+
+* It reports the path's segment-15 sample beats sampled at edge *k* - 1 or
+  earlier that no earlier threshold read of the path reported.
+* A sample beat sampled at edge *k* + 1 sets the flag at the same edge at
+  which the read takes and clears it. The set wins: the read does not report
+  it, and the next threshold read of the path does.
+* Sample beats sampled from edge *k* + 2 on are reported by a later read.
+
+So a read reports exactly the segment-15 samples that came ahead of it in
+the input stream since the path's previous threshold read, and none that came
+after it. A second threshold read of the path right after a first one returns
+0 in bit ``[13]``. One sample that both clips and lies in segment 15 sets
+both flags, and a read 8 or more edges after it returns both. A read 1 to 7
+edges after it returns bit ``[13]`` alone, and bit ``[12]`` goes to the first
+threshold read of the path 8 or more edges after the sample.
+
 Malformed-beat flag
 ~~~~~~~~~~~~~~~~~~~
 
@@ -272,6 +354,61 @@ of that beat clears it. The decoder takes beats in their input order, so a
 read reports exactly the malformed beats that came ahead of it in the input
 stream since the previous read, and none that came after it. Writes neither
 return nor clear the flag.
+
+Burst-complete flag (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has one burst-complete flag. A coefficient burst that ends normally
+(see *End of a burst*) sets it in the slot of the beat that completes its
+last word, so a burst with a count of 1 or 2 sets it at its header. The next
+readback beat, of either read and any path, returns the flag in header bit
+``[119]`` (bit 23 of the read's header) in place of the received bit, and the
+read of that beat clears it. The decoder takes beats in their input order, so
+a read reports every burst that ended normally ahead of it since the
+previous read, a read in the beat right after the completing beat included.
+A read never falls in the slot of a completing beat, because a read that
+comes while a burst runs ends it early.
+
+A burst that ends early, whether by a sample, a header of any kind or
+``rst_n``, never sets the flag. Neither does a malformed burst header or a
+payload beat outside a burst. A read that ends a burst early therefore
+returns 0 in bit ``[119]`` for that burst and 1 in bit ``[120]``. The flag is
+one bit, so two bursts that end normally ahead of one read give a single 1,
+and the read after it returns 0.
+
+With the malformed-beat flag, one read after a burst tells you whether the
+whole burst landed, without reading its words back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[119]``
+     - ``[120]``
+     - Since the previous read or ``rst_n``
+   * - 1
+     - 0
+     - At least one burst ended normally, and no beat was malformed and no
+       burst ended early
+   * - 1
+     - 1
+     - A burst ended normally, and a beat was malformed or another burst
+       ended early
+   * - 0
+     - 1
+     - No burst ended normally, and a beat was malformed or a burst ended
+       early
+   * - 0
+     - 0
+     - No burst ended, normally or early, and no beat was malformed
+
+To learn the outcome of one burst alone, you read once before its header,
+send the burst with no sample or header between its beats (idle cycles may
+come between), and read once after its last beat. A reset between the burst
+and the read clears both flags, and the read then returns 0 in both, whether
+or not the burst's words were written (see Resets). Once a readback beat has
+shown 1 in bit ``[119]``, the words of that burst are written: an ``rst_n``
+that would drop any of them falls within 11 edges of the completing beat, and
+so also drops the read, which is then still in flight.
 
 Coefficient word
 ----------------
@@ -778,6 +915,16 @@ clip at that same edge wins. A read with ``thr_index`` at 15 also returns the
 flag and clears it. Were a threshold read and a coefficient read to reach
 the readback stage together, the coefficient read would be returned and the
 flag kept; the top never sends that.
+
+In release 3.1 the overrange flag lives in the partition too. The tap-2
+history entry, which in cycle 11 of a slot holds the own segment and valid
+bit of the slot two before it, sets the flag when it is valid and its
+segment is 15, so a slot sets it at the edge that ends its own cycle 13. A
+threshold read takes it into ``rb_data[13]`` at the edge that ends cycle 14
+of the read's slot and clears it there, and a set at that same edge wins.
+The two rules above for a read with ``thr_index`` at 15 and for a threshold
+and a coefficient read together hold for this flag as they do for the clip
+flag.
 
 The top delays the requests of a configuration beat so that they reach the
 partition in exactly these cycles, delays ``seg_out`` of each path by one

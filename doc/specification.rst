@@ -976,6 +976,58 @@ now writes the second page, so its own line on how to write it again names
 which holds only for run 038's layouts on the first outline. The committed
 flow no longer builds those, since the outline was fixed after them.
 
+Status flags of release 3.1
+---------------------------
+
+Release 3.1 adds two sticky flags to release 3.0: the overrange flag of each
+path, which a threshold readback returns in bit 13, and the top's
+burst-complete flag, which every readback beat returns in bit 119 (see the
+interface document, Status flags). Its RTL is release 3.0's with the patch
+``eco/rtl_3_1.patch``, which make applies after release 3.0's patches. The
+ports of both levels, the pipeline, the latency of 26 cycles and every other
+rule of release 3.0 stay as they are, and the change is made on release
+3.0's routed layouts as a metal-only ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``coef_memory``
+     - One register for the overrange flag, set by a valid tap-2 history
+       entry whose own segment is 15 and cleared by the threshold read that
+       takes it in cycle 14, where a set in the same cycle wins. The
+       threshold readback carries it in bit 13, beside the clip flag.
+   * - ``config_decoder``
+     - One register for the burst-complete flag, set at the decoder's input
+       by the burst beat that leaves no word of its burst, and cleared by
+       every read that the decoder accepts. A read's header carries it in
+       place of bit 23, beside the malformed-beat flag in bit 24, before the
+       header enters the request ring.
+
+The overrange flag is not set from the quantizer's ``seg_out`` register,
+because that register (partition cycle 10) lies four stages ahead of the
+readback stage (cycle 14) where a read takes the flag. A read would then
+report segment-15 samples of up to three beats after it, and would take them
+from the read that follows. The tap-2 history entry at the address stage
+holds a slot's own segment and valid bit two slots later, in the sample's
+cycle 13, one cycle ahead of the take. A threshold read therefore reports
+exactly the segment-15 samples of the beats ahead of it, and a sample in the
+beat right behind it sets the flag at the edge of the take and goes to the
+next read. The entry is there in every path at three taps, and an empty slot
+or a configuration slot leaves it invalid.
+
+The burst-complete flag is decided where the decoder takes every beat in
+stream order, from the same count of words left that ends the burst. An
+early end, a malformed header and a payload beat outside a burst leave the
+count as it is and never set the flag, and no read can share a beat with a
+burst's last beat, since a read ends a running burst. The flag joins the
+header before the ring, so no ring register changes.
+
+Both flags are reset by the second internal reset of ``rst_n``, the
+overrange flag with the partition and the burst-complete flag with the
+configuration decoder, as the clip and malformed-beat flags are.
+
 RTL freeze
 ----------
 
