@@ -12,9 +12,14 @@ metal_eco_setup_dpd_top = mkdir -p $(2)/views && \
 	sed -E 's/(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $(METAL_ECO_PARTITION)/views/dpd_path.lef > $(2)/views/dpd_path_antenna.lef
 
 # Settings of each level's sessions: $(call metal_eco_env_LEVEL,result folder)
-metal_eco_env_dpd_path = PATH_RESULTS=$(1)
+# A release whose layouts took settings of their own, such as its constraints
+# or a settings file, gives them in METAL_ECO_PATH_ENV or METAL_ECO_TOP_ENV.
+METAL_ECO_PATH_ENV ?=
+METAL_ECO_TOP_ENV ?=
+metal_eco_env_dpd_path = PATH_RESULTS=$(1) $(METAL_ECO_PATH_ENV)
 metal_eco_env_dpd_top = TOP_RESULTS=$(1) TOP_PARTITION_LEF=$(1)/views/dpd_path_antenna.lef \
-	TOP_PARTITION_LIB_SLOW=$(METAL_ECO_PARTITION)/views/dpd_path_slow.lib TOP_PARTITION_LIB_FAST=$(METAL_ECO_PARTITION)/views/dpd_path_fast.lib
+	TOP_PARTITION_LIB_SLOW=$(METAL_ECO_PARTITION)/views/dpd_path_slow.lib TOP_PARTITION_LIB_FAST=$(METAL_ECO_PARTITION)/views/dpd_path_fast.lib \
+	$(METAL_ECO_TOP_ENV)
 
 # GDS of each level: $(call metal_eco_stream_LEVEL,result folder)
 metal_eco_stream_dpd_path = $(call stream_path,$(1)/6_final.def,$(1)/6_final.gds)

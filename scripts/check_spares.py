@@ -416,6 +416,38 @@ def survey(design, library, mix):
     return clusters, complete, unnamed
 
 
+def register_reach(design, boxes, library, clusters, complete, centres, taken):
+    """Give the registers, the complete clusters with no spare taken, and each register's distance to the nearest of them.
+
+    Spare flops taken into use count as registers. Distances are in um, from
+    a register's centre to a cluster's centre, as (distance, register,
+    cluster); the list is empty where no such cluster is left.
+    """
+    components = design.components
+    registers = [name for name, c in components.items() if c.master in library.registers
+                 and (not name.startswith(SPARE_PREFIX) or name in taken) and name in boxes]
+    free = [key for key in complete if not any(name in taken for name in clusters[key]["spares"])]
+    reach = [(key, centres[key]) for key in free if key in centres]
+    distances = []
+    if reach:
+        for name in registers:
+            x, y = centre(boxes[name])
+            distance, key = min((math.hypot(x - cx, y - cy) / design.units, key) for key, (cx, cy) in reach)
+            distances.append((distance, name, key))
+    return registers, free, distances
+
+
+def box_centres(boxes, clusters):
+    """Give the centre of the box round each cluster's spares, in DEF units."""
+    centres = {}
+    for key, cluster in sorted(clusters.items()):
+        cells = [boxes[name] for name in cluster["spares"] if name in boxes]
+        if cells:
+            centres[key] = centre((min(b[0] for b in cells), min(b[1] for b in cells),
+                                   max(b[2] for b in cells), max(b[3] for b in cells)))
+    return centres
+
+
 def check(def_path, library, options, mix):
     report = Report()
     level = options.level or os.path.basename(def_path)
@@ -533,10 +565,8 @@ def check(def_path, library, options, mix):
 
     # Distance from each register to the nearest complete cluster
     print("Registers")
-    registers = [name for name, c in components.items() if c.master in library.registers
-                 and (not name.startswith(SPARE_PREFIX) or name in taken) and name in boxes]
-    free = [key for key in complete if not any(name in taken for name in clusters[key]["spares"])]
-    reach = [(key, centres[key]) for key in free if key in centres]
+    registers, free, distances = register_reach(design, boxes, library, clusters, complete, centres, taken)
+    reach = [key for key in free if key in centres]
     target = "complete free cluster" if options.in_use else "complete cluster"
     limit = options.max_distance
     farthest = None
@@ -549,9 +579,7 @@ def check(def_path, library, options, mix):
         report.fail(f"no {target} to measure the {len(registers)} registers against")
     else:
         beyond = 0
-        for name in registers:
-            x, y = centre(boxes[name])
-            distance, key = min((math.hypot(x - cx, y - cy) / units, key) for key, (cx, cy) in reach)
+        for distance, name, key in distances:
             beyond += distance > limit
             if farthest is None or distance > farthest[0]:
                 farthest = (distance, name, key)

@@ -2,6 +2,7 @@
 """Metal-only ECO patch onto the spare cells of a routed netlist"""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -125,6 +126,83 @@ def simulate(new, old, patterns, seed, ignored):
     return changed, added, new_level, old_level, mask, values
 
 
+# Roots of registers that take one new next state
+
+class Root:
+    """A net whose tree of non-inverting buffers loads only the data pins of a group of changed registers.
+
+    The patch drives the root net from a spare and takes the old driver's
+    output off it, so that no register of the group is rewired.
+    """
+
+    def __init__(self, net, registers, tree, driver):
+        self.net = net
+        self.registers = registers
+        self.tree = tree
+        self.driver = driver
+
+
+def plain_buffer(design, instance):
+    """Tell whether an instance is a non-inverting buffer (a buffer or delay cell)."""
+    cell = design.cells[design.instances[instance]]
+    inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
+    return (not cell.sequential and len(inputs) == 1 and len(cell.outputs) == 1
+            and cell.functions.get(cell.outputs[0], "").strip() == inputs[0])
+
+
+def find_roots(new, old, changed, new_level):
+    """Group the changed registers by equal new data and give the root of each group that shares one."""
+    groups = {}
+    for name in changed:
+        pin = eco_cones.data_pin(new.cells[new.instances[name]])
+        groups.setdefault(new_level[new.pins[(name, pin)]], []).append(name)
+    roots = []
+    for names in groups.values():
+        if len(names) < 2:
+            continue
+        pins = {(name, eco_cones.data_pin(old.cells[old.instances[name]])) for name in names}
+
+        # Walk each data net up through buffers
+        tops = set()
+        for name, pin in pins:
+            net = old.pins[(name, pin)]
+            while net in old.driver and plain_buffer(old, old.driver[net][0]):
+                buffer = old.driver[net][0]
+                net = [old.pins[(buffer, item)] for item, direction in old.cells[old.instances[buffer]].directions.items()
+                       if direction == "input"][0]
+            tops.add(net)
+        if len(tops) != 1:
+            print(f"spare_eco: {len(names)} registers take one new next state, but their data nets have "
+                  f"{len(tops)} roots, such as {sorted(tops)[:2]}")
+            continue
+        root = tops.pop()
+
+        # Take the root only where its buffer tree loads nothing but the group's data pins
+        tree = set()
+        strangers = []
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            tree.add(net)
+            for load in old.loads.get(net, []):
+                if load in pins:
+                    continue
+                if plain_buffer(old, load[0]):
+                    stack.append(old.pins[(load[0], old.cells[old.instances[load[0]]].outputs[0])])
+                else:
+                    strangers.append(f"{load[0]} {load[1]}")
+        driver = old.driver.get(root)
+        cut = old.is_cut(root) if root in old.driver or root in old.inputs else "no driver"
+        if strangers or cut is not None:
+            reason = f"the tree also loads {strangers[:2]}" if strangers else f"the root is driven by {cut}"
+            print(f"spare_eco: {len(names)} registers share the root {root}, but {reason}")
+            continue
+        roots.append(Root(root, sorted(names), tree, driver))
+        print(f"spare_eco: {len(names)} registers take one new next state from the root {root}, "
+              f"driven by {driver[0]} {driver[1]}, through {len(tree) - 1} buffers")
+    return roots
+
+
 # Cones
 
 class Leaf:
@@ -141,12 +219,16 @@ class Leaf:
         self.register = register
 
 
-def signature_index(old, old_level, mask, patterns):
-    """Map each value of the routed design's nets to the nets that carry it."""
+def signature_index(old, old_level, mask, patterns, skip=()):
+    """Map each value of the routed design's nets to the nets that carry it.
+
+    Nets in skip, such as the buffer trees of roots that the patch drives
+    anew, are left out, so that the new logic cannot read its own output.
+    """
     rare = max(1, patterns // 256)
     index = {}
     for net, value in old_level.items():
-        if net in eco_cones.CONSTANTS or net not in old.driver and net not in old.inputs:
+        if net in eco_cones.CONSTANTS or net not in old.driver and net not in old.inputs or net in skip:
             continue
         if net in old.driver and is_spare(old.driver[net][0]):
             continue
@@ -442,6 +524,48 @@ def write_cone(path, cone, outputs):
         handle.write("\n".join(lines))
 
 
+def shannon_cones(path, cone, outputs, most=12):
+    """Write the new logic again with one target split on one of its leaves, for each target and leaf.
+
+    The mapper keeps a multiplexer only where the logic is written as one, so
+    each form offers it one more place for it. Gives the files written.
+    """
+    wires = {}
+    for line in cone.lines:
+        found = re.fullmatch(r"\s*assign (node_\d+) = (.*);", line)
+        wires[found.group(1)] = found.group(2)
+
+    def inline(expression):
+        while re.search(r"\bnode_\d+\b", expression):
+            expression = re.sub(r"\bnode_\d+\b", lambda found: f"({wires[found.group(0)]})", expression)
+        return expression
+
+    paths = []
+    for k, output in enumerate(outputs):
+        expression = inline(output)
+        support = sorted(set(re.findall(r"\bleaf_\d+\b", expression)), key=lambda name: int(name.split("_")[1]))
+        if len(support) > most:
+            continue
+        for leaf in support:
+            split = list(outputs)
+            high, low = (re.sub(rf"\b{leaf}\b", constant, expression) for constant in ("1'b1", "1'b0"))
+            split[k] = f"{leaf} ? ({high}) : ({low})"
+            lines = ["// Logic of the ECO, over the routed design's nets", "", "module eco_cone ("]
+            ports = [f"  input wire {item.name}" for item in cone.leaves.values()]
+            ports += [f"  output wire target_{j}" for j in range(len(split))]
+            lines.append(",\n".join(ports))
+            lines += [");", ""]
+            lines += [f"  wire {wire};" for wire in cone.wires.values()]
+            lines += cone.lines
+            lines += [f"  assign target_{j} = {item};" for j, item in enumerate(split)]
+            lines += ["", "endmodule", ""]
+            shannon = path.replace(".v", f"_target{k}_{leaf}.v")
+            with open(shannon, "w") as handle:
+                handle.write("\n".join(lines))
+            paths.append(shannon)
+    return paths
+
+
 # Placement of the routed design
 
 class Places:
@@ -450,6 +574,7 @@ class Places:
         design = check_spares.read_def(def_path, report)
         if design is None or report.failures:
             raise EcoError(f"cannot read {def_path}: {report.failures[:3]}")
+        self.design = design
         self.units = design.units
         self.components = {def_name(name): component for name, component in design.components.items()}
         self.nets = {}
@@ -461,6 +586,41 @@ class Places:
         if component is None or component.x is None:
             raise EcoError(f"instance {instance} has no place in the routed layout")
         return (component.x / self.units, component.y / self.units)
+
+
+
+class Clusters:
+    """The spare clusters of a routed level, and the reach from its registers to the complete free ones."""
+
+    def __init__(self, places, lefs, liberty, mix):
+        self.design = places.design
+        self.library = check_spares.Library(lefs, liberty)
+        if self.library.problems:
+            raise EcoError(f"cannot read the views for the spare clusters: {self.library.problems[:3]}")
+        self.clusters, self.complete, _ = check_spares.survey(self.design, self.library, mix)
+        self.boxes = {}
+        for name, component in self.design.components.items():
+            macro = self.library.macros.get(component.master)
+            if component.x is not None and macro is not None and macro.width is not None:
+                self.boxes[name] = check_spares.box_of(component, macro, self.design.units)
+        self.centres = check_spares.box_centres(self.boxes, self.clusters)
+        spares = [name for cluster in self.clusters.values() for name in cluster["spares"]]
+        tie_nets = check_spares.find_tie_nets(self.design, self.library)
+        self.in_use = set(check_spares.taken_spares(self.design, self.library, spares, tie_nets))
+        self.cluster_of = {name: key for key, cluster in self.clusters.items() for name in cluster["spares"]}
+
+    def centre(self, key):
+        return (self.centres[key][0] / self.design.units, self.centres[key][1] / self.design.units)
+
+    def free(self):
+        """Give the complete clusters that no spare of is in use."""
+        return [key for key in self.complete if not any(name in self.in_use for name in self.clusters[key]["spares"])]
+
+    def reach(self, taken):
+        """Give the farthest register from a complete free cluster, as (um, register, cluster), with the spares taken."""
+        _, free, distances = check_spares.register_reach(self.design, self.boxes, self.library, self.clusters,
+                                                         self.complete, self.centres, set(taken) | self.in_use)
+        return (max(distances) if distances else (math.inf, "-", "-")), len(free)
 
 
 def distance(one, other):
@@ -495,20 +655,86 @@ def reference(old, net):
     raise EcoError(f"net {net} has no driver in the routed design")
 
 
-def build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, prefix):
+def choose_clusters(nodes, ends, clusters, count, limit):
+    """Choose the clusters that take the nodes, and the cluster of each node.
+
+    The cheapest choice is the one whose centres lie nearest the nets that the
+    nodes join, among those that keep every register within the limit of a
+    complete free cluster. A cluster is filled before the next one is opened.
+    """
+    need = {}
+    for node in nodes.values():
+        need[node["master"]] = need.get(node["master"], 0) + 1
+    free = {}
+    for key in clusters.free():
+        for name in clusters.clusters[key]["spares"]:
+            master = clusters.design.components[name].master
+            free.setdefault(key, {}).setdefault(master, []).append(name)
+
+    def cost(name, key):
+        at = clusters.centre(key)
+        return sum(min(distance(point, at) for point in group) for group in ends[name] if group)
+
+    def fill(keys):
+        left = {key: {master: len(names) for master, names in free[key].items()} for key in keys}
+        where = {}
+        for name in sorted(nodes, key=lambda item: (cost(item, keys[0]), item)):
+            master = nodes[name]["master"]
+            for key in keys:
+                if left[key].get(master, 0):
+                    left[key][master] -= 1
+                    where[name] = key
+                    break
+            else:
+                return None
+        return where
+
+    # Every cluster is tried alone, and sets of several are drawn from the eight cheapest
+    single = sorted(free, key=lambda key: (sum(cost(name, key) for name in nodes), key))
+    choices = []
+    for keys in itertools.combinations(single if count == 1 else single[:max(count, 8)], count):
+        where = fill(list(keys))
+        if where is None:
+            continue
+        taken = [free[key][nodes[name]["master"]][0] for name, key in where.items()]
+        (farthest, register, nearest), _ = clusters.reach(taken)
+        choices.append((sum(cost(name, key) for name, key in where.items()), keys, where, farthest, register, nearest))
+    choices.sort(key=lambda choice: (choice[0], choice[1]))
+    print(f"spare_eco: {len(nodes)} spares ({', '.join(f'{n} {m}' for m, n in sorted(need.items()))}) in {count} "
+          f"cluster{'s' if count > 1 else ''}; the cheapest choices:")
+    print("spare_eco:   clusters        wire to the nets joined (um)   farthest register from a complete free cluster (um)")
+    for total, keys, _, farthest, register, _ in choices[:6]:
+        print(f"spare_eco:   {' '.join(keys):15s} {total:28.1f}   {farthest:.1f} ({def_name(register)})")
+    passing = [choice for choice in choices if choice[3] <= limit]
+    if not passing:
+        best = min((choice[3] for choice in choices), default=math.inf)
+        raise EcoError(f"the new logic takes {len(nodes)} spares in {count} cluster{'s' if count > 1 else ''}, "
+                       f"and no choice of clusters keeps "
+                       f"every register within {limit:g} um of a complete free cluster (best {best:.1f} um)")
+    _, keys, where, _, _, _ = passing[0]
+    print(f"spare_eco: clusters {' '.join(keys)} take the new logic")
+    return {name: set(free[key][nodes[name]["master"]]) for name, key in where.items()}
+
+
+def build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, prefix,
+                roots=None, clusters=None, cluster_count=1, reach_limit=math.inf, max_fanout=None):
     """Give each mapped gate and new register a free spare and list the patch records.
 
     Nodes are the mapped gates and the new registers, joined by the mapped
     module's net names: leaf_K for a routed net or a new register's output,
-    target_K for the data of a changed or new register.
+    target_K for the data of a changed or new register, or for the root of a
+    group of changed registers. With clusters, the nodes go into the fewest
+    clusters that the mix allows. With a fanout limit, a pin joins the nearest
+    routed net of its value that has a load to spare.
     """
+    roots = roots or []
     free = {}
     for name, master in sorted(old.instances.items()):
         if is_spare(name) and master in spare_types:
             free.setdefault(master, []).append(name)
     leaf_by_name = {leaf.name: leaf for leaf in leaves.values()}
     target_of = {}
-    for k, name in enumerate(changed + added):
+    for k, name in enumerate(roots + [name for name in changed + added if not any(name in root.registers for root in roots)]):
         target_of[f"target_{k}"] = name
 
     nodes = {}
@@ -522,6 +748,13 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
                 pins["Q"] = leaf.name
         nodes[register] = {"master": flop_master, "pins": pins}
 
+    # Places of the pins that a target joins: a changed register, or the pins of a root's tree
+    def target_points(net):
+        target = target_of[net]
+        if isinstance(target, Root):
+            return [point for item in sorted(target.tree) for point in net_points(old, places, item)]
+        return [places.point(target)] if target in changed else []
+
     # Anchors: the routed nets that a node joins, and the changed registers
     def anchors(name, place):
         points = []
@@ -531,13 +764,31 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
                 near = [point for item in leaf.nets for point in net_points(old, places, item)]
                 if near:
                     points.append(min(near, key=lambda point: distance(point, place)) if place else mean(near))
-            elif net in target_of and target_of[net] in changed:
-                points.append(places.point(target_of[net]))
+            elif net in target_of and (isinstance(target_of[net], Root) or target_of[net] in changed):
+                near = target_points(net)
+                points.append(min(near, key=lambda point: distance(point, place)) if place else mean(near))
         return points
 
     links = {name: sorted(other for other in nodes if other != name
                           and set(nodes[name]["pins"].values()) & set(nodes[other]["pins"].values()))
              for name in nodes}
+
+    # Clusters of the nodes, where the spares go into as few as the mix allows
+    allowed = None
+    if clusters is not None:
+        ends = {}
+        for name in nodes:
+            groups = []
+            for net in nodes[name]["pins"].values():
+                leaf = leaf_by_name.get(net)
+                if leaf is not None and not leaf.register:
+                    groups.append([point for item in leaf.nets for point in net_points(old, places, item)])
+                elif net in target_of:
+                    groups.append(target_points(net))
+            if name in added:
+                groups.append([point for item in resets[name] for point in net_points(old, places, item)])
+            ends[name] = groups
+        allowed = choose_clusters(nodes, ends, clusters, cluster_count, reach_limit)
 
     # Wanted places by averaging, then the nearest free spare, most anchored first
     place = {}
@@ -555,9 +806,10 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
             raise EcoError(f"nodes with no place: {[name for name in nodes if name not in assigned]}")
         name = max(waiting, key=lambda item: (len(anchors(item, place[item])), len([o for o in links[item] if o in assigned]), item))
         master = nodes[name]["master"]
-        if not free.get(master):
+        candidates = [spare for spare in free.get(master, []) if allowed is None or spare in allowed[name]]
+        if not candidates:
             raise EcoError(f"no free spare {master} is left for {name}")
-        spare = min(free[master], key=lambda item: (distance(places.point(item), place[name]), item))
+        spare = min(candidates, key=lambda item: (distance(places.point(item), place[name]), item))
         free[master].remove(spare)
         assigned[name] = spare
         place[name] = places.point(spare)
@@ -566,11 +818,20 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
     records = []
     table = []
     new_nets = {}
+    gained = {}
+    for root in roots:
+        records.append(["disconnect", eco_cones.odb_name(root.driver[0]), root.driver[1]])
 
     def nearest_net(candidates, at):
         def reach(net):
             return min([distance(point, at) for point in net_points(old, places, net)] or [math.inf])
+        if max_fanout is not None:
+            roomy = [net for net in candidates if len(old.loads.get(net, [])) + gained.get(net, 0) < max_fanout]
+            if not roomy:
+                raise EcoError(f"every routed net that carries the value of {candidates[0]} has {max_fanout} loads already")
+            candidates = roomy
         best = min(candidates, key=lambda net: (reach(net), net))
+        gained[best] = gained.get(best, 0) + 1
         return best, reach(best)
 
     def net_reference(net, at):
@@ -580,6 +841,8 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
         if leaf is not None:
             best, reach = nearest_net(leaf.nets, at)
             return reference(old, best), reach
+        if net in target_of and isinstance(target_of[net], Root):
+            return f"net {eco_cones.odb_name(target_of[net].net)}", min(distance(point, at) for point in target_points(net))
         if net not in new_nets:
             new_nets[net] = f"{prefix}n{len(new_nets)}"
             records.append(["net", new_nets[net]])
@@ -597,7 +860,7 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
                 continue
             ref, reach = net_reference(net, at)
             records.append(["reconnect", spare, pin, ref])
-            joins.append((pin, ref.split()[-1] if ref.startswith("new") else ref, reach))
+            joins.append((pin, ref.split()[-1] if ref.split()[0] in ("new", "net") else ref, reach))
         function = nodes[name]["master"]
         if name in added:
             for pin, candidates in (("RESET_B", resets[name]), ("CLK", clocks.get(name))):
@@ -611,17 +874,51 @@ def build_patch(new, old, places, mapped, leaves, targets, changed, added, reset
 
     # Data pins of the changed registers
     for net, register in target_of.items():
-        if register in changed:
+        if not isinstance(register, Root) and register in changed:
             ref, _ = net_reference(net, places.point(register))
             records.append(["reconnect", eco_cones.odb_name(register), eco_cones.data_pin(old.cells[old.instances[register]]), ref])
     return records, table, assigned
+
+
+def open_gate_record(old, places, gate, records, max_loads):
+    """Give the record that opens the spares' clock gate: its enable moves to the nearest spare tie-high with a free load.
+
+    Loads that the patch takes off a tie net count as free.
+    """
+    if gate not in old.instances or "GATE" not in old.cells[old.instances[gate]].directions:
+        raise EcoError(f"the routed design has no clock gate {gate} with a GATE pin")
+    moved = {}
+    for record in records:
+        if record[0] == "reconnect":
+            net = old.pins.get((record[1].replace("\\", ""), record[2]))
+            if net is not None:
+                moved[net] = moved.get(net, 0) + 1
+    at = places.point(gate)
+    ties = []
+    for name, master in sorted(old.instances.items()):
+        cell = old.cells[master]
+        if not is_spare(name) or any(direction == "input" for direction in cell.directions.values()):
+            continue
+        if len(cell.outputs) != 1 or cell.functions.get(cell.outputs[0], "").strip() != "1":
+            continue
+        net = old.pins.get((name, cell.outputs[0]))
+        loads = len(old.loads.get(net, [])) - moved.get(net, 0) if net else 0
+        if net and loads < max_loads:
+            ties.append((distance(places.point(name), at), name, cell.outputs[0], net, loads))
+    if not ties:
+        raise EcoError(f"no spare tie-high has a free load for the GATE pin of {gate}")
+    reach, name, pin, net, loads = min(ties)
+    print(f"spare_eco: the spares' clock gate {gate} opens on tie-high {name} (net {net}, {loads} loads before, "
+          f"{reach:.1f} um from the gate)")
+    return ["reconnect", gate, "GATE", f"pin {name} {pin}"], (gate, "clock gate, opened", [("GATE", f"pin {name} {pin}", reach)])
 
 
 def write_patch(path, records, table, title):
     with open(path, "w") as handle:
         handle.write(f"# {title}\n")
         for spare, function, _ in table:
-            handle.write(f"spare {spare} {{{function}}}\n")
+            if is_spare(spare):
+                handle.write(f"spare {spare} {{{function}}}\n")
         for record in records:
             words = [word if " " not in word else "{" + word + "}" for word in record]
             handle.write(" ".join(words) + "\n")
@@ -642,29 +939,64 @@ def patched_module(module, records, added_names):
         if record[0] == "net":
             new_nets.add(record[1])
             continue
+        if record[0] == "disconnect":
+            instance = record[1].replace("\\", "")
+            if instance not in instances or record[2] not in instances[instance][2]:
+                raise EcoError(f"the patch disconnects {instance} {record[2]}, which the netlist lacks")
+            del instances[instance][2][record[2]]
+            driver_pin.pop((instance, record[2]), None)
+            continue
         if record[0] != "reconnect":
             continue
         _, instance, pin, ref = record
         instance = instance.replace("\\", "")
         kind, *rest = ref.split()
-        if kind == "new":
-            net = rest[0]
-        elif kind == "port":
-            net = rest[0]
+        if kind in ("new", "port", "net"):
+            net = rest[0].replace("\\", "")
         else:
             net = driver_pin[(rest[0].replace("\\", ""), rest[1])]
         if instance not in instances:
             raise EcoError(f"the patch names instance {instance}, which the netlist lacks")
         instances[instance][2][pin] = [net]
+        if pin in netlist.OUTPUT_PINS:
+            driver_pin[(instance, pin)] = net
     spoiled = netlist.Module(module.name)
     spoiled.ports, spoiled.vectors = module.ports, module.vectors
     spoiled.instances = [(master, added_names.get(name, name), pins) for master, name, pins in instances.values()]
     return spoiled
 
 
+def opened_gate(patched, cells, gate):
+    """Take an opened clock gate for a buffer from its clock to its output.
+
+    The gate counts as open only where its GATE pin ends on a net that a
+    tie-high drives, so that the flops behind it see the clock in every cycle.
+    """
+    for position, (master, name, pins) in enumerate(patched.instances):
+        if name != gate:
+            continue
+        net = pins.get("GATE", [None])[0]
+        drivers = [(other_master, other) for other_master, other, other_pins in patched.instances
+                   for pin, bits in other_pins.items() if bits == [net] and cells[other_master].direction(pin) == "output"]
+        cell = cells[drivers[0][0]] if len(drivers) == 1 else None
+        if (cell is None or any(direction == "input" for direction in cell.directions.values())
+                or cell.functions.get(cell.outputs[0], "").strip() != "1"):
+            raise EcoError(f"the spares' clock gate {gate} is not open: its GATE pin is on net {net}, "
+                           f"driven by {[other for _, other in drivers] or 'nothing'}, not by one tie-high")
+        buffer = min(item for item, cell in cells.items() if not cell.sequential and len(cell.outputs) == 1
+                     and [pin for pin, direction in cell.directions.items() if direction == "input"] == ["A"]
+                     and cell.functions.get(cell.outputs[0], "").strip() == "A")
+        patched.instances[position] = (buffer, name, {"A": pins["CLK"], cells[buffer].outputs[0]: pins["GCLK"]})
+        return
+    raise EcoError(f"the patched netlist has no clock gate {gate}")
+
+
 def check_patch(new, module, records, added_names, args):
     """Simulate the patched netlist against the new one; every register must agree."""
-    patched = eco_cones.Design("patched", patched_module(module, records, added_names), new.cells, new.held)
+    patched_netlist = patched_module(module, records, added_names)
+    if args.open_gate:
+        opened_gate(patched_netlist, new.cells, args.open_gate)
+    patched = eco_cones.Design("patched", patched_netlist, new.cells, new.held)
     changed, added, _, _, _, _ = simulate(new, patched, args.patterns, args.seed + 1, args.ignore_output)
     return changed + added
 
@@ -699,8 +1031,8 @@ def write_library(source, cells, path):
         handle.write("".join(out))
 
 
-def map_cone(args, cone_path, mapped_path, work):
-    command = shlex.split(args.map_command) + [f"file={cone_path}", f"out={mapped_path}", f"liberty={args.map_liberty}",
+def map_cone(args, cone_path, mapped_path, work, liberty=None):
+    command = shlex.split(args.map_command) + [f"file={cone_path}", f"out={mapped_path}", f"liberty={liberty or args.map_liberty}",
                                                f"cells={':'.join(args.map_cells)}"]
     with open(os.path.join(work, "map.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -727,6 +1059,195 @@ def check_mapping(mapped, cells, leaves, new_level, targets, mask, spare_types):
             raise EcoError(f"the mapped logic differs from the new design at target_{k} ({net})")
 
 
+# Fitting the mapped logic into clusters of the spare mix
+
+class Fitter:
+    """Pack mapped gates onto the spare types of a cluster mix.
+
+    A gate may stand on any spare type that gives its function with inputs
+    tied together (a NAND2 on an O21AI with A1 and A2 joined), and a gate that
+    alone loads another gate's output may join it on one spare (an inverter
+    after a NAND2 on a MUX2 whose select is one input).
+    """
+
+    def __init__(self, cells, mix):
+        self.cells = cells
+        self.mix = mix
+        self.compiled = {}
+        self.found = {}
+
+    def pins(self, master):
+        cell = self.cells[master]
+        return [pin for pin, direction in cell.directions.items() if direction == "input"], cell.outputs[0]
+
+    def value(self, master, bits):
+        if master not in self.compiled:
+            inputs, output = self.pins(master)
+            code = eco_cones.compile_function(self.cells[master].functions[output], inputs)
+            self.compiled[master] = eval(f"lambda v, M: {code}")
+        return self.compiled[master](bits, 1)
+
+    @staticmethod
+    def table(function, count):
+        return tuple(function([(row >> k) & 1 for k in range(count)]) for row in range(1 << count))
+
+    def forms(self, table, count):
+        """Give each spare type that gives a truth table over count variables, with the variable of each of its inputs."""
+        key = (table, count)
+        if key not in self.found:
+            found = []
+            for spare in self.mix:
+                inputs, _ = self.pins(spare)
+                for choice in itertools.product(range(count), repeat=len(inputs)):
+                    if self.table(lambda bits: self.value(spare, [bits[k] for k in choice]), count) == table:
+                        found.append((spare, choice))
+                        break
+            self.found[key] = found
+        return self.found[key]
+
+    def options(self, gates, outputs):
+        """Give the ways to place each gate, and each pair of gates that one spare can take."""
+        loads = {}
+        for name, master, pins in gates:
+            for pin in self.pins(master)[0]:
+                loads.setdefault(pins[pin], []).append(name)
+        by_name = {gate[0]: gate for gate in gates}
+        single = {}
+        for name, master, pins in gates:
+            inputs, output = self.pins(master)
+            table = self.table(lambda bits: self.value(master, bits), len(inputs))
+            single[name] = [(spare, {pin: pins[inputs[k]] for pin, k in zip(self.pins(spare)[0], choice)}, pins[output])
+                            for spare, choice in self.forms(table, len(inputs))]
+        pairs = []
+        for name, master, pins in gates:
+            inputs, output = self.pins(master)
+            net = pins[output]
+            if net in outputs or len(loads.get(net, [])) != 1:
+                continue
+            other, other_master, other_pins = by_name[loads[net][0]]
+            other_inputs, other_output = self.pins(other_master)
+            variables = sorted({pins[pin] for pin in inputs} | {other_pins[pin] for pin in other_inputs if other_pins[pin] != net})
+
+            def joined(bits):
+                values = dict(zip(variables, bits))
+                values[net] = self.value(master, [values[pins[pin]] for pin in inputs])
+                return self.value(other_master, [values[other_pins[pin]] for pin in other_inputs])
+
+            table = self.table(joined, len(variables))
+            for spare, choice in self.forms(table, len(variables)):
+                pairs.append(((name, other), spare, {pin: variables[k] for pin, k in zip(self.pins(spare)[0], choice)},
+                              other_pins[other_output]))
+        return single, pairs
+
+    def match(self, items, clusters):
+        """Give each item one of its ways within the spares of that many clusters, or None."""
+        slots = [spare for spare in self.mix for _ in range(clusters * self.mix[spare])]
+        owner = {}
+
+        def augment(item, seen):
+            for slot, spare in enumerate(slots):
+                if slot in seen or not any(way[0] == spare for way in items[item]):
+                    continue
+                seen.add(slot)
+                if slot not in owner or augment(owner[slot], seen):
+                    owner[slot] = item
+                    return True
+            return False
+
+        for item in range(len(items)):
+            if not augment(item, set()):
+                return None
+        chosen = {}
+        for slot, item in owner.items():
+            chosen[item] = [way for way in items[item] if way[0] == slots[slot]][0]
+        return [chosen[item] for item in range(len(items))]
+
+    def plan(self, gates, outputs, most=8):
+        """Give the fewest clusters that the gates fit, the number of spares and the spares' connections."""
+        single, pairs = self.options(gates, outputs)
+        best = None
+        for count in range(len(pairs) + 1):
+            for chosen in itertools.combinations(pairs, count):
+                joined = [name for pair in chosen for name in pair[0]]
+                if len(joined) != len(set(joined)):
+                    continue
+                items = [single[name] for name, _, _ in gates if name not in joined] + [[pair[1:]] for pair in chosen]
+                if any(not ways for ways in items):
+                    continue
+                for clusters in range(1, most + 1):
+                    if best is not None and (clusters, len(items)) >= best[:2]:
+                        break
+                    ways = self.match(items, clusters)
+                    if ways is not None:
+                        best = (clusters, len(items), ways)
+                        break
+        return best
+
+
+def weighted_library(source, weights, path):
+    """Copy a Liberty file with each named cell's area scaled by its weight."""
+    text = open(source).read()
+    for cell, weight in weights.items():
+        pattern = re.compile(r'(cell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{\s*area\s*:\s*)([0-9.eE+-]+)')
+        text, count = pattern.subn(lambda found: found.group(1) + f"{float(found.group(2)) * weight:.6g}", text)
+        if count != 1:
+            raise EcoError(f"cannot find the area of {cell} in {source}")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def fit_cone(args, cone_paths, mapped_path, fitted_path, cells, mix):
+    """Map the new logic again and again, in each of its forms and with the spare types' areas weighted,
+    and keep the mapping that fits the fewest clusters with the fewest spares.
+
+    The search ends after the tries given, or once a mapping fits one
+    cluster and a hundred more tries have not saved a spare.
+    """
+    fitter = Fitter(cells, mix)
+    outputs = set(re.findall(r"output wire (\w+)", open(cone_paths[0]).read()))
+    weight_steps = (0.2, 0.5, 1.0, 2.0, 5.0, 20.0, 1000.0)
+    chooser = random.Random(args.seed)
+    library = os.path.join(args.work, "spare_cells_weighted.lib")
+    best = None
+    for attempt in range(args.mapping_tries):
+        cone_path = cone_paths[attempt % len(cone_paths)]
+        weights = {spare: 1.0 if attempt < len(cone_paths) else chooser.choice(weight_steps) for spare in mix}
+        weighted_library(args.map_liberty, weights, library)
+        mapped = map_cone(args, cone_path, mapped_path + ".try", args.work, library)
+        gates = [(name, master, {pin: bits[0] for pin, bits in pins.items()}) for master, name, pins in mapped.instances]
+        found = fitter.plan(gates, outputs)
+        if found is not None and (best is None or found[:2] < best[0][:2]):
+            best = (found, mapped, weights, attempt, cone_path)
+            os.replace(mapped_path + ".try", mapped_path)
+            print(f"spare_eco: mapping {attempt + 1} ({os.path.basename(cone_path)}) fits {found[0]} "
+                  f"cluster{'s' if found[0] > 1 else ''} with {found[1]} spares ({len(gates)} gates as mapped)")
+        if best is not None and best[0][0] == 1 and attempt >= best[3] + 100:
+            break
+    if best is None:
+        raise EcoError(f"no mapping of the new logic fits the spare mix in {args.mapping_tries} tries")
+    (clusters, _, ways), mapped, weights, attempt, cone_path = best
+    print(f"spare_eco: kept mapping {attempt + 1} of {os.path.basename(cone_path)}, with the areas weighted as "
+          + ", ".join(f"{spare} {weight:g}" for spare, weight in sorted(weights.items())))
+
+    # Write the fitted logic as a module of spare cells
+    fitted = netlist.Module("eco_cone")
+    fitted.ports, fitted.vectors = mapped.ports, mapped.vectors
+    lines = ["// Logic of the ECO on the spare cells of a cluster mix", "", "module eco_cone ("]
+    lines.append(",\n".join(f"  {kind} wire {port}" for port, kind in mapped.ports.items()))
+    lines += [");", ""]
+    nets = sorted({net for spare, pins, output in ways for net in list(pins.values()) + [output]} - set(mapped.ports))
+    lines += [f"  wire {net};" for net in nets]
+    for k, (spare, pins, output) in enumerate(ways):
+        connections = dict(pins)
+        connections[fitter.pins(spare)[1]] = output
+        fitted.instances.append((spare, f"fit_{k}", {pin: [net] for pin, net in connections.items()}))
+        lines.append(f"  {spare} fit_{k} (" + ", ".join(f".{pin}({net})" for pin, net in connections.items()) + ");")
+    lines += ["", "endmodule", ""]
+    with open(fitted_path, "w") as handle:
+        handle.write("\n".join(lines))
+    return fitted, clusters
+
+
 # Main
 
 def run(args):
@@ -749,9 +1270,13 @@ def run(args):
         if new.instances[register] != args.flop.replace("sdfrbpq", "dfrbpq"):
             raise EcoError(f"new register {register} is a {new.instances[register]}, which no spare flop replaces")
 
-    # Targets: data pins of changed and new registers, and equals of the new registers' resets
-    targets = [new.pins[(name, eco_cones.data_pin(new.cells[new.instances[name]]))] for name in changed + added]
-    index = signature_index(old, old_level, mask, args.patterns)
+    # Targets: data pins of changed and new registers, or the roots that groups of them share,
+    # and equals of the new registers' resets
+    roots = find_roots(new, old, changed, new_level) if args.root_targets else []
+    rooted = {name for root in roots for name in root.registers}
+    targets = [new.pins[(root.registers[0], eco_cones.data_pin(new.cells[new.instances[root.registers[0]]]))] for root in roots]
+    targets += [new.pins[(name, eco_cones.data_pin(new.cells[new.instances[name]]))] for name in changed + added if name not in rooted]
+    index = signature_index(old, old_level, mask, args.patterns, {net for root in roots for net in root.tree})
     resets = {}
     clocks = {}
     for name in added:
@@ -761,7 +1286,16 @@ def run(args):
         resets[name] = sorted(index[value])
         clock = new_level[new.pins[(name, "CLK")]]
         spare_clocks = {old_level[old.pins[(spare, "CLK")]] for spare in old.registers if is_spare(spare)}
-        if spare_clocks != {clock}:
+        if args.open_gate:
+            # The spare flops keep their clock, which the patch opens in every cycle
+            gate = args.open_gate
+            if gate not in old.instances or not {"CLK", "GCLK"} <= set(old.cells[old.instances[gate]].directions):
+                raise EcoError(f"the routed design has no clock gate {gate}")
+            if spare_clocks != {old_level[old.pins[(gate, "GCLK")]]}:
+                raise EcoError(f"not every spare flop is clocked behind {gate}")
+            if old_level[old.pins[(gate, "CLK")]] != clock:
+                raise EcoError(f"the clock of {gate} differs from that of {name}")
+        elif spare_clocks != {clock}:
             # Spare flops behind a gate of their own take the register's clock from a routed net
             if clock not in index:
                 raise EcoError(f"the spare flops' clock differs from that of {name}, and no routed net carries it")
@@ -787,7 +1321,19 @@ def run(args):
         print(f"spare_eco:   {leaf.name}: {what}")
 
     # Map the new logic onto the spare mix
-    mapped = map_cone(args, cone_path, mapped_path, args.work)
+    clusters = None
+    cluster_count = 1
+    if args.cluster_mix:
+        mix = check_spares.parse_mix(args.cluster_mix)
+        if mix is None or any(master not in mix for master in spare_types):
+            raise EcoError(f"--cluster-mix {args.cluster_mix} does not name every spare type")
+        fitted_path = os.path.join(args.work, "cone_fitted.v")
+        forms = [cone_path] + shannon_cones(cone_path, cone, outputs)
+        mapped, cluster_count = fit_cone(args, forms, mapped_path, fitted_path, cells,
+                                         {master: mix[master] for master in args.map_cells})
+        clusters = Clusters(places, args.lef, args.cell_liberty, mix)
+    else:
+        mapped = map_cone(args, cone_path, mapped_path, args.work)
     check_mapping(mapped, cells, leaves, new_level, targets, mask, args.map_cells)
     counts = {}
     for master, _, _ in mapped.instances:
@@ -795,7 +1341,25 @@ def run(args):
     print(f"spare_eco: mapped onto {len(mapped.instances)} spare gates: "
           + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
 
-    records, table, assigned = build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, args.prefix)
+    records, table, assigned = build_patch(new, old, places, mapped, leaves, targets, changed, added, resets, clocks, spare_types, args.prefix,
+                                           roots, clusters, cluster_count, args.reach_limit, args.max_fanout)
+    if args.open_gate:
+        record, row = open_gate_record(old, places, args.open_gate, records, args.tie_loads)
+        records.append(record)
+        table.append(row)
+
+    # Reach from every register to a complete free cluster, before and after the change
+    if clusters is not None:
+        (before, register, nearest), free = clusters.reach([])
+        print(f"spare_eco: reach before the change: {free} complete free clusters, farthest register "
+              f"{def_name(register)} at {before:.1f} um from cluster {nearest}")
+        (after, register, nearest), free = clusters.reach(assigned.values())
+        state = "ok" if after <= args.reach_limit else "FAIL"
+        print(f"spare_eco: reach after the change: {free} complete free clusters, farthest register "
+              f"{def_name(register)} at {after:.1f} um from cluster {nearest}, limit {args.reach_limit:g} um  {state}")
+        if after > args.reach_limit:
+            raise EcoError(f"after the change a register lies {after:.1f} um from a complete free cluster, "
+                           f"over the limit of {args.reach_limit:g} um")
     return new, old, module, records, table, assigned, added
 
 
@@ -819,8 +1383,22 @@ def main():
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--candidates", type=int, default=48, help="routed nets tried for each cofactor")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--root-targets", action="store_true",
+                        help="drive the root net that changed registers of one new next state share, in place of their data pins")
+    parser.add_argument("--open-gate", metavar="INSTANCE",
+                        help="spares' clock gate that the patch opens on a tie-high, so that new registers keep their spare clock")
+    parser.add_argument("--tie-loads", type=int, default=8, help="most loads of a tie net, for --open-gate")
+    parser.add_argument("--cluster-mix", metavar="MIX",
+                        help="master=count,... of one cluster: map the new logic into as few clusters as the mix allows")
+    parser.add_argument("--mapping-tries", type=int, default=400, help="mappings tried with --cluster-mix")
+    parser.add_argument("--lef", nargs="+", default=[], help="technology and cell LEFs, for --cluster-mix")
+    parser.add_argument("--max-fanout", type=int, help="most loads of a routed net that the patch joins")
+    parser.add_argument("--reach-limit", type=float, default=math.inf, metavar="UM",
+                        help="farthest a register may lie from a complete free cluster after the change")
     parser.add_argument("--selftest", action="store_true", help="spoil the patch and see the check fail")
     args = parser.parse_args()
+    if args.cluster_mix and not args.lef:
+        parser.error("--cluster-mix needs --lef")
 
     try:
         os.makedirs(args.work, exist_ok=True)
@@ -843,8 +1421,16 @@ def main():
         if args.selftest:
             misses = 0
             reconnects = [k for k, record in enumerate(records) if record[0] == "reconnect" and record[3].startswith("pin ")]
-            spoils = {"an input moved to another routed net": reconnects[0],
-                      "a register's data pin left on its old net": len(records) - 1}
+            data = [k for k, record in enumerate(records) if record[0] == "reconnect" and record[2] == "D"
+                    and record[1].replace("\\", "") in old.registers and not is_spare(record[1])]
+            spoils = {"an input moved to another routed net": reconnects[0]}
+            if data:
+                spoils["a register's data pin left on its old net"] = data[-1]
+            for k, record in enumerate(records):
+                if record[0] == "disconnect":
+                    spoils[f"the old driver {record[1]} left on its root net"] = k
+                elif args.open_gate and record[0] == "reconnect" and record[1] == args.open_gate:
+                    spoils["the spares' clock gate left closed"] = k
             for label, position in spoils.items():
                 spoiled = [list(record) for record in records]
                 if label.startswith("an input"):
@@ -855,7 +1441,7 @@ def main():
                     del spoiled[position]
                 try:
                     left = check_patch(new, module, spoiled, added_names, args)
-                except EcoError as error:
+                except (EcoError, eco_cones.PatchError) as error:
                     left = [str(error)]
                 if left:
                     print(f"spare_eco selftest: {label} is found: {left[:3]}")
@@ -867,7 +1453,8 @@ def main():
 
         write_patch(args.patch, records, table, f"Spare ECO patch of {args.top}")
         print(f"spare_eco: wrote {args.patch}: {sum(1 for record in records if record[0] == 'net')} new nets, "
-              f"{sum(1 for record in records if record[0] == 'reconnect')} reconnected pins, {len(table)} spares")
+              f"{sum(1 for record in records if record[0] == 'reconnect')} reconnected pins, "
+              f"{sum(1 for spare, _, _ in table if is_spare(spare))} spares")
     except (EcoError, eco_cones.PatchError) as error:
         print(f"spare_eco: ERROR {error}")
         sys.exit(1)

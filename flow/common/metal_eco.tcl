@@ -19,10 +19,25 @@ if {![info exists ::metal_eco_route_options]} {
     set ::metal_eco_route_options {}
 }
 
+# Name the net of a patch reference
+# A reference is a net by its name, or one that patch_net resolves: a new
+# net, a port, or the net on an instance pin as the pin stands at that record.
+proc metal_patch_net {reference} {
+    if {[lindex $reference 0] ne "net"} {
+        return [patch_net $reference]
+    }
+    set net [[ord::get_db_block] findNet [lindex $reference 1]]
+    if {$net eq "NULL"} {
+        error "the patch names net [lindex $reference 1], which the layout lacks"
+    }
+    return $net
+}
+
 # Apply the patch and return the names of the nets it touches
 # A touched net is new, or gained or lost a pin. dont_touch on the cell and
 # on both nets is lifted for the reconnection alone and then put back, so
-# that the spares stay out of later repairs.
+# that the spares stay out of later repairs. A disconnect takes a pin off its
+# net and leaves it on none, as the old driver of a root that a spare takes.
 proc apply_metal_patch {path} {
     set block [ord::get_db_block]
     set channel [open $path]
@@ -31,6 +46,7 @@ proc apply_metal_patch {path} {
     set touched [dict create]
     set created {}
     set reconnected 0
+    set disconnected 0
     foreach record $records {
         if {[string trim $record] eq "" || [string match #* [string trim $record]]} {
             continue
@@ -59,7 +75,7 @@ proc apply_metal_patch {path} {
                 if {[lindex $reference 0] eq "new" && [lindex $reference 1] ni $created} {
                     error "the patch uses new net [lindex $reference 1] before creating it"
                 }
-                set new [patch_net $reference]
+                set new [metal_patch_net $reference]
                 if {[$new getSigType] ni {SIGNAL CLOCK}} {
                     error "the patch names [$new getName], a [$new getSigType] net"
                 }
@@ -80,6 +96,28 @@ proc apply_metal_patch {path} {
                 dict set touched [$new getName] 1
                 incr reconnected
             }
+            disconnect {
+                lassign $record kind inst_name pin
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                    error "the patch disconnects $inst_name/$pin, which the layout lacks"
+                }
+                set iterm [$inst findITerm $pin]
+                set old [$iterm getNet]
+                if {$old eq "NULL"} {
+                    error "the patch disconnects $inst_name/$pin, which is on no net"
+                }
+                set held [list $inst [$inst isDoNotTouch] $old [$old isDoNotTouch]]
+                foreach {object flag} $held {
+                    $object setDoNotTouch 0
+                }
+                $iterm disconnect
+                foreach {flag object} [lreverse $held] {
+                    $object setDoNotTouch $flag
+                }
+                dict set touched [$old getName] 1
+                incr disconnected
+            }
             default {
                 error "unknown patch record: $record"
             }
@@ -87,6 +125,9 @@ proc apply_metal_patch {path} {
     }
     set names [lsort [dict keys $touched]]
     puts "metal eco: the patch creates [llength $created] nets and reconnects $reconnected pins"
+    if {$disconnected} {
+        puts "metal eco: the patch disconnects $disconnected pins"
+    }
     puts "metal eco: [llength $names] touched nets: [join [lmap name $names { string map {\\ ""} $name }] { }]"
     return $names
 }
