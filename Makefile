@@ -29,6 +29,8 @@ include flow/lockstep.mk
 include flow/term_check.mk
 include flow/release_3_0.mk
 include flow/release_3_0_tests.mk
+include flow/release_3_1.mk
+include flow/release_3_1_tests.mk
 
 # Run the testbench and the model checks
 test: model bench
