@@ -274,3 +274,20 @@ handoff-selftest:
 	grep -q 'handoff: flat/shift_fast/u_path_b2_hold.rpt is missing or empty' $(HANDOFF_BAD)/manifest.log
 	test ! -e $(HANDOFF_BAD)/folder/MANIFEST.new
 	@echo "handoff selftest: every spoiled input failed as expected"
+
+.PHONY: handoff-release-3.1 handoff
+
+# Collect the hand-off views of release 3.1, the current release
+handoff-release-3.1:
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="3.1, three taps, 133 MHz" PATH_RESULTS=$(R31_PATH) \
+		HANDOFF_TOP=$(R31_TOP) FLAT_RESULTS=$(R31_FLAT) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) \
+		HANDOFF_PERIOD=$(R30_PERIOD) HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) \
+		HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make r31-flat'" \
+		HANDOFF_PATH_FEEDS=signoff/dpd_path.feed_three_taps.toml HANDOFF_TOP_FEEDS=signoff/dpd_top.feed_three_taps.toml \
+		HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
+		HANDOFF_BASE_TEXT="first budget set against the flat slack of release 3.0's first-pass layouts, per port and context" \
+		HANDOFF_BASE_README="gives the first set against the flat slack of release 3.0's first-pass layouts"
+
+# Collect release 3.1's views, then those of releases 3.0, 2.1, 2.0 and 1.3 under their own names
+handoff: handoff-release-3.1 handoff-release-3.0 handoff-release-2.1 handoff-release-2.0 handoff-release-1.3
+

@@ -95,3 +95,13 @@ power-tables:
 	$(MAKE) power-picture POWER_PICTURE=runs/032-power-tables.rst POWER_COMMAND="make power-tables"
 	$(MAKE) r21-power-picture POWER_PICTURE=runs/034-power-tables.rst POWER_COMMAND="make power-tables"
 	$(MAKE) r30-power-picture POWER_PICTURE=runs/043-power-tables.rst POWER_COMMAND="make power-tables"
+	$(MAKE) r31-power-picture POWER_PICTURE=runs/047-power-tables.rst POWER_COMMAND="make power-tables"
+
+.PHONY: r31-power-picture
+
+# Break release 3.1's workload power down as release 3.0's, from its sign-off folders
+r31-power-picture:
+	$(MAKE) power-picture power-picture-selftest POWER_RELEASE=3_1 POWER_TREE=$(R31_TREE) POWER_RTL_TREE=$(R31_RTL_TREE) \
+		POWER_PERIOD=$(R30_PERIOD) POWER_SRAM_STATS=$(BUILD)/power_picture/sram_stats_3_1.txt \
+		POWER_MONITOR_LIST=power/files_taps3.f \
+		POWER_BENCH_ARGS="--bench-list tb_taps3/files.f --rtl-variable R30_RTL --cases tests/cases/taps3_1"

@@ -227,11 +227,11 @@ r30-budget-derive:
 	$(R30_BUDGET_TABLE) --again "make r30-budget-derive" --run "$(R30_FIRST_FLAT_RUN)" --derive $(R30_SDC) \
 		--rst doc/budgets_3_0_flat.rst
 
-.PHONY: handoff-release-3.0 handoff
+.PHONY: handoff-release-3.0
 
-# Collect the hand-off views of release 3.0
+# Collect the hand-off views of release 3.0 under its own name
 handoff-release-3.0:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="3.0, three taps, 133 MHz" PATH_RESULTS=$(R30_PATH) \
+	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_3_0 HANDOFF_RELEASE="3.0, three taps, 133 MHz" PATH_RESULTS=$(R30_PATH) \
 		HANDOFF_TOP=$(R30_TOP) FLAT_RESULTS=$(R30_FLAT) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) \
 		HANDOFF_PERIOD=$(R30_PERIOD) HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) \
 		HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make r30-flat'" \
@@ -239,9 +239,6 @@ handoff-release-3.0:
 		HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
 		HANDOFF_BASE_TEXT="first budget set against the flat slack of the first pass's layouts, per port and context" \
 		HANDOFF_BASE_README="gives the first set against the flat slack of the first pass's layouts"
-
-# Collect release 3.0's views, then those of releases 2.1, 2.0 and 1.3 under their own names
-handoff: handoff-release-3.0 handoff-release-2.1 handoff-release-2.0 handoff-release-1.3
 
 .PHONY: r30-decks r30-spares r30-spares-selftest r30-own-checks r30-port-load r30-power-picture
 

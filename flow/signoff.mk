@@ -132,36 +132,48 @@ signoff_level = signoff run signoff/$(1).toml 2>&1 | tee $(BUILD)/signoff_$(1).l
 signoff_verdict = if [ -s $(SIGNOFF_FAILED) ]; then echo "make $(1): FAIL"; cat $(SIGNOFF_FAILED); exit 1; fi; \
 	echo "make $(1): PASS"
 
-.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 signoff-release-2.1
+.PHONY: signoff-releases signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 signoff-release-2.1 \
+	signoff-release-3.0
 
 signoff:
-	rm -rf $(R30) $(BUILD)/signoff/dpd_path_3_0 $(BUILD)/signoff/dpd_top_3_0 $(BUILD)/handoff $(SIGNOFF_FAILED)
+	rm -rf $(R30) $(R31) $(BUILD)/signoff/dpd_path_3_1 $(BUILD)/signoff/dpd_top_3_1 $(BUILD)/handoff $(SIGNOFF_FAILED)
 
-	# Release 3.0: the partition to GDS on the second budget set with its views and spares, then its sign-off
-	$(MAKE) r30-designs
-	$(MAKE) r30-path
-	$(call signoff_level,dpd_path_3_0)
-
-	# The top to GDS with its spares, then its sign-off
+	# Release 3.0's layouts of both levels to GDS, the start of the ECO
 	$(MAKE) r30-layout
-	$(call signoff_level,dpd_top_3_0)
 
-	# Decks, flat timing, port load, own checks with the spare check, the power picture and the hand-off views
-	$(MAKE) r30-decks || echo "release 3.0 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r30-flat || echo "release 3.0 flat timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r30-port-load || echo "release 3.0 port load timing failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r30-own-checks || echo "release 3.0 own checks failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) r30-power-picture || echo "release 3.0 power picture failed" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff-release-3.0 || echo "release 3.0 hand-off views failed" >> $(SIGNOFF_FAILED)
+	# Release 3.1: the metal-only ECO on the routed partition and its views, then its sign-off
+	$(MAKE) r31-designs
+	$(MAKE) r31-path || echo "release 3.1 partition layout failed" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,dpd_path_3_1)
+
+	# The ECO on the routed top, then its sign-off
+	$(MAKE) r31-layout || echo "release 3.1 top layout failed" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,dpd_top_3_1)
+
+	# Decks, flat timing, port load, own checks with the spares in use, testbench cross-runs with release 3.0,
+	# the power tables and the hand-off views
+	$(MAKE) r31-decks || echo "release 3.1 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r31-flat || echo "release 3.1 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r31-port-load || echo "release 3.1 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r31-own-checks || echo "release 3.1 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r31-cross || echo "release 3.1 testbench cross-runs failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r31-power-picture || echo "release 3.1 power tables failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-3.1 || echo "release 3.1 hand-off views failed" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff)
 
-# Rebuild and sign off releases 1.0 to 2.1 the same way
+# Rebuild and sign off releases 1.0 to 3.0 the same way
 # Release 1.1 is an ECO of release 1.0, release 1.2 a new layout of release
 # 1.1's design and release 1.3 an ECO of release 1.2, so 1.2 and 1.3 run beside
-# the other two once release 1.1's patched sources are there. Releases 2.0
-# and 2.1 lay out release 1.3's RTL and its power patch again, so they run
-# beside them too. The final files are then held to the checksums recorded
+# the other two once release 1.1's patched sources are there. Releases 2.0,
+# 2.1 and 3.0 lay out release 1.3's RTL with their own patches again, so they
+# run beside them too. The final files are then held to the checksums recorded
 # before the next release.
+# Four lanes at once peaked at 43 GB of the machine's 47, so the five lanes
+# run three at a time, release 3.0 first, as it takes longest.
+SIGNOFF_RELEASE_LANES := signoff-release-3.0 signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 \
+	signoff-release-2.1
+SIGNOFF_RELEASE_JOBS := 3
+
 signoff-releases:
 	rm -rf $(PATH_RESULTS) $(PATH_SYNTH) $(TOP_RESULTS) $(FLAT_RESULTS) $(OWN_CHECKS) \
 		$(BUILD)/signoff/dpd_path $(BUILD)/signoff/dpd_top $(BUILD)/handoff_release_1_1 $(SIGNOFF_FAILED) \
@@ -169,10 +181,10 @@ signoff-releases:
 		$(R12) $(BUILD)/signoff/dpd_path_1_2 $(BUILD)/signoff/dpd_top_1_2 $(BUILD)/handoff_release_1_2 \
 		$(R13) $(BUILD)/signoff/dpd_path_1_3 $(BUILD)/signoff/dpd_top_1_3 $(R13_HANDOFF) \
 		$(R20) $(BUILD)/signoff/dpd_path_2_0 $(BUILD)/signoff/dpd_top_2_0 $(BUILD)/handoff_release_2_0 \
-		$(R21) $(BUILD)/signoff/dpd_path_2_1 $(BUILD)/signoff/dpd_top_2_1 $(BUILD)/handoff_release_2_1
+		$(R21) $(BUILD)/signoff/dpd_path_2_1 $(BUILD)/signoff/dpd_top_2_1 $(BUILD)/handoff_release_2_1 \
+		$(R30) $(BUILD)/signoff/dpd_path_3_0 $(BUILD)/signoff/dpd_top_3_0 $(BUILD)/handoff_release_3_0
 	$(MAKE) r11-trees r11-designs $(R13_TREE)/applied $(R13_RTL_TREE)/applied
-	$(MAKE) -k -j4 signoff-release-1.0-1.1 signoff-release-1.2-1.3 signoff-release-2.0 signoff-release-2.1 || \
-		echo "a release's sign-off run stopped" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j$(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_LANES) || echo "a release's sign-off run stopped" >> $(SIGNOFF_FAILED)
 	sha256sum -c flow/release_checksums.sha256 || echo "a final file differs from its recorded checksum" >> $(SIGNOFF_FAILED)
 	@$(call signoff_verdict,signoff-releases)
 
@@ -282,3 +294,22 @@ signoff-release-2.1:
 	$(MAKE) lockstep lockstep-selftest || echo "release 2.1 lockstep comparison failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) r21-power-picture || echo "release 2.1 power picture failed" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-release-2.1 || echo "release 2.1 hand-off views failed" >> $(SIGNOFF_FAILED)
+
+# Release 3.0: three taps and the coefficient burst at 133 MHz, the start of release 3.1's ECO
+signoff-release-3.0:
+	# The partition to GDS on the second budget set with its views and spares, then its sign-off
+	$(MAKE) r30-designs
+	$(MAKE) r30-path
+	$(call signoff_level,dpd_path_3_0)
+
+	# The top to GDS with its spares, then its sign-off
+	$(MAKE) r30-layout
+	$(call signoff_level,dpd_top_3_0)
+
+	# Decks, flat timing, port load, own checks with the spare check, the power picture and the hand-off views
+	$(MAKE) r30-decks || echo "release 3.0 strict antenna or density run failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-flat || echo "release 3.0 flat timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-port-load || echo "release 3.0 port load timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-own-checks || echo "release 3.0 own checks failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) r30-power-picture || echo "release 3.0 power picture failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-release-3.0 || echo "release 3.0 hand-off views failed" >> $(SIGNOFF_FAILED)
