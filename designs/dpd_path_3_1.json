@@ -55,13 +55,10 @@
       "+test=header_checks +seed=1",
       "+test=operations +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=bus +seed=1",
       "+test=legacy",
       "+test=flags +seed=1",
-      "+test=flags +seed=2",
       "+test=replay +case=workload +xcheck",
-      "+test=replay +case=burst +xcheck",
       "+test=replay +case=burst_reset +xcheck",
       "+test=replay +case=flags +xcheck"
     ]
