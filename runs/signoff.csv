@@ -113,6 +113,25 @@ dpd_path_3_0,setup_slack_ns,0.370352
 dpd_path_3_0,synth_cells,25660
 dpd_path_3_0,timed_endpoints,13284
 dpd_path_3_0,wire_length_um,1.38637e+06
+dpd_path_3_1,bench_bus_latency_cycles,2
+dpd_path_3_1,bench_bus_throughput_pct,100
+dpd_path_3_1,bench_coef_load_cycles,1162
+dpd_path_3_1,bench_path_throughput_pct,100
+dpd_path_3_1,bench_sample_latency_cycles,26
+dpd_path_3_1,bench_window_end_ns,24297.6
+dpd_path_3_1,bench_window_start_ns,9462.66
+dpd_path_3_1,cell_area_um2,455240
+dpd_path_3_1,core_area_um2,1.05692e+06
+dpd_path_3_1,die_area_um2,1.28011e+06
+dpd_path_3_1,excepted_endpoints,0
+dpd_path_3_1,exceptions,4
+dpd_path_3_1,hold_slack_ns,0.087462
+dpd_path_3_1,period_ns,7.519
+dpd_path_3_1,power_mw,22.2509
+dpd_path_3_1,setup_slack_ns,0.445173
+dpd_path_3_1,synth_cells,25732
+dpd_path_3_1,timed_endpoints,13286
+dpd_path_3_1,wire_length_um,1.38775e+06
 dpd_path_eco,bench_bus_latency_cycles,2
 dpd_path_eco,bench_bus_throughput_pct,100
 dpd_path_eco,bench_coef_load_cycles,1024
@@ -252,6 +271,26 @@ dpd_top_3_0,setup_slack_ns,1.5456
 dpd_top_3_0,synth_cells,11153
 dpd_top_3_0,timed_endpoints,20641
 dpd_top_3_0,wire_length_um,2.41981e+06
+dpd_top_3_1,bench_bus_latency_cycles,2
+dpd_top_3_1,bench_bus_throughput_pct,100
+dpd_top_3_1,bench_coef_load_cycles,1162
+dpd_top_3_1,bench_path_throughput_pct,100
+dpd_top_3_1,bench_sample_latency_cycles,26
+dpd_top_3_1,bench_window_end_ns,24297.6
+dpd_top_3_1,bench_window_start_ns,9462.66
+dpd_top_3_1,cell_area_um2,409510
+dpd_top_3_1,core_area_um2,1.09733e+06
+dpd_top_3_1,die_area_um2,6.62267e+06
+dpd_top_3_1,excepted_endpoints,786
+dpd_top_3_1,exceptions,6
+dpd_top_3_1,hold_slack_ns,0.039897
+dpd_top_3_1,max_delays_ns,47.519
+dpd_top_3_1,period_ns,7.519
+dpd_top_3_1,power_mw,106.778
+dpd_top_3_1,setup_slack_ns,1.46359
+dpd_top_3_1,synth_cells,11165
+dpd_top_3_1,timed_endpoints,20644
+dpd_top_3_1,wire_length_um,2.42152e+06
 dpd_top_eco,bench_bus_latency_cycles,2
 dpd_top_eco,bench_bus_throughput_pct,100
 dpd_top_eco,bench_coef_load_cycles,1024
