@@ -323,3 +323,71 @@ tap-0 cycle for tap 2 and for words split across beats, the segment
 exchange, the three-term sum's width (31 bits) and latency, the floorplan
 arithmetic, the channels' tracks, the passing bus's span and the write paths
 at 7.519 ns, the top's IR drop and the cell limits, and found no fault.
+
+Metal-only ECO of release 3.1
+-----------------------------
+
+The plan of release 3.1 (the specification, Status flags of release 3.1)
+was reviewed before the patch was written. Rows E1 to E4 are its findings,
+each settled in the plan before any layout work, and what became of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare flop hung on a leaf of the register tree breaks the leaf.
+       The leaves are built to the kit's fanout limit of 8, so the leaf
+       nearest a cluster is usually full, and a branch of about 150 um takes
+       its slew near the 150 ps limit; mending it with a spare buffer adds a
+       cell to the frozen clock tree.
+     - high
+     - The new flops stay on the spares' gated branch, and the patch opens
+       the spares' gate in function by moving its enable to a spare
+       tie-high. The tree gains no sink. The power of clocking every spare
+       flop is measured.
+     - The frozen check keeps the clock tree whole at both levels; 0.656 mW
+       a partition (run 047); gate-level simulation of the final netlists
+       through reset and scan shift in the sign-off
+   * - E2
+     - From release 2.1 on, a read's header bit is written into all ten
+       entries of the request ring, so a patch that changes each entry's
+       bit-23 register hangs ten data pins on one spare output or copies the
+       gate into up to ten clusters.
+     - medium
+     - The flag joins the header ahead of the ring's fan-out: one spare
+       multiplexer drives the existing root net of that bit and its repair
+       buffer, and the old driver leaves it. No ring register changes.
+     - The patch table and 17 rerouted nets (run 047); the sign-off's
+       equivalence with the patched RTL; the top's directed flag cases on the
+       final netlist
+   * - E3
+     - Set from the quantizer's ``seg_out`` (partition cycle 10), which lies
+       four stages ahead of the read's take (cycle 14), the overrange flag
+       reports segment-15 samples of up to three beats after a read, and a
+       read that clears it before such a run loses them.
+     - medium
+     - The flag is set from the tap-2 history entry, which holds a sample in
+       its cycle 13, so a read reports exactly the samples of earlier beats.
+       The interface gives the window in beats.
+     - Testbench run ``+test=flags`` (samples one to four beats after a
+       read, at the window's boundary, two reads in a row); a hand mutant
+       that sets the flag from ``seg_out`` fails nine runs
+   * - E4
+     - Giving each gate the nearest spare of its type spreads a small cone
+       over two or three clusters, and on release 3.0's grid three clusters
+       taken as in release 1.3 would leave a register more than 300 um from
+       a complete free cluster.
+     - medium
+     - Each flag's logic is fitted onto as few clusters as the mix allows,
+       and the cluster is chosen by wire among those that keep the reach
+       within 300 um, judged before routing.
+     - One cluster a level; the spare check in its in-use mode, 184.3 and
+       281.6 um (run 047); the patch self-test fails on a reach limit of
+       150 um
+

@@ -5,13 +5,15 @@ Krazen-DPD is delivered as one hardened top level, ``dpd_top``, that holds
 four placed copies of the hardened partition ``dpd_path``. You integrate only
 ``dpd_top``. These notes say what the chip must provide at its boundary.
 
-Release 3.0 is the current release. It gives every path three memory taps,
-so the design holds twelve 256x48 SRAMs, adds the coefficient burst to the
-configuration stream and runs at 133 MHz (7.519 ns). Two releases with two
-taps stay available, release 2.1 as the 153.6 MHz grade (6.510 ns) and
-release 1.3 as the 133 MHz grade. All three have the same ports, pin edges and
-pin order. Release 3.0, below, gives what it changes at the chip's boundary
-and what you must do with it. Speed grades compares the two-tap releases.
+Release 3.1 is the current release. It is release 3.0 with two more status
+flags in the readback, made in the metal layers on release 3.0's spare cells.
+Release 3.0 gives every path three memory taps, so the design holds twelve
+256x48 SRAMs, adds the coefficient burst to the configuration stream and runs
+at 133 MHz (7.519 ns). Two releases with two taps stay available, release 2.1
+as the 153.6 MHz grade (6.510 ns) and release 1.3 as the 133 MHz grade. All
+four have the same ports, pin edges and pin order. Release 3.1 and Release
+3.0, below, give what each changes at the chip's boundary and what you must
+do with it. Speed grades compares the two-tap releases.
 
 The sections after Release 3.0 hold for every release unless they name one.
 The layout figures that they give are the two-tap releases', each named by
@@ -26,6 +28,79 @@ release 1.2's. Figures named by run 018 were measured on release 1.0, whose
 top layout release 1.1 reused unchanged, and hold for releases 1.0 and 1.1.
 Releases 2.0 and 2.1 are release 1.3's design laid out again at 153.6 MHz,
 and release 2.1 draws less power with the same behaviour at every port.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two more status flags, made as a metal-only
+change on release 3.0's routed layouts of both levels. Both levels give
+SIGNOFF PASS, and the flat timing closes in all four contexts at both corners
+in both modes under release 3.0's second budget set. Nothing changes at the
+ports, the pins, the outline, the supply straps or the port budgets, and
+everything that you see in cycles is release 3.0's apart from the two flags.
+No cell was added, removed, resized or moved, and the clock tree keeps its
+cells and sinks, so you integrate release 3.1 as Release 3.0, below,
+describes, with release 3.1's views. Release 3.1's figures in this section
+come from run 047, in the working build.
+
+Each path's overrange flag is returned in bit ``[13]`` of a threshold
+readback, and the top's burst-complete flag in header bit ``[119]`` of the
+next readback beat (Readback status flags, below, and *Krazen-DPD
+interface*, Status flags). With the malformed-beat flag in ``[120]``, one
+read after a coefficient burst tells you whether the whole burst landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 3.0
+   * - Top's setup slack at slow, hold at fast (sign-off)
+     - +1.464 ns, +0.040 ns
+     - +1.546 ns, +0.040 ns
+   * - Partition's setup slack at slow, hold at fast (sign-off)
+     - +0.445 ns, +0.087 ns
+     - +0.370 ns, +0.087 ns
+   * - Flat setup at slow, hold at fast, functional mode, four contexts
+     - +0.502 ns, +0.040 ns
+     - +0.498 ns, +0.040 ns
+   * - Flat setup and hold, scan shift
+     - +28.573 ns, +0.040 ns
+     - +28.552 ns, +0.040 ns
+   * - Partitions' mean clock arrival against the top's, slow
+     - +73 to +89 ps
+     - +72 to +88 ps
+   * - Power on the workload, typical corner, partition and chip
+     - 22.25 and 106.78 mW
+     - 21.60 and 103.60 mW
+   * - The same with the SRAMs' counted accesses
+     - about 26.1 and 122.2 mW
+     - about 25.5 and 119.0 mW
+   * - Static drop, partition and top, worse rail
+     - 0.053% and 0.464%
+     - 0.052% and 0.456%
+
+The partition's setup slack rose because release 3.0's worst path, from
+``rst_n`` to the enable of the spares' clock gate, left when that enable
+moved to a tie-high. The top's fell by 0.082 ns on a path inside the top
+(``beat_data[96]`` to ``burst_running``), because a gate of the burst decode
+now also drives the new flag's logic. Run 047 timed the outputs again at 10
+and 100 fF with ``make r31-port-load``: the least setup slack is +1.891 ns
+and the least hold slack +0.213 ns, against release 3.0's +1.890 and
++0.213 ns, so the output table under Release 3.0 holds for release 3.1.
+
+The spare flops now clock in function. Release 3.1 keeps its two new flops
+on the spares' gated branch of the clock tree and opens the gate (Spare
+cells, below), so every spare flop of both levels takes every clock edge.
+This costs 0.656 mW in each partition and about 0.55 mW at the top, 3.18 mW
+in the chip, which makes up the rise in the table. As for release 3.0, size
+the chip's supply for the figures with the SRAMs' counted accesses.
+
+``make handoff-release-3.1``, which ``make handoff`` and ``make signoff``
+both run, collects release 3.1's views in ``build/handoff``, with the same
+files as release 3.0's (Hand-off views, below). Release 3.0's views are now
+in ``build/handoff_release_3_0``. Keep the two apart, since the netlists,
+parasitics and timing views of each folder belong to that release's layout.
 
 Release 3.0
 -----------
@@ -416,19 +491,21 @@ clocked through ``gate_spare_clock`` as from release 2.1 on.
 Views
 ~~~~~
 
-``make handoff-release-3.0``, which ``make handoff`` and ``make signoff``
-both run, collects release 3.0's views in ``build/handoff`` (Hand-off views,
-below). Besides the views, the folder holds the routed DEF of both levels
-and the supply feed points at which their drop was judged.
+``make handoff-release-3.0``, which ``make handoff`` and ``make
+signoff-releases`` both run, collects release 3.0's views in
+``build/handoff_release_3_0`` (Hand-off views, below). Until release 3.1 it
+collected them in ``build/handoff``. Besides the views, the folder holds the
+routed DEF of both levels and the supply feed points at which their drop was
+judged.
 
 Clock and resets
 ----------------
 
-``clk`` is the sample clock, at 133 MHz in releases 1.3 and 3.0 and at 153.6
-MHz in releases 2.0 and 2.1. It is shared with the crest-factor reducer that
-drives ``cfr_*``, the DAC interface that takes ``dac_*`` and the
-observation-capture engine on the passing bus. Every port is timed to it.
-The design has no other clock and no clock output.
+``clk`` is the sample clock, at 133 MHz in releases 1.3, 3.0 and 3.1 and at
+153.6 MHz in releases 2.0 and 2.1. It is shared with the crest-factor
+reducer that drives ``cfr_*``, the DAC interface that takes ``dac_*`` and
+the observation-capture engine on the passing bus. Every port is timed to
+it. The design has no other clock and no clock output.
 
 The design's clock tree runs from the ``clk`` pin to every register and SRAM,
 through both levels. It was built and timed with ``clk`` driven by a
@@ -438,7 +515,7 @@ below is the flat timing's earliest and latest clock arrival at a register or
 SRAM clock pin, both levels extracted, on release 1.2's layout, which
 release 1.3 keeps (run 023). Balance the chip's other registers on ``clk`` to
 this range. Speed grades gives the insertion delay of releases 2.0 and 2.1,
-and Release 3.0 that of release 3.0.
+and Release 3.0 that of release 3.0, whose clock tree release 3.1 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +617,8 @@ resolved constraints of each folder belong to that release's layout.
 
 From release 2.1 on, the spare flops of both levels are clocked through one
 gate of their own, ``gate_spare_clock``, which opens while ``rst_n`` is low
-and in scan shift. A metal-only fix that takes a spare flop moves its clock
-pin to a net of its new clock, as ``scripts/spare_eco.py`` writes it.
+and in scan shift. Release 3.1 keeps the flops that it takes into use behind
+that gate and holds the gate open in function (Spare cells, below).
 
 Port timing
 -----------
@@ -580,17 +657,25 @@ Readback status flags
 ~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.3 on, two bits of a readback beat on ``dac_data`` carry
-status flags (*Krazen-DPD interface*, Status flags). Bit ``[12]`` of a
-threshold readback is the path's clip flag: some valid output sample of
-that path was limited to [-32767, 32767] since the path's previous
-threshold read. Header bit ``[120]`` of every readback beat is the
-malformed-beat flag: the configuration decoder dropped a malformed beat
-since the previous readback. Each read clears the flag that it returns.
+status flags, and release 3.1 adds two more (*Krazen-DPD interface*, Status
+flags). Bit ``[12]`` of a threshold readback is the path's clip flag: some
+valid output sample of that path was limited to [-32767, 32767] since the
+path's previous threshold read. Header bit ``[120]`` of every readback beat
+is the malformed-beat flag: the configuration decoder dropped a malformed
+beat since the previous readback. In release 3.1, bit ``[13]`` of a
+threshold readback is the path's overrange flag: some valid sample of that
+path lay in segment 15, at or above its highest threshold, since the path's
+previous threshold read. Header bit ``[119]`` of every readback beat is the
+burst-complete flag: a coefficient burst ended normally since the previous
+readback. Each read clears the flags that it returns.
+
 Release 1.2 and earlier returned 0 in bit ``[12]`` and the received bit
-``[120]`` of the read beat, so software that set bit ``[120]`` of a read
-to tag it must not rely on it from release 1.3 on. Apart from these flags
-and release 3.0's third tap and coefficient burst (Release 3.0, above),
-nothing at the ports differs between the releases.
+``[120]`` of the read beat, and releases before 3.1 return 0 in bit ``[13]``
+and the received bit ``[119]`` (bit 23 of the read's header). Software that
+set either header bit of a read to tag it must not rely on it from the
+release that took the bit. Apart from these flags and release 3.0's third
+tap and coefficient burst (Release 3.0, above), nothing at the ports differs
+between the releases.
 
 Drive and load
 ~~~~~~~~~~~~~~
@@ -701,7 +786,7 @@ to the inputs need no protection of their own (297 diodes in release 1.2,
 run 023). The outputs are driven by buffers next to their pins, whose
 diffusion protects your wires. The kit's antenna deck and a stricter copy of
 it that credits only diodes find nothing on either level, in release 1.2
-(run 023) and in release 3.0 (run 043).
+(run 023), in release 3.0 (run 043) and in release 3.1 (run 047).
 
 Test
 ----
@@ -710,7 +795,7 @@ Hold ``scan_en`` and ``test_mode`` low in functional operation. For scan
 shift, raise both and clock at up to 25 MHz. ``test_mode`` also bypasses
 the reset synchronizers, so the reset pins act directly on the registers
 during shift. The chains below are those of releases 1.2 and 1.3, and
-Release 3.0 gives its own.
+Release 3.0 gives its own, which release 3.1 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +850,8 @@ net at least 4 um wide that continues the strap. The design has no ring, and
 no strap reaches the north or south edge. A ring of your own beside the west
 and east edges, joined to each strap end, serves as well.
 
-Release 3.0 has 29 straps of each net (Release 3.0, above), which you join
-in the same way.
+Releases 3.0 and 3.1 have 29 straps of each net (Release 3.0, above), which
+you join in the same way.
 
 The static drop of release 1.2 was judged with each net fed only at these
 104 strap ends, at the design's power on the workload (114.4 mW, typical
@@ -906,18 +991,40 @@ flops keep their names, clock and scan connections; their ``RESET_B`` now
 takes the design's reset in place of a tie. The cells left free (302 in each
 partition, 172 at the top) are still tied as before.
 
+Release 3.1 took 9 spares of each partition and 5 of the top into use for
+its two flags (*Krazen-DPD specification*, Status flags of release 3.1),
+each level's from one cluster. The partition's come from ``spare_c10``, with
+``spare_c10_sdfrbpq_1`` as the overrange flag's register, and the top's from
+``spare_c14``, with ``spare_c14_sdfrbpq_1`` as the burst-complete flag's
+register. At the top, ``spare_c14_mux2_0`` drives the net that feeds bit 23
+of the ten request-ring entries (``_06904_``), and its old driver
+(``_13552_``) was taken off it. The two flops keep their clock on the
+spares' gated branch and their scan connections, and their ``RESET_B`` takes
+a branch of the design's reset. The enable of ``gate_spare_clock`` moved from
+the inverted reset to a spare tie-high at each level (``spare_c07_tiehi_0``
+in the partition, ``spare_c18_tiehi_0`` at the top), so the gate is open in
+function and every spare flop takes every clock edge. The cells left free
+(303 in each partition, 242 at the top) are still tied as before.
+
+After release 3.1 the farthest register lies 184.3 um from a complete free
+cluster in the partition and 281.6 um at the top (run 047), against the
+specification's 300 um after a change, so a further change at the top must
+draw on clusters that keep it within that rule.
+
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.0 in ``build/handoff``,
-those of release 2.1 in ``build/handoff_release_2_1``, those of release 2.0
-in ``build/handoff_release_2_0`` and those of release 1.3 at 133 MHz in
+``make handoff`` collects the views of release 3.1 in ``build/handoff``,
+those of release 3.0 in ``build/handoff_release_3_0``, those of release 2.1
+in ``build/handoff_release_2_1``, those of release 2.0 in
+``build/handoff_release_2_0`` and those of release 1.3 at 133 MHz in
 ``build/handoff_release_1_3_133mhz``. Each folder holds the views of
 ``dpd_top`` that you integrate, the views of ``dpd_path``, the routed DEF of
 both levels, the supply feed points and the flat timing reports. ``make
-handoff-release-3.0``, ``make handoff-release-2.1``, ``make
-handoff-release-2.0`` and ``make handoff-release-1.3`` collect one release
-each. ``make handoff-release-1.2``, ``make handoff-release-1.1`` and ``make
+handoff-release-3.1``, ``make handoff-release-3.0``, ``make
+handoff-release-2.1``, ``make handoff-release-2.0`` and ``make
+handoff-release-1.3`` collect one release each. ``make
+handoff-release-1.2``, ``make handoff-release-1.1`` and ``make
 handoff-release-1.0`` collect the same sets of the older releases in
 ``build/handoff_release_1_2``, ``build/handoff_release_1_1`` and
 ``build/handoff_release_1_0``. Each README.txt names its release in its
@@ -925,17 +1032,18 @@ title line.
 
 The target takes both levels as they are routed and never starts their
 layout, so you must route the top, write the partition's views and run the
-flat timing first. For release 3.0 that is ``make r30-layout``, the sign-off
-runs and ``make r30-flat``, or ``make signoff``, which also collects the
-views. For releases 2.1, 2.0 and 1.3 it is the same with ``r21``, ``r20``
-and ``r13``, or ``make signoff-releases``. A routed file or flat report
-that is missing or empty stops it with the file's name. The target then
-writes the top's abstract, timing views and resolved constraints, resolves
-the partition's constraints, copies the rest, and reads each resolved
-constraint file in a plain timing session. Last, it prints a manifest with
-each file's size and SHA-256 checksum, which it also writes to ``MANIFEST``
-in the folder. It fails if any file is missing or empty. ``README.txt``
-repeats which constraint files to use.
+flat timing first. For release 3.1 that is ``make r31-layout``, the sign-off
+runs and ``make r31-flat``, or ``make signoff``, which builds release 3.0's
+layouts, applies the ECO, signs off release 3.1 and also collects its views.
+For releases 3.0, 2.1, 2.0 and 1.3 it is the same with ``r30``, ``r21``,
+``r20`` and ``r13``, or ``make signoff-releases``. A routed file or flat
+report that is missing or empty stops it with the file's name. The target
+then writes the top's abstract, timing views and resolved constraints,
+resolves the partition's constraints, copies the rest, and reads each
+resolved constraint file in a plain timing session. Last, it prints a
+manifest with each file's size and SHA-256 checksum, which it also writes to
+``MANIFEST`` in the folder. It fails if any file is missing or empty.
+``README.txt`` repeats which constraint files to use.
 
 .. list-table::
    :header-rows: 1
@@ -968,8 +1076,9 @@ repeats which constraint files to use.
      - Constraints of the top, one mode each, as the timer resolved them
    * - ``dpd_path_func.sdc``, ``dpd_path_shift.sdc``
      - Constraints of the partition, one mode each, as the timer resolved
-       them, with release 3.0's second budget set, the third set of releases
-       2.0 and 2.1 or the second set of release 1.3
+       them, with release 3.0's second budget set in releases 3.0 and 3.1,
+       the third set of releases 2.0 and 2.1 or the second set of release
+       1.3
    * - ``dpd_top.sdc``
      - Source of the top's constraints, for both modes, as sign-off reads it
    * - ``dpd_top_feed_points.toml``
@@ -983,9 +1092,9 @@ repeats which constraint files to use.
        ``fast``)
    * - ``flat/MODE_CORNER/INSTANCE_setup.rpt``, ``INSTANCE_hold.rpt``
      - Worst setup and hold paths of each of the four contexts in that run
-   * - ``budgets_first.rst`` and ``budgets_second.rst`` in releases 1.3 and
-       3.0, ``budgets_derivation.rst`` and ``budgets_third.rst`` in releases
-       2.0 and 2.1
+   * - ``budgets_first.rst`` and ``budgets_second.rst`` in releases 1.3,
+       3.0 and 3.1, ``budgets_derivation.rst`` and ``budgets_third.rst`` in
+       releases 2.0 and 2.1
      - Each budget set against the flat slack, per port and context
    * - ``README.txt``, ``MANIFEST``
      - Which constraint files to use, and every file with its size and
@@ -1030,40 +1139,40 @@ Use the resolved files in the chip's own timing, one for each level and mode:
      - ``dpd_path_shift.sdc``
 
 The sources, ``constraints/dpd_top.sdc`` and the partition's budget set of
-the release (``constraints/dpd_path_3_0_budget2.sdc`` in release 3.0), take
-their mode from ``SIGNOFF_MODE``, as a Tcl or environment variable
-(the partition's from the environment only). ``func`` holds ``scan_en`` and
-``test_mode`` low, ``shift`` holds them high at the 25 MHz shift clock, and
-with neither set both stay free, as the layout flow needs. Their port budgets
-count from the register nearest the mean clock arrival of the level's tree,
-which they find through the sign-off command's SDC procedures, so they read
-only where those are installed. The resolved files hold each mode's
-constraints as the timer read them on the routed level at the slow corner,
-with the flow's extracted wires, and name that register's clock pin as the
-reference pin. They need only the netlist and the Liberty views.
-``make handoff`` reads each of them with its level's netlist and slow views in
-a plain OpenSTA session that cannot see the sign-off command's installation,
-and fails on any warning or error. ``make handoff-selftest`` shows that check
-failing on the partition's source constraints and on a resolved file that
-names a pin the netlist lacks, and the manifest failing on a folder with a
-missing and an empty file.
+the release (``constraints/dpd_path_3_0_budget2.sdc`` in releases 3.0 and
+3.1), take their mode from ``SIGNOFF_MODE``, as a Tcl or environment
+variable (the partition's from the environment only). ``func`` holds
+``scan_en`` and ``test_mode`` low, ``shift`` holds them high at the 25 MHz
+shift clock, and with neither set both stay free, as the layout flow needs.
+Their port budgets count from the register nearest the mean clock arrival of
+the level's tree, which they find through the sign-off command's SDC
+procedures, so they read only where those are installed. The resolved files
+hold each mode's constraints as the timer read them on the routed level at
+the slow corner, with the flow's extracted wires, and name that register's
+clock pin as the reference pin. They need only the netlist and the Liberty
+views. ``make handoff`` reads each of them with its level's netlist and slow
+views in a plain OpenSTA session that cannot see the sign-off command's
+installation, and fails on any warning or error. ``make handoff-selftest``
+shows that check failing on the partition's source constraints and on a
+resolved file that names a pin the netlist lacks, and the manifest failing
+on a folder with a missing and an empty file.
 
 Flat timing reports
 ~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` times the whole chip with both netlists linked and the
-parasitics of both levels read (``make r30-flat`` for release 3.0, and
-``r21-flat``, ``r20-flat`` or ``r13-flat`` for the two-tap releases), in
-each mode at the slow and fast corners. Each context report gives in full
-the 20 worst paths that start or end in that instance and then the 20 worst
-paths across its pins, one path per endpoint, for setup and for hold. The
-first group is mostly the partition's own paths, which time alike in all
-four contexts. The second shows what changes with the instance's place in
-the top. The table of the release's own budget set, ``budgets_second.rst``
-or ``budgets_third.rst``, is written from the same runs at hand-off. The
-other table is the one from which that set was derived. In release 1.3
-``budgets_first.rst`` gives the first set on the layouts closed to it, and
-in release 3.0 it gives the first set against the flat slack of the first
-pass's layouts (run 038), with the second set beside it. In releases 2.0 and
-2.1 ``budgets_derivation.rst`` gives release 1.3's layouts timed at 6.510 ns
-against the first set's split.
+parasitics of both levels read (``make r31-flat`` for release 3.1,
+``r30-flat`` for release 3.0, and ``r21-flat``, ``r20-flat`` or ``r13-flat``
+for the two-tap releases), in each mode at the slow and fast corners. Each
+context report gives in full the 20 worst paths that start or end in that
+instance and then the 20 worst paths across its pins, one path per endpoint,
+for setup and for hold. The first group is mostly the partition's own paths,
+which time alike in all four contexts. The second shows what changes with
+the instance's place in the top. The table of the release's own budget set,
+``budgets_second.rst`` or ``budgets_third.rst``, is written from the same
+runs at hand-off. The other table is the one from which that set was
+derived. In release 1.3 ``budgets_first.rst`` gives the first set on the
+layouts closed to it, and in releases 3.0 and 3.1 it gives the first set
+against the flat slack of release 3.0's first-pass layouts (run 038), with
+the second set beside it. In releases 2.0 and 2.1 ``budgets_derivation.rst``
+gives release 1.3's layouts timed at 6.510 ns against the first set's split.

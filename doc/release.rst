@@ -1,6 +1,199 @@
 Krazen-DPD releases
 ===================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two more status flags (*Krazen-DPD
+interface*, Status flags). Each path's overrange flag is set by every valid
+sample whose segment is 15 and returned in bit ``[13]`` of a threshold
+readback, and the top's burst-complete flag is set by the beat that
+completes a coefficient burst's last word and returned in bit ``[119]`` of
+the next readback beat. With the malformed-beat flag in ``[120]``, one read
+after a burst tells the host whether the whole burst landed. Ports, pins,
+outline, latency and every other rule are release 3.0's. The RTL is release
+3.0's with ``eco/rtl_3_1.patch``, and the change was made as a metal-only
+ECO on release 3.0's routed layouts of both levels: no cell was added,
+removed, resized or moved, and the base layers, placement, clock tree,
+ports, pins and the top metals are held (the specification, Status flags of
+release 3.1).
+
+Both configurations give SIGNOFF PASS on the three-tap limits, with the
+outline goals, the top's testbench goals and the frozen table's goals met,
+and the flat timing closes in all four contexts at both corners in both
+modes under release 3.0's second budget set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - Release 3.1
+     - Release 3.0
+   * - Setup at slow, partition and top (sign-off)
+     - 0
+     - +0.445 and +1.464 ns
+     - +0.370 and +1.546 ns
+   * - Hold at fast, partition and top (sign-off)
+     - 0
+     - +0.087 and +0.040 ns
+     - +0.087 and +0.040 ns
+   * - Flat setup at slow and hold at fast, four contexts
+     - 0
+     - +0.502 and +0.040 ns, second set
+     - +0.498 and +0.040 ns
+   * - Flat setup and hold in scan shift
+     - 0
+     - +28.573 and +0.040 ns
+     - +28.552 and +0.040 ns
+   * - Partitions' mean clock arrival against the top's, slow
+     - 2% of the period
+     - +73 to +89 ps
+     - +72 to +88 ps
+   * - Power on the workload, partition and chip
+     - none
+     - 22.25 and 106.78 mW; about 26.1 and 122.2 mW with the SRAMs'
+       counted accesses
+     - 21.60 and 103.60 mW; about 25.5 and 119.0 mW
+   * - Clock and sequential groups of the partition
+     - none
+     - 3.32 and 9.57 mW
+     - 2.94 and 9.29 mW
+   * - Energy per sample on the workload, partition and chip, per path
+     - none
+     - 449.5 and 539.3 pJ
+     - 436.3 and 523.2 pJ
+   * - Static drop, partition and top
+     - 2% and 1%
+     - 0.053% and 0.464%
+     - 0.052% and 0.456%
+   * - Cells added, removed, resized and moved against release 3.0
+     - 0
+     - 0 at both levels
+     - ..
+   * - Nets rerouted against release 3.0, partition and top
+     - the stage's own count
+     - 24 and 17
+     - ..
+   * - Spares in use, partition and top
+     - fewest clusters
+     - 9 in cluster c10 and 5 in cluster c14, with the spares' clock gate
+       opened on a spare tie-high
+     - none
+   * - Farthest register from a complete free cluster, partition and top
+     - 300 um after a change
+     - 184.3 and 281.6 um
+     - 148.4 and 181.4 um
+   * - DRC, LVS, router and antenna violations, strict antenna deck
+     - none
+     - none at either level, 0 markers
+     - none at either level, 0 markers
+   * - Sample latency, path throughput, coefficient load, bus
+     - 29 cycles, 100%, 1,200 cycles, 3 cycles
+     - 26 cycles, 100%, 1,162 cycles, 2 cycles
+     - 26 cycles, 100%, 1,162 cycles, 2 cycles
+
+The figures come from run 047 in the working build, whose sign-off runs
+wrote the release's rows of ``runs/signoff.csv``. The partition's setup
+slack rose because release 3.0's worst path, from ``rst_n`` to the spares'
+gate enable, left with the enable's move to a tie-high. The top's fell by
+0.082 ns because one of the flag's inputs adds a load to a gate of the
+burst decode 263 um away, which now sets the top's worst path
+(``beat_data[96]`` to ``burst_running``).
+
+How the change was made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch script found the changed logic against release 3.0's routed
+netlists and mapped it onto the spare mix, into one cluster a level.
+
+- In the partition, ``u_memory.rb_data[13]`` takes the flag in a threshold
+  read, and the new register ``u_memory.overrange_flag`` is set from the
+  tap-2 history entry. Eight spare gates and one spare flop of cluster c10
+  hold it.
+- At the top, header bit 23 of a read fans out into the ten entries of the
+  request ring. One spare multiplexer drives the existing root of that fan-out
+  (with its repair buffer), and the old driver leaves it, so no ring register
+  changes. The new register ``u_config_decoder.burst_done_flag`` and its
+  three gates sit in the same cluster, c14.
+- The new flops stay on the spares' gated branch of the clock tree. The
+  patch moves the enable of the spares' clock gate from the inverted reset
+  to a spare tie-high, so every spare flop now clocks in function, and the
+  tree gains no sink. Each flop's reset pin moved to a branch of the reset
+  that resets its neighbours, 60.8 and 82.0 um away, at a cost of 0.02 and
+  0.01 ns (release 1.3: 0.134 ns).
+- The cluster of each level was chosen, before routing, by its wire to the
+  nets that it joins among the clusters whose use keeps every register
+  within 300 um of a complete free cluster.
+
+Opening the spares' gate costs 0.656 mW in each partition (the spare flops
+0.275 mW, their clock branch 0.373 mW) and about 0.55 mW at the top, 3.18 mW
+in the chip, against the plan's estimate of about 0.2 mW a partition.
+
+Deliverables of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 has the deliverables of release 3.0, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where it is
+     - How it is built
+   * - RTL, model and testbench patches, and the vector cases
+     - ``eco/rtl_3_1.patch``, ``eco/model_3_1.patch``,
+       ``eco/bench_3_1.patch``, ``tests/cases/taps3_1/``
+     - ``make r31-tree``, ``make r31-test``, ``make r31-bench-4state-all``
+   * - Spare patches of both levels, and their self-test
+     - ``scripts/spare_eco.py``, ``flow/release_3_1.mk``
+     - ``make r31-patches``, ``make r31-patch-selftest``
+   * - Metal-only ECO of both levels and the partition's views
+     - ``flow/release_3_1.mk``, ``flow/metal_eco.mk``,
+       ``flow/common/metal_eco.tcl``
+     - ``make r31-layout``
+   * - Sign-off configurations
+     - ``signoff/dpd_path_3_1.toml``, ``signoff/dpd_top_3_1.toml``
+     - ``make signoff``
+   * - Flat timing, decks, port load, own checks and the spare check in use
+     - ``flow/release_3_1.mk``
+     - ``make r31-flat``, ``make r31-decks``, ``make r31-port-load``,
+       ``make r31-own-checks``, ``make r31-spares``
+   * - Testbench cross-runs with release 3.0
+     - ``flow/release_3_1_tests.mk``, ``scripts/flag_cross.py``
+     - ``make r31-cross``
+   * - Workload power tables
+     - ``runs/047-power-tables.rst``
+     - ``make power-tables``
+   * - Hand-off views of release 3.1
+     - ``build/handoff``
+     - ``make handoff-release-3.1``, also run by ``make signoff``
+   * - Routed pictures with the spares in use
+     - ``doc/images/dpd_path_3_1.png``, ``doc/images/dpd_top_3_1.png``
+     - ``make r31-pictures``
+
+``make signoff`` builds release 3.0's layouts from an empty build folder,
+applies the ECO and signs off release 3.1. ``make handoff`` collects release
+3.1 in ``build/handoff`` and release 3.0 in ``build/handoff_release_3_0``,
+beside releases 2.1, 2.0 and 1.3. ``make signoff-releases`` now rebuilds
+and signs off release 3.0 too, in a lane of its own, and holds its eight
+final files to run 044's checksums, with the five lanes three at a time.
+
+Known limitations of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 3.0 below hold for release 3.1 too, and these are added.
+
+- Every spare flop now clocks in function, at 0.656 mW a partition.
+- The top's farthest register stands 281.6 um from a complete free cluster,
+  18.4 um inside the rule, so a further ECO at the top must draw on clusters
+  that keep it within the rule.
+- The sign-off runs twelve bench runs, so the second resets seed and the
+  burst replay run only in ``make r31-test`` and CI.
+- The testbench checks that ``rst_n`` clears the flags, not the edge at
+  which it acts, and full-scale samples reach segment 15 only in its random
+  traffic (``tb_taps3/README.rst`` in the release's tree).
+
 Release 3.0
 -----------
 
@@ -169,19 +362,18 @@ Release 3.0 has the deliverables of release 2.1, with these changes.
      - ``runs/043-power-tables.rst``
      - ``make power-tables``
    * - Hand-off views of release 3.0, with both levels' DEF and feed points
-     - ``build/handoff``
-     - ``make handoff-release-3.0``, also run by ``make signoff``
+     - ``build/handoff_release_3_0`` (``build/handoff`` until release 3.1)
+     - ``make handoff-release-3.0``, also run by ``make signoff-releases``
    * - Placed and routed pictures of both levels
      - ``doc/images/dpd_path_3_0_placed.png``, ``doc/images/dpd_top_3_0_placed.png``,
        ``doc/images/dpd_path_3_0.png``, ``doc/images/dpd_top_3_0.png``
      - ``make r30-pictures``
 
-``make handoff`` collects release 3.0 in ``build/handoff``, release 2.1 in
-``build/handoff_release_2_1``, release 2.0 in ``build/handoff_release_2_0``
-and release 1.3 in ``build/handoff_release_1_3_133mhz``. ``make signoff``
-builds release 3.0, and ``make signoff-releases`` rebuilds and signs off
-releases 1.0 to 2.1 and holds their 44 final files to the checksums
-recorded in runs 026, 030 and 035 (``flow/release_checksums.sha256``).
+Until release 3.1, ``make handoff`` collected release 3.0 in
+``build/handoff``, ``make signoff`` built release 3.0, and ``make
+signoff-releases`` rebuilt and signed off releases 1.0 to 2.1 and held their
+44 final files to the checksums recorded in runs 026, 030 and 035
+(``flow/release_checksums.sha256``).
 
 Known limitations of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

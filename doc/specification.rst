@@ -368,10 +368,14 @@ them.
 The spare flops join the scan chains. A flop that a fix takes into use then
 stays scannable without new chain wiring, and the spare flops themselves are
 tested. The chains grow by 12 flops each in the partition (four chains, 48
-flops) and by 7 each at the top (chains 16 to 19, 28 flops). Their clock pins
-hang on the ungated root clock net, because a fix that uses a flop needs a
-clock whatever the function, and the enable of a gated branch belongs to the
-registers of that branch. A fix adds its own enable through a spare mux.
+flops) and by 7 each at the top (chains 16 to 19, 28 flops). In releases 1.2
+to 2.0 their clock pins hang on the ungated root clock net, because a fix
+that uses a flop needs a clock whatever the function, and the enable of a
+gated branch belongs to the registers of that branch. A fix adds its own
+enable through a spare mux. From release 2.1 on they hang behind their own
+gate, ``gate_spare_clock``, which opens in reset and scan shift, and a fix
+that takes a spare flop opens it in function by moving its enable to a spare
+tie-high, as release 3.1 does.
 The scan check of both levels shifts a pattern through every chain and fails
 on any scan flop that is on no chain, so it covers the spare flops too.
 
@@ -1027,6 +1031,75 @@ header before the ring, so no ring register changes.
 Both flags are reset by the second internal reset of ``rst_n``, the
 overrange flag with the partition and the burst-complete flag with the
 configuration decoder, as the clip and malformed-beat flags are.
+
+Metal-only ECO of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patches are found and routed as those of release 1.3 (Metal-only ECO of
+release 1.3), with three differences that release 3.0's layouts call for.
+
+* Each level's logic goes into one cluster. Release 3.0's partition spreads
+  its 24 clusters over a larger outline than release 1.2's, and release
+  1.3's draw of each gate from the nearest spare of its type spread the
+  partition's logic over three clusters, so the reach could pass 300 um.
+  The logic is mapped onto the spare mix into as few clusters as the mix
+  allows, and the cluster is chosen before routing by its wire to the nets
+  that the logic joins, among the clusters whose use keeps every register
+  within 300 um of a complete free cluster.
+* At the top, the ten request-ring registers of a read's header bit 23 hang
+  on one net (``_06904_``) and its repair buffer, which load nothing else. A
+  spare multiplexer drives that net with the flag in a read header and
+  ``beat_data[23]`` otherwise, and the net's old driver (``_13552_``) is
+  taken off it, so no ring register is rewired.
+* The new flops stay on the spares' gated branch of the clock tree, which
+  release 3.0 built and signed off, since a leaf of the register tree near a
+  cluster is usually at the clock fanout limit already. The patch moves the
+  enable of ``gate_spare_clock`` from the inverted reset to a spare
+  tie-high, so the tree gains no sink and every spare flop clocks in
+  function, the free ones with constant data.
+
+Each new flop's ``RESET_B`` moves from its tie to the nearest branch of the
+reset that resets the flag's neighbours, as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Spares taken into use
+     - 9 of cluster c10: 8 gates and 1 flop
+     - 5 of cluster c14: 4 gates and 1 flop
+   * - New nets, pins reconnected
+     - 8, 30
+     - 3, 17, and 1 pin disconnected
+   * - Nets rerouted
+     - 24
+     - 17
+   * - Tie-high of the opened gate, distance
+     - ``spare_c07_tiehi_0``, 43.4 um
+     - ``spare_c18_tiehi_0``, 178.0 um
+   * - New flop's reset branch, distance, slack lost on the reset's worst
+       path
+     - 60.8 um, 0.02 ns
+     - 82.0 um, 0.01 ns
+   * - Spares still free, complete free clusters
+     - 303, 23 of 24
+     - 242, 18 of 19
+   * - Greatest distance from a register to a complete free cluster (300 um)
+     - 184.3 um, 148.4 um before
+     - 281.6 um, 181.4 um before
+
+The figures are those of run 047, from the patch script's tables, the
+stage's routing comparison, the sign-off runs and ``scripts/check_spares.py``
+(``make r31-spares``). Release 1.3's reset tap cost 0.134 ns. Clocking the
+spare flops in every cycle costs 0.656 mW in each partition on the workload
+(the spare flops 0.275 mW, their clock branch 0.373 mW) and about 0.55 mW at
+the top, 3.18 mW in the chip. That is about three times the estimate of
+0.2 mW a partition, because the spares' clock branch, which toggled only in
+reset and scan shift, now toggles with the clock as well. The top keeps
+18.4 um of the reach rule, so a further change there must draw on clusters
+that keep every register within it.
 
 RTL freeze
 ----------
