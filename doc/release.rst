@@ -93,8 +93,12 @@ modes under release 3.0's second budget set.
      - 26 cycles, 100%, 1,162 cycles, 2 cycles
      - 26 cycles, 100%, 1,162 cycles, 2 cycles
 
-The figures come from run 047 in the working build, whose sign-off runs
-wrote the release's rows of ``runs/signoff.csv``. The partition's setup
+The release is commit 67b09b8. The figures come from run 047 in the working
+build, whose sign-off runs wrote the release's rows of ``runs/signoff.csv``,
+and ``make signoff`` from an empty build folder in a clean checkout of
+67b09b8 repeated them with byte-identical layouts and equal sign-off figures
+in 67 minutes (run 048). Both configurations also pass the sign-off
+command's release run (``--release``) on run 047's build. The partition's setup
 slack rose because release 3.0's worst path, from ``rst_n`` to the spares'
 gate enable, left with the enable's move to a tie-high. The top's fell by
 0.082 ns because one of the flag's inputs adds a load to a gate of the

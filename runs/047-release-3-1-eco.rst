@@ -298,8 +298,8 @@ runs' netlists and parasitics (``build/release_3_1/flat``):
      - +30.6590 / +0.0402 ns
      - +30.6460 / +0.0401 ns
    * - Partitions' mean clock arrival against the top's, slow
-     - +72..+89 ps
-     - +73..+89 ps
+     - +72 to +88 ps
+     - +73 to +89 ps
 
 ``make r31-own-checks`` passed: scan shift through every chain and the reset
 simulation of both final netlists, the constant nets, the targets on the
