@@ -182,6 +182,9 @@ applies the ECO and signs off release 3.1. ``make handoff`` collects release
 beside releases 2.1, 2.0 and 1.3. ``make signoff-releases`` now rebuilds
 and signs off release 3.0 too, in a lane of its own, and holds its eight
 final files to run 044's checksums, with the five lanes three at a time.
+That lane passed alone from a clean checkout in 64 minutes, with release
+3.0's final files at their checksums (run 049); the whole target has not
+been run with it.
 
 Known limitations of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -47,3 +47,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-25,both,releases 1.0 to 2.1 (make signoff-releases from a clean checkout again),b9257da,,,,,,,make signoff-releases PASS in 86 min alone; all twelve configurations SIGNOFF PASS; all 44 final files equal flow/release_checksums.sha256
 047,2026-12-25,both,release 3.1 as a metal-only ECO on release 3.0 with sign-off --record (working build),041a973,0.445,0.000,0.040,0,0,455240,dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS; frozen: no cell added removed resized or moved and 24 / 17 nets rerouted; one spare cluster a level; flat +0.502 / +0.040 in four contexts; arrival +73 to +89 ps slow; 22.25 / 106.78 mW with the spares' clock gate opened; decks own checks spare check in use port load r31-test four-state runs and cross-runs PASS
 048,2026-12-25,both,release 3.1 (make signoff from a clean checkout),67b09b8,0.445,0.000,0.040,0,0,455240,make signoff PASS in 67 min; dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS; release 3.0 final files equal run 044 checksums; release 3.1 patches layouts views and every sign-off figure equal to run 047; flat +0.502 / +0.040 in four contexts; decks own checks spare check in use port load cross-runs power tables and hand-off PASS; CI beside it passed in 1058 s
+049,2026-12-25,both,release 3.0 lane of make signoff-releases alone (make signoff-release-3.0 from a clean checkout),0194095,0.370,0.000,0.040,0,0,455240,PASS in 64 min; dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS with run 043 figures; eight final files equal run 044 checksums; decks flat port load own checks power picture and hand-off in build/handoff_release_3_0 PASS; the whole make signoff-releases not run

@@ -34,8 +34,9 @@ checkout of 67b09b8 repeated them with byte-identical layouts and equal
 sign-off figures in 67 minutes (run 048). The commits after 67b09b8 hold
 records and documents only. Release 3.0 (commit b9257da, runs 043 and
 044) stays as it was and rebuilds byte-identical as the ECO's start. `make
-signoff-releases` now signs off release 3.0 beside releases 1.0 to 2.1, but
-has not been run with it yet. Release 2.1 (commit c6b246a, run 035) stays
+signoff-releases` now signs off release 3.0 beside releases 1.0 to 2.1;
+its release 3.0 lane passed alone (run 049), and the whole target has not
+been run with it yet. Release 2.1 (commit c6b246a, run 035) stays
 the 153.6 MHz grade and release 1.3 (commit 56e4f54, run 026) the two-tap
 133 MHz grade. `doc/release.rst` gives releases 1.0 to 3.1 with their
 figures, deliverables and known limitations.
@@ -127,7 +128,7 @@ sign-off runs; alone at release 3.0's commit b9257da it took 595 s.
 
 Each open item is a row of `tb/pending`, with its reason and figure. These are the main ones.
 
-- `make signoff-releases` now holds release 3.0 as well, in a fifth lane, with the five lanes three at a time; it has not been run in that form yet.
+- `make signoff-releases` now holds release 3.0 as well, in a fifth lane, with the five lanes three at a time; that lane passed alone from a clean checkout (run 049, 64 minutes), but the whole target has not been run in that form, so its time and peak memory are not measured.
 - The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool that version 1.6d repeats: it counts 3.39 mW of SRAM power in a release 3.0 or 3.1 partition where the counted accesses give 7.25 mW (4.24 against 7.18 mW in release 2.1), so the sign-off's power figures of the table are low by about 3.9 mW a partition (runs 047, 043 and 034).
 - Release 3.1 clocks every spare flop in function, since its ECO opened the spares' clock gate: 0.656 mW a partition and 3.18 mW in the chip, against an estimate of 0.2 mW a partition (run 047).
 - Release 3.1's top keeps its farthest register 281.6 um from a complete free cluster, 18.4 um inside the rule for a further ECO (run 047).
