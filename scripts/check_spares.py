@@ -437,14 +437,21 @@ def register_reach(design, boxes, library, clusters, complete, centres, taken):
     return registers, free, distances
 
 
+def cluster_bounds(boxes, cluster):
+    """Give the box round a cluster's placed spares, in DEF units, or None where none is placed."""
+    cells = [boxes[name] for name in cluster["spares"] if name in boxes]
+    if not cells:
+        return None
+    return (min(b[0] for b in cells), min(b[1] for b in cells), max(b[2] for b in cells), max(b[3] for b in cells))
+
+
 def box_centres(boxes, clusters):
     """Give the centre of the box round each cluster's spares, in DEF units."""
     centres = {}
     for key, cluster in sorted(clusters.items()):
-        cells = [boxes[name] for name in cluster["spares"] if name in boxes]
-        if cells:
-            centres[key] = centre((min(b[0] for b in cells), min(b[1] for b in cells),
-                                   max(b[2] for b in cells), max(b[3] for b in cells)))
+        bounds = cluster_bounds(boxes, cluster)
+        if bounds:
+            centres[key] = centre(bounds)
     return centres
 
 
@@ -530,10 +537,9 @@ def check(def_path, library, options, mix):
     print(f"  {'cluster':8s} {'spares':>6s} {'ties':>5s}  {'centre (um)':22s} {'extent (um)':16s} state")
     centres = {}
     for key, cluster in sorted(clusters.items()):
-        cells = [boxes[name] for name in cluster["spares"] if name in boxes]
+        bounds = cluster_bounds(boxes, cluster)
         place = extent = "-"
-        if cells:
-            bounds = (min(b[0] for b in cells), min(b[1] for b in cells), max(b[2] for b in cells), max(b[3] for b in cells))
+        if bounds:
             x, y = centre(bounds)
             centres[key] = (x, y)
             place = f"({x / units:.1f}, {y / units:.1f})"

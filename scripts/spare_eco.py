@@ -502,15 +502,8 @@ def restructure(cone, new, old, old_level, values, target, added, limit):
     return " | ".join(terms)
 
 
-def write_cone(path, cone, outputs):
-    """Write the new logic as a Verilog module over its leaves.
-
-    Leaves that were tried as candidates but are used by no expression are
-    dropped from the cone first.
-    """
-    text = " ".join(outputs + cone.lines)
-    for key in [key for key, leaf in cone.leaves.items() if not re.search(rf"\b{leaf.name}\b", text)]:
-        del cone.leaves[key]
+def write_module(path, cone, outputs):
+    """Write the cone's logic with the given target expressions as a Verilog module over its leaves."""
     lines = ["// Logic of the ECO, over the routed design's nets", "", "module eco_cone ("]
     ports = [f"  input wire {leaf.name}" for leaf in cone.leaves.values()]
     ports += [f"  output wire target_{k}" for k in range(len(outputs))]
@@ -522,6 +515,18 @@ def write_cone(path, cone, outputs):
     lines += ["", "endmodule", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
+
+
+def write_cone(path, cone, outputs):
+    """Write the new logic as a Verilog module over its leaves.
+
+    Leaves that were tried as candidates but are used by no expression are
+    dropped from the cone first.
+    """
+    text = " ".join(outputs + cone.lines)
+    for key in [key for key, leaf in cone.leaves.items() if not re.search(rf"\b{leaf.name}\b", text)]:
+        del cone.leaves[key]
+    write_module(path, cone, outputs)
 
 
 def shannon_cones(path, cone, outputs, most=12):
@@ -550,18 +555,8 @@ def shannon_cones(path, cone, outputs, most=12):
             split = list(outputs)
             high, low = (re.sub(rf"\b{leaf}\b", constant, expression) for constant in ("1'b1", "1'b0"))
             split[k] = f"{leaf} ? ({high}) : ({low})"
-            lines = ["// Logic of the ECO, over the routed design's nets", "", "module eco_cone ("]
-            ports = [f"  input wire {item.name}" for item in cone.leaves.values()]
-            ports += [f"  output wire target_{j}" for j in range(len(split))]
-            lines.append(",\n".join(ports))
-            lines += [");", ""]
-            lines += [f"  wire {wire};" for wire in cone.wires.values()]
-            lines += cone.lines
-            lines += [f"  assign target_{j} = {item};" for j, item in enumerate(split)]
-            lines += ["", "endmodule", ""]
             shannon = path.replace(".v", f"_target{k}_{leaf}.v")
-            with open(shannon, "w") as handle:
-                handle.write("\n".join(lines))
+            write_module(shannon, cone, split)
             paths.append(shannon)
     return paths
 
@@ -607,7 +602,6 @@ class Clusters:
         spares = [name for cluster in self.clusters.values() for name in cluster["spares"]]
         tie_nets = check_spares.find_tie_nets(self.design, self.library)
         self.in_use = set(check_spares.taken_spares(self.design, self.library, spares, tie_nets))
-        self.cluster_of = {name: key for key, cluster in self.clusters.items() for name in cluster["spares"]}
 
     def centre(self, key):
         return (self.centres[key][0] / self.design.units, self.centres[key][1] / self.design.units)
