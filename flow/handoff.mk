@@ -279,14 +279,7 @@ handoff-selftest:
 
 # Collect the hand-off views of release 3.1, the current release
 handoff-release-3.1:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff HANDOFF_RELEASE="3.1, three taps, 133 MHz" PATH_RESULTS=$(R31_PATH) \
-		HANDOFF_TOP=$(R31_TOP) FLAT_RESULTS=$(R31_FLAT) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) \
-		HANDOFF_PERIOD=$(R30_PERIOD) HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) \
-		HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make r31-flat'" \
-		HANDOFF_PATH_FEEDS=signoff/dpd_path.feed_three_taps.toml HANDOFF_TOP_FEEDS=signoff/dpd_top.feed_three_taps.toml \
-		HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
-		HANDOFF_BASE_TEXT="first budget set against the flat slack of release 3.0's first-pass layouts, per port and context" \
-		HANDOFF_BASE_README="gives the first set against the flat slack of release 3.0's first-pass layouts"
+	$(MAKE) handoff-folder $(call taps3_handoff,$(BUILD)/handoff,3.1,$(R31_PATH),$(R31_TOP),$(R31_FLAT),r31-flat,release 3.0's first-pass layouts)
 
 # Collect release 3.1's views, then those of releases 3.0, 2.1, 2.0 and 1.3 under their own names
 handoff: handoff-release-3.1 handoff-release-3.0 handoff-release-2.1 handoff-release-2.0 handoff-release-1.3

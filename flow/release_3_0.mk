@@ -229,16 +229,19 @@ r30-budget-derive:
 
 .PHONY: handoff-release-3.0
 
+# Hand-off settings of the three-tap releases, on release 3.0's second budget set
+# $(call taps3_handoff,folder,release,partition,top,flat results,flat target,first-pass layouts)
+taps3_handoff = HANDOFF=$(1) HANDOFF_RELEASE="$(2), three taps, 133 MHz" PATH_RESULTS=$(3) HANDOFF_TOP=$(4) \
+	FLAT_RESULTS=$(5) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) HANDOFF_PERIOD=$(R30_PERIOD) \
+	HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make $(6)'" \
+	HANDOFF_PATH_FEEDS=signoff/dpd_path.feed_three_taps.toml HANDOFF_TOP_FEEDS=signoff/dpd_top.feed_three_taps.toml \
+	HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
+	HANDOFF_BASE_TEXT="first budget set against the flat slack of $(7), per port and context" \
+	HANDOFF_BASE_README="gives the first set against the flat slack of $(7)"
+
 # Collect the hand-off views of release 3.0 under its own name
 handoff-release-3.0:
-	$(MAKE) handoff-folder HANDOFF=$(BUILD)/handoff_release_3_0 HANDOFF_RELEASE="3.0, three taps, 133 MHz" PATH_RESULTS=$(R30_PATH) \
-		HANDOFF_TOP=$(R30_TOP) FLAT_RESULTS=$(R30_FLAT) PATH_SDC=$(R30_SDC) FUNC_PERIOD_NS=$(R30_PERIOD) \
-		HANDOFF_PERIOD=$(R30_PERIOD) HANDOFF_SET=second HANDOFF_SET_SDC=$(R30_SDC) \
-		HANDOFF_BUDGET_OPTIONS="--sdc $(R30_FIRST_SDC) --make-target 'make r30-flat'" \
-		HANDOFF_PATH_FEEDS=signoff/dpd_path.feed_three_taps.toml HANDOFF_TOP_FEEDS=signoff/dpd_top.feed_three_taps.toml \
-		HANDOFF_BASE_RST=doc/budgets_3_0_flat.rst HANDOFF_BASE_NAME=budgets_first.rst \
-		HANDOFF_BASE_TEXT="first budget set against the flat slack of the first pass's layouts, per port and context" \
-		HANDOFF_BASE_README="gives the first set against the flat slack of the first pass's layouts"
+	$(MAKE) handoff-folder $(call taps3_handoff,$(BUILD)/handoff_release_3_0,3.0,$(R30_PATH),$(R30_TOP),$(R30_FLAT),r30-flat,the first pass's layouts)
 
 .PHONY: r30-decks r30-spares r30-spares-selftest r30-own-checks r30-port-load r30-power-picture
 
