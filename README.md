@@ -32,7 +32,10 @@ release 3.0's second budget set. The figures come from run 047 in the
 working build, and `make signoff` from an empty build folder in a clean
 checkout of 67b09b8 repeated them with byte-identical layouts and equal
 sign-off figures in 67 minutes (run 048). The commits after 67b09b8 hold
-records and documents only. Release 3.0 (commit b9257da, runs 043 and
+records and documents, and two clean-ups (e48cfcf, 68eb74b) of the spare
+scripts and the three-tap hand-off settings, which give the same spare
+patches of releases 1.3 and 3.1, the same spare check tables and the same
+hand-off manifest; `make signoff` was not run again after them. Release 3.0 (commit b9257da, runs 043 and
 044) stays as it was and rebuilds byte-identical as the ECO's start. `make
 signoff-releases` now signs off release 3.0 beside releases 1.0 to 2.1;
 its release 3.0 lane passed alone (run 049), and the whole target has not
