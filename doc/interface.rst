@@ -782,10 +782,10 @@ their outputs. A read in flight is dropped and gives no readback beat. The tap
 history is empty after a reset, so the first sample after it has no memory
 terms from before.
 
-In release 3.0 the window of coefficient writes that ``rst_n`` drops is
-exact, for operation 3 as for operation 5. Let ``rst_n`` fall in the cycle
-before edge *f*, so that edge *f* is the first to sample it low, and stay low
-for at least 2 cycles:
+The window of coefficient writes that ``rst_n`` drops is exact in every
+release, for operation 3 and, from release 3.0, for operation 5. Let
+``rst_n`` fall in the cycle before edge *f*, so that edge *f* is the first to
+sample it low, and stay low for at least 2 cycles:
 
 * A coefficient word is written if the beat that completes it (the pair
   write's beat, or the burst beat that holds the word's last bit) was sampled
@@ -800,10 +800,11 @@ for at least 2 cycles:
 
 To finish a load after such a reset, you resend the burst from its header,
 or send a new header whose first word is at or before the first word that
-no beat sampled at edge *f* - 12 or earlier completed. Threshold writes keep
-the rule above: each is written whole or dropped. An ``rst_n`` that falls
-within the setup and hold window of an edge may be taken at that edge or the
-next.
+no beat sampled at edge *f* - 12 or earlier completed. A threshold write is
+written if its beat was sampled at edge *f* - 9 or earlier, and dropped if at
+*f* - 8 or later, so it can land while a coefficient write sampled before it
+is dropped. An ``rst_n`` that falls within the setup and hold window of an
+edge may be taken at that edge or the next.
 
 The thresholds and coefficients are undefined after power-up. Load them
 after the first reset and before you send samples. They then keep their values through both resets, so
@@ -826,7 +827,9 @@ hold on ``s_axi``.
   high it stays high with its payload unchanged until the handshake.
 * An AW or W handshake on ``s_axi`` at edge *k* makes the transfer visible on
   ``m_axi`` in the cycle after edge *k* + 1, so it can be taken there at edge
-  *k* + 2. B runs the other way with the same latency.
+  *k* + 2, or, when an earlier transfer of that channel still waits on
+  ``m_axi``, in the cycle after the edge that takes it there. B runs the other
+  way with the same latency.
 * With READY held high by the far side, every channel carries one transfer
   per cycle.
 

@@ -351,7 +351,7 @@ Release 3.0 has the deliverables of release 2.1, with these changes.
    * - Budget tables of both sets against flat slack
      - ``doc/budgets_3_0_flat.rst`` (first set, run 038),
        ``doc/budgets_3_0_second.rst`` (second set, run 043)
-     - ``make r30-budget-table``
+     - ``make r30-budget-table-first``, ``make r30-budget-table``
    * - Layout of both levels, floorplan of two SRAM rows
      - ``flow/release_3_0.mk``, ``flow/dpd_path/floorplan_rows.tcl``,
        ``flow/dpd_path/setup_taps3.tcl``, ``flow/dpd_top/setup_taps3.tcl``

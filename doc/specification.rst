@@ -276,11 +276,12 @@ Power
 -----
 
 Both levels route signals on Metal1 to Metal5. The partition's grid is
-Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
-straps, which are its supply pins. The top's grid is TopMetal2 over the whole
-die, joined to the partitions' TopMetal1 pins, and TopMetal1 in the spine
-only. The static IR-drop limit of 3% per rail is shared as 2% inside the
-partition and 1% in the top, because the drops of the two levels add.
+Metal1 rails along the cell rows, joined by via stacks to TopMetal1 straps,
+which are its supply pins, and Metal5 straps over each SRAM that cross its
+Metal4 supply pins. The top's grid is TopMetal2 over the whole die, joined to
+the partitions' TopMetal1 pins, and TopMetal1 in the spine only. The static
+IR-drop limit of 3% per rail is shared as 2% inside the partition and 1% in
+the top, because the drops of the two levels add.
 
 The workload power of each release, with its breakdown and energy per sample,
 is given under Speed grade of 153.6 MHz and Power recovery of release 2.1.
@@ -973,12 +974,9 @@ Release 3.0 is closed to the second set, with no instance given its own
 constraints. ``doc/budgets_3_0_flat.rst`` gives the first set against the
 flat slack of run 038 with the second set beside it, and
 ``doc/budgets_3_0_second.rst`` the second set against the flat slack of the
-layouts closed to it (run 043). The first page was written on run 038's flat
-runs, before the generator named the run on its pages, by the target that
-now writes the second page, so its own line on how to write it again names
-``make r30-budget-table``. Its target is now ``make r30-budget-table-first``,
-which holds only for run 038's layouts on the first outline. The committed
-flow no longer builds those, since the outline was fixed after them.
+layouts closed to it (run 043). The first page holds only for run 038's
+layouts on the first outline, which the committed flow no longer builds,
+since the outline was fixed after them.
 
 Status flags of release 3.1
 ---------------------------

@@ -223,8 +223,9 @@ r30-budget-table-first:
 		--rst doc/budgets_3_0_flat.rst
 
 # Derive the second budget set from the flat runs of the first pass, and write the table with it
+# Its page names make r30-budget-table-first, so both targets write the same lines.
 r30-budget-derive:
-	$(R30_BUDGET_TABLE) --again "make r30-budget-derive" --run "$(R30_FIRST_FLAT_RUN)" --derive $(R30_SDC) \
+	$(R30_BUDGET_TABLE) --again "make r30-budget-table-first" --run "$(R30_FIRST_FLAT_RUN)" --derive $(R30_SDC) \
 		--rst doc/budgets_3_0_flat.rst
 
 .PHONY: handoff-release-3.0
