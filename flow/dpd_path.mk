@@ -22,7 +22,7 @@ PATH_FLOORPLAN ?= flow/dpd_path/floorplan.tcl
 export PATH_RESULTS
 export PATH_NETLIST := $(PATH_SYNTH)/dpd_path.v
 
-.PHONY: path-synth path-floorplan path-pdn path-place path-cts path-grt path-route path-views path-picture-routed \
+.PHONY: path-synth path-floorplan path-pdn path-place path-cts path-grt path-route path-views path-placed-views path-picture-routed \
 	path-cts-selftest path-stream-selftest path-constraints path-checks-selftest path-equiv path-early path-picture check-floorplan check-floorplan-selftest ci-path clean-path
 
 # Copy the SRAM's Liberty with its output capacitance limit in picofarads
@@ -90,6 +90,17 @@ $(PATH_RESULTS)/views/dpd_path.lef: $(PATH_RESULTS)/views/dpd_path_slow.lib
 
 PATH_VIEWS := $(foreach corner,slow typ fast,$(PATH_RESULTS)/views/dpd_path_$(corner).lib) $(PATH_RESULTS)/views/dpd_path.lef
 
+# Write the same views of the placed block, for early runs of a top that is placed on it
+$(PATH_RESULTS)/placed_views/dpd_path_%.lib: $(PATH_RESULTS)/3_place.odb flow/dpd_path/views.tcl \
+		$(PATH_RESULTS)/views/dpd_path_views.sdc $(PATH_RESULTS)/views/$(PATH_SRAM)_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_STAGE=3_place VIEW_FOLDER=$(@D) $(call layout,flow/dpd_path/views.tcl,$(@D)/dpd_path_$*.log)
+
+$(PATH_RESULTS)/placed_views/dpd_path.lef: $(PATH_RESULTS)/placed_views/dpd_path_slow.lib
+
+PATH_PLACED_VIEWS := $(foreach corner,slow typ fast,$(PATH_RESULTS)/placed_views/dpd_path_$(corner).lib) \
+	$(PATH_RESULTS)/placed_views/dpd_path.lef
+
 path-floorplan: $(PATH_RESULTS)/1_floorplan.odb
 path-pdn: $(PATH_RESULTS)/2_pdn.odb
 path-place: $(PATH_RESULTS)/3_place.odb
@@ -97,6 +108,7 @@ path-cts: $(PATH_RESULTS)/4_cts.odb
 path-grt: $(PATH_RESULTS)/5_1_grt.odb
 path-route: $(PATH_RESULTS)/6_final.gds
 path-views: $(PATH_VIEWS)
+path-placed-views: $(PATH_PLACED_VIEWS)
 
 # Check the constraints on the placed design, stopping at any name that matches nothing
 path-constraints: $(PATH_RESULTS)/3_place.odb

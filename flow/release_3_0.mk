@@ -92,6 +92,11 @@ r30-path-grt: $(R30_RTL_TREE)/applied
 r30-path: $(R30_RTL_TREE)/applied
 	$(MAKE) $(R30_PATH_SETTINGS) path-route path-views
 
+# Write the placed partition's views, for early runs of the tops that CI places before any routing
+.PHONY: r30-placed-views
+r30-placed-views: $(R30_RTL_TREE)/applied
+	$(MAKE) $(R30_PATH_SETTINGS) path-placed-views
+
 .PHONY: r30-top-channels r30-top-floorplan r30-top-place
 
 # Route the sample buses through the empty top floorplan, then lay out the top

@@ -1,6 +1,6 @@
 # Release 3.0 model checks, testbench and early sign-off
 
-.PHONY: r30-test r30-early-path
+.PHONY: r30-test r30-early-path r30-early-top
 
 # Run the model checks in the patched tree, then every testbench run on the release's RTL
 r30-test: $(R30_TREE)/applied $(R30_RTL_TREE)/applied
@@ -12,6 +12,14 @@ r30-test: $(R30_TREE)/applied $(R30_RTL_TREE)/applied
 r30-early-path: $(R30_DESIGNS)
 	$(MAKE) r30-path-place
 	signoff run signoff/dpd_path_3_0.toml --early $(R30_PATH)/3_place.def --out $(BUILD)/signoff/dpd_path_3_0.early
+
+# Judge the top's constraints and taps early, on its placed DEF
+# The partition is placed and not yet routed, so the run reads its placed views.
+R30_EARLY_VIEWS := -D partition_views=$(R30_PATH)/placed_views
+
+r30-early-top: $(R30_DESIGNS)
+	$(MAKE) r30-top-place r30-placed-views
+	signoff run signoff/dpd_top_3_0.toml --early $(R30_TOP)/3_place.def $(R30_EARLY_VIEWS) --out $(BUILD)/signoff/dpd_top_3_0.early
 
 # Four-state runs of release 3.0's testbench
 # The file list names the clock gate model in build/bench, so both targets write it and a copy of the

@@ -216,3 +216,18 @@ r31-bench-4state-all: $(R31_TREE)/applied $(R31_RTL_TREE)/applied
 	mkdir -p $(R31_BENCH_4STATE)
 	set -o pipefail; R30_RTL=$(R31_BENCH_RTL) TAPS3_BUILD=$(abspath $(R31_BENCH_4STATE)) TAPS3_SIMULATE=$(R30_SIMULATE_4STATE) \
 		TAPS3_JOBS=4 bash $(R31_TREE)/tb_taps3/run_bench.sh --four-state 2>&1 | tee $(R31_BENCH_4STATE)/all.log
+
+# Judge each level's constraints early, on its synthesized netlist
+# CI places release 3.0's levels, whose spares release 3.1 rewires only after
+# routing, so these runs read release 3.1's netlists from synthesis. The
+# partition's synthesis reads the SRAM view in release 3.0's folder.
+.PHONY: r31-early-path r31-early-top
+
+r31-early-path: $(R31_DESIGNS)
+	$(MAKE) $(R30_PATH_SETTINGS) $(R31_SRAM_LIB)
+	$(MAKE) $(R31_PATH_SYNTH)/dpd_path.v
+	signoff run signoff/dpd_path_3_1.toml --early $(R31_PATH_SYNTH)/dpd_path.v --out $(BUILD)/signoff/dpd_path_3_1.early
+
+r31-early-top: $(R31_DESIGNS)
+	$(MAKE) $(R31_TOP_SYNTH)/dpd_top.v r30-placed-views
+	signoff run signoff/dpd_top_3_1.toml --early $(R31_TOP_SYNTH)/dpd_top.v $(R30_EARLY_VIEWS) --out $(BUILD)/signoff/dpd_top_3_1.early

@@ -7,11 +7,16 @@ synth = "build/release_3_1/synth_top/dpd_top.v"
 def = "build/release_3_1/dpd_top/6_final.def"
 gds = "build/release_3_1/dpd_top/6_final.gds"
 
+# The partition's views; CI's early run takes those of release 3.0's placed
+# partition, whose ports release 3.1 keeps (-D partition_views=...)
+[vars]
+partition_views = "build/release_3_1/dpd_path/views"
+
 [[macro]]
 name = "dpd_path"
-lef = "build/release_3_1/dpd_path/views/dpd_path.lef"
+lef = "$partition_views/dpd_path.lef"
 gds = "build/release_3_1/dpd_path/6_final.gds"
-lib = { slow = "build/release_3_1/dpd_path/views/dpd_path_slow.lib", typical = "build/release_3_1/dpd_path/views/dpd_path_typ.lib", fast = "build/release_3_1/dpd_path/views/dpd_path_fast.lib" }
+lib = { slow = "$partition_views/dpd_path_slow.lib", typical = "$partition_views/dpd_path_typ.lib", fast = "$partition_views/dpd_path_fast.lib" }
 report = "build/signoff/dpd_path_3_1/report.json"
 
 # The layers listed are held unchanged, and the clock tree keeps its cells
