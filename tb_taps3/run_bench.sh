@@ -157,9 +157,12 @@ if [ $four_state -eq 1 ]; then
   exit
 fi
 
+# Compile the models at -O1, which halves the top bench's compile time against the default -Os
+compile_options=(-j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1")
+
 # Build the bench, then again with a random start state
 echo "building the testbench with the RTL in $R30_RTL"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
+if ! verilator --binary --timing "${compile_options[@]}" -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
     -f "$build/files.f" -Mdir "$build/obj" > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
   echo "build failed"
@@ -170,7 +173,7 @@ fi
 # Every register and memory starts from a seeded random value, as in the gate-level
 # runs of sign-off, so that state which no reset reaches shows up
 echo "building the testbench with a random start state"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
+if ! verilator --binary --timing "${compile_options[@]}" -Wno-fatal -Wno-lint -Wno-style --top dpd_top_tb \
     --x-initial unique --x-assign unique -f "$build/files.f" -Mdir "$build/obj_random" \
     > "$build/logs/build_random.log" 2>&1; then
   tail -20 "$build/logs/build_random.log"
@@ -181,7 +184,7 @@ fi
 
 # Build the partition bench, from zero and from a random start state
 echo "building the partition testbench"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
+if ! verilator --binary --timing "${compile_options[@]}" -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
     -f "$build/files_path.f" -Mdir "$build/obj_path" > "$build/logs/build_path.log" 2>&1; then
   tail -20 "$build/logs/build_path.log"
   echo "build failed"
@@ -189,7 +192,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_
   exit 1
 fi
 echo "building the partition testbench with a random start state"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
+if ! verilator --binary --timing "${compile_options[@]}" -Wno-fatal -Wno-lint -Wno-style --top dpd_path_tb \
     --x-initial unique --x-assign unique -f "$build/files_path.f" -Mdir "$build/obj_path_random" \
     > "$build/logs/build_path_random.log" 2>&1; then
   tail -20 "$build/logs/build_path_random.log"
