@@ -48,3 +48,5 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,2026-12-25,both,release 3.1 as a metal-only ECO on release 3.0 with sign-off --record (working build),041a973,0.445,0.000,0.040,0,0,455240,dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS; frozen: no cell added removed resized or moved and 24 / 17 nets rerouted; one spare cluster a level; flat +0.502 / +0.040 in four contexts; arrival +73 to +89 ps slow; 22.25 / 106.78 mW with the spares' clock gate opened; decks own checks spare check in use port load r31-test four-state runs and cross-runs PASS
 048,2026-12-25,both,release 3.1 (make signoff from a clean checkout),67b09b8,0.445,0.000,0.040,0,0,455240,make signoff PASS in 67 min; dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS; release 3.0 final files equal run 044 checksums; release 3.1 patches layouts views and every sign-off figure equal to run 047; flat +0.502 / +0.040 in four contexts; decks own checks spare check in use port load cross-runs power tables and hand-off PASS; CI beside it passed in 1058 s
 049,2026-12-25,both,release 3.0 lane of make signoff-releases alone (make signoff-release-3.0 from a clean checkout),0194095,0.370,0.000,0.040,0,0,455240,PASS in 64 min; dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS with run 043 figures; eight final files equal run 044 checksums; decks flat port load own checks power picture and hand-off in build/handoff_release_3_0 PASS; the whole make signoff-releases not run
+050,2026-12-26,both,release 3.1 (make signoff from a clean checkout beside CI runs),33b81ea,0.445,0.000,0.040,0,0,455240,make signoff PASS in 154 min with CI runs and trials beside it; dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS with run 047 figures; release 3.0 final files equal run 044 checksums; flat +0.502 / +0.040; SRAM power 3.394 mW as before
+051,2026-12-26,both,CI with early runs of the three-tap tops and release 3.1 (clean checkouts alone),62d2e43,,,,,,,CI PASS in 1088 s alone; early runs of dpd_top_3_0 dpd_path_3_1 dpd_top_3_1 pass every check (SIGNOFF PARTIAL); 1676 s before bench models at -O1 four lanes and leaving releases 1.0 to 2.1 mutant checks to make signoff-releases

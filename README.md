@@ -31,11 +31,12 @@ timing closes in all four contexts at both corners in both modes under
 release 3.0's second budget set. The figures come from run 047 in the
 working build, and `make signoff` from an empty build folder in a clean
 checkout of 67b09b8 repeated them with byte-identical layouts and equal
-sign-off figures in 67 minutes (run 048). The commits after 67b09b8 hold
-records and documents, and two clean-ups (e48cfcf, 68eb74b) of the spare
-scripts and the three-tap hand-off settings, which give the same spare
-patches of releases 1.3 and 3.1, the same spare check tables and the same
-hand-off manifest; `make signoff` was not run again after them. Release 3.0 (commit b9257da, runs 043 and
+sign-off figures in 67 minutes (run 048), as it did again at 33b81ea (run
+050). The commits after 33b81ea change CI and its early runs, the
+three-tap bench script's compile level, the views script, which writes
+the routed partition's views byte-identical, and the three-tap top
+configurations, whose partition views now come from a variable with the
+same default; `make signoff` was not run again after them. Release 3.0 (commit b9257da, runs 043 and
 044) stays as it was and rebuilds byte-identical as the ECO's start. `make
 signoff-releases` now signs off release 3.0 beside releases 1.0 to 2.1;
 its release 3.0 lane passed alone (run 049), and the whole target has not
@@ -66,7 +67,7 @@ figures, deliverables and known limitations.
 
 Run 047 is release 3.1 in the working build, whose sign-off runs recorded
 the release's rows of `runs/signoff.csv`; run 048, `make signoff` from an
-empty build folder in a clean checkout of 67b09b8, repeated every figure. Runs 044 and 035
+empty build folder in clean checkouts of 67b09b8 and 33b81ea (run 050), repeated every figure. Runs 044 and 035
 are `make signoff` from an empty build folder in clean checkouts of b9257da
 and c6b246a. Energy per sample is the workload's energy over its samples,
 8,192 (2,048 a path) in release 2.1 and 8,000 (2,000 a path) in releases
@@ -114,18 +115,27 @@ and testbenches, `make r31-bench-4state-all` every testbench run of release
 3.1's testbench on release 3.0's final netlists and the reverse.
 
 CI (`.ci/run`) runs the test command, then the sign-off's lock, design,
-bench and mutant checks of each release's configurations, with coverage for
-releases 1.0 to 3.1, and the flow through placement with its checks. It
-runs all of them for releases 3.1, 3.0 and 2.1, and for older releases only
-what differs: releases 1.2 and 2.0 lay out the RTL of releases 1.1 and 1.3
-again, and release 1.1's top has release 1.0's RTL, so for those
-configurations it runs the lock and design checks alone. After the model
-and testbench of release 1.0, CI runs three lanes side by side, each logging
-to `build/ci`: releases 1.0 to 2.0, releases 2.1 to 3.1, and the
-testbenches of releases 3.0 and 3.1 with their four-state runs and release
-1.0's flow checks. It took 1,058 s on a clean checkout of 67b09b8 with an
-empty home folder, beside the clean `make signoff` of run 048 and other
-sign-off runs; alone at release 3.0's commit b9257da it took 595 s.
+bench and coverage checks of each release's configurations, the mutant
+checks of releases 3.0 and 3.1, and the flow through placement with its
+checks. The mutant checks of the frozen releases 1.0 to 2.1 are left to
+`make signoff-releases`, which signs each release off whole, so that CI
+stays near 20 minutes. Releases 1.2 and 2.0 lay out the RTL of releases 1.1
+and 1.3 again, and release 1.1's top has release 1.0's RTL, so for those
+configurations CI runs the lock and design checks alone. It also runs the
+sign-off's early run (`signoff run --early`) on each level that it places
+or synthesizes, and fails when one fails: the placed partitions of releases
+1.0 and 3.0, release 3.0's placed top, release 1.0's synthesized top, and
+release 3.1's synthesized partition and top, since release 3.1 is a
+metal-only ECO that CI does not route. The early runs of the tops of
+releases 3.0 and 3.1 read timing views of release 3.0's placed partition
+(`make r30-placed-views`), so that the top's unconstrained endpoints and
+unclocked registers are judged too. After the model and testbench of
+release 1.0, CI runs four lanes side by side, each logging to `build/ci`:
+releases 1.0 to 2.0 with the lockstep comparison and release 3.1's
+partition, releases 2.1 and 3.0 with the early runs of releases 3.0 and
+3.1, release 3.1's testbench and top, and release 3.0's testbench with
+release 1.0's flow checks. It took 1,088 s alone on a clean checkout of 62d2e43 with an
+empty home folder (run 051).
 
 ## Open items
 
@@ -135,6 +145,7 @@ Each open item is a row of `tb/pending`, with its reason and figure. These are t
 - The sign-off's power run reads the SRAMs' enables as independent, a fault of the tool that version 1.6d repeats: it counts 3.39 mW of SRAM power in a release 3.0 or 3.1 partition where the counted accesses give 7.25 mW (4.24 against 7.18 mW in release 2.1), so the sign-off's power figures of the table are low by about 3.9 mW a partition (runs 047, 043 and 034).
 - Release 3.1 clocks every spare flop in function, since its ECO opened the spares' clock gate: 0.656 mW a partition and 3.18 mW in the chip, against an estimate of 0.2 mW a partition (run 047).
 - Release 3.1's top keeps its farthest register 281.6 um from a complete free cluster, 18.4 um inside the rule for a further ECO (run 047).
+- Release 1.0's early run of the top in CI has no Liberty view of the partition, so the sign-off leaves out the top's unconstrained endpoints and unclocked registers there; the early runs of releases 3.0 and 3.1's tops judge them.
 - Neither level holds metal fill, so the chip's fill must add it inside the outline.
 - `make signoff-releases` ended FAIL in run 045 on one check that the sign-off command could not start ("Text file busy" on its own mutant bench script, a fault of the tool under load); the check passed when run again, alone in run 047 too, and so did the whole target (run 046).
 - `make signoff` and `make signoff-releases` cannot run side by side on a machine of 47 GB: the out-of-memory killer ended four sign-off processes when they did (run 044).
