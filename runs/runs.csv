@@ -50,3 +50,4 @@ run,date,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 049,2026-12-25,both,release 3.0 lane of make signoff-releases alone (make signoff-release-3.0 from a clean checkout),0194095,0.370,0.000,0.040,0,0,455240,PASS in 64 min; dpd_path_3_0 and dpd_top_3_0 SIGNOFF PASS with run 043 figures; eight final files equal run 044 checksums; decks flat port load own checks power picture and hand-off in build/handoff_release_3_0 PASS; the whole make signoff-releases not run
 050,2026-12-26,both,release 3.1 (make signoff from a clean checkout beside CI runs),33b81ea,0.445,0.000,0.040,0,0,455240,make signoff PASS in 154 min with CI runs and trials beside it; dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS with run 047 figures; release 3.0 final files equal run 044 checksums; flat +0.502 / +0.040; SRAM power 3.394 mW as before
 051,2026-12-26,both,CI with early runs of the three-tap tops and release 3.1 (clean checkouts alone),62d2e43,,,,,,,CI PASS in 1088 s alone; early runs of dpd_top_3_0 dpd_path_3_1 dpd_top_3_1 pass every check (SIGNOFF PARTIAL); 1676 s before bench models at -O1 four lanes and leaving releases 1.0 to 2.1 mutant checks to make signoff-releases
+052,2026-12-26,both,release 3.1 (make signoff from a clean checkout; stopped in its decks at landing),6d26850,0.445,0.000,0.040,0,0,455240,dpd_path_3_1 and dpd_top_3_1 SIGNOFF PASS with run 047 figures; release 3.1 final files and views byte-identical to run 050 and release 3.0 final files equal run 044 checksums; decks flat port load own checks cross-runs power tables and hand-off not completed (passed on the same files in run 050)

@@ -33,10 +33,12 @@ working build, and `make signoff` from an empty build folder in a clean
 checkout of 67b09b8 repeated them with byte-identical layouts and equal
 sign-off figures in 67 minutes (run 048), as it did again at 33b81ea (run
 050). The commits after 33b81ea change CI and its early runs, the
-three-tap bench script's compile level, the views script, which writes
-the routed partition's views byte-identical, and the three-tap top
-configurations, whose partition views now come from a variable with the
-same default; `make signoff` was not run again after them. Release 3.0 (commit b9257da, runs 043 and
+three-tap bench script's compile level, the views script and the three-tap
+top configurations, whose partition views now come from a variable with the
+same default. At 6d26850 `make signoff` from a clean checkout gave SIGNOFF
+PASS at both levels with byte-identical final files and views (run 052),
+and was stopped in its decks; the decks and the checks after them read
+those files and passed on them in run 050. Release 3.0 (commit b9257da, runs 043 and
 044) stays as it was and rebuilds byte-identical as the ECO's start. `make
 signoff-releases` now signs off release 3.0 beside releases 1.0 to 2.1;
 its release 3.0 lane passed alone (run 049), and the whole target has not
