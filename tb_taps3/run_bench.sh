@@ -157,7 +157,7 @@ if [ $four_state -eq 1 ]; then
   exit
 fi
 
-# Compile the models at -O1, which halves the top bench's compile time against the default -Os
+# Compile the models at -O1, which builds the top bench in about 60% of the default -Os time at the same run times
 compile_options=(-j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1")
 
 # Build the bench, then again with a random start state
